@@ -1,0 +1,134 @@
+tutsan-dbf interface
+====================
+
+This document lists what is seen at the ports of ``tutsan_dbf`` and in its
+registers. The processing itself is in the specification.
+
+Ports
+-----
+
+=================  =====  ========  ===============================================================
+port               dir    edge      function
+=================  =====  ========  ===============================================================
+clk_smp            in     west      137.5 MHz sample clock from the converter block
+rst_smp_n          in     west      reset of the ``clk_smp`` domain and the slices, active low
+elm_data[127:0]    in     west      element ``e``: I in bits ``16e+7:16e``, Q in ``16e+15:16e+8``
+elm_valid          in     west      one cycle in four, with each sample
+elm_sync           in     west      with the valid of sample 0 of a sync period
+scan_mode          in     west      1 in scan modes: stop gates open, resets from ``scan_rst_n``
+scan_en            in     west      scan shift enable
+scan_rst_n         in     west      reset of every domain in scan modes
+scan_in[11:0]      in     west      chain inputs
+scan_out[11:0]     out    west      chain outputs
+clk_lnk            in     east      125 MHz link clock, stops while the serializer retrains
+rst_lnk_n          in     east      reset of the link side, active low
+lnk_data[31:0]     out    east      beam word: Q in bits 31:16, I in 15:0
+lnk_tag[3:0]       out    east      bits 1:0 beam, bit 2 sync mark, bit 3 gap
+lnk_valid          out    east      one word in this ``clk_lnk`` cycle
+clk_apb            in     north     50 MHz APB clock, stops while the processor idles
+rst_apb_n          in     north     reset of the APB slave, active low
+apb_*              --     north     APB3 slave, 16-bit byte address, 32-bit data
+=================  =====  ========  ===============================================================
+
+Element samples are taken when ``elm_valid`` is high. The link has no
+back-pressure: a word is presented for exactly one ``clk_lnk`` cycle.
+
+Register map
+------------
+
+Addresses are byte addresses; every access is a 32-bit word. Every register
+and memory lives in the ``clk_smp`` domain, so an APB reset changes none of
+them. Each access passes from ``clk_apb`` to ``clk_smp`` by a four-phase
+request and acknowledge with held data, and ``apb_pready`` is low until it
+completes.
+
+=================  ======  ===============================================================
+address            access  contents
+=================  ======  ===============================================================
+0x0000             RW      CTRL
+0x0004             RW1C    STATUS
+0x0008             RO      DROP_COUNT; a write of any value clears it
+0x1000 - 0x11FC    RW      track table, row ``r`` at ``0x1000 + 8r`` (bits 31:0) and
+                           ``+4`` (bits 63:32)
+0x4000 - 0x7FFC    RW      coefficients of slice ``s`` at ``0x4000 + 0x1000 s``; memory
+                           ``m`` at ``+0x800 m``; word ``w`` at ``+8w`` (bits 31:0) and
+                           ``+8w+4`` (bits 63:32)
+0x8000 - 0x8FFC    WO      the same coefficient layout, written to all four slices
+=================  ======  ===============================================================
+
+Any other address and a read of the broadcast window end with
+``apb_pslverr`` and change nothing. Writes to read-only bits are ignored.
+
+CTRL (0x0000), reset value 0
+
+=======  ========  ===================================================================
+bits     name      function
+=======  ========  ===================================================================
+3:0      BEAM_EN   beam ``b`` runs when bit ``b`` is 1; 0 stops its slice's clock
+4        TRACK_EN  1 steps the tracks every round; a rise requests a load
+5        BANK      active bank of the track table; a change with TRACK_EN set requests a
+                   load
+31:6     --        read as 0
+=======  ========  ===================================================================
+
+STATUS (0x0004), reset value 0. Bits 3:0 are set by hardware and cleared by
+writing 1.
+
+=======  ==========  ==============================================================
+bits     name        function
+=======  ==========  ==============================================================
+0        SYNC_ERR    a sync arrived off a round boundary
+1        VALID_ERR   a valid arrived other than four cycles after the previous one
+2        CLAMP       the generator held a delay to 2..254 samples
+3        FIFO_DROP   a beam word was dropped at the FIFO
+7:4      JOINED      read only: beam ``b``'s slice has rejoined and sends words
+8        LOADED      read only: a load has been carried out since reset
+31:9     --          read as 0
+=======  ==========  ==============================================================
+
+DROP_COUNT (0x0008) counts the words dropped at the FIFO (full, or link side
+in reset), and stops at 65535 in bits 15:0.
+
+Memory access
+-------------
+
+A 64-bit word of the track table or a coefficient memory is written in two
+halves. The low half (offset 0) is held; the whole word is written when the
+high half (offset 4) arrives, to the same word or not. A read returns the
+addressed half of the word as it is in the memory; a held low half is not
+visible. The track table's held half and each slice's held half are separate.
+
+Where requests meet
+-------------------
+
+============================================  ========================================================
+case                                          outcome
+============================================  ========================================================
+APB access to the table during rounds          served in one of the four APB slots of the round
+                                               (cycles 32 to 35); it waits at most one round
+APB access to the table before the first       served in the next cycle; the table is given to the
+sync, or with no round running                 APB whenever no round runs
+APB write to the active bank during rounds     the round reads the row either before or after the
+                                               write, never half of it; software writes the shadow
+                                               bank and then changes BANK
+BANK change against a round                    takes effect as a load in round 0 of the next sync
+                                               period; the running round completes unchanged
+APB coefficient access against a fetch         the fetch has its fixed cycles and the APB takes one of
+                                               the two free cycles of every six, so the fetch sees
+                                               the old or the new whole word
+APB coefficient access to a stopped slice      its gate opens for the access, with ``frm_restart``
+                                               held high; the slice does not rejoin
+APB coefficient access to a slice before its   served in any cycle
+first sync
+APB access while ``clk_smp`` is in reset       ends at once with ``apb_pslverr``; nothing changes
+``rst_smp_n`` during an access                 the access ends with ``apb_pslverr``
+``rst_apb_n`` during an access                 abandoned; a request already seen in ``clk_smp``
+                                               completes there, and the next access waits until the
+                                               acknowledge is low
+``rst_lnk_n`` or ``rst_smp_n`` against a       both FIFO pointers clear; words are dropped and
+FIFO write                                     counted, and ``lnk_valid`` stays low, until both sides
+                                               are out of reset
+FIFO full                                      the word is dropped and counted, and that beam's next
+                                               written word carries the gap flag
+Element samples during ``rst_smp_n``           ignored
+============================================  ========================================================
