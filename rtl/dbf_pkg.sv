@@ -34,7 +34,7 @@ package dbf_pkg;
   localparam int WORD_W = 32;
 
   // Post-reset hold-back, in samples written
-  localparam int HOLDBACK_SAMPLES = 256;
+  localparam int HOLDBACK_SAMPLES = 272;
 
   // Delay clamp, 8.16 samples
   localparam logic [23:0] DR_MIN = 24'h020000;
