@@ -1,0 +1,190 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the architecture. Each row is a case they worked through
+that broke the architecture as first written, the fix now in the
+specification, and the test or run that shows the fix. Testbench runs are
+named by their ``+test=`` value in ``tb/tb_tutsan_dbf.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A delay tracking from 10 + 255/256 to 11 samples moves the port B
+       address by one, so the beam's stream repeats a sample; a falling delay
+       skips one. The next 6-tap windows are not contiguous.
+     - serious
+     - The step travels with the update. On +1 the delay line sends no strobe;
+       on -1 port A reads the skipped sample in an idle cycle and it reaches
+       the slice ahead of the regular one. One step per element-beam per
+       round, and one element's beams change at least two samples apart.
+     - ``+test=steps``; ``model/test_model.py`` (error across a step within
+       the filter's error, and a broken stream outside it)
+   * - R2
+     - With the fetch stagger, element 3 multiplies while new samples arrive,
+       and a seven-sample history loses the oldest tap of an odd output with
+       carry.
+     - serious
+     - The history holds nine samples, taps are taken oldest first, and the
+       window is tracked by an offset as samples arrive.
+     - ``+test=steps`` (fraction swept 0 to 255, odd and even outputs)
+   * - R3
+     - The generator read the single-port table in every cycle, so a
+       shadow-bank write during traffic stalled the bus or stole a slot.
+     - serious
+     - A round of 36 cycles has 32 generator slots and 4 APB slots, and rounds
+       are aligned to the sync.
+     - ``+test=swap`` (shadow writes during traffic, bank swaps, wait bound)
+   * - R4
+     - A link reset alone cleared only the read pointer of the output FIFO, so
+       21 words were sent again; the APB request had the same fault.
+     - serious
+     - Either side's reset clears both FIFO pointers, each released by its own
+       synchronizer, and words are dropped and counted until both sides are
+       out of reset. The APB handshake is four-phase and cleared from either
+       side.
+     - ``+test=reset_lnk``, ``+test=reset_smp``, ``+test=reset_apb``
+   * - R5
+     - With one write every four cycles and one beam read per cycle, a delay
+       of 255 reads the address being written, which the kit's two-port SRAM
+       does not handle.
+     - serious
+     - The integer delay is held to 2..254 and the generator clamps and flags
+       it. The SRAM wrapper asserts that the two addresses differ whenever a
+       port writes.
+     - ``+test=steps`` (ramps past both ends, STATUS.CLAMP, the wrapper's
+       assertion live in every run)
+   * - R6
+     - An enable register cleared by the asynchronous reset could cut a gated
+       clock pulse short, and a slice stopped at reset lost a coefficient write
+       made right after release.
+     - serious
+     - Gate enables change only at clock edges and are held open during reset
+       and four cycles after. Each slice returns a registered ready from its
+       own synchronized reset, and the top waits for it.
+     - ``+test=reset_smp``; the four-state stop and restart run (pulse width)
+   * - R7
+     - With every beam off the generator stopped, so a beam restarted after a
+       full idle came back at a different delay and phase.
+     - serious
+     - The generator runs whenever the sync has been seen, whatever the beam
+       enables and the tracking bit.
+     - ``+test=idle_restart``
+   * - R8
+     - Two 45% shares of the slice boundary left no room for uncertainty, OCV
+       and skew, and top registers clocked earlier than the slice leaves needed
+       about 2 ns of hold padding.
+     - serious
+     - Each side gets 40% of the period, and the top's boundary registers are
+       balanced to the slice's leaf latency within 0.15 ns.
+     - flat timing across the hierarchy at both corners (not run yet)
+   * - R9
+     - SRAM input hold at the slow corner is 0.8 to 1.0 ns, so about 1,000 SRAM
+       inputs miss hold there.
+     - serious
+     - Hold is repaired at both corners and delay cells on SRAM inputs are
+       expected.
+     - sign-off timing of both levels (not run yet)
+   * - R10
+     - After a reset the delay memory still holds old samples, which a long
+       delay would send as beam words.
+     - minor
+     - No word is written until 272 samples have been written after reset:
+       the memory's 256 samples, the window's reach of six samples and the
+       carry beyond the delay, and the samples that arrive during the
+       pipeline's latency.
+     - ``+test=reset_smp``; the reference model
+   * - R11
+     - A fetch between the two 32-bit halves of a coefficient write read a mixed
+       word.
+     - minor
+     - The slice holds the low half and writes the whole word with the high
+       half.
+     - ``+test=coefrw``
+   * - R12
+     - The gain was applied about eight cycles after the fetch, so fraction and
+       gain of one output could come from different updates.
+     - minor
+     - The gain in force at the fetch travels with the sample.
+     - ``+test=steps``, ``+test=workload``
+   * - R13
+     - A crossing bounded by the destination's period let two Gray bits arrive
+       out of order.
+     - minor
+     - Every crossing is bounded by the smaller of the two periods.
+     - the constraints; sign-off timing (not run yet)
+   * - R14
+     - A slice needs about 48 cycles after the sync to refill, longer than a
+       very short sync period.
+     - minor
+     - The sync period is at least 27 samples and a multiple of 9.
+     - ``+test=stops`` (largest rejoin time printed)
+   * - R15
+     - About 290 slice pins over the row gap and 87 APB pins in the channel
+       mouth overflow one layer.
+     - minor
+     - Pins on Metal2 and Metal4, a row gap of about 400 um, and a margin above
+       the north slices if needed.
+     - the floorplan check in CI; global route overflow (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With no sync yet and tracking off, an APB access to the track table or a
+       coefficient memory waited for a slot that never came.
+     - serious
+     - The table and the coefficient memories are given to the APB in any
+       cycle while no round or output schedule runs.
+     - ``+test=no_converter``
+   * - S2
+     - A slice restarted after tracking was disabled combined the current
+       integer delay with the fraction and gain it held from before the stop.
+     - serious
+     - The generator sends every element-beam's held values in every round
+       with zero steps, and a restarted slice sends nothing before it has
+       taken a full round of updates after the sync.
+     - ``+test=stops``, ``+test=idle_restart``
+   * - S3
+     - A sync period of 24 samples holds two and two thirds rounds, so either
+       some tracks ran slow or tiles started one sync apart updated on
+       different outputs.
+     - serious
+     - The sync period is a multiple of 9 samples, at least 27, and rounds are
+       aligned to every sync.
+     - ``+test=workload`` (P = 36), ``+test=steps`` (P = 27), ``+test=swap``
+       (P = 45); STATUS.SYNC_ERR
+   * - S4
+     - A bank swap could jump the integer delay by many samples, which the
+       stream rules do not cover, and tiles could swap in different rounds.
+     - serious
+     - A load is carried out in round 0 of the next sync period, the beam's
+       six outputs formed across the jump are dropped, and the next word
+       carries the gap flag.
+     - ``+test=swap``; the reference model
+   * - S5
+     - An APB wake-up of a stopped slice that caught a sync looked like a
+       rejoin, and the slice later resumed from a stale history.
+     - serious
+     - A registered ``frm_restart`` input is high while the beam is off and
+       through every wake-up; it clears the slice's join state.
+     - ``+test=stops`` (coefficient accesses to stopped slices)
