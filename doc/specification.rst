@@ -285,8 +285,9 @@ signal              timing at the slice pins
                     the round before its ``gen_apply``
 ``gen_apply``       at ``p = 1``, the pending values govern the even output of
                     this frame on; at ``p = 7``, the odd output
-``bm_valid``        the word for output ``k``, at a fixed cycle after the
-                    reference sample (``BM_DELAY`` in the package)
+``bm_valid``        the even output of frame ``m`` at ``p = 5`` of frame
+                    ``m + 1``, the odd output at ``p = 11`` of frame ``m + 1``
+                    (13 cycles after its reference strobe, ``BM_DELAY``)
 ``frm_restart``     level; high while the beam is off and for at least the first
                     four cycles after its gate reopens
 ==================  ===========================================================
@@ -299,10 +300,20 @@ mux; the word read is captured by the MAC's coefficient register, and the
 first tap is multiplied in the next cycle. Before its first sync after a
 restart, a slice gives the APB every cycle of its memories.
 
+A ``gen_valid`` in the same cycle as a ``gen_apply`` waits for the next
+apply. The pending and active values have no reset. The nine samples that a
+rejoin needs are counted at the pins from the first cycle in which
+``frm_restart`` is low. The frame counter realigns at every ``frm_sync``,
+even while ``frm_restart`` is high, and ``bm_valid`` is low from the second
+cycle after ``frm_restart`` rises. A register frozen while the clock was
+stopped can still show ``bm_valid`` in the first cycle after the gate
+reopens, so the top ignores ``bm_valid`` while it holds ``frm_restart``.
+
 A coefficient access on the ``cfg_`` port is a request held until
 ``cfg_done``. Each 64-bit word is written in two halves: the low half (offset
 0) is held in the slice, and the whole word is written when the high half
-(offset 4) arrives, so a fetch never sees half of a new word. ``cfg_ready``
+(offset 4) arrives, so a fetch never sees half of a new word. One held half
+serves both memories of a slice. ``cfg_ready``
 is a register that follows the slice's own synchronized reset, and the top
 issues no request while it is low.
 
