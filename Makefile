@@ -1,0 +1,188 @@
+# tutsan-dbf build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+PLATFORM := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+SIGNOFF_HOME := /opt/signoff
+PYTHON := python3
+
+# Kit views
+STD_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_lef = $(SRAM_DIR)/lef/$(1).lef
+sram_lib = $(SRAM_DIR)/lib/$(1)_$(2).lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# Synthesis settings shared by both levels
+SYNTH_TECH_LEF := $(TECH_LEF)
+SYNTH_WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+EQUIVALENCE_LIBS = $(STD_LIB_typ)
+
+# Content stamps: a stage reruns when the digest of its inputs and settings
+# changes, whatever the files' dates say
+# $(call stamp,INPUT_FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Layout flow
+# $(call run_flow,CONFIG,WORK_HOME,TARGETS,VARIABLES)
+run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) $(4) $(3)
+
+# ----------------------------------------------------------------------------
+# Beam slice
+
+SLICE := $(BUILD)/dbf_slice
+SLICE_FLOW := $(SLICE)/flow
+SLICE_RESULTS = $(SLICE_FLOW)/results/$(PLATFORM)/dbf_slice/base
+SLICE_CONFIG := flow/slice/config.mk
+SLICE_SDC := constraints/dbf_slice.func.sdc
+SLICE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Sources as the sign-off design file lists them
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL ?= $(call design_files,designs/dbf_slice.json)
+
+SLICE_SYNTH_LIBS := $(STD_LIB_slow) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_slow))
+SLICE_SYNTH_LEFS := $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))
+SLICE_FLOW_SCRIPTS := $(SLICE_CONFIG) $(wildcard flow/slice/*.tcl flow/slice/*.py flow/common/*.tcl flow/common/*.py)
+SLICE_FLOW_VARS := SLICE_GEN=$(abspath $(SLICE)/floorplan_gen) SLICE_SDC=$(abspath $(SLICE_SDC))
+
+# Synthesis
+$(SLICE)/synth.sum: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(SLICE)/files.f: $(SLICE)/synth.sum
+	printf '%s\n' $(abspath $(SLICE_RTL)) > $@
+
+$(SLICE)/synth/dbf_slice.v: $(SLICE)/synth.sum $(SLICE)/files.f
+	$(call synthesize,dbf_slice,$(abspath $(SLICE)/files.f),$(abspath $(SLICE_SDC)),$(SLICE)/synth)
+	grep -h "^cells\|^area\|slack" $(SLICE)/synth/results.txt || true
+
+$(SLICE)/synth/dbf_slice.v: SYNTH_LIBS = $(SLICE_SYNTH_LIBS)
+$(SLICE)/synth/dbf_slice.v: SYNTH_LEFS = $(SLICE_SYNTH_LEFS)
+
+.PHONY: synth-slice
+synth-slice: $(SLICE)/synth/dbf_slice.v
+
+# Floorplan: sizes, macros and pins from the synthesized area, then scan
+# flops, tap rows and the grid
+$(SLICE)/floorplan.sum: $(SLICE)/synth/dbf_slice.v FORCE
+	$(call stamp,$(SLICE)/synth/dbf_slice.v $(SLICE)/synth/cells.txt $(SLICE_SDC) $(SLICE_FLOW_SCRIPTS),$(PNR_THREADS))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.sum
+	rm -rf $(SLICE_FLOW) $(SLICE)/floorplan_gen
+	$(PYTHON) flow/slice/floorplan.py --cells $(SLICE)/synth/cells.txt \
+	  --netlist $(SLICE)/synth/dbf_slice.v --config $(SLICE_CONFIG) --out $(SLICE)/floorplan_gen
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth/dbf_slice.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call run_flow,$(SLICE_CONFIG),$(SLICE_FLOW),do-1_synth do-floorplan,$(SLICE_FLOW_VARS))
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE)/floorplan.sdc
+	cp $(SLICE_RESULTS)/2_floorplan.odb $@
+
+.PHONY: floorplan-slice
+floorplan-slice: $(SLICE)/floorplan.odb
+
+# Placement: global placement, scan stitching, repair, detailed placement
+$(SLICE)/place.sum: $(SLICE)/floorplan.odb FORCE
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE)/floorplan.sdc $(SLICE_FLOW_SCRIPTS),$(PNR_THREADS))
+
+$(SLICE)/place.odb: $(SLICE)/place.sum
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/floorplan.odb $(SLICE_RESULTS)/2_floorplan.odb
+	cp $(SLICE)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
+	$(call run_flow,$(SLICE_CONFIG),$(SLICE_FLOW),do-place,$(SLICE_FLOW_VARS))
+	cp $(SLICE_RESULTS)/3_place.odb $@
+	STAGE_DB=$@ SDC_FILE=$(SLICE_SDC) LIB_FILES="$(SLICE_SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/common/report_timing.tcl > $(SLICE)/place_timing.txt 2>&1
+	grep -A1 "^wns\|^tns" $(SLICE)/place_timing.txt
+
+# Products of the placed database: DEF, views, netlist and picture
+$(SLICE)/products.sum: $(SLICE)/place.odb FORCE
+	$(call stamp,$(SLICE)/place.odb $(SLICE_SDC) $(wildcard flow/common/*.tcl),$(PNR_THREADS))
+
+$(SLICE)/placed.def: $(SLICE)/products.sum
+	STAGE_DB=$(SLICE)/place.odb OUT_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $(SLICE)/write_def.log 2>&1
+
+.PHONY: place-slice
+place-slice: $(SLICE)/place.odb $(SLICE)/placed.def
+
+# Views for the top: abstract LEF and one timing view per corner, each in a
+# session of its own, from an SDC without the driving cells
+$(SLICE)/abstract/dbf_slice.sdc: $(SLICE)/products.sum
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(SLICE_SDC) > $@
+
+$(SLICE)/abstract/dbf_slice.lef: $(SLICE)/products.sum
+	mkdir -p $(@D)
+	STAGE_DB=$(SLICE)/place.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(SLICE)/abstract/lef.log 2>&1
+
+$(SLICE)/abstract/dbf_slice_%.lib: $(SLICE)/products.sum $(SLICE)/abstract/dbf_slice.sdc
+	STAGE_DB=$(SLICE)/place.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$(STD_LIB_$*) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$*))" \
+	  VIEW_NAME=dbf_slice_$* OUT_LIB=$@ $(PNR_RUN) flow/common/write_timing_view.tcl > $(SLICE)/abstract/$*.log 2>&1
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE)/abstract/dbf_slice.lef \
+  $(foreach corner,slow typ fast,$(SLICE)/abstract/dbf_slice_$(corner).lib)
+
+# Equivalence of the placed netlist with the RTL, scan held off
+$(SLICE)/place.v: $(SLICE)/products.sum
+	STAGE_DB=$(SLICE)/place.odb OUT_NETLIST=$@ REMOVED_PORTS="scan_out*" \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(SLICE)/write_netlist.log 2>&1
+
+.PHONY: equivalence-slice
+equivalence-slice: EQUIVALENCE_LIBS += $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_typ))
+equivalence-slice: $(SLICE)/place.v
+	$(call prove_equal,$(SLICE)/equivalence,dbf_slice,$(abspath $(SLICE)/files.f),$(SLICE)/place.v,$(SLICE)/synth/stages,clk_bm,scan_en=0 scan_mode=0,scan_out)
+
+# Layout picture
+$(SLICE)/placed.png: $(SLICE)/products.sum $(SLICE)/placed.def
+	STAGE_DEF=$(SLICE)/placed.def OUT_PNG=$@ LEF_FILES="$(TECH_LEF) $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
+
+.PHONY: picture-slice
+picture-slice: $(SLICE)/placed.png
+
+# Checks
+.PHONY: floorplan-check floorplan-check-selftest early-slice
+floorplan-check: $(SLICE)/placed.def
+	$(PYTHON) scripts/check_floorplan.py slice --def $(SLICE)/placed.def --config $(SLICE_CONFIG) \
+	  --lef $(TECH_LEF) $(STD_LEF) $(call sram_lef,$(SLICE_SRAM)) --cells $(SLICE)/synth/cells.txt \
+	  --utilization 53 --orientations N
+
+floorplan-check-selftest:
+	$(PYTHON) scripts/check_floorplan.py selftest
+
+early-slice: $(SLICE)/placed.def
+	signoff run signoff/dbf_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/early_dbf_slice
+
+# ----------------------------------------------------------------------------
+# Top level
+
+-include flow/top/top.mk
+
+.PHONY: all
+all: slice-abstract floorplan-check picture-slice

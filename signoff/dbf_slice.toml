@@ -1,0 +1,43 @@
+include = "signoff/dbf_slice.limits.toml"
+design = "designs/dbf_slice.json"
+
+[files]
+synth = "build/dbf_slice/synth/dbf_slice.v"
+def = "build/dbf_slice/placed.def"
+gds = "build/dbf_slice/final/dbf_slice.gds"
+
+# Each side of the slice boundary gets 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.364]
+output_ns = [0.0, 4.364]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout"
