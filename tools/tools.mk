@@ -50,3 +50,10 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 .PHONY: tool-versions
 tool-versions:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version 2>&1 | head -1; done
+
+# A missing tool fails the build before any stage starts
+.PHONY: tool-check
+tool-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present"
