@@ -56,8 +56,13 @@ address            access  contents
 0x8000 - 0x8FFC    WO      the same coefficient layout, written to all four slices
 =================  ======  ===============================================================
 
-Any other address and a read of the broadcast window end with
-``apb_pslverr`` and change nothing. Writes to read-only bits are ignored.
+Any other address, an address that is not a multiple of four and a read of
+the broadcast window end with ``apb_pslverr`` in the first cycle, without
+reaching ``clk_smp``, and change nothing. Writes to read-only bits are
+ignored. An access that finds ``clk_smp`` in reset waits up to eight cycles,
+so that an access right after the release of ``rst_smp_n`` still completes,
+and otherwise ends with ``apb_pslverr``. A register access takes four wait
+states when ``clk_apb`` is 50 MHz.
 
 CTRL (0x0000), reset value 0
 
@@ -120,8 +125,10 @@ APB coefficient access to a stopped slice      its gate opens for the access, wi
                                                held high; the slice does not rejoin
 APB coefficient access to a slice before its   served in any cycle
 first sync
-APB access while ``clk_smp`` is in reset       ends at once with ``apb_pslverr``; nothing changes
-``rst_smp_n`` during an access                 the access ends with ``apb_pslverr``
+APB access while ``clk_smp`` is in reset       ends with ``apb_pslverr`` after at most eight wait
+                                               states; nothing changes
+``rst_smp_n`` during an access                 ends with ``apb_pslverr`` unless ``clk_smp`` had
+                                               already acknowledged it
 ``rst_apb_n`` during an access                 abandoned; a request already seen in ``clk_smp``
                                                completes there, and the next access waits until the
                                                acknowledge is low
