@@ -1,0 +1,65 @@
+# tutsan_dbf layout settings
+
+export DESIGN_NAME = tutsan_dbf
+export DESIGN_NICKNAME = tutsan_dbf
+export PLATFORM = ihp-sg13g2
+
+export COMMON_DIR = $(abspath $(DESIGN_DIR)/../common)
+DELAY_SRAM = RM_IHPSG13_2P_256x16_c2_bm_bist
+TABLE_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Netlist, constraints and the slice's views, given by the Makefile. The
+# scan controls stay free here, so that repair sees the shift paths too.
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export SCAN_PORTS_FREE = 1
+
+# Corners: setup at slow and hold at fast, the slices by their timing views
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DELAY_SRAM).lef $(SRAM_DIR)/lef/$(TABLE_SRAM).lef $(SLICE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DELAY_SRAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(TABLE_SRAM)_slow_1p08V_125C.lib $(SLICE_LIB_slow)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DELAY_SRAM)_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/$(TABLE_SRAM)_fast_1p32V_m55C.lib $(SLICE_LIB_fast)
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(DELAY_SRAM)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(TABLE_SRAM)_typ_1p20V_25C.lib $(SLICE_LIB_typ)
+
+# Floorplan
+include $(TOP_GEN)/floorplan.mk
+export FLOORPLAN_GEN = $(TOP_GEN)
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/layers.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+# Keep-out round every slice and SRAM, drawn by macro_place.tcl. The kit's
+# 40 um would take a third of the band.
+export MACRO_PLACE_HALO = 10 10
+
+# Scan: two chains in clk_smp, one in clk_lnk and one in clk_apb, on the
+# ports after the slices' eight
+export SCAN_CHAINS = clk_smp 2 clk_lnk 1 clk_apb 1
+export SCAN_PORT_OFFSET = 8
+
+# Placement. Timing drives the placer so that the sample registers stay at
+# their SRAM's read port. The scan_en tree is built after it.
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/post_resize.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree. IHP's fanout limit of 8 binds the leaves. The slices' timing
+# views carry their own insertion delay on clk_bm, and the tree builder
+# delays the top's registers to match it, so the boundary registers land
+# next to the slices' leaves. The skew bound is below what the builder asks
+# for (it warns with CTS-0911), because at 0.2 ns the boundary registers
+# came up to 0.29 ns after the leaves and at 0.1 ns within 0.13 ns.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing, signals on Metal2 to Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+"""Top-level outline and macro slots from the slice's size and the top's cell area."""
+
+import argparse
+import math
+import os
+import re
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_X = 0.48
+TRACK_Y = 0.42
+
+DELAY_SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+TABLE_SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+SLICE = "dbf_slice"
+
+# Core inside the die, on the site and row grid
+MARGIN_X = 21 * SITE_WIDTH
+MARGIN_Y = 3 * ROW_HEIGHT
+
+# Channel between the two slices of a pair, at most 30 um
+CHANNEL = 62 * SITE_WIDTH
+
+# Room between a slice's spine edge and the SRAM row that it faces
+SLICE_TO_SRAM = 3 * ROW_HEIGHT
+
+# Between the two SRAMs of a pair (no pins face each other there), and the
+# least gap under the slice channel that carries the slice buses into the
+# logic band. The slices' own width usually sets the gap.
+SRAM_SPACING = 7 * SITE_WIDTH
+ROW_GAP_MIN = 390.0
+
+# Strip above the north slices for the APB pins at the channel mouth
+APB_MARGIN = 6 * ROW_HEIGHT
+
+# Synthesized cells over the free area of the spine. Scan flops, the tree
+# and repair add some 25 to 35% later.
+START_UTILIZATION = 0.45
+
+# Least logic above and below the table SRAM
+TABLE_CLEARANCE = 60.0
+
+# West and east pins one every four tracks on Metal3, APB pins two tracks
+# apart on alternating Metal2 and Metal4
+SIDE_PIN_STEP = 4 * TRACK_Y
+TOP_PIN_STEP = 2 * TRACK_X
+
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
+    return round(steps * grid, 3)
+
+
+def read_sizes(lef_paths):
+    """SIZE of every MACRO in the given LEF files."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as lef:
+            text = lef.read()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_lowest_pin(lef_path, name):
+    """Lowest x of the signal pins on the macro's bottom edge."""
+    with open(lef_path) as lef:
+        text = lef.read()
+    body = re.search(rf"^MACRO {name}\b(.*?)^END {name}", text, re.S | re.M).group(1)
+    xs = [float(x) for x in re.findall(r"USE SIGNAL ;\s+PORT\s+LAYER \w+ ;\s+RECT\s+([\d.]+) 0 ", body)]
+    if not xs:
+        raise SystemExit(f"{lef_path}: no pins of {name} on its bottom edge")
+    return min(xs)
+
+
+def read_halo(config_path):
+    """Macro keep-out in um, from the layout settings."""
+    with open(config_path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+MACRO_PLACE_HALO\s*=\s*([\d.]+)", line)
+            if match:
+                return float(match.group(1))
+    raise SystemExit(f"{config_path}: no MACRO_PLACE_HALO")
+
+
+def read_instances(netlist_path):
+    """Master of every instance in a flat structural netlist."""
+    masters = []
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                masters.append(match.group(1))
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="synthesized top netlist")
+    parser.add_argument("--slice-lef", required=True, help="abstract of the hardened slice")
+    parser.add_argument("--cell-lef", required=True, help="standard cell LEF")
+    parser.add_argument("--sram-lef", required=True, nargs="+", help="LEF of each spine SRAM")
+    parser.add_argument("--config", required=True, help="layout settings (config.mk)")
+    parser.add_argument("--out", required=True, help="folder for the generated files")
+    args = parser.parse_args()
+
+    halo = read_halo(args.config)
+    sizes = read_sizes([args.slice_lef, args.cell_lef] + args.sram_lef)
+    slice_width, slice_height = sizes[SLICE]
+    sram_width, sram_height = sizes[DELAY_SRAM]
+    table_width, table_height = sizes[TABLE_SRAM]
+
+    masters = read_instances(args.netlist)
+    counts = {name: masters.count(name) for name in (SLICE, DELAY_SRAM, TABLE_SRAM)}
+    if counts != {SLICE: 4, DELAY_SRAM: 8, TABLE_SRAM: 1}:
+        raise SystemExit(f"{args.netlist}: unexpected macro counts {counts}")
+    unknown = sorted({name for name in masters if name not in sizes})
+    if unknown:
+        raise SystemExit(f"{args.netlist}: no LEF size for {', '.join(unknown)}")
+    cell_area = sum(sizes[name][0] * sizes[name][1] for name in masters
+                    if name not in (SLICE, DELAY_SRAM, TABLE_SRAM))
+
+    # Width: two slices and their channel, or two SRAM pairs and the row
+    # gap, whichever is wider
+    core_width = snap(max(2 * slice_width + CHANNEL,
+                          4 * sram_width + 2 * SRAM_SPACING + ROW_GAP_MIN), SITE_WIDTH, up=True)
+    core_x = round(MARGIN_X, 3)
+    core_right = round(core_x + core_width, 3)
+    centre_x = snap(core_x + core_width / 2, SITE_WIDTH)
+
+    # SRAM pairs against the core's side edges
+    sram_columns = [core_x,
+                    snap(core_x + sram_width + SRAM_SPACING, SITE_WIDTH, up=True),
+                    snap(core_right - 2 * sram_width - SRAM_SPACING, SITE_WIDTH),
+                    snap(core_right - sram_width, SITE_WIDTH)]
+    row_gap = round(sram_columns[2] - sram_columns[1] - sram_width, 3)
+
+    # Logic band between the SRAM rows, tall enough for the cells at the
+    # starting utilization. The row gaps and the strips between slices and
+    # SRAMs over them are free area too, the table SRAM and its halo are not.
+    needed = cell_area / START_UTILIZATION
+    gap_area = 2 * row_gap * (sram_height + SLICE_TO_SRAM)
+    table_area = (table_width + 2 * halo) * (table_height + 2 * halo)
+    band = (needed - gap_area + table_area) / core_width
+    band = snap(max(band, table_height + 2 * TABLE_CLEARANCE), ROW_HEIGHT, up=True)
+
+    # Rows from the bottom: south slices, south SRAM row, band, north SRAM
+    # row, north slices, APB strip
+    core_y = round(MARGIN_Y, 3)
+    south_slice_y = core_y
+    south_sram_y = round(south_slice_y + snap(slice_height + SLICE_TO_SRAM, ROW_HEIGHT, up=True), 3)
+    band_bottom = round(south_sram_y + snap(sram_height, ROW_HEIGHT, up=True), 3)
+    band_top = round(band_bottom + band, 3)
+    north_sram_y = band_top
+    north_slice_y = round(north_sram_y + snap(sram_height + SLICE_TO_SRAM, ROW_HEIGHT, up=True), 3)
+    core_top = round(north_slice_y + snap(slice_height + APB_MARGIN, ROW_HEIGHT, up=True), 3)
+    die_width = round(core_right + MARGIN_X, 3)
+    die_height = round(core_top + MARGIN_Y, 3)
+
+    west_slice_x = snap(centre_x - CHANNEL / 2 - slice_width, SITE_WIDTH)
+    east_slice_x = snap(centre_x + CHANNEL / 2, SITE_WIDTH, up=True)
+    channel = round(east_slice_x - west_slice_x - slice_width, 3)
+    if channel > 30.0:
+        raise SystemExit(f"channel of {channel} um between slices")
+
+    # Every slice pin must lie over the row gap, so that the slice buses
+    # drop straight into the band
+    pin_low = read_lowest_pin(args.slice_lef, SLICE)
+    gap_low = sram_columns[1] + sram_width
+    gap_high = sram_columns[2]
+    if west_slice_x + pin_low < gap_low or east_slice_x + slice_width - pin_low > gap_high:
+        raise SystemExit(f"slice pins reach past the row gap ({gap_low} to {gap_high} um)")
+
+    # The slices span the core, as the grid can't reach rails in strips
+    # beside them. Narrower slices need a narrower row gap or SRAM row.
+    if west_slice_x > core_x:
+        raise SystemExit(f"slices narrower than the SRAM rows by {round(2 * (west_slice_x - core_x), 3)} um")
+
+    table_x = snap(centre_x + (core_right - centre_x - table_width) / 2, SITE_WIDTH)
+    table_y = round(band_bottom + snap((band - table_height) / 2, ROW_HEIGHT), 3)
+
+    spine_height = round(north_slice_y - south_sram_y, 3)
+    free_area = core_width * band - table_area + gap_area
+    utilization = cell_area / free_area
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "floorplan.mk"), "w") as make:
+        make.write(f"export DIE_AREA = 0 0 {die_width} {die_height}\n")
+        make.write(f"export CORE_AREA = {core_x} {core_y} {core_right} {core_top}\n")
+
+    # Slices: u_slice0 north-west, 1 north-east, 2 south-west, 3 south-east,
+    # each turned so that its pin edge faces the spine and its clock pin the
+    # die centre. Delay SRAMs: elements 0 to 3 in the north row, 4 to 7 in
+    # the south row, west to east.
+    slice_slots = [
+        (west_slice_x, north_slice_y, "R0"),
+        (east_slice_x, north_slice_y, "MY"),
+        (west_slice_x, south_slice_y, "MX"),
+        (east_slice_x, south_slice_y, "R180"),
+    ]
+    delay_slots = [(x, north_sram_y, "R0") for x in sram_columns] + \
+                  [(x, south_sram_y, "MX") for x in sram_columns]
+
+    def slots(entries):
+        return " ".join(f"{{{x} {y} {orientation}}}" for x, y, orientation in entries)
+
+    with open(os.path.join(args.out, "geometry.tcl"), "w") as tcl:
+        tcl.write(f"# cell area {cell_area:.0f} um2 at {100 * utilization:.1f}% of the spine's free area; "
+                  f"die {die_width} x {die_height} um, spine {core_width} x {spine_height} um, "
+                  f"band {band} um, row gap {row_gap} um, channel {channel} um\n")
+        tcl.write(f"set slice_master {SLICE}\n")
+        tcl.write(f"set slice_slots {{{slots(slice_slots)}}}\n")
+        tcl.write(f"set delay_master {DELAY_SRAM}\n")
+        tcl.write(f"set delay_slots {{{slots(delay_slots)}}}\n")
+        tcl.write(f"set table_master {TABLE_SRAM}\n")
+        tcl.write(f"set table_slot {{{table_x} {table_y} R0}}\n")
+        channel_x = round(west_slice_x + slice_width, 3)
+        tcl.write(f"set channel_boxes {{{{{channel_x} {north_slice_y} {east_slice_x} {core_top}}} "
+                  f"{{{channel_x} {south_slice_y} {east_slice_x} {round(south_slice_y + slice_height, 3)}}}}}\n")
+        tcl.write(f"set band_box {{{core_x} {band_bottom} {core_right} {band_top}}}\n")
+        tcl.write(f"set centre_x {centre_x}\n")
+        tcl.write(f"set side_pin_step {round(SIDE_PIN_STEP, 3)}\n")
+        tcl.write(f"set top_pin_step {round(TOP_PIN_STEP, 3)}\n")
+
+    print(f"cell area {cell_area:.0f} um2, die {die_width} x {die_height} um, "
+          f"spine {core_width} x {spine_height} um (band {band} um, row gap {row_gap} um), "
+          f"channel {channel} um, spine utilization {100 * utilization:.1f}%")
+
+
+if __name__ == "__main__":
+    main()
