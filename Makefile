@@ -128,6 +128,19 @@ $(SLICE)/placed.def: $(SLICE)/products.sum
 
 .PHONY: place-slice
 place-slice: $(SLICE)/place.odb $(SLICE)/placed.def
+	STAGE_DB=$(SLICE)/place.odb SDC_FILE=$(SLICE_SDC) LIB_FILES="$(SLICE_SYNTH_LIBS)" \
+	  $(PNR_RUN) flow/common/check_placed.tcl > $(SLICE)/check_placed.log 2>&1 || \
+	  { grep "^FAIL" $(SLICE)/check_placed.log; exit 1; }
+	tail -1 $(SLICE)/check_placed.log
+
+# The placed checks must fail on a constraint that matches nothing
+.PHONY: placed-check-selftest
+placed-check-selftest: $(SLICE)/place.odb
+	{ cat $(SLICE_SDC); echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(SLICE)/planted.sdc
+	if STAGE_DB=$(SLICE)/place.odb SDC_FILE=$(SLICE)/planted.sdc LIB_FILES="$(SLICE_SYNTH_LIBS)" \
+	  $(PNR_RUN) flow/common/check_placed.tcl > $(SLICE)/check_planted.log 2>&1; then \
+	  echo "placed checks passed a planted fault"; exit 1; fi
+	grep "^FAIL" $(SLICE)/check_planted.log
 
 # Views for the top: abstract LEF and one timing view per corner, each in a
 # session of its own, from an SDC without the driving cells
