@@ -109,8 +109,10 @@ Where requests meet
 ============================================  ========================================================
 case                                          outcome
 ============================================  ========================================================
-APB access to the table during rounds          served in one of the four APB slots of the round
-                                               (cycles 32 to 35); it waits at most one round
+APB access to the table during rounds          served in one of the four APB cycles of the round
+                                               (round cycles 1, 2, 11 and 28, counted from the
+                                               sync sample at the ports); it waits at most 16
+                                               cycles
 APB access to the table before the first       served in the next cycle; the table is given to the
 sync, or with no round running                 APB whenever no round runs
 APB write to the active bank during rounds     the round reads the row either before or after the

@@ -153,7 +153,9 @@ samples), a phase ``PR`` (16 bits, units of 2^-16 turn) and a magnitude
 ``MR`` (16 bits, 8.8). After reset ``DR = 2.0``, ``PR = 0`` and ``MR = 0``.
 Once the first sync has been seen, the generator runs a round every 36 cycles
 whatever the beam enables and ``TRACK_EN``, and in slot ``s = 8b + e`` of the
-round it updates element-beam ``(e, b)`` from its row in the active bank:
+round it updates element-beam ``(e, b)`` from its row in the active bank. The
+four other cycles of the round (1, 2, 11 and 28) serve APB accesses to the
+table, spread so that none waits more than 16 cycles:
 
 * In a load round: ``DR = clamp(DSTART * 256)``, ``PR = PSTART * 64``,
   ``MR = MSTART * 256``.

@@ -22,7 +22,7 @@ TAIL_SAMPLES = 17
 # reference sample
 LANDINGS = range(-4, 21)
 SYNC_MARGIN = 24
-WRITE_SPACING = 6
+WRITE_SPACING = 12
 
 
 def row_address(row):
@@ -280,8 +280,11 @@ def steps():
     case.setup_write(model.CTRL_ADDRESS, ctrl(bank=0))
 
     case.write(case.sync(21) + 2, model.CTRL_ADDRESS, ctrl(bank=1))
+    # Start values beyond both ends, for beams 0 (low end) and 3 (high end)
     sample = case.sync(22) + 4
     for slot, track_row in enumerate(segment(past_end)):
+        if 8 <= slot < 24:
+            continue
         case.write_row(sample, slot, track_row, anywhere=True)
         sample += 2 * WRITE_SPACING
     case.write(case.sync(38) + 2, model.CTRL_ADDRESS, ctrl(bank=0))
@@ -311,7 +314,7 @@ def check_fraction_coverage(case, result):
 
 def swap():
     case = Case("swap", "shadow-bank writes during traffic and two bank swaps",
-                period=45, outputs=1000, seed=3)
+                period=45, outputs=1500, seed=3)
     first = random_rows(case.rng, 24, 56)
 
     # New start values, same steps: the swap then moves only the starting point
@@ -326,21 +329,29 @@ def swap():
     setup_bank(case, 1, first)
     case.setup_write(model.CTRL_ADDRESS, ctrl(bank=0))
 
+    def next_sync_after(sample):
+        index = 0
+        while case.sync(index) < sample + WRITE_SPACING + SYNC_MARGIN:
+            index += 1
+        return index
+
     sample = case.sync(1) + 5
     for slot in case.rng.permutation(32):
         case.write_row(sample, 32 + int(slot), second[slot], anywhere=True)
         sample += 2 * WRITE_SPACING + int(case.rng.integers(0, 3))
     case.read(sample, row_address(32 + 9))
     case.read(sample + WRITE_SPACING, row_address(32 + 9) + 4)
-    case.write(case.sync(11) + 3, model.CTRL_ADDRESS, ctrl(bank=1))
+    first_swap = next_sync_after(sample + WRITE_SPACING)
+    case.write(case.sync(first_swap) + 3, model.CTRL_ADDRESS, ctrl(bank=1))
 
-    sample = case.sync(12) + 5
+    sample = case.sync(first_swap + 1) + 5
     for slot in case.rng.permutation(32):
         case.write_row(sample, int(slot), third[slot], anywhere=True)
         sample += 2 * WRITE_SPACING + int(case.rng.integers(0, 3))
     case.read(sample, row_address(30) + 4)
-    case.write(case.sync(22) + 3, model.CTRL_ADDRESS, ctrl(bank=0))
-    case.read(case.sync(23) + 3, model.CTRL_ADDRESS)
+    second_swap = next_sync_after(sample)
+    case.write(case.sync(second_swap) + 3, model.CTRL_ADDRESS, ctrl(bank=0))
+    case.read(case.sync(second_swap + 1) + 3, model.CTRL_ADDRESS)
 
     case.make_samples([first[element].dstart / 256 for element in range(model.ELEMENTS)])
     return case

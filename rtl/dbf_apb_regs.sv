@@ -82,7 +82,6 @@ module dbf_apb_regs (
   logic       ready_apb;
   logic [2:0] grace;
 
-  logic        setup_phase;
   logic        decode_register;
   logic        decode_table;
   logic        decode_coef;
@@ -123,7 +122,6 @@ module dbf_apb_regs (
   logic [31:0] coef_data;
 
   // Address decode in clk_apb
-  assign setup_phase = apb_psel & ~apb_penable;
   assign decode_register = (apb_paddr[15:4] == 12'h000) & (apb_paddr[3:2] != 2'b11);
   assign decode_table = apb_paddr[15:9] == 7'b0001_000;
   assign decode_coef = apb_paddr[15:14] == 2'b01;
@@ -135,7 +133,7 @@ module dbf_apb_regs (
   // These have no reset, so an APB reset cannot change them while clk_smp
   // may still be capturing them.
   always_ff @(posedge clk_apb) begin
-    if (apb_state == APB_IDLE && setup_phase) begin
+    if (apb_state == APB_IDLE && apb_psel) begin
       held_addr <= apb_paddr[15:2];
       held_write <= apb_pwrite;
       held_wdata <= apb_pwdata;
@@ -153,9 +151,11 @@ module dbf_apb_regs (
       apb_prdata <= '0;
     end else begin
       case (apb_state)
+        // An access whose setup cycle fell while the slave was still held in
+        // reset is taken up in its access phase
         APB_IDLE: begin
           grace <= '0;
-          if (setup_phase) begin
+          if (apb_psel) begin
             if (address_valid) begin
               apb_state <= APB_WAIT;
             end else begin
