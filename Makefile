@@ -199,3 +199,18 @@ early-slice: $(SLICE)/placed.def
 
 .PHONY: all
 all: slice-abstract floorplan-check picture-slice
+
+# ----------------------------------------------------------------------------
+# Continuous integration: model tests, the bench on the RTL, the slice through
+# placement with its checks and equivalence, and both levels' early sign-off
+
+.PHONY: cases ci
+cases:
+	$(PYTHON) model/design_filter.py
+	$(PYTHON) model/gen_cases.py
+
+ci:
+	$(PYTHON) -m pytest -q model/test_model.py
+	signoff run signoff/tutsan_dbf.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf
+	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
+	$(MAKE) place-top early-top

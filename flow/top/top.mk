@@ -35,15 +35,31 @@ TOP_FLOW_VARS := TOP_GEN=$(abspath $(TOP)/floorplan_gen) TOP_SDC=$(abspath $(TOP
 
 # Synthesis
 $(TOP)/synth.sum: $(SLICE_LEF) $(call slice_lib,slow) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_LEF) $(call slice_lib,slow) tools/synth.tcl tools/tools.mk,$(call top_libs,slow) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_LEF) $(call slice_lib,slow) tools/synth.tcl tools/tools.mk,$(call top_libs,slow) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOP_CLOCK_GATE_CELL))
 
 $(TOP)/files.f: $(TOP)/synth.sum
 	printf '%s\n' $(abspath $(TOP_RTL)) > $@
 
-$(TOP)/synth/tutsan_dbf.v: $(TOP)/synth.sum $(TOP)/files.f
-	$(call synthesize,tutsan_dbf,$(abspath $(TOP)/files.f),$(abspath $(TOP_SDC)),$(TOP)/synth)
+# Synthesis times the reset inputs as plain inputs of their clocks. The
+# bounded reset paths of the sign-off constraints reach the enables through
+# the synchronizers and hide them from clock-gate inference. It also aims
+# clk_smp at 6.2 ns: at 7.27 ns it builds the generator's 24-bit delay adder
+# as a ripple chain that placement cannot recover.
+$(TOP)/synthesis.sdc: $(TOP)/synth.sum
+	sed -e '/^set_max_delay .*-from \[get_ports .*rst/d' -e '/^set_false_path -hold -from \[get_ports .*rst/d' \
+	  -e 's/^set smp_period 7.2727$$/set smp_period 6.2/' $(TOP_SDC) > $@
+	echo 'set_input_delay 0 -clock clk_smp [get_ports {rst_smp_n rst_lnk_n scan_rst_n}]' >> $@
+	echo 'set_input_delay 0 -clock clk_apb [get_ports rst_apb_n]' >> $@
+
+$(TOP)/synth/tutsan_dbf.v: $(TOP)/synth.sum $(TOP)/files.f $(TOP)/synthesis.sdc
+	$(call synthesize,tutsan_dbf,$(abspath $(TOP)/files.f),$(abspath $(TOP)/synthesis.sdc),$(TOP)/synth)
 	grep -h "^cells\|^area\|slack" $(TOP)/synth/results.txt || true
 
+# Enabled registers get inferred clock gates, so that with every beam stopped
+# only the input, the delay-memory writes, the frame counter and the
+# generator toggle
+TOP_CLOCK_GATE_CELL := sg13g2_slgcp_1
+$(TOP)/synth/tutsan_dbf.v: SYNTH_CLOCK_GATE_CELL = $(TOP_CLOCK_GATE_CELL)
 $(TOP)/synth/tutsan_dbf.v: SYNTH_LIBS = $(call top_libs,slow)
 $(TOP)/synth/tutsan_dbf.v: SYNTH_LEFS = $(TOP_SYNTH_LEFS)
 
