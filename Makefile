@@ -192,6 +192,9 @@ floorplan-check-selftest:
 early-slice: $(SLICE)/placed.def
 	signoff run signoff/dbf_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/early_dbf_slice
 
+# Clock tree, routing, GDS and routed views of the slice
+-include flow/slice/backend.mk
+
 # ----------------------------------------------------------------------------
 # Top level
 
