@@ -90,7 +90,7 @@ def read_instances(netlist_path):
     masters = []
     with open(netlist_path) as netlist:
         for line in netlist:
-            match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
+            match = re.match(r"\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
                 masters.append(match.group(1))
     return masters

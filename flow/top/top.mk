@@ -107,6 +107,15 @@ place-top: $(TOP)/place.odb $(TOP)/placed.def
 early-top: $(TOP)/placed.def
 	signoff run signoff/tutsan_dbf.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/early_tutsan_dbf
 
+# Floorplan check of the placed top. The check counts the row SRAMs'
+# keep-outs as taken, where the generator counts them as free, so it reads
+# the spine about 1.5 points fuller than the generator's target.
+.PHONY: floorplan-check-top
+floorplan-check-top: $(TOP)/placed.def
+	$(PYTHON) scripts/check_floorplan.py top --def $(TOP)/placed.def --config $(TOP_CONFIG) \
+	  --lef $(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) --cells $(TOP)/synth/cells.txt \
+	  --generator flow/top/floorplan.py --tolerance 2
+
 # Layout picture
 $(TOP)/placed.png: $(TOP)/placed.def
 	STAGE_DEF=$< OUT_PNG=$@ LEF_FILES="$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF)" \
