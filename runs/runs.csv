@@ -1,0 +1,3 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+slice_place_1,2026-12-20,dbf_slice,placement,0.000,0.000,-0.481,,,442282,28870,23b1c40
+top_place_1,2026-12-20,tutsan_dbf,placement,0.000,0.000,-0.689,,,441168,19784,dc0034f
