@@ -63,6 +63,7 @@
   "bench": {
     "top": "tb_tutsan_dbf",
     "files": [
+      "tb/tb_apb_master.sv",
       "tb/tb_tutsan_dbf.sv"
     ],
     "inc": [],

@@ -41,6 +41,7 @@
       "rtl/dbf_link_out.sv",
       "rtl/dbf_out_merge.sv",
       "rtl/tutsan_dbf.sv",
+      "tb/tb_apb_master.sv",
       "tb/tb_tutsan_dbf.sv"
     ],
     "inc": [],
