@@ -241,8 +241,26 @@ The word for output ``k`` of beam ``b`` is written into the FIFO in cycle
 ``6k + L + b``, counted from the cycle in which the sync sample is at the
 ``elm_`` ports. ``L`` is fixed, so the latency from the element ports to the
 FIFO write is ``4 (D + 2) + L + b`` cycles. The requirement is
-``L + b <= 24`` for every beam. The measured value is in the latency table
-below.
+``L + b <= 24`` for every beam. Cycles are counted so that the word is
+written at the clock edge that ends cycle ``6k + L + b``.
+
+===============================================  ============================
+stage                                            cycles
+===============================================  ============================
+input register, delay-memory write                2
+wait for the beam's read slot                     0 to 3 (``b``)
+read into the beam register, slice input          2
+register
+slice: fetch, six-tap MAC, rotation, sum          13 (``BM_DELAY``)
+merge register                                    1
+odd reference sample after ``6k``                 2
+**L**                                             **20**
+===============================================  ============================
+
+So the worst beam is written 23 cycles beyond the programmed delay and the
+group delay. The link side adds three to four ``clk_lnk`` cycles from the
+FIFO write to the edge that first samples the word on ``lnk_valid``, when
+the FIFO is empty.
 
 Stopping and restarting a beam
 ------------------------------

@@ -3,7 +3,7 @@ design = "designs/dbf_slice.json"
 
 [files]
 synth = "build/dbf_slice/synth/dbf_slice.v"
-def = "build/dbf_slice/placed.def"
+def = "build/dbf_slice/final/dbf_slice.def"
 gds = "build/dbf_slice/final/dbf_slice.gds"
 
 # Each side of the slice boundary gets 40% of the period

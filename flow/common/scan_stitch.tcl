@@ -108,10 +108,25 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       utl::error FLW 932 "scan_in or scan_out\[$chain_index\] is missing"
     }
     set source [$in_port getNet]
+    set port_buffer ""
     foreach load [$source getITerms] {
       if {[string match sg13g2_buf_* [[$load getInst] getMaster] getName]]} {
-        set source [[[$load getInst] findITerm X] getNet]
+        set port_buffer [$load getInst]
+        set source [[$port_buffer findITerm X] getNet]
       }
+    }
+
+    # Port buffering ran before the chains existed, so an unused scan input
+    # has no buffer yet, and the port would drive a flop far away directly
+    if {$port_buffer eq ""} {
+      set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain_index"]
+      set buffered [odb::dbNet_create $block "scan_in_buffer_${chain_index}_net"]
+      [$port_buffer findITerm A] connect $source
+      [$port_buffer findITerm X] connect $buffered
+      set port_box [[lindex [$in_port getBPins] 0] getBBox]
+      $port_buffer setLocation [$port_box xMin] [$port_box yMin]
+      $port_buffer setPlacementStatus PLACED
+      set source $buffered
     }
 
     # Flop to flop
@@ -165,7 +180,7 @@ while {[llength $loads] > 8} {
     set group [lrange $loads $start [expr {$start + 7}]]
     set name "scan_en_tree_${level}_[expr {$start / 8}]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     set x 0
     set y 0
     foreach load $group {
@@ -187,7 +202,7 @@ while {[llength $loads] > 8} {
 # Root buffer beside the port, so the port itself drives one short net
 set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_en_tree_root]
-set net [odb::dbNet_create $block scan_en_tree_root]
+set net [odb::dbNet_create $block scan_en_tree_root_net]
 foreach load $loads {
   $load disconnect
   $load connect $net

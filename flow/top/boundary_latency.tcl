@@ -12,13 +12,10 @@ estimate_parasitics -placement
 
 set limit 0.15
 
-# The slice's internal latency is the max_clock_tree_path of its view
-set view [open $::env(SLICE_LIB)]
-set text [read $view]
-close $view
-if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([-\d.]+)} $text -> internal]} {
-  utl::error FLW 961 "$::env(SLICE_LIB) gives no max_clock_tree_path"
-}
+# The slices' leaves are as late as the max_clock_tree_path of their view
+# at the slew on their clock pin
+source [file join [file dirname [info script]] slice_latency.tcl]
+::read_slice_latency $::env(SLICE_LIB)
 
 # Late arrival of the rising clock edge at a pin
 proc rise_arrival {pin} {
@@ -32,7 +29,8 @@ proc rise_arrival {pin} {
 set worst 0.0
 foreach beam {0 1 2 3} {
   set slice u_slice$beam
-  set leaf [expr {[rise_arrival [get_pins $slice/clk_bm]] + $internal}]
+  set clock_pin [get_pins $slice/clk_bm]
+  set leaf [expr {[rise_arrival $clock_pin] + [::slice_latency max [get_property $clock_pin slew_max]]}]
 
   # Registers that launch into the slice and those that capture from it
   set clock_pins {}

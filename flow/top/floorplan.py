@@ -69,7 +69,7 @@ def read_lowest_pin(lef_path, name):
     with open(lef_path) as lef:
         text = lef.read()
     body = re.search(rf"^MACRO {name}\b(.*?)^END {name}", text, re.S | re.M).group(1)
-    xs = [float(x) for x in re.findall(r"USE SIGNAL ;\s+PORT\s+LAYER \w+ ;\s+RECT\s+([\d.]+) 0 ", body)]
+    xs = [float(x) for x in re.findall(r"USE SIGNAL ;(?:\s+ANTENNA[^;]*;)*\s+PORT\s+LAYER \w+ ;\s+RECT\s+([\d.]+) 0 ", body)]
     if not xs:
         raise SystemExit(f"{lef_path}: no pins of {name} on its bottom edge")
     return min(xs)

@@ -123,3 +123,6 @@ $(TOP)/placed.png: $(TOP)/placed.def
 
 .PHONY: picture-top
 picture-top: $(TOP)/placed.png
+
+# Clock trees, routing, GDS and sign-off of the top
+-include flow/top/backend.mk
