@@ -200,6 +200,10 @@ early-slice: $(SLICE)/placed.def
 
 -include flow/top/top.mk
 
+# Scan shift through every chain, and the four-state runs
+include flow/common/scan.mk
+include scripts/verify.mk
+
 .PHONY: all
 all: slice-abstract floorplan-check picture-slice
 

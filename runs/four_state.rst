@@ -1,0 +1,134 @@
+Four-state runs
+===============
+
+Two runs of our own go beyond the sign-off bench and are simulated in four
+states, with every register starting at X and no two-state start. They are
+``make four-state-stops`` and ``make four-state-reset`` (``scripts/verify.mk``).
+The kit's cell and SRAM models are taken at run time from the sign-off design
+check (``signoff run signoff/tutsan_dbf.toml --only design``) and copied into
+``build/four_state``.
+
+Stop and restart
+----------------
+
+The top-level testbench's ``+test=stops`` run stops and restarts each slice,
+the link clock and the APB clock at random phases while the workload case
+streams. It checks every link word bit-exact against the reference model,
+matches each word to the write window of its output with L = 20 (so a
+restart that moved the latency would leave a word outside every window), and
+checks that each slice sends again within two sync periods.
+
+For this run a pulse monitor (``tb/tb_gate_monitor.sv``) is bound to every
+``dbf_clk_gate``, that is to the four stop gates in ``u_clk_ctrl``. It
+measures each high and each low phase of ``clk_bm0`` to ``clk_bm3`` at the
+gate output against the ``clk_smp`` period and fails any phase under 45%. A
+low phase longer than 1.25 periods counts as a closed gate and has no upper
+bound, and the high pulses on either side of it are reported as the closing
+and opening pulses. An X on a gated clock fails once the clock has been known
+for two periods. Each gate must close at least 20 times. The sign-off bench
+does not include the monitor, because it must not reach inside the design.
+
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+seed   restarts by     link    APB     rejoin    narrowest   closings  words    bench
+       slice           stops   stops   (sync     pulse       per gate  checked
+                                       periods)  (period)
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+1      24 24 22 22     24      24      1.65      0.500       1047      992      BENCH PASS
+2      24 24 24 22     24      24      1.52      0.500       1047      1020     BENCH PASS
+4      24 24 24 24     24      24      1.53      0.500       1049      1108     BENCH PASS
+5      24 24 22 23     24      24      1.53      0.500       1047      1116     BENCH PASS
+6      24 24 24 24     24      24      1.54      0.500       1049      1204     BENCH PASS
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+
+Words checked are those received up to the last listed output, with no
+mismatch in any run. Most closings fall in the set-up, where every broadcast
+coefficient write opens all four gates for its access, and about 24 per gate
+come from the stops themselves. Every gated pulse is exactly half a period,
+because the gate enable only changes on a clock edge and the latch holds it
+through the high phase.
+
+Seeds 3 and 7 fail, and 18 of the seeds 1 to 20 pass. Both failures come
+from the testbench, not the design.
+
+* In seed 3 a CTRL write that stopped beam 1 ended OKAY 95 ns before the
+  register changed, and two more words of beam 1 were counted as written
+  after the stop. The APB master counts a transfer as begun when it is asked
+  for, so a transfer asked for within 2 ns after the previous one ends keeps
+  the bus from being released. ``apb_psel`` and ``apb_penable`` then stay
+  high with the old address and data for a whole cycle. The slave takes this
+  as a new setup and repeats the old write, and every later transfer ends on
+  the acknowledge of the one before it. Seed 7 shows the same fault as a
+  coefficient read that returns the wrong word, and the second fault below
+  as well.
+* With the master's count moved behind its wait for the clock edge (in a
+  scratch copy), seed 3 passes. Seed 7 then stops on a second fault, where
+  beam 3 is enabled so near the end of the stimulus that it cannot rejoin
+  before the run ends. The slice stopper keeps a margin of two sync periods
+  plus 20 samples, but a long stop alone can last 100 samples.
+
+==========================  ===============  =======================
+seed                        master as is     master count moved
+==========================  ===============  =======================
+3                           BENCH FAIL (2)   BENCH PASS
+7                           BENCH FAIL (2)   BENCH FAIL (1), rejoin
+                                             past the end
+1, 2                        BENCH PASS       BENCH PASS
+==========================  ===============  =======================
+
+Seeds 3 and 7 can go back into ``FOUR_STATE_SEEDS`` once both are mended.
+
+The monitor was seen to fail on two bad copies of ``dbf_clk_gate``, given to
+the same target through ``VERIFY_RTL`` and kept outside the repository. The
+bench itself passed both, because zero-delay simulation hides the runt
+pulses from the logic.
+
+=======================================  ==========  ==========  =============
+gate copy                                narrowest   bench       monitor
+=======================================  ==========  ==========  =============
+AND gate, no latch, enable 1.5 ns late   0.206       BENCH PASS  GATE FAIL
+AND gate, no latch                       0.000       BENCH PASS  GATE FAIL
+=======================================  ==========  ==========  =============
+
+With the late enable, a closing leaves a 1.5 ns high pulse and an opening a
+2.136 ns one. With the plain AND, every closing leaves a zero-width pulse,
+because the enable falls in the same time step as the clock rises::
+
+    high pulse of 1.500 ns at 297.408 ns, 0.206 of the 7.273 ns period
+    high pulse of 0.000 ns at 295.908 ns, 0.000 of the 7.273 ns period
+
+Reset from X
+------------
+
+``tb/tb_reset_known.sv`` runs the three clocks at their nominal periods with
+every other input at 0, scan inputs included. It holds ``rst_smp_n`` for 40
+cycles, ``rst_lnk_n`` for 50 and ``rst_apb_n`` for 25, releases each at a
+falling edge of its own clock, and then runs 1,000 ``clk_smp`` cycles. Every
+output must be 0 or 1 within 4 cycles of its own domain's release and stay so
+to the end.
+
+==========================================  ==========  ====================================
+outputs                                     domain      known from
+==========================================  ==========  ====================================
+lnk_valid, lnk_tag, lnk_data                clk_lnk     0 ns, 49.9 cycles before release
+apb_pready, apb_pslverr, apb_prdata         clk_apb     4.7 ns, 24.5 cycles before release
+scan_out                                    clk_smp     0 ns, 39.7 cycles before release
+==========================================  ==========  ====================================
+
+The run ends ``RESET PASS``. The APB outputs wait for the first clock edge
+because ``rst_apb_n`` is low from time 0 and has no falling edge to start
+the asynchronous reset. A copy of ``dbf_link_out`` whose ``lnk_data``
+register has no reset ended ``RESET FAIL``::
+
+    lnk_data is unknown at 430.900 ns, 4.0 cycles after its release
+    lnk_data never known
+
+Not covered
+-----------
+
+Both runs are RTL at zero delay with an ideal latch model, so they show that
+the gate enables are timed right, not that the placed gate cells make no
+glitch. ``scan_mode`` never changes in either run, so the gates' test enable
+is not exercised. The reset run has one release order and idle inputs. Resets
+at random phases under traffic are left to the bench's reset runs, and the
+clocks that the testbench itself stops (``clk_lnk`` and ``clk_apb``) are not
+measured by the monitor.

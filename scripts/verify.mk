@@ -1,0 +1,46 @@
+# Four-state runs of our own: stop and restart with the gate monitor, and reset
+
+include $(TOOLS_DIR)/sim.mk
+
+FOUR_STATE := $(BUILD)/four_state
+FOUR_STATE_SEEDS ?= 1 2 4 5 6
+VERIFY_RTL ?= $(call design_files,design.json)
+
+# Kit cell and SRAM models, as the sign-off design check writes them. They are
+# taken afresh on every run and never kept in the repository.
+$(FOUR_STATE)/models.sv: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/tutsan_dbf.toml --only design --out $(BUILD)/signoff/models > $(FOUR_STATE)/models.log 2>&1 \
+	  || { tail -5 $(FOUR_STATE)/models.log; exit 1; }
+	cp $(BUILD)/signoff/models/design/models.sv $@
+
+$(FOUR_STATE)/rtl.f: $(FOUR_STATE)/models.sv FORCE
+	{ echo '+define+FUNCTIONAL'; echo '+define+UNIT_DELAY='; \
+	  printf '%s\n' $(abspath $(FOUR_STATE)/models.sv $(VERIFY_RTL)); } > $@
+
+# Stop and restart
+$(FOUR_STATE)/stops.f: $(FOUR_STATE)/rtl.f
+	{ cat $<; printf '%s\n' $(abspath tb/tb_apb_master.sv tb/tb_tutsan_dbf.sv tb/tb_gate_monitor.sv); } > $@
+
+.PHONY: four-state-stops
+four-state-stops: $(FOUR_STATE)/stops.f
+	rm -f $(FOUR_STATE)/stops_*.log $(FOUR_STATE)/stops_*.rc
+	for seed in $(FOUR_STATE_SEEDS); do \
+	  status=0; \
+	  $(call simulate,$<,tb_tutsan_dbf,$$seed,$(call sim_options,$(FOUR_STATE)/cache) +test=stops +seed=$$seed +gate_min_closings=20) \
+	    > $(FOUR_STATE)/stops_$$seed.log 2>&1 || status=$$?; \
+	  echo $$status > $(FOUR_STATE)/stops_$$seed.rc; \
+	done
+	$(PYTHON) scripts/four_state_stops.py $(foreach seed,$(FOUR_STATE_SEEDS),$(FOUR_STATE)/stops_$(seed).log)
+
+# Reset from X
+$(FOUR_STATE)/reset.f: $(FOUR_STATE)/rtl.f
+	{ cat $<; printf '%s\n' $(abspath tb/tb_reset_known.sv); } > $@
+
+.PHONY: four-state-reset
+four-state-reset: $(FOUR_STATE)/reset.f
+	status=0; \
+	$(call simulate,$<,tb_reset_known,1,$(call sim_options,$(FOUR_STATE)/cache)) > $(FOUR_STATE)/reset.log 2>&1 || status=$$?; \
+	grep "known from\|never known\|released at\|^RESET" $(FOUR_STATE)/reset.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(FOUR_STATE)/reset.log; then \
+	  echo "reset run failed, see $(FOUR_STATE)/reset.log"; exit 1; fi
