@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/tutsan_dbf/synth/tutsan_dbf.v"
-def = "build/tutsan_dbf/placed.def"
+def = "build/tutsan_dbf/final/tutsan_dbf.def"
 gds = "build/tutsan_dbf/final/tutsan_dbf.gds"
 
 # Scan ports get 20% of their clock's period each way in func mode

@@ -17,6 +17,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 30.0
+
+# One more TopMetal1 pair down the middle of the slice channels. The slices
+# block TopMetal1, so without it the stripes over the north slices and the
+# rows of the APB strip have no way to the spine's grid, which fails the
+# grid's connectivity check.
+source $::env(FLOORPLAN_GEN)/geometry.tcl
+set core [[ord::get_db_block] getCoreArea]
+set channel_offset [expr {$centre_x - 3.3 - [$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 1500 -offset $channel_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
