@@ -367,5 +367,21 @@ Scan
 
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the stop gates are
 open, every reset comes from ``scan_rst_n`` and all clocks run at 25 MHz.
-There are twelve chains, each within one clock domain: two in each slice, two
-in the top's ``clk_smp`` domain and one each in ``clk_lnk`` and ``clk_apb``.
+There are twelve chains, each within one clock domain and stitched by
+location in the layout.
+
+=========  ===================================  ===============  ==========
+chain      path                                 domain           flops
+=========  ===================================  ===============  ==========
+0 to 7     ``scan_in[2k+j]`` through slice      ``clk_bm`` of    1,651 each
+           ``k``'s chain ``j`` to                slice ``k``
+           ``scan_out[2k+j]``
+8, 9       top                                  ``clk_smp``      2,200, 2,201
+10         top                                  ``clk_lnk``      59
+11         top                                  ``clk_apb``      93
+=========  ===================================  ===============  ==========
+
+The two flops of each top reset synchronizer are cleared by their functional
+reset pin even in the scan modes, so ``rst_smp_n``, ``rst_lnk_n`` and
+``rst_apb_n`` must be held high during shift. Only the synchronizers'
+outputs are replaced by ``scan_rst_n``.
