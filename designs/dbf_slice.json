@@ -51,7 +51,14 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=steps",
+      "+test=coefrw",
+      "+test=stops",
+      "+test=idle_restart",
+      "+test=reset_smp",
+      "+test=apb_errors",
+      "+test=no_converter"
     ]
   },
   "spec": "doc/specification.rst",

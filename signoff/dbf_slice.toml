@@ -28,6 +28,20 @@ against = "mean"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The slice is tested where it stands, in the top's bench, which needs the
+# top's memories too
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bm_n"]
+modes = ["func"]
+reason = "the top's asynchronous reset, released by the slice's own synchronizer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_slice.func.sdc"]
@@ -37,7 +51,7 @@ name = "shift"
 sdc = ["constraints/dbf_slice.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"

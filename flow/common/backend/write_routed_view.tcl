@@ -1,0 +1,15 @@
+# Timing view of a routed block at one corner, from extracted wires, in a
+# session of its own so that no other corner's delays leak into it
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name $::env(VIEW_NAME) $::env(OUT_LIB)

@@ -1,0 +1,134 @@
+# Beam slice back end: clock tree, routing, GDS, routed views and sign-off
+
+SLICE_ROUTE_FLOW := $(SLICE)/route_flow
+SLICE_ROUTE_RESULTS = $(SLICE_ROUTE_FLOW)/results/$(PLATFORM)/dbf_slice/base
+SLICE_ROUTE_REPORTS = $(SLICE_ROUTE_FLOW)/reports/$(PLATFORM)/dbf_slice/base
+SLICE_ROUTE_LOGS = $(SLICE_ROUTE_FLOW)/logs/$(PLATFORM)/dbf_slice/base
+SLICE_FINAL := $(SLICE)/final
+SLICE_BACKEND_CONFIG := flow/slice/backend/config.mk
+SLICE_BACKEND_SETTINGS := $(SLICE_CONFIG) $(SLICE_BACKEND_CONFIG)
+SLICE_BACKEND_VARS := $(SLICE_FLOW_VARS) DESIGN_DIR=$(abspath flow/slice)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+slice_corner_libs = $(STD_LIB_$(1)) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$(1)))
+
+# The back end runs on 8 threads. The setting is private so that a placement
+# rebuilt on the way keeps its own count and its stamps.
+SLICE_BACKEND_THREADS := 8
+$(SLICE)/cts.odb $(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE_FINAL)/%: private PNR_THREADS = $(SLICE_BACKEND_THREADS)
+
+# Timing of a saved stage at one corner, with the committed constraints
+# $(call slice_stage_timing,STAGE_DB,PARASITICS,CORNER,REPORT)
+define slice_stage_timing
+STAGE_DB=$(1) PARASITICS=$(2) SDC_FILE=$(abspath $(SLICE_SDC)) LIB_FILES="$(call slice_corner_libs,$(3))" \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+  $(PNR_RUN) flow/common/backend/report_stage.tcl > $(4) 2>&1
+sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
+endef
+
+# Clock tree, then timing repair against the tree's mean arrival
+$(SLICE)/cts.sum: $(SLICE)/place.odb FORCE
+	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl,$(SLICE_BACKEND_THREADS))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.sum
+	rm -rf $(SLICE_ROUTE_FLOW)
+	mkdir -p $(SLICE_ROUTE_RESULTS)
+	cp $(SLICE)/place.odb $(SLICE_ROUTE_RESULTS)/3_place.odb
+	cp $(SLICE)/floorplan.sdc $(SLICE_ROUTE_RESULTS)/3_place.sdc
+	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-cts,$(SLICE_BACKEND_VARS))
+	cp $(SLICE_ROUTE_RESULTS)/4_cts.odb $@
+	cp $(SLICE_ROUTE_RESULTS)/4_cts.sdc $(SLICE)/cts.sdc
+	$(call slice_stage_timing,$@,placement,slow,$(SLICE)/cts_timing_slow.txt)
+	$(call slice_stage_timing,$@,placement,fast,$(SLICE)/cts_timing_fast.txt)
+
+.PHONY: cts-slice
+cts-slice: $(SLICE)/cts.odb
+
+# Global route, with repair on its wires and antenna diodes. The router
+# stops on overflow, so a finished stage has none.
+$(SLICE)/grt.sum: $(SLICE)/cts.odb FORCE
+	$(call stamp,$(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_BACKEND_SETTINGS) flow/slice/backend/pre_global_route.tcl,$(SLICE_BACKEND_THREADS))
+
+$(SLICE)/grt.odb: $(SLICE)/grt.sum
+	mkdir -p $(SLICE_ROUTE_RESULTS)
+	cp $(SLICE)/cts.odb $(SLICE_ROUTE_RESULTS)/4_cts.odb
+	cp $(SLICE)/cts.sdc $(SLICE_ROUTE_RESULTS)/4_cts.sdc
+	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-5_1_grt,$(SLICE_BACKEND_VARS))
+	cp $(SLICE_ROUTE_RESULTS)/5_1_grt.odb $@
+	cp $(SLICE_ROUTE_RESULTS)/5_1_grt.sdc $(SLICE)/grt.sdc
+	cp $(SLICE_ROUTE_RESULTS)/route.guide $(SLICE)/grt.guide
+	grep -i "overflow" $(SLICE_ROUTE_LOGS)/5_1_grt.log | tail -3
+	$(call slice_stage_timing,$@,global_routing,slow,$(SLICE)/grt_timing_slow.txt)
+	$(call slice_stage_timing,$@,global_routing,fast,$(SLICE)/grt_timing_fast.txt)
+
+.PHONY: grt-slice
+grt-slice: $(SLICE)/grt.odb
+
+# Detailed route with antenna repair, then fill cells
+$(SLICE)/route.sum: $(SLICE)/grt.odb FORCE
+	$(call stamp,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_BACKEND_SETTINGS),$(SLICE_BACKEND_THREADS))
+
+$(SLICE)/route.odb: $(SLICE)/route.sum
+	mkdir -p $(SLICE_ROUTE_RESULTS)
+	cp $(SLICE)/grt.odb $(SLICE_ROUTE_RESULTS)/5_1_grt.odb
+	cp $(SLICE)/grt.sdc $(SLICE_ROUTE_RESULTS)/5_1_grt.sdc
+	cp $(SLICE)/grt.guide $(SLICE_ROUTE_RESULTS)/route.guide
+	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_BACKEND_VARS))
+	cp $(SLICE_ROUTE_RESULTS)/5_route.odb $@
+	cp $(SLICE_ROUTE_RESULTS)/5_route.sdc $(SLICE)/route.sdc
+	cp $(SLICE_ROUTE_REPORTS)/5_route_drc.rpt $(SLICE)/route_drc.rpt
+	echo "router violations: $$(grep -c '^violation type' $(SLICE)/route_drc.rpt || true)"
+
+.PHONY: route-slice
+route-slice: $(SLICE)/route.odb
+
+# Finish: final database, DEF, netlist, parasitics and the merged GDS
+$(SLICE)/final.sum: $(SLICE)/route.odb FORCE
+	$(call stamp,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_BACKEND_SETTINGS),$(SLICE_BACKEND_THREADS))
+
+$(SLICE_FINAL)/dbf_slice.odb $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.v &: $(SLICE)/final.sum
+	mkdir -p $(SLICE_ROUTE_RESULTS) $(SLICE_FINAL)
+	cp $(SLICE)/route.odb $(SLICE_ROUTE_RESULTS)/5_route.odb
+	cp $(SLICE)/route.sdc $(SLICE_ROUTE_RESULTS)/5_route.sdc
+	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-finish,$(SLICE_BACKEND_VARS))
+	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-gds,$(SLICE_BACKEND_VARS))
+	for kind in odb def v gds spef sdc; do cp $(SLICE_ROUTE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/dbf_slice.$$kind; done
+	$(call slice_stage_timing,$(SLICE_FINAL)/dbf_slice.odb,extracted,slow,$(SLICE_FINAL)/timing_slow.txt)
+	$(call slice_stage_timing,$(SLICE_FINAL)/dbf_slice.odb,extracted,typ,$(SLICE_FINAL)/timing_typ.txt)
+	$(call slice_stage_timing,$(SLICE_FINAL)/dbf_slice.odb,extracted,fast,$(SLICE_FINAL)/timing_fast.txt)
+
+$(SLICE_FINAL)/routed.png: $(SLICE_FINAL)/dbf_slice.def
+	STAGE_DEF=$< OUT_PNG=$@ LEF_FILES="$(TECH_LEF) $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1
+
+.PHONY: final-slice
+final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png
+
+# Routed views for the top: the abstract and one timing view per corner, each
+# corner in a session of its own. They go into the folder and under the names
+# that the top reads, over the placed views, which are made first so that a
+# later placed build cannot come after them.
+$(SLICE)/views.sum: $(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc FORCE
+	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc flow/common/write_abstract.tcl flow/common/backend/write_routed_view.tcl,$(SLICE_BACKEND_THREADS))
+
+$(SLICE_FINAL)/dbf_slice.lef: $(SLICE)/views.sum
+	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(SLICE_FINAL)/lef.log 2>&1
+
+$(SLICE_FINAL)/dbf_slice_%.lib: $(SLICE)/views.sum
+	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc LIB_FILES="$(call slice_corner_libs,$*)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) VIEW_NAME=dbf_slice_$* OUT_LIB=$@ \
+	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(SLICE_FINAL)/view_$*.log 2>&1
+
+SLICE_ROUTED_VIEWS := $(SLICE_FINAL)/dbf_slice.lef $(foreach corner,slow typ fast,$(SLICE_FINAL)/dbf_slice_$(corner).lib)
+
+$(SLICE)/abstract/routed.done: $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/dbf_slice.lef \
+  $(foreach corner,slow typ fast,$(SLICE)/abstract/dbf_slice_$(corner).lib)
+	cp $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/
+	touch $@
+
+.PHONY: slice-routed-views
+slice-routed-views: $(SLICE)/abstract/routed.done
+
+# Full sign-off of the routed slice
+.PHONY: signoff-slice
+signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
+	signoff run signoff/dbf_slice.toml --out $(BUILD)/signoff/dbf_slice_full

@@ -1,0 +1,32 @@
+# dbf_slice settings from the clock tree to the GDS, on top of the placement's
+
+include $(DESIGN_DIR)/config.mk
+BACKEND_DIR = $(DESIGN_DIR)/backend
+
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# Clock tree
+# CTS_ARGS replaces the single settings, so the fanout and distance limits are
+# given again as flags. Skew is bounded so that every leaf sees about the same
+# latency, because the top balances its boundary registers to it.
+export CTS_MAX_SKEW = 0.1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW)
+
+# Port budgets count from the tree's mean arrival, so timing is repaired in
+# our own hook once the constraints have been read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+
+# Repair aims past zero at the tree and at global route, because the read
+# data of SRAM 0 reaches the logic above it only around the SRAM's right
+# end, and those long wires came out up to 0.18 ns slower once extracted
+export SETUP_SLACK_MARGIN = 0.2
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
+
+# Detailed route and fill
+# Decap cells next to some cells break M1.b, so the gaps get fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
