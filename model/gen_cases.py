@@ -239,6 +239,17 @@ def workload():
     return case
 
 
+def stops():
+    case = Case("stops", "the workload, long enough for twenty stops of each slice and clock",
+                period=36, outputs=3600, seed=1)
+    rows = random_rows(case.rng, 26, 54)
+    setup_bank(case, 0, rows)
+    setup_bank(case, 1, rows)
+    case.setup_write(model.CTRL_ADDRESS, ctrl())
+    case.make_samples([rows[element].dstart / 256 for element in range(model.ELEMENTS)])
+    return case
+
+
 def steps():
     case = Case("steps", "integer steps both ways, every fraction, both ends of the delay range",
                 period=27, outputs=1000, seed=2)
@@ -446,6 +457,7 @@ BUILDERS = {
     "coefrw": coefrw,
     "smp_reset": smp_reset,
     "idle_restart": idle_restart,
+    "stops": stops,
 }
 
 
