@@ -77,6 +77,7 @@ module dbf_apb_regs (
   } smp_state_t;
 
   apb_state_t apb_state;
+  logic       fresh;
   logic       req;
   logic       ack_apb;
   logic       ready_apb;
@@ -133,10 +134,19 @@ module dbf_apb_regs (
   // These have no reset, so an APB reset cannot change them while clk_smp
   // may still be capturing them.
   always_ff @(posedge clk_apb) begin
-    if (apb_state == APB_IDLE && apb_psel) begin
+    if (apb_state == APB_IDLE && apb_psel && (!apb_penable || fresh)) begin
       held_addr <= apb_paddr[15:2];
       held_write <= apb_pwrite;
       held_wdata <= apb_pwdata;
+    end
+  end
+
+  // First cycle out of reset
+  always_ff @(posedge clk_apb or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      fresh <= 1'b1;
+    end else begin
+      fresh <= 1'b0;
     end
   end
 
@@ -155,7 +165,7 @@ module dbf_apb_regs (
         // reset is taken up in its access phase
         APB_IDLE: begin
           grace <= '0;
-          if (apb_psel) begin
+          if (apb_psel && (!apb_penable || fresh)) begin
             if (address_valid) begin
               apb_state <= APB_WAIT;
             end else begin

@@ -138,6 +138,7 @@ module dbf_delay_line
 
   dbf_ram_delay u_ram (
     .clk(clk),
+    .rst_n(rst_n),
     .a_enable(a_enable),
     .a_write(smp_write),
     .a_addr(a_addr),

@@ -3,6 +3,7 @@
 // the beams' regular reads.
 module dbf_ram_delay (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [7:0]  a_addr,
@@ -15,7 +16,15 @@ module dbf_ram_delay (
 
   // The kit's two-port memory has no collision logic and its model returns
   // the old word, so a read of the address being written must never happen.
-  assert property (@(posedge clk) (a_enable && a_write && b_enable) |-> (a_addr != b_addr))
+  // The reset input serves only this check, which is armed by the first
+  // reset: the ports are not judged in an arbitrary state before it.
+  logic armed = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !armed) (a_enable && a_write && b_enable) |-> (a_addr != b_addr))
     else $error("delay memory: port B reads the address that port A writes");
 
   RM_IHPSG13_2P_256x16_c2_bm_bist u_ram (
