@@ -204,6 +204,9 @@ early-slice: $(SLICE)/placed.def
 include flow/common/scan.mk
 include scripts/verify.mk
 
+# Idle power against four-beam power
+include scripts/power.mk
+
 .PHONY: all
 all: slice-abstract floorplan-check picture-slice
 

@@ -1,0 +1,112 @@
+Idle power
+==========
+
+The requirement is that idle standard-cell power, with every slice stopped
+and the link idle, stays at or below 15% of four-beam power. The sign-off
+power check runs the workload alone, so we measure the idle figure with a
+run of our own: ``make power-idle`` (``scripts/power.mk``).
+
+Method
+------
+
+Both scenarios run the same gate-level netlist of the whole block: the top's
+netlist with the slice's own netlist in each of the four slots. Each level's
+netlist is written from its final routed database (or from its placed one
+when no final database exists) and gets that database's parasitics. The
+standard cells are simulated with models read from the typical Liberty
+file, the SRAMs with the kit's models, and no timing.
+
+The bench ``tb/tb_idle_power.sv`` resets the block, streams the workload
+case's element samples from the reset release on (held between valids, with
+a sync every 36 samples), broadcasts the coefficients, writes the case's
+track table and then CTRL. It waits until STATUS shows the load and the
+expected JOINED bits, keeps APB quiet and records activity over a fixed
+window of eight sync periods (1,152 ``clk_smp`` cycles, 8,378 ns) from
+280 us. Every clock runs throughout: ``clk_smp`` at 137.5 MHz, ``clk_lnk`` at
+125 MHz and ``clk_apb`` at 50 MHz.
+
+=========  ====  =========================================================
+scenario   CTRL  what runs in the window
+=========  ====  =========================================================
+four-beam  0x1F  every beam tracking, about 192 words per beam on the link
+idle       0x10  tracking alone. The slices are stopped at their gates, the
+                 generator runs its rounds, samples still arrive, the FIFO
+                 is empty and APB is quiet
+=========  ====  =========================================================
+
+The bench fails unless every enabled beam sends one word per six cycles in
+the window and every stopped beam sends none. The simulator writes SAIF from
+the window's start, and the run ends with the window. Power comes from the
+router's ``report_power`` at the typical corner (typ_1p20V_25C) with the
+functional constraints and the extracted SPEF of each level
+(``scripts/idle_power.tcl``). The standard-cell figure is the sum of the
+sequential, combinational and clock groups. The SRAMs (the macro group) are
+left out of the ratio and listed beside it.
+
+``scripts/idle_power.py report`` refuses a scenario whose simulation failed,
+whose bench did not pass, whose activity file is missing or covers another
+span than the window, whose report lacks a group row or the 17 SRAMs, or
+where fewer than 95% of the standard-cell pins took their activity from the
+file.
+
+Results
+-------
+
+Both levels were taken routed, from the slice's final database (odb
+sha256 ``c0dd601a...``) and the top's (``50c09750...``), with their
+extracted SPEF. Each scenario simulates in about six minutes on three cores,
+and the power analysis takes about ten seconds.
+
+=========  ========  =========  =======  ==============  ======  =========
+scenario   internal  switching  leakage  standard cells  SRAMs   total
+=========  ========  =========  =======  ==============  ======  =========
+four-beam  95.267    69.499     0.029    164.796         45.819  210.620
+idle       11.019    7.238      0.028    18.285          5.776   24.062
+=========  ========  =========  =======  ==============  ======  =========
+
+All figures are in mW, and the first three columns are standard cells only.
+Idle standard-cell power is 11.10% of four-beam power, against the limit of
+15%. With the SRAMs counted it is 11.42%. Every standard-cell pin took its
+activity from the file.
+
+::
+
+    idle / four_beam, standard cells: 11.10% (limit 15%)
+    idle / four_beam, with the SRAMs: 11.42%
+    IDLE POWER PASS
+
+A split by instance shows where the idle power goes. A stopped slice costs
+its leakage alone (about 6 uW), because its clock stops at the stop gate in
+the top and the gate's own clock input is counted with the top. The top's
+own standard cells take 25.7 mW with four beams and 18.3 mW idle. Of the
+idle figure, the report's clock group holds 6.6 mW, and by instance the
+track generator takes 5.1 mW and the delay lines 1.0 mW. Each running slice
+takes about 34.8 mW of standard-cell power.
+
+Failing inputs
+--------------
+
+=====================================  ======================================================
+input                                  result
+=====================================  ======================================================
+idle run with beam 0 left on (CTRL     55.028 mW, 33.39% (32.27% with the SRAMs),
+0x11, ``make power-one-beam``)         ``IDLE POWER FAIL``
+idle folder without its activity file  ``missing .../no_activity/activity.saif``,
+(``make power-idle-selftest``)         ``IDLE POWER FAIL``
+window of 9,000 ns given to the        ``activity.saif covers 8378.1 ns, the window is
+verdict                                9000.0 ns``, ``IDLE POWER FAIL``
+power report cut after 20 lines        ``no Sequential row``, ``IDLE POWER FAIL``
+=====================================  ======================================================
+
+Limits
+------
+
+The simulation has no delays, so glitches are not counted, as in the
+sign-off power check. The SRAMs' pins are not matched in the activity file
+and take the activity of the nets that drive them, so the SRAM column is an
+estimate. It is left out of the ratio. Both scenarios use one window of one
+case, with the workload's held element data. Real converter data and other
+delay ramps move the four-beam figure more than the idle one, and
+``clk_apb`` runs through the idle window, where a processor at rest would
+stop it. The placed-database path (estimated parasitics) has been run only
+as far as its SPEF. The power of a whole idle block was not measured on it.

@@ -1,0 +1,106 @@
+# Idle power against four-beam power, on the gate-level netlists of both levels
+
+include $(TOOLS_DIR)/power.mk
+
+POWER_DIR ?= $(BUILD)/power
+POWER_CASE := tests/cases/workload
+POWER_LIMIT_PCT := 15
+POWER_SCOPE := tb_idle_power.dut
+
+# The window is eight sync periods of the case (8 x 144 cycles of 7.2727 ns).
+# It starts after the set-up, which takes about 270 us of simulated time.
+POWER_WINDOW_FROM_NS := 280000
+POWER_WINDOW_NS := 8378.1504
+
+# CTRL of each scenario: every beam with tracking, or tracking alone
+POWER_CTRL_four_beam := 1f
+POWER_CTRL_idle := 10
+POWER_CTRL_one_beam := 11
+
+power-%: PNR_THREADS = 3
+
+power_libs = $(STD_LIB_typ) $(foreach sram,$(SLICE_SRAM) $(DELAY_SRAM) $(TABLE_SRAM),$(call sram_lib,$(sram),$(SRAM_CORNER_typ)))
+
+# Layout
+# Each level is taken routed where its final database exists, else placed,
+# with parasitics estimated from the placement. The database is copied
+# first and is never a prerequisite, so that no power run starts the flow.
+# $(call power_level,LEVEL_DIR,NAME,LIBS)
+define power_level
+mkdir -p $(POWER_DIR)/layout
+if [ -f $(1)/final/$(2).odb ]; then \
+  cp $(1)/final/$(2).odb $(1)/final/$(2).spef $(POWER_DIR)/layout/ && echo "$(2): routed, extracted parasitics"; \
+elif [ -f $(1)/place.odb ]; then \
+  cp $(1)/place.odb $(POWER_DIR)/layout/$(2).odb && echo "$(2): placed, estimated parasitics" && \
+  STAGE_DB=$(POWER_DIR)/layout/$(2).odb OUT_SPEF=$(POWER_DIR)/layout/$(2).spef LIB_FILES="$(3)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/placed_parasitics.tcl > $(POWER_DIR)/layout/$(2)_spef.log 2>&1; \
+else \
+  echo "$(2): no routed or placed database"; exit 1; \
+fi
+STAGE_DB=$(POWER_DIR)/layout/$(2).odb OUT_NETLIST=$(POWER_DIR)/layout/$(2).v REMOVED_PORTS= \
+  $(PNR_RUN) flow/common/write_netlist.tcl > $(POWER_DIR)/layout/$(2)_netlist.log 2>&1
+endef
+
+.PHONY: power-layout
+power-layout:
+	$(call power_level,$(SLICE),dbf_slice,$(power_libs))
+	$(call power_level,$(TOP),tutsan_dbf,$(power_libs) $(SLICE)/abstract/dbf_slice_typ.lib)
+	$(PYTHON) scripts/idle_power.py prepare --netlists $(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v \
+	  --bench rtl/dbf_pkg.sv tb/tb_apb_master.sv tb/tb_idle_power.sv --liberty $(STD_LIB_typ) \
+	  --model-dir $(SRAM_DIR)/verilog --case $(POWER_CASE) --out $(POWER_DIR)
+
+# Activity of one scenario over the window, and its power
+# $(call power_run,SCENARIO)
+define power_run
+rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)
+status=0; \
+$(call power_simulate,$(POWER_DIR)/files.f,tb_idle_power,$(POWER_DIR)/$(1)/activity.saif,$(POWER_SCOPE),$(POWER_WINDOW_FROM_NS)000,\
+  +elm=$(abspath $(POWER_CASE))/elm.hex +coef=$(abspath tests/cases/coef.hex) +setup=$(POWER_DIR)/setup.hex \
+  +samples=$$(awk '$$1 == "samples" {print $$2}' $(POWER_CASE)/stimulus.txt) \
+  +period=$$(awk '$$1 == "period" {print $$2}' $(POWER_CASE)/stimulus.txt) \
+  +ctrl=$(POWER_CTRL_$(1)) +window_from_ns=$(POWER_WINDOW_FROM_NS) +window_ns=$(POWER_WINDOW_NS)) \
+  > $(POWER_DIR)/$(1)/simulation.log 2>&1 || status=$$?; \
+echo $$status > $(POWER_DIR)/$(1)/simulation.rc
+grep "^beam\|settled\|POWER BENCH" $(POWER_DIR)/$(1)/simulation.log | sed 's/^/$(1): /' || true
+$(call power_analysis,$(1))
+endef
+
+# $(call power_analysis,SCENARIO)
+define power_analysis
+LIB_FILES="$(power_libs)" NETLISTS="$(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v" \
+  SDC_FILE=$(TOP_SDC) TOP_SPEF=$(POWER_DIR)/layout/tutsan_dbf.spef SLICE_SPEF=$(POWER_DIR)/layout/dbf_slice.spef \
+  ACTIVITY=$(POWER_DIR)/$(1)/activity.saif ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+  $(PNR_RUN) scripts/idle_power.tcl > $(POWER_DIR)/$(1)/power.txt 2>&1 || true
+endef
+
+power_report = $(PYTHON) scripts/idle_power.py report --four-beam $(POWER_DIR)/four_beam --idle $(POWER_DIR)/$(1) \
+  --window-ns $(POWER_WINDOW_NS) --limit $(POWER_LIMIT_PCT)
+
+.PHONY: power-idle power-idle-report power-idle-selftest power-one-beam
+power-idle: power-layout
+	$(call power_run,four_beam)
+	$(call power_run,idle)
+	$(call power_report,idle)
+
+# Power and verdict again from the activity already recorded
+power-idle-report:
+	$(call power_analysis,four_beam)
+	$(call power_analysis,idle)
+	$(call power_report,idle)
+
+# The verdict must fail on a missing activity file
+power-idle-selftest:
+	rm -rf $(POWER_DIR)/no_activity && cp -r $(POWER_DIR)/idle $(POWER_DIR)/no_activity
+	rm $(POWER_DIR)/no_activity/activity.saif
+	if $(call power_report,no_activity) > $(POWER_DIR)/no_activity/result.txt; then \
+	  cat $(POWER_DIR)/no_activity/result.txt; echo "the verdict passed without activity"; exit 1; fi
+	cat $(POWER_DIR)/no_activity/result.txt
+
+# The idle scenario with beam 0 left on must fail the limit, against the
+# same four-beam run
+power-one-beam:
+	$(call power_run,one_beam)
+	if $(call power_report,one_beam) > $(POWER_DIR)/one_beam/result.txt; then \
+	  cat $(POWER_DIR)/one_beam/result.txt; echo "the verdict passed with a beam left on"; exit 1; fi
+	cat $(POWER_DIR)/one_beam/result.txt
+	grep -q "^one_beam / four_beam, standard cells" $(POWER_DIR)/one_beam/result.txt
