@@ -1,0 +1,32 @@
+# tutsan_dbf settings from the clock tree to the GDS, on top of the placement's
+
+include $(DESIGN_DIR)/config.mk
+BACKEND_DIR = $(DESIGN_DIR)/backend
+
+# Clock tree
+# The slices' timing views carry their internal latency on clk_bm, so the
+# builder takes each slice clock pin as a sink that late and delays the rest
+# of clk_smp to match it. CTS_ARGS of the placement settings gives the
+# cluster size of 8 that the fanout limit needs and the skew bound.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+
+# Global route: diodes at the slice pins, then the layer reserves. The flow
+# drops MACRO_PLACE_HALO from this stage, so the hook gets the keep-out under
+# a name of its own.
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
+export SLICE_KEEP_OUT = $(word 1,$(MACRO_PLACE_HALO))
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/post_global_route.tcl
+
+# Repair on global routes keeps a tenth of each load and slew limit in hand
+# for what extraction adds. Nets that run round the table SRAM still end up
+# to 7% over the 300 fF limit at sign-off's maximum RC.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+
+# Detailed route and fill
+# Decap cells next to some cells break M1.b, so the gaps get fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS: the kit's SRAMs and the routed slice
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DELAY_SRAM).gds $(SRAM_DIR)/gds/$(TABLE_SRAM).gds $(SLICE_GDS)
