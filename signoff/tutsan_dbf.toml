@@ -50,7 +50,46 @@ name = "shift"
 sdc = ["constraints/tutsan_dbf.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n"]
+to = ["u_slice*.rst_bm_n"]
+modes = ["func"]
+reason = "each slice releases the reset through its own synchronizer, which the slice's sign-off judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_lnk_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, released by the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack", "u_regs.smp_ready"]
+reason = "levels of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr", "u_regs.held_write", "u_regs.held_wdata"]
+reason = "held in clk_apb from the request until the acknowledge, and captured in clk_smp when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held in clk_smp while the acknowledge is high, and taken in clk_apb when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written"

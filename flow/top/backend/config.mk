@@ -18,10 +18,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
 export SLICE_KEEP_OUT = $(word 1,$(MACRO_PLACE_HALO))
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/post_global_route.tcl
 
-# Repair on global routes keeps a tenth of each load and slew limit in hand
-# for what extraction adds. Nets that run round the table SRAM still end up
-# to 7% over the 300 fF limit at sign-off's maximum RC.
-export CAP_MARGIN = 10
+# Repair on global routes keeps a fifth of each load limit and a tenth of
+# each slew limit in hand for what extraction adds: with a tenth, nets that
+# run round the table SRAM ended up 7% over the 300 fF limit at sign-off's
+# maximum RC, which is 1.12 times the nominal capacitance.
+export CAP_MARGIN = 20
 export SLEW_MARGIN = 10
 
 # Detailed route and fill
