@@ -9,46 +9,55 @@ by 3/2, a complex gain per element and beam, and a sum. Each beam leaves as one
 built in IHP SG13G2 with 17 SRAMs. Each beam is computed in a beam slice that is
 hardened once and placed four times around a central spine.
 
-<img src="doc/images/placed_top.png" width="300" alt="placed top level">
+<img src="doc/images/routed_top.png" width="300" alt="routed top level">
 
-The picture is the placed top level: four slices around the spine, whose two
+The picture is the routed top level: four slices around the spine, whose two
 rows of delay SRAMs face the logic band.
 
-**Status: not signed off.** The RTL of both levels is complete and both levels
-are placed at 137.5 MHz. Clock trees, routing, GDS and the sign-off runs are
-open. Figures below come from commit `dc0034f` unless a row says otherwise.
+**Status: not signed off.** The beam slice passes its whole sign-off run
+(SIGNOFF PASS at `27ca3af`). The top level is routed to a DRC-clean GDS with
+the slices merged; its whole sign-off run is the open item. Figures come from
+the runs named in the table.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
 | beam throughput | 6 cycles per sample | 6.000 | bench `+test=workload` |
-| latency beyond delay and group delay | at most 24 cycles | 20 + beam (23 for beam 3) | bench, all runs |
-| setup at the slow corner, slice | WNS at least -0.36 ns at placement | +0.191 ns, TNS 0 | runs/placement.rst |
-| setup at the slow corner, top | WNS at least -0.36 ns at placement | +0.746 ns, TNS 0 | runs/placement.rst |
-| size | about 91,000 placed cells, 17 SRAMs | 135,264 placed cells, 17 SRAMs | runs/first_synthesis.rst (open) |
+| latency beyond delay and group delay | at most 24 cycles | 20 + beam (23 for beam 3) | bench, every run |
+| slice setup, slow corner, 5% OCV | 0 ns or more | +0.089 ns | runs/slice_signoff.rst |
+| slice hold, fast / slow corner | 0 ns or more | +0.012 / +0.121 ns | runs/slice_signoff.rst |
+| top setup, slow corner | 0 ns or more | +0.475 ns (flow), sign-off open | runs/top_route.rst |
+| top hold, fast corner | 0 ns or more | +0.083 ns (flow), sign-off open | runs/top_route.rst |
+| clk_smp insertion delay, skew across slices | 5.1 ns, 0.7 ns | 2.744 ns, 0.140 ns | runs/top_route.rst |
+| clk_lnk, clk_apb insertion delay | 2.7 ns | 0.371 ns, 0.511 ns | runs/top_route.rst |
+| clk_lnk, clk_apb skew | 0.5 ns | 0.006 ns, 0.005 ns | runs/top_route.rst |
+| recovery and removal | met at both corners, both modes | met in the slice | runs/slice_signoff.rst |
+| idle standard-cell power | at most 15% of four-beam | 11.10% (18.3 of 164.8 mW) | runs/idle_power.rst |
+| static IR drop | 2.0% slice, 1.0% top | 0.027% slice | runs/slice_signoff.rst |
 | slice starting utilization | 53% | 53.0% | `make floorplan-check` |
 | channel between slices | at most 30 um | 29.76 um | `make floorplan-check-top` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | both floorplan checks |
-| clk_smp insertion delay and skew | 5.1 ns, 0.7 ns | not built | open |
-| clk_lnk, clk_apb insertion and skew | 2.7 ns, 0.5 ns | not built | open |
-| recovery and removal, both corners and modes | met | not run | open |
-| hold at the fast corner | met | not run | open |
-| idle standard-cell power | at most 15% of four-beam power | not run | open |
-| static IR drop | 2.0% slice, 1.0% top | not run | open |
-| sign-off, both levels | SIGNOFF PASS | not run | open |
+| size | about 91,000 placed cells, 17 SRAMs | 142,558 placed cells (4 x 30,115 + 22,098), 17 SRAMs | runs/first_synthesis.rst (open) |
+| four-state stop and restart | 20 stops each, bit-exact, pulses of 45% or more | passes, narrowest pulse 50% | runs/four_state.rst |
+| scan shift | every chain | 12 of 12 chains | runs/scan_shift.rst |
+| sign-off, both levels | SIGNOFF PASS | slice PASS, top open | runs/ |
+
+Open items are listed in `signoff/pending` when a sign-off run has one, and in
+the run records.
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the reference model's tests, the sign-off command's lock, design and bench
-checks on the RTL, the slice through placement with its placed checks,
-equivalence and floorplan checks, the top through placement with its floorplan
-check, and the early sign-off of both levels.
+runs the reference model's tests; the sign-off command's lock, design, bench
+and mutant checks on the RTL; the slice through placement with its placed
+checks, equivalence, floorplan checks and scan shift; the top through
+placement with its floorplan check; and the early sign-off of both levels.
 
-Other targets: `make place-slice`, `make slice-abstract`, `make place-top`,
-`make picture-top`, `make cases` (regenerates the filter and the test cases
-from the model).
+Other targets: `make place-slice`, `make final-slice`, `make signoff-slice`,
+`make place-top`, `make final-top`, `make signoff-top`, `make power-idle`,
+`make four-state-stops`, `make four-state-reset`, `make scan-shift-top`, and
+`make cases`, which regenerates the filter and the test cases from the model.
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 platform, Python 3 with NumPy and
@@ -60,13 +69,13 @@ named in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `dbf_pkg.sv` holds the sizes |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench and the own runs' benches |
 | model/ | bit-exact reference model, filter design, case generator and their tests |
 | tests/cases/ | generated test cases and coefficients |
 | constraints/ | SDC for each level and mode |
-| flow/ | floorplan, grid, pins, scan and placement scripts for each level |
+| flow/ | floorplan, grid, pins, scan, placement and back-end scripts for each level |
 | tools/ | everything that names the project's tools |
 | signoff/ | sign-off configurations, the locked limits and pending items |
 | doc/ | specification, interface, design review |
 | runs/ | run table and run records |
-| scripts/ | the floorplan check |
+| scripts/ | own checks: floorplan, scan shift, four-state runs, idle power |
