@@ -260,7 +260,17 @@ odd reference sample after ``6k``                 2
 So the worst beam is written 23 cycles beyond the programmed delay and the
 group delay. The link side adds three to four ``clk_lnk`` cycles from the
 FIFO write to the edge that first samples the word on ``lnk_valid``, when
-the FIFO is empty.
+the FIFO is empty, and up to one more in the first link cycles after
+``rst_lnk_n`` is released.
+
+Idle power
+----------
+
+Idle is defined as CTRL = 0x10: every beam stopped, tracking on, samples
+still arriving, the FIFO empty and no APB transfer. Its standard-cell power,
+the SRAMs excluded, must be at most 15% of the power with all four beams
+running (CTRL = 0x1F) on the same stimulus, both at the typical corner with
+extracted parasitics.
 
 Stopping and restarting a beam
 ------------------------------
@@ -278,8 +288,11 @@ then:
    that its history has received at least nine samples since its clock
    resumed; otherwise from the same output of the next round.
 
-Its words then fall on the same cycles as before the stop, and it is back
-within two sync periods. An APB access to the coefficient memory of a stopped
+The nine samples are counted for each element at the slice pins, so a sample
+period without a strobe (a rising integer delay) does not count and a
+restored sample does. Beams enabled by one CTRL write see ``frm_restart``
+fall in the same cycle of their own slice timing. Its words then fall on the
+same cycles as before the stop, and it is back within two sync periods. An APB access to the coefficient memory of a stopped
 slice opens its gate for the access and holds ``frm_restart`` high
 throughout, so such a wake-up never counts as a rejoin.
 
