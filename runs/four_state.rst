@@ -12,11 +12,13 @@ Stop and restart
 ----------------
 
 The top-level testbench's ``+test=stops`` run stops and restarts each slice,
-the link clock and the APB clock at random phases while the workload case
-streams. It checks every link word bit-exact against the reference model,
-matches each word to the write window of its output with L = 20 (so a
-restart that moved the latency would leave a word outside every window), and
-checks that each slice sends again within two sync periods.
+the link clock and the APB clock at random phases while the stops case
+streams (the workload at 5,717 samples). It checks every link word bit-exact
+against the reference model, matches each word to the write window of its
+output with L = 20 (so a restart that moved the latency would leave a word
+outside every window), checks that each slice sends again within two sync
+periods, and fails unless every slice, the link clock and the APB clock have
+been stopped at least 20 times.
 
 For this run a pulse monitor (``tb/tb_gate_monitor.sv``) is bound to every
 ``dbf_clk_gate``, that is to the four stop gates in ``u_clk_ctrl``. It
@@ -33,49 +35,29 @@ seed   restarts by     link    APB     rejoin    narrowest   closings  words    
        slice           stops   stops   (sync     pulse       per gate  checked
                                        periods)  (period)
 =====  ==============  ======  ======  ========  ==========  ========  =======  ==========
-1      24 24 22 22     24      24      1.65      0.500       1047      992      BENCH PASS
-2      24 24 24 22     24      24      1.52      0.500       1047      1020     BENCH PASS
-4      24 24 24 24     24      24      1.53      0.500       1049      1108     BENCH PASS
-5      24 24 22 23     24      24      1.53      0.500       1047      1116     BENCH PASS
-6      24 24 24 24     24      24      1.54      0.500       1049      1204     BENCH PASS
+1      24 24 24 24     24      24      1.54      0.500       1060      9849     BENCH PASS
+2      24 24 24 24     24      24      1.52      0.500       1060      9533     BENCH PASS
+3      24 24 24 24     24      24      1.54      0.500       1060      9523     BENCH PASS
+4      24 24 24 24     24      24      1.54      0.500       1060      9620     BENCH PASS
+5      24 24 24 24     24      24      1.54      0.500       1060      9600     BENCH PASS
+6      24 24 24 24     24      24      1.52      0.500       1060      9670     BENCH PASS
+7      24 24 24 24     24      24      1.53      0.500       1060      9682     BENCH PASS
 =====  ==============  ======  ======  ========  ==========  ========  =======  ==========
 
-Words checked are those received up to the last listed output, with no
-mismatch in any run. Most closings fall in the set-up, where every broadcast
-coefficient write opens all four gates for its access, and about 24 per gate
-come from the stops themselves. Every gated pulse is exactly half a period,
-because the gate enable only changes on a clock edge and the latch holds it
-through the high phase.
+These figures are from commit ``0e53cf5``. Words checked are those received,
+with no mismatch in any run. Most closings fall in the set-up, where every
+broadcast coefficient write opens all four gates for its access, and about
+24 per gate come from the stops themselves. Every gated pulse is exactly half
+a period, because the gate enable only changes on a clock edge and the latch
+holds it through the high phase.
 
-Seeds 3 and 7 fail, and 18 of the seeds 1 to 20 pass. Both failures come
-from the testbench, not the design.
-
-* In seed 3 a CTRL write that stopped beam 1 ended OKAY 95 ns before the
-  register changed, and two more words of beam 1 were counted as written
-  after the stop. The APB master counts a transfer as begun when it is asked
-  for, so a transfer asked for within 2 ns after the previous one ends keeps
-  the bus from being released. ``apb_psel`` and ``apb_penable`` then stay
-  high with the old address and data for a whole cycle. The slave takes this
-  as a new setup and repeats the old write, and every later transfer ends on
-  the acknowledge of the one before it. Seed 7 shows the same fault as a
-  coefficient read that returns the wrong word, and the second fault below
-  as well.
-* With the master's count moved behind its wait for the clock edge (in a
-  scratch copy), seed 3 passes. Seed 7 then stops on a second fault, where
-  beam 3 is enabled so near the end of the stimulus that it cannot rejoin
-  before the run ends. The slice stopper keeps a margin of two sync periods
-  plus 20 samples, but a long stop alone can last 100 samples.
-
-==========================  ===============  =======================
-seed                        master as is     master count moved
-==========================  ===============  =======================
-3                           BENCH FAIL (2)   BENCH PASS
-7                           BENCH FAIL (2)   BENCH FAIL (1), rejoin
-                                             past the end
-1, 2                        BENCH PASS       BENCH PASS
-==========================  ===============  =======================
-
-Seeds 3 and 7 can go back into ``FOUR_STATE_SEEDS`` once both are mended.
+An earlier version of the run, on the shorter workload case, failed seeds 3
+and 7 on two faults of the testbench, not of the design: the APB master
+counted a transfer before waiting for the clock edge, so a transfer asked for
+right after another kept ``apb_psel`` and ``apb_penable`` high and repeated
+the old write, and the slice stopper could re-enable a beam too late to
+rejoin before the case ended. Both are mended, and seeds 3 and 7 are back in
+``FOUR_STATE_SEEDS``.
 
 The monitor was seen to fail on two bad copies of ``dbf_clk_gate``, given to
 the same target through ``VERIFY_RTL`` and kept outside the repository. The

@@ -3,7 +3,7 @@
 include $(TOOLS_DIR)/sim.mk
 
 FOUR_STATE := $(BUILD)/four_state
-FOUR_STATE_SEEDS ?= 1 2 4 5 6
+FOUR_STATE_SEEDS ?= 1 2 3 4 5 6 7
 VERIFY_RTL ?= $(call design_files,design.json)
 
 # Kit cell and SRAM models, as the sign-off design check writes them. They are
