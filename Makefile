@@ -207,8 +207,48 @@ include scripts/verify.mk
 # Idle power against four-beam power
 include scripts/power.mk
 
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels: GDS, abstract LEF, one timing view per
+# corner, netlist, parasitics and the constraints of both modes
+
+HANDOFF := $(BUILD)/handoff
+
+$(TOP_FINAL)/tutsan_dbf.view.sdc: $(TOP_FINAL)/tutsan_dbf.def
+	grep -v "^set_driving_cell" $(TOP_SDC) > $@
+
+$(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def
+	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(TOP_FINAL)/lef.log 2>&1
+
+$(TOP_FINAL)/tutsan_dbf_%.lib: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.view.sdc
+	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(TOP_FINAL)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
+	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(TOP_FINAL)/view_$*.log 2>&1
+
+.PHONY: handoff
+handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,slow typ fast,$(TOP_FINAL)/tutsan_dbf_$(corner).lib)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf
+	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.v $(SLICE_FINAL)/dbf_slice.spef $(SLICE_ROUTED_VIEWS) \
+	  constraints/dbf_slice.func.sdc constraints/dbf_slice.shift.sdc $(HANDOFF)/dbf_slice/
+	cp $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.v $(TOP_FINAL)/tutsan_dbf.spef $(TOP_FINAL)/tutsan_dbf.lef \
+	  $(foreach corner,slow typ fast,$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
+	  constraints/tutsan_dbf.func.sdc constraints/tutsan_dbf.shift.sdc $(HANDOFF)/tutsan_dbf/
+	ls -l $(HANDOFF)/*
+
+# The whole build: the slice to its routed views first, so that the top is
+# synthesized and laid out against them, then the top and the hand-off views
 .PHONY: all
-all: slice-abstract floorplan-check picture-slice
+all:
+	$(MAKE) final-slice slice-routed-views
+	$(MAKE) final-top
+	$(MAKE) handoff
+
+# Sign-off of both levels from a clean build, and the project's own checks
+.PHONY: signoff
+signoff: all
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) floorplan-check floorplan-check-top scan-shift-slice scan-shift-top
+	$(MAKE) four-state-stops four-state-reset power-idle flat-timing
 
 # ----------------------------------------------------------------------------
 # Continuous integration: model tests, the bench on the RTL, the slice through

@@ -131,4 +131,4 @@ slice-routed-views: $(SLICE)/abstract/routed.done
 # Full sign-off of the routed slice
 .PHONY: signoff-slice
 signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
-	signoff run signoff/dbf_slice.toml --out $(BUILD)/signoff/dbf_slice_full
+	signoff run signoff/dbf_slice.toml --out $(BUILD)/signoff/dbf_slice

@@ -136,7 +136,7 @@ final-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/routed.png
 # full run under build/signoff.
 .PHONY: signoff-top
 signoff-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
-	signoff run signoff/tutsan_dbf.toml --out $(BUILD)/signoff/tutsan_dbf_full
+	signoff run signoff/tutsan_dbf.toml --out $(BUILD)/signoff/tutsan_dbf
 
 # The clock report must fail on the placed database, whose clocks have no
 # tree and reach the registers of clk_smp up to 18 ns late
