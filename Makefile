@@ -261,7 +261,7 @@ cases:
 
 ci:
 	$(PYTHON) -m pytest -q model/test_model.py
-	signoff run signoff/tutsan_dbf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tutsan_dbf
+	signoff run signoff/tutsan_dbf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tutsan_dbf
 	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
 	$(MAKE) scan-shift-slice scan-shift-selftest
 	$(MAKE) place-top floorplan-check-top early-top
