@@ -87,14 +87,17 @@ First review
      - serious
      - Each side gets 40% of the period, and the top's boundary registers are
        balanced to the slice's leaf latency within 0.15 ns.
-     - flat timing across the hierarchy at both corners (not run yet)
+     - the top's clock report: boundary registers within 0.11 ns of the
+       slices' leaves at both corners (runs/top_route.rst); flat timing
+       across the hierarchy (runs/flat_timing.rst)
    * - R9
      - SRAM input hold at the slow corner is 0.8 to 1.0 ns, so about 1,000 SRAM
        inputs miss hold there.
      - serious
      - Hold is repaired at both corners and delay cells on SRAM inputs are
        expected.
-     - sign-off timing of both levels (not run yet)
+     - hold at both corners in the sign-off runs of both levels (the slice
+       at +0.121 ns slow and +0.012 ns fast)
    * - R10
      - After a reset the delay memory still holds old samples, which a long
        delay would send as beam words.
@@ -122,7 +125,8 @@ First review
        out of order.
      - minor
      - Every crossing is bounded by the smaller of the two periods.
-     - the constraints; sign-off timing (not run yet)
+     - the constraints; the sign-off exceptions and crossings checks of the
+       top
    * - R14
      - A slice needs about 48 cycles after the sync to refill, longer than a
        very short sync period.
@@ -135,7 +139,9 @@ First review
      - minor
      - Pins on Metal2 and Metal4, a row gap of about 400 um, and a margin above
        the north slices if needed.
-     - the floorplan check in CI; global route overflow (not run yet)
+     - the floorplan checks in CI; global routes of both levels end with
+       no edge over its real track count (runs/slice_route.rst,
+       runs/top_route.rst)
 
 Second review
 -------------
