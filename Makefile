@@ -204,8 +204,9 @@ early-slice: $(SLICE)/placed.def
 include flow/common/scan.mk
 include scripts/verify.mk
 
-# Idle power against four-beam power
+# Idle power against four-beam power, and flat timing across the levels
 include scripts/power.mk
+include scripts/flat.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels: GDS, abstract LEF, one timing view per

@@ -1,0 +1,71 @@
+# Flat timing of the whole block from both levels' routed netlists
+
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_RUN ?= $(BUILD)/signoff/tutsan_dbf
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/dbf_slice
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# Sign-off extracts each level once a corner: max RC at slow, min RC at fast
+FLAT_EXTRACTION_slow := slow_1p08V_125C
+FLAT_EXTRACTION_fast := fast_1p32V_m40C
+
+flat-timing flat-timing-selftest: PNR_THREADS = 4
+
+flat_libs = $(STD_LIB_$(1)) \
+  $(foreach sram,$(DELAY_SRAM) $(TABLE_SRAM) $(SLICE_SRAM),$(call sram_lib,$(sram),$(SRAM_CORNER_$(1))))
+
+# Instance and file pairs, the slice's own parasitics in each copy
+# $(call flat_copies,COPIES,CORNER)
+flat_copies = $(foreach copy,$(1),$(copy) $(FLAT_INPUTS)/dbf_slice_$(2).spef)
+
+# $(call flat_timing,CORNER,SDC,SLICE_SPEFS,LOG)
+flat_timing = CORNER=$(1) SDC_FILE=$(2) LIB_FILES="$(call flat_libs,$(1))" \
+  NETLISTS="$(FLAT_INPUTS)/dbf_slice.v $(FLAT_INPUTS)/tutsan_dbf.v" \
+  TOP_SPEF=$(FLAT_INPUTS)/tutsan_dbf_$(1).spef SLICE_SPEFS="$(3)" \
+  $(PNR_RUN) scripts/flat_timing.tcl > $(4) 2>&1
+
+flat_summary = grep -E '^$(1) ( |ERROR|flat timing)' $(2) || tail -5 $(2)
+
+# Sign-off empties its folders at every run, so the netlists and parasitics
+# are copied first
+.PHONY: flat-inputs
+flat-inputs:
+	rm -rf $(FLAT_INPUTS) && mkdir -p $(FLAT_INPUTS)
+	cp $(FLAT_TOP_RUN)/layout/final.v $(FLAT_INPUTS)/tutsan_dbf.v
+	cp $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_INPUTS)/dbf_slice.v
+	$(foreach corner,slow fast,\
+	  cp $(FLAT_TOP_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/tutsan_dbf_$(corner).spef && \
+	  cp $(FLAT_SLICE_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/dbf_slice_$(corner).spef &&) true
+
+# Both corners run, and either one failing fails the target
+.PHONY: flat-timing
+flat-timing: flat-inputs
+	status=0; \
+	$(foreach corner,slow fast,\
+	  $(call flat_timing,$(corner),$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_SLICES),$(corner)),$(FLAT_DIR)/$(corner).log) \
+	  || status=1; $(call flat_summary,$(corner),$(FLAT_DIR)/$(corner).log);) \
+	exit $$status
+
+# The check must fail with one slice copy's parasitics left out, with 50 of
+# its nets missing from them, and with a period that the layout cannot meet
+FLAT_FIRST_COPIES := $(filter-out u_slice3,$(FLAT_SLICES))
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest: flat-inputs
+	if $(call flat_timing,slow,$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_FIRST_COPIES),slow),$(FLAT_DIR)/selftest_spef.log); then \
+	  echo "flat timing passed without parasitics for u_slice3"; exit 1; fi
+	grep '^slow ERROR no SPEF given for u_slice3' $(FLAT_DIR)/selftest_spef.log
+	awk '/^\*D_NET/ { count++; if (count > 1000 && count <= 1050) skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(FLAT_INPUTS)/dbf_slice_slow.spef > $(FLAT_INPUTS)/dbf_slice_holes.spef
+	if $(call flat_timing,slow,$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_FIRST_COPIES),slow) \
+	  u_slice3 $(FLAT_INPUTS)/dbf_slice_holes.spef,$(FLAT_DIR)/selftest_holes.log); then \
+	  echo "flat timing passed with 50 nets of u_slice3 unannotated"; exit 1; fi
+	grep '^slow ERROR parasitics missing on 50 nets' $(FLAT_DIR)/selftest_holes.log
+	sed 's/^set smp_period 7.2727$$/set smp_period 5.0/' $(TOP_SDC) > $(FLAT_DIR)/tight.sdc
+	grep -q '^set smp_period 5.0$$' $(FLAT_DIR)/tight.sdc
+	if $(call flat_timing,slow,$(abspath $(FLAT_DIR)/tight.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_period.log); then \
+	  echo "flat timing passed a 5 ns period"; exit 1; fi
+	$(call flat_summary,slow,$(FLAT_DIR)/selftest_period.log)
+	grep -q '^slow flat timing FAIL: setup slack, whole block, setup slack, top to slice, setup slack, slice to top' \
+	  $(FLAT_DIR)/selftest_period.log

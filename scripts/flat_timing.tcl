@@ -1,0 +1,240 @@
+# Flat timing of the top with the four slices' routed netlists, one corner a session
+
+set corner $::env(CORNER)
+set latency_limit 0.15
+set insertion_limit 5.1
+set skew_limit 0.7
+set failures {}
+
+proc judge {name value limit pass} {
+  global corner failures
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass} { lappend failures $name }
+  puts [format "%-5s %-34s %8.3f ns  %-10s %s" $corner $name $value $limit $verdict]
+}
+
+proc stop {message} {
+  global corner
+  puts "$corner ERROR $message"
+  puts "$corner flat timing FAIL"
+  exit 1
+}
+
+# Mean of the early and late arrival of the rising clock edge at a register's
+# clock pin, so that the derates cancel
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
+    stop "no clock reaches [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc clock_pin {cell} {
+  set pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $pins] != 1} { return "" }
+  return [lindex $pins 0]
+}
+
+proc worst_slack {ends} {
+  set worst 1e9
+  foreach end $ends { set worst [expr {min($worst, [get_property $end slack])}] }
+  return $worst
+}
+
+# Registers of a clock, without SRAMs and clock gates
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
+# Inputs
+foreach name {LIB_FILES NETLISTS TOP_SPEF SLICE_SPEFS SDC_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+}
+foreach file [concat $::env(LIB_FILES) $::env(NETLISTS) $::env(TOP_SPEF) $::env(SDC_FILE)] {
+  if {![file readable $file]} { stop "missing $file" }
+}
+set slice_spefs $::env(SLICE_SPEFS)
+dict for {copy file} $slice_spefs {
+  if {![file readable $file]} { stop "missing $file for $copy" }
+}
+
+# Design
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier tutsan_dbf
+
+set slices [lsort [lmap cell [get_cells -filter "ref_name == dbf_slice"] { get_full_name $cell }]]
+if {[llength $slices] != 4} { stop "found [llength $slices] slice copies, not 4" }
+
+# Parasitics, the slice's own file read into each copy
+if {[catch {read_spef $::env(TOP_SPEF)} message]} { stop "top SPEF not read: $message" }
+foreach slice $slices {
+  if {![dict exists $slice_spefs $slice]} { stop "no SPEF given for $slice" }
+  if {[catch {read_spef -path $slice [dict get $slice_spefs $slice]} message]} {
+    stop "SPEF of $slice not read: $message"
+  }
+}
+
+# Every driver must be annotated but the tie cells, whose nets carry no wire
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set counted ""
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} { set counted $count; continue }
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    if {$count > 0} { stop "$count drivers are partly annotated" }
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] != 1} { stop "unparsed annotation line: $line" }
+  if {![string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend unannotated $line
+  }
+}
+if {$counted eq ""} { stop "no annotation summary" }
+puts "$corner parasitics: $counted drivers without parasitics, [llength $unannotated] of them not tie cells"
+if {[llength $unannotated]} {
+  puts "$corner first drivers without parasitics: [lrange $unannotated 0 9]"
+  stop "parasitics missing on [llength $unannotated] nets"
+}
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Whole block
+set setup_all [worst_slack [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]
+set hold_all [worst_slack [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]]
+puts "$corner worst paths"
+report_checks -path_delay max -group_path_count 1 -digits 3
+report_checks -path_delay min -group_path_count 1 -digits 3
+
+# Paths across the slice boundary
+# One search per copy and direction, so that a top register that captures
+# from all four slices is paired with a register in each of them.
+set pairs {}
+foreach direction {in out} { foreach side {max min} { set worst($direction,$side) 1e9 } }
+foreach slice $slices {
+  set pins(in) [get_pins -of_objects [get_cells $slice] -filter "direction == input && name != clk_bm"]
+  set pins(out) [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
+  foreach direction {in out} {
+    foreach side {max min} {
+      set ends [find_timing_paths -through $pins($direction) -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint]
+      if {![llength $ends]} { stop "no $side paths $direction of $slice" }
+      set slack [worst_slack $ends]
+      set worst($direction,$side) [expr {min($worst($direction,$side), $slack)}]
+      puts [format "%s %s %s %s: %d paths, worst slack %.3f ns" $corner $slice $direction $side [llength $ends] $slack]
+      if {$side ne "max"} continue
+      foreach end $ends {
+        set launch [clock_pin [get_cells -of_objects [get_property $end startpoint]]]
+        set capture [get_property $end endpoint_clock_pin]
+        if {$launch eq "" || $capture eq ""} continue
+        set top [expr {$direction eq "in" ? $launch : $capture}]
+        set own [expr {$direction eq "in" ? $capture : $launch}]
+        dict set pairs [get_full_name $top],[get_full_name $own] [list $slice $top $own]
+      }
+    }
+  }
+}
+
+# Insertion delay and skew of clk_smp at the registers
+set insertion 0.0
+set top_low 1e9
+set top_count 0
+foreach pin [clock_sinks clk_smp] {
+  set time [latency $pin]
+  set insertion [expr {max($insertion, $time)}]
+  if {[lindex [split [get_full_name $pin] /] 0] ni $slices} {
+    set top_low [expr {min($top_low, $time)}]
+    incr top_count
+  }
+}
+if {!$top_count} { stop "clk_smp reaches no top register" }
+puts [format "%s clk_smp: %d top registers, latency %.3f to %.3f ns" $corner $top_count $top_low $insertion]
+set slice_low 1e9
+set slice_high -1e9
+foreach clock {clk_bm0 clk_bm1 clk_bm2 clk_bm3} {
+  set sinks [clock_sinks $clock]
+  if {![llength $sinks]} { stop "$clock reaches no register" }
+  set clock_low 1e9
+  set clock_high -1e9
+  foreach pin $sinks {
+    set time [latency $pin]
+    set slice [lindex [split [get_full_name $pin] /] 0]
+    set latest($slice) [expr {[info exists latest($slice)] ? max($latest($slice), $time) : $time}]
+    set clock_low [expr {min($clock_low, $time)}]
+    set clock_high [expr {max($clock_high, $time)}]
+  }
+  puts [format "%s %s: %d registers, latency %.3f to %.3f ns" $corner $clock [llength $sinks] $clock_low $clock_high]
+  set slice_low [expr {min($slice_low, $clock_low)}]
+  set slice_high [expr {max($slice_high, $clock_high)}]
+  set insertion [expr {max($insertion, $clock_high)}]
+}
+set skew [expr {$slice_high - $slice_low}]
+
+# Latency difference at the boundary registers
+if {![dict size $pairs]} { stop "no register pairs across the boundary" }
+puts "$corner boundary: [dict size $pairs] pairs of registers"
+set low 1e9
+set high -1e9
+foreach slice $slices {
+  set range($slice) {1e9 -1e9}
+  set against_latest($slice) {1e9 -1e9}
+  set over($slice) 0
+}
+dict for {key pair} $pairs {
+  lassign $pair slice top own
+  set gap [expr {[latency $top] - [latency $own]}]
+  if {abs($gap) > $latency_limit} { incr over($slice) }
+  if {$gap < $low} { set low $gap; set low_pair $pair }
+  if {$gap > $high} { set high $gap; set high_pair $pair }
+  lassign $range($slice) from to
+  set range($slice) [list [expr {min($from, $gap)}] [expr {max($to, $gap)}]]
+  set gap [expr {[latency $top] - $latest($slice)}]
+  lassign $against_latest($slice) from to
+  set against_latest($slice) [list [expr {min($from, $gap)}] [expr {max($to, $gap)}]]
+}
+foreach slice $slices {
+  puts [format "%s %s boundary latency, top minus slice: %+.3f to %+.3f ns, %d pairs over %.2f ns (%+.3f to %+.3f against the latest leaf)" \
+    $corner $slice {*}$range($slice) $over($slice) $latency_limit {*}$against_latest($slice)]
+}
+foreach {label gap pair} [list earliest $low $low_pair latest $high $high_pair] {
+  lassign $pair slice top own
+  puts [format "%s %s top register: %s at %.3f ns against %s at %.3f ns (%+.3f)" $corner $label \
+    [get_full_name $top] [latency $top] [get_full_name $own] [latency $own] $gap]
+}
+set latency_gap [expr {max(abs($low), abs($high))}]
+
+# Summary
+puts "$corner summary"
+judge "setup slack, whole block" $setup_all ">= 0" [expr {$setup_all >= 0}]
+judge "setup slack, top to slice" $worst(in,max) ">= 0" [expr {$worst(in,max) >= 0}]
+judge "setup slack, slice to top" $worst(out,max) ">= 0" [expr {$worst(out,max) >= 0}]
+judge "hold slack, whole block" $hold_all ">= 0" [expr {$hold_all >= 0}]
+judge "hold slack, top to slice" $worst(in,min) ">= 0" [expr {$worst(in,min) >= 0}]
+judge "hold slack, slice to top" $worst(out,min) ">= 0" [expr {$worst(out,min) >= 0}]
+judge "boundary latency difference" $latency_gap "<= $latency_limit" [expr {$latency_gap <= $latency_limit}]
+judge "clk_smp insertion delay" $insertion "<= $insertion_limit" [expr {$insertion <= $insertion_limit}]
+judge "clk_smp skew across slices" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}]
+
+if {[llength $failures]} {
+  puts "$corner flat timing FAIL: [join $failures {, }]"
+  exit 1
+}
+puts "$corner flat timing PASS"
