@@ -13,3 +13,17 @@ dbf_slice,setup_slack_ns,0.089403
 dbf_slice,synth_cells,25389
 dbf_slice,timed_endpoints,14091
 dbf_slice,wire_length_um,1.56042e+06
+tutsan_dbf,bench_cycles_per_sample,6
+tutsan_dbf,cell_area_um2,461141
+tutsan_dbf,core_area_um2,3.5203e+06
+tutsan_dbf,die_area_um2,5.79855e+06
+tutsan_dbf,excepted_endpoints,5986
+tutsan_dbf,exceptions,18
+tutsan_dbf,hold_slack_ns,0.076039
+tutsan_dbf,max_delays_ns,67.2727
+tutsan_dbf,period_ns,7.2727
+tutsan_dbf,power_mw,63.0845
+tutsan_dbf,setup_slack_ns,0.30522
+tutsan_dbf,synth_cells,13666
+tutsan_dbf,timed_endpoints,27172
+tutsan_dbf,wire_length_um,2.11092e+06
