@@ -10,7 +10,7 @@ FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_EXTRACTION_slow := slow_1p08V_125C
 FLAT_EXTRACTION_fast := fast_1p32V_m40C
 
-flat-timing flat-timing-selftest: PNR_THREADS = 4
+flat-timing flat-timing-selftest: private PNR_THREADS = 4
 
 flat_libs = $(STD_LIB_$(1)) \
   $(foreach sram,$(DELAY_SRAM) $(TABLE_SRAM) $(SLICE_SRAM),$(call sram_lib,$(sram),$(SRAM_CORNER_$(1))))

@@ -17,7 +17,7 @@ POWER_CTRL_four_beam := 1f
 POWER_CTRL_idle := 10
 POWER_CTRL_one_beam := 11
 
-power-%: PNR_THREADS = 3
+power-%: private PNR_THREADS = 3
 
 power_libs = $(STD_LIB_typ) $(foreach sram,$(SLICE_SRAM) $(DELAY_SRAM) $(TABLE_SRAM),$(call sram_lib,$(sram),$(SRAM_CORNER_typ)))
 

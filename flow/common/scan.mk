@@ -5,7 +5,7 @@ include $(TOOLS_DIR)/scan.mk
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_STAGE ?= place
 
-scan-shift-%: PNR_THREADS = 2
+scan-shift-%: private PNR_THREADS = 2
 
 # The databases are read where the layout flow left them and are never
 # prerequisites here, so that a scan run cannot start the flow again.

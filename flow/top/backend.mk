@@ -141,7 +141,7 @@ signoff-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
 # The clock report must fail on the placed database, whose clocks have no
 # tree and reach the registers of clk_smp up to 18 ns late
 .PHONY: clock-report-selftest-top
-clock-report-selftest-top: PNR_THREADS = 4
+clock-report-selftest-top: private PNR_THREADS = 4
 clock-report-selftest-top: $(TOP)/place.odb
 	if STAGE_DB=$< PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,slow)" \
 	  SLICE_LIB=$(call slice_lib,slow) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -10,8 +10,8 @@ DELAY_SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist
 TABLE_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Threads of the top's own runs, pinned so that they repeat
-$(TOP)/%: PNR_THREADS = 4
-$(TOP)/%: SYNTH_THREADS = 4
+$(TOP)/%: private PNR_THREADS = 4
+$(TOP)/%: private SYNTH_THREADS = 4
 
 # The slice is a black box here: synthesis and layout take its abstract and
 # timing views, which slice-abstract writes
@@ -33,8 +33,9 @@ TOP_FLOW_VARS := TOP_GEN=$(abspath $(TOP)/floorplan_gen) TOP_SDC=$(abspath $(TOP
   TOP_NETLIST=$(abspath $(TOP)/synth/tutsan_dbf.v) SLICE_LEF=$(abspath $(SLICE_LEF)) \
   $(foreach corner,slow typ fast,SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner))))
 
-# Synthesis
-$(TOP)/synth.sum: $(SLICE_LEF) $(call slice_lib,slow) FORCE
+# Synthesis, always against the routed slice's views: routed.done copies them
+# over the placed ones again whenever those are rebuilt
+$(TOP)/synth.sum: $(SLICE)/abstract/routed.done $(SLICE_LEF) $(call slice_lib,slow) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_LEF) $(call slice_lib,slow) tools/synth.tcl tools/tools.mk,$(call top_libs,slow) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOP_CLOCK_GATE_CELL))
 
 $(TOP)/files.f: $(TOP)/synth.sum
