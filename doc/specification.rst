@@ -300,7 +300,10 @@ Slice boundary timing
 ---------------------
 
 Every slice input is registered near its pin and every output comes from a
-register. Times below are at the slice pins, in slice cycles ``p`` of the
+register. Each side of the boundary gets 40% of the period. The top's
+registers on a path into or out of a slice are clocked within 0.15 ns of the
+slice register at the other end of that path, at both corners, measured flat
+across both levels. Times below are at the slice pins, in slice cycles ``p`` of the
 frame (0 to 11), where ``p = 0`` is the cycle in which ``frm_sync`` is high.
 Slice ``b`` runs ``b`` cycles behind slice 0, so the four slices use the
 delay memories' port B and the FIFO in turn.
