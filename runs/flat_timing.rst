@@ -104,3 +104,30 @@ The insertion and skew limits have not been seen to fail. A slice SPEF that
 lacks only nets on the slice's pins still passes the annotation check (tried
 with the first 50 nets of the file, which are ``bm_data`` and ``cfg_rdata``
 bits). The typical corner and the shift mode are not timed flat.
+
+Clean build
+-----------
+
+On a clean build of ``3cb5583`` (both levels made from scratch and judged by
+their sign-off runs) the flat timing passes at both corners:
+
+=====================================  ===========  ===========  ==========
+figure                                 slow         fast         limit
+=====================================  ===========  ===========  ==========
+setup slack, whole block               +0.058 ns    +3.274 ns    0
+hold slack, whole block                +0.212 ns    +0.063 ns    0
+setup / hold, top to slice             +1.644 /     +4.582 /     0
+                                       +0.655 ns    +0.200 ns
+setup / hold, slice to top             +0.938 /     +4.455 /     0
+                                       +0.941 ns    +0.344 ns
+boundary latency difference            0.137 ns     0.070 ns     0.15 ns
+clk_smp insertion delay                2.367 ns     1.014 ns     5.1 ns
+clk_smp skew across slices             0.132 ns     0.067 ns     0.7 ns
+=====================================  ===========  ===========  ==========
+
+The working build's slice had been placed in parts with other thread counts,
+which left its leaf latency at 1.632 ns; the clean build's is 1.374 ns, and
+the top's tree, built against it, lands the boundary registers within the
+budget. The margin at the slow corner is 13 ps, so the balance still deserves
+the measures in ``runs/boundary_balance.rst``.
+

@@ -110,3 +110,7 @@ delay ramps move the four-beam figure more than the idle one, and
 ``clk_apb`` runs through the idle window, where a processor at rest would
 stop it. The placed-database path (estimated parasitics) has been run only
 as far as its SPEF. The power of a whole idle block was not measured on it.
+
+On the clean build of ``3cb5583`` the same target reads 10.78% (11.18% with
+the SRAMs), IDLE POWER PASS.
+
