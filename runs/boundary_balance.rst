@@ -30,6 +30,10 @@ kit's via resistances), so a balance that looks centred in the flow lands
 late at sign-off. And the top's clock nets move by up to 0.09 ns between
 builds when the router detours them.
 
-The next attempt needs the tree check to judge pairs, the flow's extraction
-to match sign-off's, and the clock nets protected from detours. The item
-stays in ``signoff/pending`` under ``flat_timing``.
+A clean build of ``3cb5583``, whose slice was placed and routed with one
+thread count throughout, passes the rule at 0.137 ns at the slow corner and
+0.070 ns at the fast one, so the item left ``signoff/pending``. The margin is
+13 ps, and the three causes above still stand: a tree check that judges
+pairs, an extraction in the flow that matches sign-off's, and clock nets
+protected from detours would make the balance hold by design rather than by
+the build.

@@ -14,13 +14,16 @@ hardened once and placed four times around a central spine.
 The picture is the routed top level: four slices around the spine, whose two
 rows of delay SRAMs face the logic band.
 
-**Status: not signed off.** Both levels pass their whole sign-off runs
-(SIGNOFF PASS: the slice at `27ca3af`, the top at `0e53cf5` with the slice
-merged). The design is not signed off because one of the project's own checks
-still fails: flat timing across the hierarchy finds a top boundary register
-up to 0.272 ns later than the slice register it feeds at the slow corner,
-against the 0.15 ns budget (every slack is positive). `signoff/pending` lists
-it with the placed cell count. Figures come from the runs named in the table.
+**Status: not signed off.** From a clean checkout of `3cb5583`, `make` built
+both levels to GDS and the hand-off views, both levels gave SIGNOFF PASS in
+sign-off runs of that build, and every own check passed (floorplan, scan
+shift, four-state runs, idle power, flat timing). That build's `make signoff`
+itself stopped at the slice's record check, because the figures in
+`runs/signoff.csv` had been recorded from the working build; they are now
+recorded from the clean build (`4cd30df`), and one uninterrupted `make
+signoff` of that commit is the remaining proof. The target of about 91,000
+placed cells is not met (140,215) and stays in `signoff/pending`. Figures
+below come from the clean build unless a row names another run.
 
 ## Targets
 
@@ -28,25 +31,25 @@ it with the placed cell count. Figures come from the runs named in the table.
 |---|---|---|---|
 | beam throughput | 6 cycles per sample | 6.000 | bench `+test=workload` |
 | latency beyond delay and group delay | at most 24 cycles | 20 + beam (23 for beam 3) | bench, every run |
-| slice setup, slow corner, 5% OCV | 0 ns or more | +0.089 ns | runs/slice_signoff.rst |
-| slice hold, fast / slow corner | 0 ns or more | +0.012 / +0.121 ns | runs/slice_signoff.rst |
-| top setup, slow corner | 0 ns or more | +0.305 ns | runs/top_signoff.rst |
-| top hold, fast / slow corner | 0 ns or more | +0.076 / +0.229 ns | runs/top_signoff.rst |
-| flat setup / hold across the hierarchy | 0 ns or more | +0.078 / +0.012 ns | runs/flat_timing.rst |
-| top boundary registers against slice registers | within 0.15 ns | 0.272 ns slow, 0.097 ns fast (open) | runs/flat_timing.rst |
-| clk_smp insertion delay, skew across slices | 5.1 ns, 0.7 ns | 2.842 ns, 0.138 ns (flat) | runs/flat_timing.rst |
-| clk_lnk, clk_apb insertion delay | 2.7 ns | 0.371 ns, 0.511 ns | runs/top_route.rst |
-| clk_lnk, clk_apb skew | 0.5 ns | 0.006 ns, 0.005 ns | runs/top_route.rst |
+| slice setup, slow corner, 5% OCV | 0 ns or more | +0.060 ns | runs/slice_signoff.rst |
+| slice hold, fast / slow corner | 0 ns or more | +0.067 / +0.212 ns | runs/slice_signoff.rst |
+| top setup, slow corner | 0 ns or more | +0.181 ns | runs/top_signoff.rst |
+| top hold, fast / slow corner | 0 ns or more | +0.063 / +0.214 ns | runs/top_signoff.rst |
+| flat setup / hold across the hierarchy | 0 ns or more | +0.058 / +0.063 ns | runs/flat_timing.rst |
+| top boundary registers against slice registers | within 0.15 ns | 0.137 ns slow, 0.070 ns fast | runs/flat_timing.rst |
+| clk_smp insertion delay, skew across slices | 5.1 ns, 0.7 ns | 2.367 ns, 0.132 ns (flat) | runs/flat_timing.rst |
+| clk_lnk, clk_apb insertion delay | 2.7 ns | 0.353 ns, 0.510 ns | clock report of the clean build |
+| clk_lnk, clk_apb skew | 0.5 ns | 0.006 ns, 0.005 ns | clock report of the clean build |
 | recovery and removal | met at both corners, both modes | met at both levels | sign-off slack checks |
-| idle standard-cell power | at most 15% of four-beam | 11.10% (18.3 of 164.8 mW) | runs/idle_power.rst |
-| static IR drop | 2.0% slice, 1.0% top | 0.027% slice, 0.071% top | sign-off runs |
+| idle standard-cell power | at most 15% of four-beam | 10.78% | runs/idle_power.rst |
+| static IR drop | 2.0% slice, 1.0% top | 0.027% slice, 0.058% top | sign-off runs |
 | slice starting utilization | 53% | 53.0% | `make floorplan-check` |
 | channel between slices | at most 30 um | 29.76 um | `make floorplan-check-top` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | both floorplan checks |
-| size | about 91,000 placed cells, 17 SRAMs | 143,044 placed cells (4 x 30,115 + 22,584), 17 SRAMs | runs/first_synthesis.rst (open) |
+| size | about 91,000 placed cells, 17 SRAMs | 140,215 placed cells (4 x 29,389 + 22,659), 17 SRAMs (open) | runs/first_synthesis.rst |
 | four-state stop and restart | 20 stops each, bit-exact, pulses of 45% or more | passes, narrowest pulse 50% | runs/four_state.rst |
 | scan shift | every chain | 12 of 12 chains | runs/scan_shift.rst |
-| sign-off, both levels | SIGNOFF PASS | PASS at each level, in separate runs | runs/slice_signoff.rst, runs/top_signoff.rst |
+| sign-off, both levels | SIGNOFF PASS | PASS at both levels | runs/slice_signoff.rst, runs/top_signoff.rst |
 
 Open items are listed in `signoff/pending` when a sign-off run has one, and in
 the run records.
