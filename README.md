@@ -14,16 +14,14 @@ hardened once and placed four times around a central spine.
 The picture is the routed top level: four slices around the spine, whose two
 rows of delay SRAMs face the logic band.
 
-**Status: not signed off.** From a clean checkout of `3cb5583`, `make` built
-both levels to GDS and the hand-off views, both levels gave SIGNOFF PASS in
-sign-off runs of that build, and every own check passed (floorplan, scan
-shift, four-state runs, idle power, flat timing). That build's `make signoff`
-itself stopped at the slice's record check, because the figures in
-`runs/signoff.csv` had been recorded from the working build; they are now
-recorded from the clean build (`4cd30df`), and one uninterrupted `make
-signoff` of that commit is the remaining proof. The target of about 91,000
-placed cells is not met (140,215) and stays in `signoff/pending`. Figures
-below come from the clean build unless a row names another run.
+**Status.** One `make signoff` from a clean checkout of `4cd30df` built both
+levels to GDS and the hand-off views, gave SIGNOFF PASS at both levels (the
+slice 29 checks passed, the top 31), and passed every own check: floorplan,
+scan shift through all twelve chains, the four-state stop/restart and reset
+runs, idle power and flat timing across the hierarchy (58 minutes, exit 0).
+One target stays open: the block has 140,215 placed cells against the planned
+size of about 91,000 (`signoff/pending`). Figures below come from that build
+unless a row names another run.
 
 ## Targets
 
