@@ -1,4 +1,4 @@
-// Coefficient fetch for up to four elements on one coefficient SRAM. It keeps
+// Coefficient fetch for the three elements of one coefficient SRAM. It keeps
 // each element's pending and active fraction and gain, and reads one word per
 // element and output in the slot that the control selects. Coefficient port
 // accesses take any cycle without a fetch. The gain used by the rotator is a
@@ -8,7 +8,7 @@ module dbf_coef_fetch
   import dbf_pkg::*;
 #(
   parameter int BASE = 0,
-  parameter int ELEMENTS = 4
+  parameter int ELEMENTS = 3
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -21,7 +21,7 @@ module dbf_coef_fetch
   input  logic                                apply,
   input  logic                                apply_edge,
 
-  input  logic [3:0]                          fetch_select,
+  input  logic [ELEMENTS-1:0]                 fetch_select,
   input  logic                                fetch_odd,
 
   input  logic                                access_request,
@@ -86,7 +86,7 @@ module dbf_coef_fetch
     end
   end
 
-  assign fetching = |fetch_select[ELEMENTS-1:0];
+  assign fetching = |fetch_select;
   assign access_grant = access_request && !fetching;
 
   // SRAM port registers

@@ -37,6 +37,10 @@ module dbf_input
 
   localparam logic [5:0] LAST_CYCLE = 6'(ROUND_CYCLES - 1);
 
+  // Word phase in round cycle 2, so that beam b's word is taken from its slice
+  // in word phase b + 1, BM_DELAY + 6 + b cycles after the sync sample.
+  localparam logic [2:0] WORD_PHASE_START = 3'(((3 - BM_DELAY) % 6 + 6) % 6);
+
   // Round cycle of each beam's delay switch, one cycle before its first read
   // of the sample n_u = 9r + 2b + 4. Beam 3 switches in the next round.
   localparam logic [5:0] SWITCH_CYCLE [N_BEAM] = '{6'd15, 6'd25, 6'd34, 6'd7};
@@ -101,7 +105,7 @@ module dbf_input
       running <= 1'b1;
       round_cycle <= 6'd2;
       period_round <= '0;
-      word_phase <= 3'd2;
+      word_phase <= WORD_PHASE_START;
     end else if (running) begin
       round_cycle <= cycle_next;
       word_phase <= (word_phase == 3'd5) ? 3'd0 : word_phase + 3'd1;

@@ -40,7 +40,8 @@ module dbf_out_merge
   // A load round's jump spoils six outputs of each beam
   localparam int DROPPED_WORDS = 6;
 
-  // Beam 0 sends output k in cycle 6k + 19 after the sync sample is at the ports
+  // Beam 0 takes output k in cycle 6k + BM_DELAY + 6 after the sync sample is
+  // at the ports
   localparam int FIRST_WORD_CYCLE = BM_DELAY + 6;
 
   logic                     slot;

@@ -1,8 +1,11 @@
 package dbf_pkg;
 
   // Array size
-  localparam int N_ELEM = 8;
+  localparam int N_ELEM = 6;
   localparam int N_BEAM = 4;
+
+  // Elements served by each of a slice's two coefficient SRAMs
+  localparam int FETCH_SLOTS = N_ELEM / 2;
 
   // Sample, coefficient and gain widths
   localparam int SMP_W = 8;
@@ -26,7 +29,7 @@ package dbf_pkg;
 
   // Regular strobe of a reference sample at the slice pin to bm_valid at the
   // slice pin; the FIFO write follows BM_DELAY + 1 cycles after that strobe
-  localparam int BM_DELAY = 13;
+  localparam int BM_DELAY = 14;
 
   // Output FIFO
   localparam int FIFO_DEPTH = 16;

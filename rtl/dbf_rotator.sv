@@ -1,18 +1,20 @@
-// Complex gain and partial sum for the elements of one coefficient SRAM.
-// The outputs of the elements are ready in consecutive cycles, starting in
-// the cycle after start. We register the four products of an element first,
-// then add its rotated sample to the sum.
+// Complex gain and partial sum for the three elements of one coefficient SRAM.
+// The elements' outputs are ready in consecutive cycles, starting six cycles
+// after start, and each is held for exactly one cycle. Two multipliers form
+// the twelve real products in the six cycles of an output: for each element a
+// cycle A adds yr_i*gi - yr_q*gq to the I sum, and a cycle B adds
+// yr_i*gq + yr_q*gi to the Q sum.
 module dbf_rotator
   import dbf_pkg::*;
 #(
-  parameter int ELEMENTS = 4,
+  parameter int ELEMENTS = 3,
   parameter int SUM_W = 28,
   parameter int ROUND = 0
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
 
-  input  logic                               start,
+  input  logic                                start,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [ELEMENTS-1:0][YR_W-1:0]       yr_i,
   input  logic [ELEMENTS-1:0][YR_W-1:0]       yr_q,
@@ -25,84 +27,125 @@ module dbf_rotator
 );
 
   // Six taps of ten bits on 8-bit samples keep |yr| at or below 12,288, so
-  // 15 bits carry yr and 25 bits carry each product.
+  // 15 bits carry yr and its negation.
   localparam int VALUE_W = YR_W - 1;
-  localparam int PRODUCT_W = 25;
-  localparam int SLOT_CYCLES = FRAME_CYCLES / 2;
+  localparam int PRODUCT_W = VALUE_W + GAIN_W;
+  localparam int STEPS = FRAME_CYCLES / 2;
 
-  // Element ring
-  logic [SLOT_CYCLES-1:0] slot;
-  logic [ELEMENTS-1:0]    select;
+  if (2 * ELEMENTS != STEPS) begin : g_size_check
+    $error("dbf_rotator needs two cycles for each element of an output");
+  end
+
+  // Step ring
+  // step[s] is high in cycle s of the rotation, the cycle in which element
+  // s is ready from its interpolator.
+  logic [STEPS-1:0] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
+      step <= '0;
     end else if (start) begin
-      slot <= SLOT_CYCLES'(1);
+      step <= STEPS'(1);
     end else begin
-      slot <= {slot[SLOT_CYCLES-2:0], slot[SLOT_CYCLES-1]};
+      step <= {step[STEPS-2:0], step[STEPS-1]};
     end
   end
 
-  assign select = slot[ELEMENTS-1:0];
+  // Held operands
+  // Element 0 is used as it arrives and from hold_a in the next cycle.
+  // Element 1 arrives in step 1 and is used from hold_b in steps 2 and 3.
+  // Element 2 arrives in step 2, after element 0 has left hold_a, and is
+  // used from hold_a in steps 4 and 5.
+  logic [VALUE_W-1:0] hold_a_i;
+  logic [VALUE_W-1:0] hold_a_q;
+  logic [GAIN_W-1:0]  hold_a_gi;
+  logic [GAIN_W-1:0]  hold_a_gq;
+  logic [VALUE_W-1:0] hold_b_i;
+  logic [VALUE_W-1:0] hold_b_q;
+  logic [GAIN_W-1:0]  hold_b_gi;
+  logic [GAIN_W-1:0]  hold_b_gq;
 
-  // Element select
-  logic signed [VALUE_W-1:0] value_i;
-  logic signed [VALUE_W-1:0] value_q;
-  logic signed [GAIN_W-1:0] weight_i;
-  logic signed [GAIN_W-1:0] weight_q;
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      hold_a_i <= yr_i[0][VALUE_W-1:0];
+      hold_a_q <= yr_q[0][VALUE_W-1:0];
+      hold_a_gi <= gain_i[0];
+      hold_a_gq <= gain_q[0];
+    end else if (step[2]) begin
+      hold_a_i <= yr_i[2][VALUE_W-1:0];
+      hold_a_q <= yr_q[2][VALUE_W-1:0];
+      hold_a_gi <= gain_i[2];
+      hold_a_gq <= gain_q[2];
+    end
+
+    if (step[1]) begin
+      hold_b_i <= yr_i[1][VALUE_W-1:0];
+      hold_b_q <= yr_q[1][VALUE_W-1:0];
+      hold_b_gi <= gain_i[1];
+      hold_b_gq <= gain_q[1];
+    end
+  end
+
+  // Operand select
+  logic [VALUE_W-1:0] value_i;
+  logic [VALUE_W-1:0] value_q;
+  logic [GAIN_W-1:0]  element_gi;
+  logic [GAIN_W-1:0]  element_gq;
+  logic               cycle_b;
 
   always_comb begin
-    value_i = '0;
-    value_q = '0;
-    weight_i = '0;
-    weight_q = '0;
-    for (int e = 0; e < ELEMENTS; e++) begin
-      if (select[e]) begin
-        value_i = value_i | yr_i[e][VALUE_W-1:0];
-        value_q = value_q | yr_q[e][VALUE_W-1:0];
-        weight_i = weight_i | gain_i[e];
-        weight_q = weight_q | gain_q[e];
-      end
+    if (step[0]) begin
+      value_i = yr_i[0][VALUE_W-1:0];
+      value_q = yr_q[0][VALUE_W-1:0];
+      element_gi = gain_i[0];
+      element_gq = gain_q[0];
+    end else if (step[2] || step[3]) begin
+      value_i = hold_b_i;
+      value_q = hold_b_q;
+      element_gi = hold_b_gi;
+      element_gq = hold_b_gq;
+    end else begin
+      value_i = hold_a_i;
+      value_q = hold_a_q;
+      element_gi = hold_a_gi;
+      element_gq = hold_a_gq;
     end
   end
+
+  assign cycle_b = step[1] || step[3] || step[5];
 
   // Products
-  logic signed [PRODUCT_W-1:0] product_ii;
-  logic signed [PRODUCT_W-1:0] product_qq;
-  logic signed [PRODUCT_W-1:0] product_iq;
-  logic signed [PRODUCT_W-1:0] product_qi;
-  logic                        product_valid;
-  logic                        product_first;
+  // Cycle A: yr_i*gi + (-yr_q)*gq. Cycle B: yr_i*gq + yr_q*gi.
+  logic signed [VALUE_W-1:0] factor_i;
+  logic signed [VALUE_W-1:0] factor_q;
+  logic signed [GAIN_W-1:0]  weight_i;
+  logic signed [GAIN_W-1:0]  weight_q;
+
+  assign factor_i = value_i;
+  assign factor_q = cycle_b ? value_q : -value_q;
+  assign weight_i = cycle_b ? element_gq : element_gi;
+  assign weight_q = cycle_b ? element_gi : element_gq;
+
+  logic signed [PRODUCT_W-1:0] product_i;
+  logic signed [PRODUCT_W-1:0] product_q;
+
+  assign product_i = factor_i * weight_i;
+  assign product_q = factor_q * weight_q;
+
+  // Partial sums
+  // Each sum starts from the rounding constant at its element 0.
+  logic signed [SUM_W-1:0] base;
+  logic signed [SUM_W-1:0] total;
+
+  assign base = step[0] || step[1] ? SUM_W'(ROUND) : cycle_b ? sum_q : sum_i;
+  assign total = base + SUM_W'(product_i) + SUM_W'(product_q);
 
   always_ff @(posedge clk) begin
-    product_ii <= value_i * weight_i;
-    product_qq <= value_q * weight_q;
-    product_iq <= value_i * weight_q;
-    product_qi <= value_q * weight_i;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-    end else begin
-      product_valid <= |select;
-      product_first <= select[0];
+    if (!cycle_b && |step) begin
+      sum_i <= total;
     end
-  end
-
-  // Partial sum
-  logic signed [SUM_W-1:0] base_i;
-  logic signed [SUM_W-1:0] base_q;
-
-  assign base_i = product_first ? SUM_W'(ROUND) : sum_i;
-  assign base_q = product_first ? SUM_W'(ROUND) : sum_q;
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= base_i + SUM_W'(product_ii) - SUM_W'(product_qq);
-      sum_q <= base_q + SUM_W'(product_iq) + SUM_W'(product_qi);
+    if (cycle_b) begin
+      sum_q <= total;
     end
   end
 

@@ -43,8 +43,6 @@ module dbf_slice
   output logic [1:0]                scan_out
 );
 
-  localparam int SLOTS = 4;
-  localparam int UPPER = N_ELEM - SLOTS;
   localparam int SUM_W = 28;
 
   // Reset
@@ -108,10 +106,10 @@ module dbf_slice
   end
 
   // Control
-  logic [SLOTS-1:0]            fetch_select;
+  logic [FETCH_SLOTS-1:0]            fetch_select;
   logic                        fetch_odd;
-  logic [SLOTS-1:0]            window_load;
-  logic [SLOTS-1:0]            odd_next;
+  logic [FETCH_SLOTS-1:0]            window_load;
+  logic [FETCH_SLOTS-1:0]            odd_next;
   logic                        ref_slot;
   logic                        apply_edge;
   logic                        apply;
@@ -153,13 +151,14 @@ module dbf_slice
   );
 
   // Coefficient fetch
+  // Elements 0 to 2 on coefficient SRAM 0, 3 to 5 on SRAM 1
   logic [N_ELEM-1:0]             carry;
   logic [N_ELEM-1:0][GAIN_W-1:0] rotation_gain_i;
   logic [N_ELEM-1:0][GAIN_W-1:0] rotation_gain_q;
 
   dbf_coef_fetch #(
     .BASE(0),
-    .ELEMENTS(SLOTS)
+    .ELEMENTS(FETCH_SLOTS)
   ) u_fetch0 (
     .clk(clk_bm),
     .rst_n(rst_n),
@@ -178,14 +177,14 @@ module dbf_slice
     .access_wdata(access_wdata),
     .access_grant(access_grant[0]),
     .rdata(sram_rdata[0]),
-    .carry(carry[SLOTS-1:0]),
-    .rotation_gain_i(rotation_gain_i[SLOTS-1:0]),
-    .rotation_gain_q(rotation_gain_q[SLOTS-1:0])
+    .carry(carry[FETCH_SLOTS-1:0]),
+    .rotation_gain_i(rotation_gain_i[FETCH_SLOTS-1:0]),
+    .rotation_gain_q(rotation_gain_q[FETCH_SLOTS-1:0])
   );
 
   dbf_coef_fetch #(
-    .BASE(SLOTS),
-    .ELEMENTS(UPPER)
+    .BASE(FETCH_SLOTS),
+    .ELEMENTS(FETCH_SLOTS)
   ) u_fetch1 (
     .clk(clk_bm),
     .rst_n(rst_n),
@@ -204,9 +203,9 @@ module dbf_slice
     .access_wdata(access_wdata),
     .access_grant(access_grant[1]),
     .rdata(sram_rdata[1]),
-    .carry(carry[N_ELEM-1:SLOTS]),
-    .rotation_gain_i(rotation_gain_i[N_ELEM-1:SLOTS]),
-    .rotation_gain_q(rotation_gain_q[N_ELEM-1:SLOTS])
+    .carry(carry[N_ELEM-1:FETCH_SLOTS]),
+    .rotation_gain_i(rotation_gain_i[N_ELEM-1:FETCH_SLOTS]),
+    .rotation_gain_q(rotation_gain_q[N_ELEM-1:FETCH_SLOTS])
   );
 
   // Interpolators
@@ -215,16 +214,16 @@ module dbf_slice
 
   for (genvar element = 0; element < N_ELEM; element++) begin : g_element
     dbf_interp #(
-      .SLOT_START(element % SLOTS == 0)
+      .SLOT_START(element % FETCH_SLOTS == 0)
     ) u_interp (
       .clk(clk_bm),
       .rst_n(rst_n),
       .push(smp_valid_reg[element]),
       .sample(smp_data_reg[16*element +: 16]),
-      .window_load(window_load[element % SLOTS]),
-      .coef_word(sram_rdata[element / SLOTS][N_TAP*TAP_W-1:0]),
+      .window_load(window_load[element % FETCH_SLOTS]),
+      .coef_word(sram_rdata[element / FETCH_SLOTS][N_TAP*TAP_W-1:0]),
       .ref_slot(ref_slot),
-      .odd_next(odd_next[element % SLOTS]),
+      .odd_next(odd_next[element % FETCH_SLOTS]),
       .carry(carry[element]),
       .yr_i(yr_i[element]),
       .yr_q(yr_q[element])
@@ -232,7 +231,7 @@ module dbf_slice
   end
 
   // Rotators
-  // Element 0 of each rotator is ready in the cycle after its window load
+  // Element 0 of each rotator is ready seven cycles after its window load
   logic signed [SUM_W-1:0] sum0_i;
   logic signed [SUM_W-1:0] sum0_q;
   logic signed [SUM_W-1:0] sum1_i;
@@ -240,33 +239,33 @@ module dbf_slice
 
   // Rotator 0 carries the rounding constant of the beam sum
   dbf_rotator #(
-    .ELEMENTS(SLOTS),
+    .ELEMENTS(FETCH_SLOTS),
     .SUM_W(SUM_W),
     .ROUND(256)
   ) u_rotator0 (
     .clk(clk_bm),
     .rst_n(rst_n),
     .start(window_load[0]),
-    .yr_i(yr_i[SLOTS-1:0]),
-    .yr_q(yr_q[SLOTS-1:0]),
-    .gain_i(rotation_gain_i[SLOTS-1:0]),
-    .gain_q(rotation_gain_q[SLOTS-1:0]),
+    .yr_i(yr_i[FETCH_SLOTS-1:0]),
+    .yr_q(yr_q[FETCH_SLOTS-1:0]),
+    .gain_i(rotation_gain_i[FETCH_SLOTS-1:0]),
+    .gain_q(rotation_gain_q[FETCH_SLOTS-1:0]),
     .sum_i(sum0_i),
     .sum_q(sum0_q)
   );
 
   dbf_rotator #(
-    .ELEMENTS(UPPER),
+    .ELEMENTS(FETCH_SLOTS),
     .SUM_W(SUM_W),
     .ROUND(0)
   ) u_rotator1 (
     .clk(clk_bm),
     .rst_n(rst_n),
     .start(window_load[0]),
-    .yr_i(yr_i[N_ELEM-1:SLOTS]),
-    .yr_q(yr_q[N_ELEM-1:SLOTS]),
-    .gain_i(rotation_gain_i[N_ELEM-1:SLOTS]),
-    .gain_q(rotation_gain_q[N_ELEM-1:SLOTS]),
+    .yr_i(yr_i[N_ELEM-1:FETCH_SLOTS]),
+    .yr_q(yr_q[N_ELEM-1:FETCH_SLOTS]),
+    .gain_i(rotation_gain_i[N_ELEM-1:FETCH_SLOTS]),
+    .gain_q(rotation_gain_q[N_ELEM-1:FETCH_SLOTS]),
     .sum_i(sum1_i),
     .sum_q(sum1_q)
   );

@@ -13,10 +13,10 @@ module dbf_slice_ctrl
   input  logic                        gen_apply,
   input  logic [N_ELEM-1:0]           smp_valid,
 
-  output logic [3:0]                  fetch_select,
+  output logic [FETCH_SLOTS-1:0]      fetch_select,
   output logic                        fetch_odd,
-  output logic [3:0]                  window_load,
-  output logic [3:0]                  odd_next,
+  output logic [FETCH_SLOTS-1:0]      window_load,
+  output logic [FETCH_SLOTS-1:0]      odd_next,
   output logic                        ref_slot,
   output logic                        apply_edge,
   output logic                        apply,
@@ -38,7 +38,6 @@ module dbf_slice_ctrl
   input  logic [1:0][63:0]            sram_rdata
 );
 
-  localparam int SLOTS = 4;
   localparam int HALF = FRAME_CYCLES / 2;
   localparam int COUNT_W = 4;
   localparam logic [COUNT_W-1:0] JOIN_COUNT = 4'd9;
@@ -46,7 +45,7 @@ module dbf_slice_ctrl
   // Even output schedule, with the odd output half a frame later
   localparam int FETCH_P = P_REGULAR;
   localparam int WINDOW_P = P_REGULAR + 2;
-  localparam int SUM_P = P_REGULAR + 2;
+  localparam int SUM_P = P_REGULAR + 3;
 
   // The references are two samples apart, not half a frame
   localparam int REF_EVEN_P = P_REGULAR + 1;
@@ -87,7 +86,7 @@ module dbf_slice_ctrl
   end
 
   // Schedule strobes
-  // Slot q (elements q and q+4) loads its fetch address at p = 2+q, the SRAM
+  // Slot q (elements q and q+3) loads its fetch address at p = 2+q, the SRAM
   // reads at 3+q, the window loads at 4+q and the first tap follows at 5+q.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +98,7 @@ module dbf_slice_ctrl
       apply_edge <= 1'b0;
       sum_load <= 1'b0;
     end else begin
-      for (int q = 0; q < SLOTS; q++) begin
+      for (int q = 0; q < FETCH_SLOTS; q++) begin
         fetch_select[q] <= synced_next && (at(phase_next, FETCH_P + q) || at(phase_next, FETCH_P + HALF + q));
         window_load[q] <= at(phase_next, WINDOW_P + q) || at(phase_next, WINDOW_P + HALF + q);
         odd_next[q] <= at(phase_next, WINDOW_P + HALF + q);

@@ -1,9 +1,9 @@
-// Track generator, time-shared over the 32 element-beams. Each 36-cycle round
-// reads row 32*bank + 8b + e of the table for element-beam (e, b) in slot
-// 8b + e, steps, loads or holds its delay, phase and magnitude, and sends the
+// Track generator, time-shared over the 24 element-beams. Each 36-cycle round
+// reads row 32*bank + 6b + e of the table for element-beam (e, b) in slot
+// 6b + e, steps, loads or holds its delay, phase and magnitude, and sends the
 // integer delay to the delay lines and fraction and complex gain to slice b.
-// Four table cycles of the round, and every cycle before the first sync, serve
-// APB accesses to the table.
+// The other twelve table cycles of the round, and every cycle before the
+// first sync, serve APB accesses to the table.
 module dbf_track_gen
   import dbf_pkg::*;
 (
@@ -46,12 +46,12 @@ module dbf_track_gen
   output logic [N_BEAM-1:0]                         gen_apply
 );
 
-  localparam int SLOTS = 32;
+  localparam int SLOTS = N_ELEM * N_BEAM;
 
-  // Beams 0 to 3 read the table in round cycles 3-10, 12-19, 20-27 and 29-36,
-  // each slot issued a cycle ahead, and the APB in cycles 11, 28, 1 and 2.
-  // Beam 2 must end by 27, so that its last gain reaches the slice before its
-  // apply in cycle 35; the other APB cycles are spread to shorten the wait.
+  // Beams 0 to 3 read the table in round cycles 3-8, 12-17, 20-25 and 29-34,
+  // each slot issued a cycle ahead, and the APB in the other cycles. Beam 2
+  // must end by 27, so that its last gain reaches the slice before its apply
+  // in cycle 35.
   localparam logic [5:0] BEAM_ISSUE [N_BEAM] = '{6'd2, 6'd11, 6'd19, 6'd28};
 
   // Round cycle before gen_apply reaches slice b: p = 7, 1, 7, 7 of frames
@@ -61,7 +61,7 @@ module dbf_track_gen
   // Last round cycle at which an apply of the round before the sync is sent
   localparam logic [5:0] STALE_APPLY_CYCLE = 6'd11;
 
-  localparam logic [4:0] LAST_SLOT = {2'(N_BEAM - 1), 3'(N_ELEM - 1)};
+  localparam logic [4:0] LAST_SLOT = 5'(SLOTS - 1);
 
   // Running state, one entry per slot
   logic [23:0]       dr_state [SLOTS];
@@ -79,7 +79,6 @@ module dbf_track_gen
   logic              round_track;
 
   // Table access
-  logic [5:0]        cycle_wrapped;
   logic              slot_issue;
   logic [4:0]        slot_next;
   logic              apb_issue;
@@ -175,17 +174,13 @@ module dbf_track_gen
   end
 
   // Slot schedule
-  // Beam 3's slot 31 is issued in cycle 0, which counts as cycle 36 of the
-  // round before.
-  assign cycle_wrapped = round_cycle == 6'd0 ? 6'd36 : round_cycle;
-
   always_comb begin
     slot_issue = 1'b0;
     slot_next = '0;
     for (int beam = 0; beam < N_BEAM; beam++) begin
-      if (cycle_wrapped >= BEAM_ISSUE[beam] && cycle_wrapped < BEAM_ISSUE[beam] + 6'd8) begin
-        slot_next = {2'(beam), 3'(cycle_wrapped - BEAM_ISSUE[beam])};
-        slot_issue = running && !sync_start && {1'b0, slot_next[2:0]} < 4'(N_ELEM);
+      if (round_cycle >= BEAM_ISSUE[beam] && round_cycle < BEAM_ISSUE[beam] + 6'(N_ELEM)) begin
+        slot_next = 5'(N_ELEM * beam) + 5'(round_cycle - BEAM_ISSUE[beam]);
+        slot_issue = running && !sync_start;
       end
     end
   end
@@ -348,7 +343,7 @@ module dbf_track_gen
 
   for (genvar element = 0; element < N_ELEM; element++) begin : g_element
     for (genvar beam = 0; beam < N_BEAM; beam++) begin : g_beam
-      assign dint_pending[element][beam] = dr_state[8 * beam + element][23:16];
+      assign dint_pending[element][beam] = dr_state[N_ELEM * beam + element][23:16];
     end
   end
 
@@ -441,11 +436,14 @@ module dbf_track_gen
   // A stopped slice's registers are refreshed in the cycle before its gate
   // opens, so a pulse left over from the stop never reaches it.
   for (genvar beam = 0; beam < N_BEAM; beam++) begin : g_pin
-    logic deliver;
-    logic rejoin_sync;
-    logic apply_hold;
+    logic       deliver;
+    logic [4:0] beam_elem;
+    logic       rejoin_sync;
+    logic       apply_hold;
 
-    assign deliver = round_valid && round_slot[4:3] == 2'(beam);
+    // Other beams' slots give 6 or more, the lower ones by wrapping round
+    assign beam_elem = round_slot - 5'(N_ELEM * beam);
+    assign deliver = round_valid && beam_elem < 5'(N_ELEM);
 
     // A restarting slice joins at the first apply after its sync. Slice 3's
     // apply in cycle 12 of round 0 still belongs to the round before the sync,
@@ -479,7 +477,7 @@ module dbf_track_gen
 
     always_ff @(posedge clk) begin
       if (beam_on[beam] && deliver) begin
-        gen_elem[beam] <= round_slot[2:0];
+        gen_elem[beam] <= beam_elem[2:0];
         gen_frac[beam] <= round_frac;
         gen_gain_i[beam] <= gain_i;
         gen_gain_q[beam] <= gain_q;
