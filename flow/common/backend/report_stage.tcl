@@ -1,5 +1,8 @@
 # Timing of a saved stage at one corner, with the tree's clocks propagated
 
+source [file join [file dirname [info script]] .. slack_summary.tcl]
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -14,8 +17,8 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set spefs [write_corner_spefs $::env(SPEF_DIR) $::env(CORNER)]
+    read_spef [dict get $spefs $::env(CORNER)]
   }
   default {
     error "unknown parasitics $::env(PARASITICS)"
@@ -33,7 +36,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -digits 3
 report_design_area
 
-puts "summary"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_slack_summary
