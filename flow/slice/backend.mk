@@ -11,17 +11,19 @@ SLICE_BACKEND_VARS := $(SLICE_FLOW_VARS) DESIGN_DIR=$(abspath flow/slice)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 slice_corner_libs = $(STD_LIB_$(1)) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$(1)))
 
-# The back end runs on 8 threads. The setting is private so that a placement
+# The back end runs on 6 threads. The setting is private so that a placement
 # rebuilt on the way keeps its own count and its stamps.
-SLICE_BACKEND_THREADS := 8
-$(SLICE)/cts.odb $(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE_FINAL)/%: private PNR_THREADS = $(SLICE_BACKEND_THREADS)
+SLICE_BACKEND_THREADS := 6
+$(SLICE)/cts.odb $(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE_FINAL)/%: private PNR_THREADS = $(SLICE_BACKEND_THREADS)
 
-# Timing of a saved stage at one corner, with the committed constraints
+# Timing of a saved stage at one corner, with the committed constraints.
+# Extracted wires are scaled to the corner as sign-off scales them.
 # $(call slice_stage_timing,STAGE_DB,PARASITICS,CORNER,REPORT)
 define slice_stage_timing
-STAGE_DB=$(1) PARASITICS=$(2) SDC_FILE=$(abspath $(SLICE_SDC)) LIB_FILES="$(call slice_corner_libs,$(3))" \
-  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(SLICE_SDC)) \
+  LIB_FILES="$(call slice_corner_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
   $(PNR_RUN) flow/common/backend/report_stage.tcl > $(4) 2>&1
+rm -rf $(basename $(4))_spef
 sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
 endef
 
@@ -81,13 +83,31 @@ $(SLICE)/route.odb: $(SLICE)/route.sum
 .PHONY: route-slice
 route-slice: $(SLICE)/route.odb
 
-# Finish: final database, DEF, netlist, parasitics and the merged GDS
-$(SLICE)/final.sum: $(SLICE)/route.odb FORCE
-	$(call stamp,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_BACKEND_SETTINGS),$(SLICE_BACKEND_THREADS))
+# ECO on the routed slice. It aims past zero because sign-off wants margin,
+# with parasitics scaled to each corner as sign-off scales them.
+SLICE_ECO_SETUP_MARGIN := 0.08
+SLICE_ECO_HOLD_MARGIN := 0.08
+
+$(SLICE)/eco.sum: $(SLICE)/route.odb FORCE
+	$(call stamp,$(SLICE)/route.odb $(SLICE_SDC) flow/slice/backend/pre_global_route.tcl \
+	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl,$(SLICE_BACKEND_THREADS) \
+	  $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.sum
+	$(call routed_eco,$(SLICE)/route.odb,$@,$(SLICE)/eco,$(SLICE_SDC),$(call slice_corner_libs,slow),\
+	  $(call slice_corner_libs,fast),flow/slice/backend/pre_global_route.tcl,$(SLICE_ECO_SETUP_MARGIN),$(SLICE_ECO_HOLD_MARGIN))
+
+.PHONY: eco-slice
+eco-slice: $(SLICE)/eco.odb
+
+# Finish from the ECO's database: final database, DEF, netlist, parasitics
+# and the merged GDS
+$(SLICE)/final.sum: $(SLICE)/eco.odb FORCE
+	$(call stamp,$(SLICE)/eco.odb $(SLICE)/route.sdc $(SLICE_BACKEND_SETTINGS),$(SLICE_BACKEND_THREADS))
 
 $(SLICE_FINAL)/dbf_slice.odb $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.v &: $(SLICE)/final.sum
 	mkdir -p $(SLICE_ROUTE_RESULTS) $(SLICE_FINAL)
-	cp $(SLICE)/route.odb $(SLICE_ROUTE_RESULTS)/5_route.odb
+	cp $(SLICE)/eco.odb $(SLICE_ROUTE_RESULTS)/5_route.odb
 	cp $(SLICE)/route.sdc $(SLICE_ROUTE_RESULTS)/5_route.sdc
 	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-finish,$(SLICE_BACKEND_VARS))
 	$(call run_flow,$(SLICE_BACKEND_CONFIG),$(SLICE_ROUTE_FLOW),do-gds,$(SLICE_BACKEND_VARS))
@@ -108,22 +128,35 @@ final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png
 # that the top reads, over the placed views, which are made first so that a
 # later placed build cannot come after them.
 $(SLICE)/views.sum: $(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc FORCE
-	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc flow/common/write_abstract.tcl flow/common/backend/write_routed_view.tcl,$(SLICE_BACKEND_THREADS))
+	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc flow/common/write_abstract.tcl \
+	  flow/common/backend/write_routed_view.tcl flow/common/backend/corner_parasitics.tcl,$(SLICE_BACKEND_THREADS))
 
 $(SLICE_FINAL)/dbf_slice.lef: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(SLICE_FINAL)/lef.log 2>&1
 
 $(SLICE_FINAL)/dbf_slice_%.lib: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc LIB_FILES="$(call slice_corner_libs,$*)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) VIEW_NAME=dbf_slice_$* OUT_LIB=$@ \
-	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(SLICE_FINAL)/view_$*.log 2>&1
+	  CORNER=$* SPEF_DIR=$(SLICE_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  VIEW_NAME=dbf_slice_$* OUT_LIB=$@ $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(SLICE_FINAL)/view_$*.log 2>&1
+	rm -rf $(SLICE_FINAL)/view_$*_spef
 
 SLICE_ROUTED_VIEWS := $(SLICE_FINAL)/dbf_slice.lef $(foreach corner,slow typ fast,$(SLICE_FINAL)/dbf_slice_$(corner).lib)
 
+# Each view must carry its own corner's delays
+slice_view_check = $(PYTHON) flow/common/check_views.py --slow $(1) --typ $(2) --fast $(3)
+
 $(SLICE)/abstract/routed.done: $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/dbf_slice.lef \
   $(foreach corner,slow typ fast,$(SLICE)/abstract/dbf_slice_$(corner).lib)
+	$(call slice_view_check,$(SLICE_FINAL)/dbf_slice_slow.lib,$(SLICE_FINAL)/dbf_slice_typ.lib,$(SLICE_FINAL)/dbf_slice_fast.lib)
 	cp $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/
 	touch $@
+
+# The view check must fail when the slow view stands for the fast one
+.PHONY: views-check-selftest
+views-check-selftest: $(SLICE_ROUTED_VIEWS)
+	if $(call slice_view_check,$(SLICE_FINAL)/dbf_slice_slow.lib,$(SLICE_FINAL)/dbf_slice_typ.lib,$(SLICE_FINAL)/dbf_slice_slow.lib) \
+	  > $(SLICE_FINAL)/views_selftest.txt; then echo "view check passed a slow fast view"; exit 1; fi
+	grep -m1 "^FAIL" $(SLICE_FINAL)/views_selftest.txt
 
 .PHONY: slice-routed-views
 slice-routed-views: $(SLICE)/abstract/routed.done

@@ -37,6 +37,7 @@ export MACRO_PLACE_HALO = 20 20
 export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree: IHP's fanout limit of 8 binds the leaves and the root

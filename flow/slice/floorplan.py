@@ -15,9 +15,10 @@ UTILIZATION = 0.53
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_COUNT = 2
 
-# Bottom edge of SRAM 0 as a share of the core height: interpolators 0 to 3,
-# the rotators and the beam sum lie below it, interpolators 4 to 7 above
-SRAM0_HEIGHT_SHARE = 0.45
+# Rows between the two SRAMs' keep-outs, up to the top edge. The floorplan
+# check and sign-off take the core from the rows' outline, which without
+# them would end below the SRAMs.
+SRAM_CHANNEL = 20.0
 
 # The core sits this far inside the die, on the track grid
 MARGIN_X = 10 * TRACK_X
@@ -86,12 +87,15 @@ def main():
     if sram_count != SRAM_COUNT:
         raise SystemExit(f"{args.netlist}: {sram_count} instances of {SRAM}, expected {SRAM_COUNT}")
 
-    # Square core at the starting utilization
+    # Both SRAMs side by side against the top edge, their pins facing down
+    # into the interpolators they serve. The core is as wide as the two with
+    # their keep-outs and the channel between them, and as tall as the
+    # starting utilization then asks.
     halo = read_halo(args.config)
     cell_area, macro_area = read_cell_area(args.cells)
     core_target = (cell_area + macro_area) / UTILIZATION
-    side = math.sqrt(core_target)
-    core_width = snap(side, SITE_WIDTH, up=True)
+    sram1_offset = snap(sram_width + 2 * halo + SRAM_CHANNEL, SITE_WIDTH, up=True)
+    core_width = snap(sram1_offset + sram_width, SITE_WIDTH, up=True)
     core_height = snap(core_target / core_width, ROW_HEIGHT, up=True)
     core_x = MARGIN_X
     core_y = MARGIN_Y
@@ -100,14 +104,11 @@ def main():
     core_top = round(core_y + core_height, 3)
     core_right = round(core_x + core_width, 3)
 
-    # SRAM 1 against the top edge at the right, SRAM 0 against the left edge
-    # lower down; both R0, so their pins face down into their interpolators
-    sram1_x = snap(core_right - sram_width, SITE_WIDTH)
-    sram1_y = round(core_y + snap(core_height - sram_height, ROW_HEIGHT), 3)
+    # SRAM 0 (elements 0 to 2) at the left, SRAM 1 (elements 3 to 5) at the
+    # right, both R0 and flush with the core's top and side edges
+    sram_y = round(core_y + snap(core_height - sram_height, ROW_HEIGHT), 3)
     sram0_x = core_x
-    sram0_y = round(core_y + snap(core_height * SRAM0_HEIGHT_SHARE, ROW_HEIGHT), 3)
-    if sram0_y + sram_height + 2 * halo > sram1_y:
-        raise SystemExit("the SRAMs overlap with their halos")
+    sram1_x = round(core_x + sram1_offset, 3)
 
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
@@ -121,7 +122,7 @@ def main():
                   f"core {core_width} x {core_height} um, utilization {100 * utilization:.1f}%\n")
         tcl.write(f"set sram_master {SRAM}\n")
         tcl.write("# SRAM slots in the order of the instances' names: SRAM 0, then SRAM 1\n")
-        tcl.write(f"set sram_slots {{{{{sram0_x} {sram0_y} R0}} {{{sram1_x} {sram1_y} R0}}}}\n")
+        tcl.write(f"set sram_slots {{{{{sram0_x} {sram_y} R0}} {{{sram1_x} {sram_y} R0}}}}\n")
         tcl.write(f"set pin_step {round(PIN_STEP_TRACKS * TRACK_X, 3)}\n")
         tcl.write(f"set pin_group_gap {round(PIN_GROUP_GAP_TRACKS * TRACK_X, 3)}\n")
         tcl.write(f"set pin_right_end {snap(die_width - PIN_CORNER_OFFSET, TRACK_X)}\n")

@@ -19,9 +19,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 
-# Repair aims past zero at the tree and at global route, because the read
-# data of SRAM 0 reaches the logic above it only around the SRAM's right
-# end, and those long wires came out up to 0.18 ns slower once extracted
+# Repair aims past zero at the tree and at global route, because setup reads
+# about 0.2 ns worse on extracted wires at sign-off's slow-corner capacitance
+# than on the global routes
 export SETUP_SLACK_MARGIN = 0.2
 
 # Global route
