@@ -30,6 +30,9 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 SYNTH_TECH_LEF := $(TECH_LEF)
 SYNTH_WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+
+# Cells that repair outside the layout flow must not use: the platform's list
+LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 EQUIVALENCE_LIBS = $(STD_LIB_typ)
 
 # Content stamps: a stage reruns when the digest of its inputs and settings
@@ -49,6 +52,20 @@ FORCE:
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) $(4) $(3)
+
+# ECO on a routed database: timing, load and antenna repair at the slow and
+# fast corners, routing of the touched nets, fill and supply connections.
+# It passes the database on unchanged when there is nothing to fix.
+# $(call routed_eco,STAGE_DB,OUT_DB,WORK_DIR,SDC,SLOW_LIBS,FAST_LIBS,ROUTING_TCL,SETUP_MARGIN,HOLD_MARGIN)
+define routed_eco
+rm -rf $(3) && mkdir -p $(3)
+STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
+  ECO_CORNERS="slow fast" LIB_FILES_slow="$(5)" LIB_FILES_fast="$(6)" ECO_ROUTING_TCL=$(abspath $(7)) \
+  ECO_SETUP_MARGIN=$(8) ECO_HOLD_MARGIN=$(9) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PNR_RUN) flow/common/backend/eco.tcl > $(3)/eco.log 2>&1 || { grep -i "error" $(3)/eco.log; exit 1; }
+grep "^eco:" $(3)/eco.log
+endef
 
 # ----------------------------------------------------------------------------
 # Beam slice
@@ -117,7 +134,7 @@ $(SLICE)/place.odb: $(SLICE)/place.sum
 	cp $(SLICE_RESULTS)/3_place.odb $@
 	STAGE_DB=$@ SDC_FILE=$(SLICE_SDC) LIB_FILES="$(SLICE_SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/common/report_timing.tcl > $(SLICE)/place_timing.txt 2>&1
-	grep -A1 "^wns\|^tns" $(SLICE)/place_timing.txt
+	sed -n '/^summary/,$$p' $(SLICE)/place_timing.txt
 
 # Products of the placed database: DEF, views, netlist and picture
 $(SLICE)/products.sum: $(SLICE)/place.odb FORCE
@@ -209,10 +226,12 @@ include scripts/power.mk
 include scripts/flat.mk
 
 # ----------------------------------------------------------------------------
-# Hand-off views of both levels: GDS, abstract LEF, one timing view per
-# corner, netlist, parasitics and the constraints of both modes
+# Hand-off views of both levels: GDS, abstract LEF, netlist, and for each
+# corner a timing view and parasitics, with the constraints of both modes and
+# a manifest of them all
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
 
 $(TOP_FINAL)/tutsan_dbf.view.sdc: $(TOP_FINAL)/tutsan_dbf.def
 	grep -v "^set_driving_cell" $(TOP_SDC) > $@
@@ -222,18 +241,33 @@ $(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def
 
 $(TOP_FINAL)/tutsan_dbf_%.lib: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.view.sdc
 	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(TOP_FINAL)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
+	  CORNER=$* SPEF_DIR=$(TOP_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
 	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(TOP_FINAL)/view_$*.log 2>&1
+	rm -rf $(TOP_FINAL)/view_$*_spef
+
+# Parasitics of a final database at every corner, named LEVEL_CORNER.spef
+# $(call handoff_spefs,DATABASE,LEVEL,FOLDER)
+define handoff_spefs
+STAGE_DB=$(1) OUT_DIR=$(3)/spef CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PNR_RUN) flow/common/backend/write_spefs.tcl > $(HANDOFF)/logs/$(2)_spef.log 2>&1
+for corner in $(HANDOFF_CORNERS); do mv $(3)/spef/$$corner.spef $(3)/$(2)_$$corner.spef; done
+rm -rf $(3)/spef
+endef
 
 .PHONY: handoff
-handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,slow typ fast,$(TOP_FINAL)/tutsan_dbf_$(corner).lib)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf
-	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.v $(SLICE_FINAL)/dbf_slice.spef $(SLICE_ROUTED_VIEWS) \
-	  constraints/dbf_slice.func.sdc constraints/dbf_slice.shift.sdc $(HANDOFF)/dbf_slice/
-	cp $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.v $(TOP_FINAL)/tutsan_dbf.spef $(TOP_FINAL)/tutsan_dbf.lef \
-	  $(foreach corner,slow typ fast,$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
-	  constraints/tutsan_dbf.func.sdc constraints/tutsan_dbf.shift.sdc $(HANDOFF)/tutsan_dbf/
-	ls -l $(HANDOFF)/*
+handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf $(HANDOFF)/logs
+	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.lef $(SLICE_FINAL)/dbf_slice.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_FINAL)/dbf_slice_$(corner).lib) $(HANDOFF)/dbf_slice/
+	cp $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.lef $(TOP_FINAL)/tutsan_dbf.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) $(HANDOFF)/tutsan_dbf/
+	for level in dbf_slice tutsan_dbf; do for mode in func shift; do \
+	  cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; done
+	$(call handoff_spefs,$(SLICE_FINAL)/dbf_slice.odb,dbf_slice,$(HANDOFF)/dbf_slice)
+	$(call handoff_spefs,$(TOP_FINAL)/tutsan_dbf.odb,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
+	$(PYTHON) flow/common/handoff_manifest.py $(HANDOFF) --levels dbf_slice tutsan_dbf \
+	  --commit "$$(git describe --always --dirty)"
 
 # The whole build: the slice to its routed views first, so that the top is
 # synthesized and laid out against them, then the top and the hand-off views
@@ -248,7 +282,7 @@ all:
 signoff: all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) floorplan-check floorplan-check-top scan-shift-slice scan-shift-top
+	$(MAKE) floorplan-check floorplan-check-top views-check-selftest scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing
 
 # ----------------------------------------------------------------------------

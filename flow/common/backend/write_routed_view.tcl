@@ -1,13 +1,15 @@
 # Timing view of a routed block at one corner, from extracted wires, in a
 # session of its own so that no other corner's delays leak into it
 
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set spefs [write_corner_spefs $::env(SPEF_DIR) $::env(CORNER)]
+read_spef [dict get $spefs $::env(CORNER)]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder, which must hold every view of every level."""
+
+import argparse
+import csv
+import os
+import sys
+
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+
+
+def expected_views(level):
+    """File name, view, corner or mode."""
+    views = [(f"{level}.gds", "layout", ""), (f"{level}.lef", "abstract", ""), (f"{level}.v", "netlist", "")]
+    views += [(f"{level}_{corner}.lib", "timing", corner) for corner in CORNERS]
+    views += [(f"{level}_{corner}.spef", "parasitics", corner) for corner in CORNERS]
+    views += [(f"{level}.{mode}.sdc", "constraints", mode) for mode in MODES]
+    return views
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="hand-off folder, one subfolder per level")
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--commit", required=True, help="what git describe --always --dirty gives")
+    args = parser.parse_args()
+
+    rows = []
+    problems = []
+    for level in args.levels:
+        folder = os.path.join(args.folder, level)
+        present = set(os.listdir(folder)) if os.path.isdir(folder) else set()
+        expected = expected_views(level)
+        for name, view, corner_or_mode in expected:
+            path = os.path.join(folder, name)
+            if name not in present:
+                problems.append(f"missing {level}/{name}")
+            elif os.path.getsize(path) == 0:
+                problems.append(f"empty {level}/{name}")
+            else:
+                rows.append([f"{level}/{name}", level, view, corner_or_mode, args.commit])
+        for name in sorted(present - {entry[0] for entry in expected}):
+            problems.append(f"unexpected {level}/{name}")
+
+    for problem in problems:
+        print(problem, file=sys.stderr)
+    if problems:
+        sys.exit(1)
+
+    with open(os.path.join(args.folder, "manifest.csv"), "w", newline="") as manifest:
+        writer = csv.writer(manifest)
+        writer.writerow(["file", "level", "view", "corner_or_mode", "commit"])
+        writer.writerows(rows)
+    print(f"manifest of {len(rows)} files at {args.commit}")
+
+
+if __name__ == "__main__":
+    main()
