@@ -10,12 +10,12 @@ from pathlib import Path
 
 import numpy as np
 
-from design_filter import read_hex, unpack
+from design_filter import hex_lines, read_hex, unpack
 
 unpack_cached = functools.lru_cache(maxsize=None)(unpack)
 
 # Array and arithmetic
-ELEMENTS = 8
+ELEMENTS = 6
 BEAMS = 4
 TAPS = 6
 GAIN_ONE = 511
@@ -31,6 +31,9 @@ SLOT_SAMPLE = (4, 6, 8, 10)
 HOLDBACK_SAMPLES = 272
 REJOIN_HISTORY = 9
 
+# A timed write reaches clk_smp within this many samples of its start
+WRITE_LANDING = 16
+
 # Register map
 CTRL_ADDRESS = 0x0000
 STATUS_ADDRESS = 0x0004
@@ -43,6 +46,8 @@ BROADCAST_BASE = 0x8000
 MEMORY_STRIDE = 0x800
 COEF_WORDS = 256
 MEMORIES = 2
+MEMORY_ELEMENTS = ELEMENTS // MEMORIES
+BANK_ROWS = 32
 
 # CTRL fields
 TRACK_EN = 1 << 4
@@ -338,18 +343,19 @@ class Model:
         events = []
         for order, (address, data) in enumerate(self.stimulus.setup):
             events.append((NEVER + order, order, "write", (address, data)))
-        # A negative landing moves only coefficient writes, standing in for
-        # the fetch cycle falling a little before the reference sample
+        # Landings outside 0 to WRITE_LANDING move only coefficient writes,
+        # standing in for the fetch cycle falling a little before or after the
+        # reference sample
+        register_landing = min(max(self.landing, 0), WRITE_LANDING)
         for sample, address, data in self.stimulus.writes:
             coefficient = address >= SLICE_COEF_BASE
-            land = sample + (self.landing if coefficient else max(self.landing, 0))
+            land = sample + (self.landing if coefficient else register_landing)
             events.append((land, len(events), "write", (address, data)))
         for sample, cycles in self.stimulus.resets:
             release = sample + -(-cycles // 4)
             events.append((sample, len(events), "reset", (sample, release)))
             for address, data in self.stimulus.after_reset:
-                land = max(release, release + self.landing)
-                events.append((land, len(events), "write", (address, data)))
+                events.append((release + register_landing, len(events), "write", (address, data)))
         for time, _, kind, payload in sorted(events):
             if kind == "write":
                 self.registers.write(time, *payload)
@@ -430,15 +436,16 @@ class Model:
 
             for beam in range(BEAMS):
                 for element in range(ELEMENTS):
-                    slot = 8 * beam + element
+                    slot = ELEMENTS * beam + element
                     if not (load or tracking):
                         updates[beam][element].append(Update(
                             ROUND_OUTPUTS * round_index + SLOT_OUTPUT[beam], start + SLOT_SAMPLE[beam],
                             delay[slot], phase[slot], magnitude[slot]))
                         continue
-                    word = self.registers.table[32 * generator_bank + slot].at(start)
+                    row_index = BANK_ROWS * generator_bank + slot
+                    word = self.registers.table[row_index].at(start)
                     if word is None:
-                        raise ModelError(f"round {round_index} reads unwritten row {32 * generator_bank + slot}")
+                        raise ModelError(f"round {round_index} reads unwritten row {row_index}")
                     row = TrackRow.from_word(word)
                     if load:
                         delay[slot], clamped = clamp_delay(row.dstart * 256)
@@ -552,7 +559,7 @@ class Model:
             update = self.updates[beam][element][index]
             lag, phase = window_lag_and_phase(output, update.delay)
             window = self.window(beam, element, output, lag)
-            taps = unpack_cached(self.registers.coefficients[beam][element // 4][phase].at(reference))
+            taps = unpack_cached(self.registers.coefficients[beam][element // MEMORY_ELEMENTS][phase].at(reference))
             yr_i = interpolate(taps, [int(value) for value in window[:, 0]])
             yr_q = interpolate(taps, [int(value) for value in window[:, 1]])
             gain_i, gain_q = complex_gain(update.phase, update.magnitude)
@@ -602,7 +609,9 @@ def element_word(samples_row):
 
 def parse_elements(path):
     rows = []
-    for line in Path(path).read_text().split():
+    for line in hex_lines(path):
+        if len(line) != 4 * ELEMENTS:
+            raise ValueError(f"{path}: '{line}' is not {4 * ELEMENTS} hex digits, {ELEMENTS} elements")
         word = int(line, 16)
         rows.append([(sign_extend(word >> (16 * element), 8), sign_extend(word >> (16 * element + 8), 8))
                      for element in range(ELEMENTS)])

@@ -24,6 +24,8 @@ def quiet_rows():
 def make_stimulus(rows, samples, period=36, ctrl=0x1F, writes=(), resets=(), after_reset=()):
     setup = []
     for index, row in enumerate(rows):
+        if row is None:
+            continue
         word = row.word()
         setup += [(model.TABLE_BASE + 8 * index, word & 0xFFFFFFFF),
                   (model.TABLE_BASE + 8 * index + 4, word >> 32)]
@@ -32,6 +34,10 @@ def make_stimulus(rows, samples, period=36, ctrl=0x1F, writes=(), resets=(), aft
                           coefficients=design_filter.read_hex(design_filter.CASES / "coef.hex"),
                           setup=setup, writes=list(writes), resets=list(resets),
                           after_reset=list(after_reset))
+
+
+def silence(count):
+    return np.zeros((count, model.ELEMENTS, 2), dtype=np.int64)
 
 
 def tone_samples(count, frequency, amplitude, elements=(0,)):
@@ -75,7 +81,7 @@ def test_beam_word_rounding_and_saturation():
     assert word == 0
     word, _ = model.beam_word([(0, 1016, 511, 0)])
     assert word >> 16 == 1014 and word & 0xFFFF == 0
-    word, saturated = model.beam_word([(-12000, 12000, 1000, 0)] * 8)
+    word, saturated = model.beam_word([(-12000, 12000, 1000, 0)] * model.ELEMENTS)
     assert saturated and word & 0xFFFF == 0x8000 and word >> 16 == 0x7FFF
 
 
@@ -153,6 +159,46 @@ def test_register_map():
         registers.write(15, 0x2000, 0)
 
 
+def test_table_rows_of_element_beams():
+    """Row 32k + 6b + e feeds element e of beam b, and rows 24 to 31 of a bank are never read."""
+    rows = [None] * model.TABLE_ROWS
+    for bank in range(2):
+        for beam in range(model.BEAMS):
+            for element in range(model.ELEMENTS):
+                delay = 0x1000 + 0x100 * (model.ELEMENTS * beam + element) + 0x40 * bank
+                rows[model.BANK_ROWS * bank + model.ELEMENTS * beam + element] = model.TrackRow(
+                    dstart=delay, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
+    period = 36
+    stimulus = make_stimulus(rows, silence(1000), period=period, ctrl=0x1F,
+                             writes=[(FIRST_SYNC + 3 * period + 5, model.CTRL_ADDRESS, 0x3F)])
+    result = model.Model(stimulus).run()
+    assert result.loads == [0, 4 * period // model.ROUND_SAMPLES]
+    for beam in range(model.BEAMS):
+        for element in range(model.ELEMENTS):
+            delays = [update.delay for update in result.updates[beam][element][1:]]
+            slot = model.ELEMENTS * beam + element
+            assert delays[0] == (0x1000 + 0x100 * slot) << 8
+            assert delays[-1] == (0x1000 + 0x100 * slot + 0x40) << 8
+
+
+def test_coefficient_memory_of_each_element():
+    """Memory 0 serves elements 0 to 2, memory 1 elements 3 to 5."""
+    rows = [model.TrackRow(dstart=0x1000, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)] * model.TABLE_ROWS
+    changed = design_filter.pack([0, 0, 0, 0, 256, 0])
+    outcomes = {}
+    for memory in range(model.MEMORIES):
+        for element in range(model.ELEMENTS):
+            samples = tone_samples(700, 0.05, 100, elements=(element,))
+            stimulus = make_stimulus(rows, samples, ctrl=0x11)
+            stimulus.setup[:0] = [(model.BROADCAST_BASE + model.MEMORY_STRIDE * memory, changed & 0xFFFFFFFF),
+                                  (model.BROADCAST_BASE + model.MEMORY_STRIDE * memory + 4, changed >> 32)]
+            plain = make_stimulus(rows, samples, ctrl=0x11)
+            words = model.Model(stimulus).run().words[0]
+            outcomes[memory, element] = not np.array_equal(words, model.Model(plain).run().words[0])
+    for element in range(model.ELEMENTS):
+        assert outcomes[element // 3, element] and not outcomes[1 - element // 3, element], element
+
+
 def test_load_requests():
     registers = model.Registers([0] * 256)
     registers.write(1, model.CTRL_ADDRESS, 0x0F)
@@ -178,7 +224,7 @@ def test_clamp_in_generator():
     rows[1] = model.TrackRow(dstart=0xFE00, dstep=4000, pstart=0, pstep=0, mstart=128, mstep=0)
     rows[2] = model.TrackRow(dstart=0x0100, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
     rows[3] = model.TrackRow(dstart=0xFFFF, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
-    stimulus = make_stimulus(rows, np.zeros((700, 8, 2), dtype=np.int64))
+    stimulus = make_stimulus(rows, silence(700))
     result = model.Model(stimulus).run()
     delays = [[update.delay for update in result.updates[0][element][1:]] for element in range(4)]
     assert delays[0][0] == 0x028000
@@ -204,8 +250,8 @@ def test_update_output_is_first_at_or_after_update_sample(beam):
 def test_update_takes_effect_at_slot_output():
     rows = quiet_rows()
     for beam in range(model.BEAMS):
-        rows[8 * beam] = model.TrackRow(dstart=0x1000, dstep=256, pstart=0, pstep=0, mstart=128, mstep=0)
-    stimulus = make_stimulus(rows, np.zeros((700, 8, 2), dtype=np.int64))
+        rows[model.ELEMENTS * beam] = model.TrackRow(dstart=0x1000, dstep=256, pstart=0, pstep=0, mstart=128, mstep=0)
+    stimulus = make_stimulus(rows, silence(700))
     result = model.Model(stimulus).run()
     for beam in range(model.BEAMS):
         updates = result.updates[beam][0][1:]
@@ -218,7 +264,7 @@ def test_load_at_next_sync_drops_six_outputs():
     rows = quiet_rows()
     period = 36
     write_sample = FIRST_SYNC + 3 * period + 5
-    stimulus = make_stimulus(rows, np.zeros((1000, 8, 2), dtype=np.int64), period=period, ctrl=0x0F,
+    stimulus = make_stimulus(rows, silence(1000), period=period, ctrl=0x0F,
                              writes=[(write_sample, model.CTRL_ADDRESS, 0x1F)])
     for landing in (0, 16):
         result = model.Model(stimulus, landing).run()
@@ -232,7 +278,7 @@ def test_load_at_next_sync_drops_six_outputs():
 
 
 def test_load_request_close_to_sync_is_refused():
-    stimulus = make_stimulus(quiet_rows(), np.zeros((1000, 8, 2), dtype=np.int64), ctrl=0x0F,
+    stimulus = make_stimulus(quiet_rows(), silence(1000), ctrl=0x0F,
                              writes=[(FIRST_SYNC + 36 * 4 - 2, model.CTRL_ADDRESS, 0x1F)])
     with pytest.raises(model.ModelError):
         model.Model(stimulus).run()
@@ -276,6 +322,9 @@ def test_filter_peak_error():
 TONE_FREQUENCY = 0.3
 TONE_AMPLITUDE = 100
 
+# A unity tap gives yr = 256 x / 32, eight times the sample
+UNITY_TAP_GAIN = 8
+
 
 class BrokenStream(model.Model):
     """Delay line without the step fix: it repeats a sample on a rise and skips one on a fall."""
@@ -299,7 +348,7 @@ class BrokenStream(model.Model):
 def ramp_stimulus():
     rows = quiet_rows()
     rows[0] = model.TrackRow(dstart=0x0AC0, dstep=2900, pstart=0, pstep=0, mstart=128, mstep=0)
-    rows[8] = model.TrackRow(dstart=0x1140, dstep=-2900, pstart=0, pstep=0, mstart=128, mstep=0)
+    rows[model.ELEMENTS] = model.TrackRow(dstart=0x1140, dstep=-2900, pstart=0, pstep=0, mstart=128, mstep=0)
     samples = tone_samples(FIRST_SYNC + 1500, TONE_FREQUENCY, TONE_AMPLITUDE)
     return make_stimulus(rows, samples, ctrl=0x13)
 
@@ -318,7 +367,7 @@ def ramp_errors(model_class):
             delay = update.delay / 65536
             point = FIRST_SYNC + 1.5 * output - 2 - delay
             gain = complex(*model.complex_gain(update.phase, update.magnitude)) / 512
-            ideal = 8 * gain * TONE_AMPLITUDE * np.exp(2j * np.pi * TONE_FREQUENCY * point)
+            ideal = UNITY_TAP_GAIN * gain * TONE_AMPLITUDE * np.exp(2j * np.pi * TONE_FREQUENCY * point)
             word = int(result.words[beam, output])
             actual = complex(model.sign_extend(word, 16), model.sign_extend(word >> 16, 16))
             worst = max(worst, abs(actual - ideal))
@@ -332,7 +381,7 @@ def ramp_bound():
     largest_sum = max(np.sum(np.abs(row)) for row in taps)
     rounding = 0.5 * math.sqrt(2) * (largest_sum + 1 / 8)
     gain = 511 / 512
-    return 8 * gain * (TONE_AMPLITUDE * filter_error + rounding) + 0.5 * math.sqrt(2) + 0.5
+    return UNITY_TAP_GAIN * gain * (TONE_AMPLITUDE * filter_error + rounding) + 0.5 * math.sqrt(2) + 0.5
 
 
 def test_ramp_crosses_integer_boundaries_both_ways():
@@ -362,7 +411,7 @@ def test_broken_stream_exceeds_filter_error(beam):
 
 def test_holdback_after_reset():
     rows = quiet_rows()
-    for slot in range(32):
+    for slot in range(model.BANK_ROWS):
         rows[slot] = model.TrackRow(dstart=0x1800, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
     reset_sample = FIRST_SYNC + 36 * 5 + 1
     stimulus = make_stimulus(rows, tone_samples(1400, 0.1, 60), resets=[(reset_sample, 40)],
@@ -379,7 +428,7 @@ def test_holdback_after_reset():
 
 def large_delay_reset_stimulus():
     rows = quiet_rows()
-    for slot in range(32):
+    for slot in range(model.BANK_ROWS):
         rows[slot] = model.TrackRow(dstart=0xFE00, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
     return make_stimulus(rows, tone_samples(1400, 0.1, 60), resets=[(FIRST_SYNC + 36 * 5 + 1, 40)],
                          after_reset=[(model.CTRL_ADDRESS, 0x1F)])
@@ -399,7 +448,7 @@ def test_rejoin_at_first_output_of_next_sync():
     rows = quiet_rows()
     period = 36
     enable = FIRST_SYNC + 6 * period + 2
-    stimulus = make_stimulus(rows, np.zeros((1000, 8, 2), dtype=np.int64), ctrl=0x1D,
+    stimulus = make_stimulus(rows, silence(1000), ctrl=0x1D,
                              writes=[(enable, model.CTRL_ADDRESS, 0x1F)])
     result = model.Model(stimulus, 16).run()
     first = model.ROUND_OUTPUTS * (7 * period // model.ROUND_SAMPLES) + model.SLOT_OUTPUT[1]
@@ -410,7 +459,7 @@ def test_rejoin_at_first_output_of_next_sync():
 def test_generator_runs_with_every_beam_stopped():
     rows = quiet_rows()
     rows[0] = model.TrackRow(dstart=0x1000, dstep=256, pstart=0, pstep=64, mstart=128, mstep=1)
-    stimulus = make_stimulus(rows, np.zeros((700, 8, 2), dtype=np.int64), ctrl=0x10)
+    stimulus = make_stimulus(rows, silence(700), ctrl=0x10)
     result = model.Model(stimulus).run()
     updates = result.updates[0][0][1:]
     assert len(updates) > 40
@@ -447,3 +496,14 @@ def test_case_check_fails_on_a_late_coefficient_rewrite():
     differ = sum(1 for (output, beam), (flag, data, alternative) in expected.items()
                  if flag == model.FLAG_WRITTEN and result.words[beam, output] not in (data, alternative))
     assert differ > 0
+
+
+def test_element_file_of_another_width_is_refused(tmp_path):
+    folder = design_filter.CASES / "workload"
+    lines = (folder / "elm.hex").read_text().splitlines()
+    assert lines[0].startswith("//")
+    assert len(model.parse_elements(folder / "elm.hex")) == len(lines) - 1
+    wide = tmp_path / "elm.hex"
+    wide.write_text("".join(f"0000{line}\n" for line in lines[1:]))
+    with pytest.raises(ValueError):
+        model.parse_elements(wide)
