@@ -32,6 +32,12 @@ if {[info exists ::env(SYNTH_CLOCK_GATE_CELL)] && $::env(SYNTH_CLOCK_GATE_CELL) 
   set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits 4 -max_bits 16
 }
 
+# Units kept apart, for counting cells by unit only. Such a netlist never
+# goes to the layout.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 # Sources in list order, package first
 set sources {}
 set list [open $::env(SYNTH_FILES)]
