@@ -255,19 +255,138 @@ for corner in $(HANDOFF_CORNERS); do mv $(3)/spef/$$corner.spef $(3)/$(2)_$$corn
 rm -rf $(3)/spef
 endef
 
+# Constraints of each mode as read on the final database, with every
+# corner's extracted wires, and written back as plain SDC. The committed
+# files source the sign-off helper, which an integrator does not have.
+HANDOFF_MODES := func shift
+
+# $(call handoff_sdc,DATABASE,SDC,LIBS_MACRO,OUT)
+define handoff_sdc
+mkdir -p $(@D)
+STAGE_DB=$(1) SDC_FILE=$(abspath $(2)) OUT_SDC=$(4) CORNERS="$(HANDOFF_CORNERS)" \
+  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(call $(3),$(corner))") \
+  SPEF_DIR=$(basename $(4))_spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PNR_RUN) flow/common/backend/write_handoff_sdc.tcl > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; exit 1; }
+rm -rf $(basename $(4))_spef
+endef
+
+$(SLICE_FINAL)/handoff/dbf_slice.%.sdc: $(SLICE_FINAL)/dbf_slice.odb constraints/dbf_slice.%.sdc
+	$(call handoff_sdc,$<,constraints/dbf_slice.$*.sdc,slice_corner_libs,$@)
+
+$(TOP_FINAL)/handoff/tutsan_dbf.%.sdc: $(TOP_FINAL)/tutsan_dbf.def constraints/tutsan_dbf.%.sdc
+	$(call handoff_sdc,$(TOP_FINAL)/tutsan_dbf.odb,constraints/tutsan_dbf.$*.sdc,top_libs,$@)
+
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(SLICE_FINAL)/handoff/dbf_slice.$(mode).sdc \
+  $(TOP_FINAL)/handoff/tutsan_dbf.$(mode).sdc)
+
+# Read-back of a hand-off SDC at one corner, in a fresh session with the
+# kit's libraries and the level's netlist alone. The slices are empty boxes
+# in the top's netlist there. A warning after the SDC is opened fails it
+# too, because a name that matches nothing is only a warning.
+handoff_kit_libs_dbf_slice = $(STD_LIB_$(1)) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$(1)))
+handoff_kit_libs_tutsan_dbf = $(STD_LIB_$(1)) $(call sram_lib,$(DELAY_SRAM),$(SRAM_CORNER_$(1))) \
+  $(call sram_lib,$(TABLE_SRAM),$(SRAM_CORNER_$(1)))
+
+# $(call read_handoff_sdc,SDC,NETLIST,LEVEL,CORNER,LOG)
+read_handoff_sdc = SDC_FILE=$(1) NETLIST=$(2) TOP_MODULE=$(3) CORNER=$(4) \
+  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(call handoff_kit_libs_$(3),$(corner))") \
+  $(PNR_RUN) flow/common/backend/check_handoff_sdc.tcl > $(5) 2>&1 && grep -q "^sdc: read$$" $(5) && \
+  ! sed -n '/^sdc: reading/,$$p' $(5) | grep -q "WARNING\|ERROR\|Error"
+
+# $(call check_handoff_sdcs,LEVEL,FOLDER)
+define check_handoff_sdcs
+for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+  log=$(HANDOFF)/logs/$(1).$$mode.read_$$corner.log; \
+  $(call read_handoff_sdc,$(2)/$(1).$$mode.sdc,$(2)/$(1).v,$(1),$$corner,$$log) || \
+  { echo "FAIL $(1).$$mode.sdc at $$corner"; sed -n '/^sdc: reading/,$$p' $$log | grep -m5 "WARNING\|ERROR\|Error"; exit 1; }; \
+done; done
+echo "$(1): both modes' SDC read back cleanly at $(HANDOFF_CORNERS)"
+endef
+
 .PHONY: handoff
-handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib)
+handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
+  $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf $(HANDOFF)/logs
 	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.lef $(SLICE_FINAL)/dbf_slice.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_FINAL)/dbf_slice_$(corner).lib) $(HANDOFF)/dbf_slice/
+	  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_FINAL)/dbf_slice_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(SLICE_FINAL)/handoff/dbf_slice.$(mode).sdc) $(HANDOFF)/dbf_slice/
 	cp $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.lef $(TOP_FINAL)/tutsan_dbf.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) $(HANDOFF)/tutsan_dbf/
-	for level in dbf_slice tutsan_dbf; do for mode in func shift; do \
-	  cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; done
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(TOP_FINAL)/handoff/tutsan_dbf.$(mode).sdc) $(HANDOFF)/tutsan_dbf/
+	$(call check_handoff_sdcs,dbf_slice,$(HANDOFF)/dbf_slice)
+	$(call check_handoff_sdcs,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
 	$(call handoff_spefs,$(SLICE_FINAL)/dbf_slice.odb,dbf_slice,$(HANDOFF)/dbf_slice)
 	$(call handoff_spefs,$(TOP_FINAL)/tutsan_dbf.odb,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
 	$(PYTHON) flow/common/handoff_manifest.py $(HANDOFF) --levels dbf_slice tutsan_dbf \
 	  --commit "$$(git describe --always --dirty)"
+
+# The read-back must fail on the committed SDC, which sources the sign-off
+# helper, and on a written one with a pin that the netlist lacks
+HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
+
+.PHONY: handoff-sdc-selftest
+handoff-sdc-selftest: $(SLICE_FINAL)/handoff/dbf_slice.func.sdc $(SLICE_FINAL)/dbf_slice.v
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	cp $(SLICE_SDC) $(HANDOFF_SELFTEST)/committed.sdc
+	{ cat $<; echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(HANDOFF_SELFTEST)/planted.sdc
+	for case in committed planted; do \
+	  if $(call read_handoff_sdc,$(HANDOFF_SELFTEST)/$$case.sdc,$(SLICE_FINAL)/dbf_slice.v,dbf_slice,typ,$(HANDOFF_SELFTEST)/$$case.log); then \
+	    echo "read-back passed the $$case SDC"; exit 1; fi; \
+	  echo "$$case: $$(sed -n '/^sdc: reading/,$$p' $(HANDOFF_SELFTEST)/$$case.log | grep -m1 "WARNING\|ERROR\|Error")"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Cell counts: each level synthesized again with its units kept apart, for
+# counting only, and each level's final layout by cell class. COUNT_SLICE_DEF
+# and COUNT_TOP_DEF can name the layouts of another build.
+
+COUNTS := $(BUILD)/counts
+COUNT_SLICE_DEF ?= $(SLICE_FINAL)/dbf_slice.def
+COUNT_TOP_DEF ?= $(TOP_FINAL)/tutsan_dbf.def
+
+SLICE_UNITS := dbf_interp dbf_rotator dbf_coef_fetch dbf_beam_sum dbf_slice_ctrl
+SLICE_UNIT_GROUPS := --unit 'interpolators=g_element*.u_interp' --unit 'rotators=u_rotator*' \
+  --unit 'fetch=u_fetch*' --unit 'beam sum=u_beam_sum' --unit 'slice control=u_ctrl' \
+  --rest 'input registers'
+TOP_UNITS := dbf_input dbf_delay_line dbf_track_gen dbf_clk_ctrl dbf_apb_regs dbf_out_merge \
+  dbf_async_fifo dbf_link_out
+TOP_UNIT_GROUPS := --unit 'input=u_input' --unit 'delay lines=g_delay*.u_delay' --unit 'generator=u_track' \
+  --unit 'clock control=u_clk_ctrl' --unit 'APB registers=u_regs' --unit 'merge=u_merge' \
+  --unit 'FIFO=u_fifo' --unit 'link out=u_link' --rest 'reset synchronizers, buffers'
+
+$(COUNTS)/dbf_slice/dbf_slice.v: $(SLICE)/files.f $(SLICE_SDC)
+	$(call synthesize,dbf_slice,$(abspath $(SLICE)/files.f),$(abspath $(SLICE_SDC)),$(@D))
+
+$(COUNTS)/dbf_slice/dbf_slice.v: SYNTH_LIBS = $(SLICE_SYNTH_LIBS)
+$(COUNTS)/dbf_slice/dbf_slice.v: SYNTH_LEFS = $(SLICE_SYNTH_LEFS)
+$(COUNTS)/dbf_slice/dbf_slice.v: SYNTH_KEEP_UNITS = $(SLICE_UNITS)
+
+# The constraints find each beam clock's stop gate by a walk back from the
+# slice's clock pin, which only works in a flat netlist. The counting run
+# names the gates' outputs inside the kept clock control instead.
+$(COUNTS)/tutsan_dbf.sdc: $(TOP)/synthesis.sdc
+	mkdir -p $(@D)
+	sed 's/\[stop_gate_output u_slice\$$beam\]/[get_pins "u_clk_ctrl\/g_gate\\[$$beam\\].u_gate.u_gate\/GCLK"]/' $< > $@
+	grep -q 'get_pins "u_clk_ctrl/g_gate' $@ || { echo "no stop gate walk in $<"; exit 1; }
+
+$(COUNTS)/tutsan_dbf/tutsan_dbf.v: $(TOP)/files.f $(COUNTS)/tutsan_dbf.sdc
+	$(call synthesize,tutsan_dbf,$(abspath $(TOP)/files.f),$(abspath $(COUNTS)/tutsan_dbf.sdc),$(@D))
+
+$(COUNTS)/tutsan_dbf/tutsan_dbf.v: SYNTH_CLOCK_GATE_CELL = $(TOP_CLOCK_GATE_CELL)
+$(COUNTS)/tutsan_dbf/tutsan_dbf.v: SYNTH_LIBS = $(call top_libs,slow)
+$(COUNTS)/tutsan_dbf/tutsan_dbf.v: SYNTH_LEFS = $(TOP_SYNTH_LEFS)
+$(COUNTS)/tutsan_dbf/tutsan_dbf.v: SYNTH_KEEP_UNITS = $(TOP_UNITS)
+
+.PHONY: cell-counts
+cell-counts: $(COUNTS)/dbf_slice/dbf_slice.v $(COUNTS)/tutsan_dbf/tutsan_dbf.v $(COUNT_SLICE_DEF) $(COUNT_TOP_DEF)
+	$(PYTHON) flow/common/backend/cell_counts.py units $(COUNTS)/dbf_slice/dbf_slice.v --top dbf_slice \
+	  $(SLICE_UNIT_GROUPS) > $(COUNTS)/dbf_slice/units.txt
+	$(PYTHON) flow/common/backend/cell_counts.py units $(COUNTS)/tutsan_dbf/tutsan_dbf.v --top tutsan_dbf \
+	  $(TOP_UNIT_GROUPS) > $(COUNTS)/tutsan_dbf/units.txt
+	$(PYTHON) flow/common/backend/cell_counts.py classes $(COUNT_SLICE_DEF) > $(COUNTS)/dbf_slice/classes.txt
+	$(PYTHON) flow/common/backend/cell_counts.py classes $(COUNT_TOP_DEF) > $(COUNTS)/tutsan_dbf/classes.txt
+	for level in dbf_slice tutsan_dbf; do for table in units classes; do \
+	  echo "$$level, $$table"; cat $(COUNTS)/$$level/$$table.txt; done; done
 
 # The whole build: the slice to its routed views first, so that the top is
 # synthesized and laid out against them, then the top and the hand-off views
