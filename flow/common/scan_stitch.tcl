@@ -94,12 +94,13 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
 
-    # Move a synchronizer's first stage away from the chain end
+    # Keep a synchronizer's first stage off the chain end: the last flop
+    # that is none goes to the end
     set end [expr {[llength $members] - 1}]
     while {$end > 0 && [regexp $first_stage_pattern [[lindex $members $end] getName]]} {
-      set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
       incr end -1
     }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
     # Scan input, past a port buffer if there is one
     set in_port [$block findBTerm "scan_in\[$chain_index\]"]

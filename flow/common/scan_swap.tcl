@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 set scan_mode_port [$block findBTerm scan_mode]
 set scan_mode [expr {$scan_mode_port eq "NULL" ? "NULL" : [$scan_mode_port getNet]}]
 set opened 0
+set freed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -58,15 +59,23 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set tie [$iterm getInst]
       $enable disconnect
       $enable connect $scan_mode
       incr opened
+
+      # A tie left with no load goes, with its net
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr freed
+      }
       break
     }
   }
 }
 if {$opened > 0} {
-  utl::info FLW 923 "$opened inferred clock gates opened by scan_mode"
+  utl::info FLW 923 "$opened inferred clock gates opened by scan_mode, $freed ties freed and removed"
 }
 
 if {[llength $unswapped] > 0} {
