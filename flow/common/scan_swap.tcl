@@ -41,12 +41,15 @@ foreach inst [$block getInsts] {
 # opens them, so that shift reaches the flops behind them
 set scan_mode_port [$block findBTerm scan_mode]
 set scan_mode [expr {$scan_mode_port eq "NULL" ? "NULL" : [$scan_mode_port getNet]}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
 set opened 0
 set freed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
+foreach inst $gates {
   set enable [$inst findITerm SCE]
   set net [$enable getNet]
   if {$scan_mode eq "NULL"} {
