@@ -12,12 +12,12 @@ port               dir    edge      function
 =================  =====  ========  ===============================================================
 clk_smp            in     west      137.5 MHz sample clock from the converter block
 rst_smp_n          in     west      reset of the ``clk_smp`` domain and the slices, active low
-elm_data[127:0]    in     west      element ``e``: I in bits ``16e+7:16e``, Q in ``16e+15:16e+8``
+elm_data[95:0]     in     west      element ``e`` (0 to 5): I in bits ``16e+7:16e``, Q in ``16e+15:16e+8``
 elm_valid          in     west      one cycle in four, with each sample
 elm_sync           in     west      with the valid of sample 0 of a sync period
 scan_mode          in     west      1 in scan modes: stop gates open, resets from ``scan_rst_n``
 scan_en            in     west      scan shift enable
-scan_rst_n         in     west      reset of every domain in scan modes
+scan_rst_n         in     west      reset of every domain in scan modes, synchronizers included
 scan_in[11:0]      in     west      chain inputs
 scan_out[11:0]     out    west      chain outputs
 clk_lnk            in     east      125 MHz link clock, stops while the serializer retrains
@@ -49,7 +49,8 @@ address            access  contents
 0x0004             RW1C    STATUS
 0x0008             RO      DROP_COUNT; a write of any value clears it
 0x1000 - 0x11FC    RW      track table, row ``r`` at ``0x1000 + 8r`` (bits 31:0) and
-                           ``+4`` (bits 63:32)
+                           ``+4`` (bits 63:32); bank 1 from row 32, rows laid out as in
+                           the specification (Track generator)
 0x4000 - 0x7FFC    RW      coefficients of slice ``s`` at ``0x4000 + 0x1000 s``; memory
                            ``m`` at ``+0x800 m``; word ``w`` at ``+8w`` (bits 31:0) and
                            ``+8w+4`` (bits 63:32)
@@ -103,26 +104,31 @@ high half (offset 4) arrives, to the same word or not. A read returns the
 addressed half of the word as it is in the memory; a held low half is not
 visible. The track table's held half and each slice's held half are separate.
 
+``rst_smp_n`` clears the track table's held half to 0, but a slice's held
+half has no reset and keeps the last low half written to that slice. After a
+reset, software writes both halves of a word before relying on it.
+
 Where requests meet
 -------------------
 
 ============================================  ========================================================
 case                                          outcome
 ============================================  ========================================================
-APB access to the table during rounds          served in one of the four APB cycles of the round
-                                               (round cycles 1, 2, 11 and 28, counted from the
-                                               sync sample at the ports); it waits at most 16
-                                               cycles
+APB access to the table during rounds          issued in one of the twelve APB cycles of the round
+                                               (specification, Track generator); it waits at most
+                                               six cycles
 APB access to the table before the first       served in the next cycle; the table is given to the
 sync, or with no round running                 APB whenever no round runs
 APB write to the active bank during rounds     the round reads the row either before or after the
                                                write, never half of it; software writes the shadow
                                                bank and then changes BANK
+APB write to rows 24 to 31 of either bank      changes no beam, because the generator never reads
+                                               these rows; a read returns what was written
 BANK change against a round                    takes effect as a load in round 0 of the next sync
                                                period; the running round completes unchanged
-APB coefficient access against a fetch         the fetch has its fixed cycles and the APB takes one of
-                                               the two free cycles of every six, so the fetch sees
-                                               the old or the new whole word
+APB coefficient access against a fetch         the fetches have their fixed three cycles of every six
+                                               and the APB takes one of the other three, so a fetch
+                                               sees the old or the new whole word
 APB coefficient access to a stopped slice      its gate opens for the access, with ``frm_restart``
                                                held high; the slice does not rejoin
 APB coefficient access to a slice before its   served in any cycle

@@ -268,10 +268,10 @@ class Registers:
             else:
                 self.slice_held[slice_index] = data
 
+    # The table's held half is cleared, and a slice's is kept
     def reset(self, time):
         self.ctrl.set(time, 0)
         self.table_held = 0
-        self.slice_held = [0] * BEAMS
 
     def read(self, time, address):
         if address == CTRL_ADDRESS:
@@ -418,11 +418,11 @@ class Model:
                 round_index += 1
                 continue
 
-            # Load carried out at the first sync after the request
+            # Load carried out at the first sync after the request. A write
+            # landing at sample l is in the register by the edge that begins
+            # sample l + 1, so it counts for a sync at l + 1 or later.
             pending = [time for time in self.registers.load_requests if consumed_request < time < start]
             if pending and at_sync:
-                if start - max(pending) <= SYNC_GUARD:
-                    raise ModelError(f"load request lands too close to the sync at sample {start}")
                 load = True
                 consumed_request = max(pending)
             else:

@@ -26,6 +26,20 @@ LANDINGS = range(-4, model.WRITE_LANDING + 5)
 SYNC_MARGIN = 24
 WRITE_SPACING = 12
 
+# Loads requested at random phases in the swap case, with the request's
+# start from PHASE_LATE samples after the sync to PHASE_EARLY before it, or
+# for every other request 1 to PHASE_NEAR samples before it. A register
+# write takes about five samples, so the near ones end on either side of
+# the sync.
+PHASE_REQUESTS = 20
+PHASE_LATE = 4
+PHASE_EARLY = 12
+PHASE_NEAR = 5
+
+# Steps at the ends of the DSTEP range, by beam, in the steps case
+EXTREME_STEPS = {1: 0x1FFF, 2: -0x2000}
+EXTREME_CROSSINGS = 4
+
 
 def row_address(row):
     return model.TABLE_BASE + 8 * row
@@ -259,10 +273,11 @@ def steps():
                 period=27, outputs=1000, seed=2)
     rng = case.rng
 
-    # Every slot keeps its steps in all three segments, so a bank swap changes
-    # only the start values. Element e steps by an odd number k of fractions
-    # per round, and its four beams start k * (0, 64, 193, 257) apart, so in
-    # the 65 rounds after the first load they walk through all 256 fractions.
+    # Element e steps by an odd number k of fractions per round, and its four
+    # beams start k * (0, 64, 193, 257) apart, so in the 65 rounds after the
+    # first load they walk through all 256 fractions. Beams 0 and 3 keep their
+    # steps in all three segments, so a bank swap changes only their start
+    # values.
     odd_steps = [17 + 2 * element for element in range(model.ELEMENTS)]
     steps_per_slot = []
     first_fraction = []
@@ -302,8 +317,19 @@ def steps():
             return dataclasses.replace(track_row, mstart=255, mstep=7)
         return dataclasses.replace(track_row, mstart=1, mstep=-8)
 
+    # In bank 1, beams 1 and 2 step at the two ends of the DSTEP range from
+    # the middle of the delay range, so each crosses an integer delay every
+    # eight rounds
+    def range_ends(slot, track_row):
+        element, beam = slot % model.ELEMENTS, slot // model.ELEMENTS
+        if beam not in EXTREME_STEPS:
+            return track_row
+        start = (60 + 13 * element + 40 * beam) * 256 + 37 * slot % 256
+        return dataclasses.replace(track_row, dstart=start, dstep=EXTREME_STEPS[beam])
+
     setup_bank(case, 0, segment(middle))
-    setup_bank(case, 1, [magnitude_limits(slot, track_row) for slot, track_row in enumerate(segment(near_end))])
+    setup_bank(case, 1, [magnitude_limits(slot, range_ends(slot, track_row))
+                         for slot, track_row in enumerate(segment(near_end))])
     case.setup_write(model.CTRL_ADDRESS, ctrl(bank=0))
 
     case.write(case.sync(21) + 2, model.CTRL_ADDRESS, ctrl(bank=1))
@@ -333,6 +359,23 @@ def check_steps(case, result):
     check_fraction_coverage(case, result)
     check_held_tracks(case, result)
     check_magnitude_limits(case, result)
+    check_extreme_steps(case, result)
+
+
+def check_extreme_steps(case, result):
+    """Both ends of the DSTEP range move the integer delay of written outputs."""
+    for beam, step in EXTREME_STEPS.items():
+        for element in range(model.ELEMENTS):
+            element_updates = result.updates[beam][element]
+            crossings = 0
+            for before, after in zip(element_updates, element_updates[1:]):
+                written = (0 <= after.output < result.flags.shape[1]
+                           and result.flags[beam, after.output] == model.FLAG_WRITTEN)
+                if written and after.delay - before.delay == step and after.delay >> 16 != before.delay >> 16:
+                    crossings += 1
+            if crossings < EXTREME_CROSSINGS:
+                raise ValueError(f"{case.name}: beam {beam} element {element} crosses {crossings} integer delays "
+                                 f"at DSTEP {step}, {EXTREME_CROSSINGS} wanted")
 
 
 def check_held_tracks(case, result):
@@ -367,9 +410,18 @@ def check_fraction_coverage(case, result):
                                  f"on {'odd' if parity else 'even'} outputs")
 
 
+def write_bank(case, bank, rows, sample):
+    """Rows written to a bank that no round reads, in random order; returns the next free sample."""
+    for slot in case.rng.permutation(len(rows)):
+        case.write_row(sample, model.BANK_ROWS * bank + int(slot), rows[slot], anywhere=True)
+        sample += 2 * WRITE_SPACING + int(case.rng.integers(0, 3))
+    return sample
+
+
 def swap():
-    case = Case("swap", "shadow-bank writes during traffic and two bank swaps",
-                period=45, outputs=1500, seed=3)
+    case = Case("swap", "shadow-bank writes during traffic, two bank swaps, then loads requested at random "
+                "phases against the sync", period=45, outputs=3400, seed=3)
+    case.allow_alternatives = True
     first = random_rows(case.rng, 24, 56)
 
     # New start values, same steps: the swap then moves only the starting point
@@ -392,27 +444,73 @@ def swap():
             index += 1
         return index
 
-    sample = case.sync(1) + 5
-    for slot in case.rng.permutation(model.BANK_ROWS):
-        case.write_row(sample, 32 + int(slot), second[slot], anywhere=True)
-        sample += 2 * WRITE_SPACING + int(case.rng.integers(0, 3))
+    sample = write_bank(case, 1, second, case.sync(1) + 5)
     case.read(sample, row_address(32 + 9))
     case.read(sample + WRITE_SPACING, row_address(32 + 9) + 4)
     first_swap = next_sync_after(sample + WRITE_SPACING)
     case.write(case.sync(first_swap) + 3, model.CTRL_ADDRESS, ctrl(bank=1))
 
-    sample = case.sync(first_swap + 1) + 5
-    for slot in case.rng.permutation(model.BANK_ROWS):
-        case.write_row(sample, int(slot), third[slot], anywhere=True)
-        sample += 2 * WRITE_SPACING + int(case.rng.integers(0, 3))
+    sample = write_bank(case, 0, third, case.sync(first_swap + 1) + 5)
     case.read(sample, row_address(30) + 4)
     case.read(sample + WRITE_SPACING, row_address(32 + 28))
     second_swap = next_sync_after(sample)
     case.write(case.sync(second_swap) + 3, model.CTRL_ADDRESS, ctrl(bank=0))
     case.read(case.sync(second_swap + 1) + 3, model.CTRL_ADDRESS)
 
+    # Rows without steps in both banks from here on. A load at either of two
+    # syncs then leaves the same values from the second sync on, so a request
+    # that lands near a sync makes at most two words possible for an output.
+    def still():
+        return [dataclasses.replace(track_row, dstep=0, pstep=0, mstep=0)
+                for track_row in random_rows(case.rng, 24, 56)]
+
+    sample = write_bank(case, 1, still(), case.sync(second_swap + 1) + 3 + WRITE_SPACING)
+    target = next_sync_after(sample)
+    case.write(case.sync(target) - phase_lead(case.rng, wide=True), model.CTRL_ADDRESS, ctrl(bank=1), anywhere=True)
+    sample = write_bank(case, 0, still(), case.sync(target + 1) + 5)
+
+    # Requests at random phases, two sync periods apart so that none lands
+    # before the previous one has loaded. Every fourth is a TRACK_EN rise
+    # after a fall early in the period before.
+    bank = 1
+    target = next_sync_after(sample)
+    for index in range(PHASE_REQUESTS):
+        start = case.sync(target) - phase_lead(case.rng, wide=index % 2 == 0)
+        if index % 4 == 3:
+            case.write(case.sync(target - 1) + 5, model.CTRL_ADDRESS, ctrl(track=False, bank=bank), anywhere=True)
+        else:
+            bank = 1 - bank
+        case.write(start, model.CTRL_ADDRESS, ctrl(bank=bank), anywhere=True)
+        target += 2
+    case.read(case.sync(target - 1) + 5, model.CTRL_ADDRESS)
+    if case.sync(target) + TAIL_SAMPLES > case.sample_count:
+        raise ValueError(f"swap: the last request needs {case.sync(target) + TAIL_SAMPLES} samples")
+
     case.make_samples([first[element].dstart / 256 for element in range(model.ELEMENTS)])
+    case.check = check_phase_loads
     return case
+
+
+def phase_lead(rng, wide):
+    """Samples by which a request starts before its sync: near the rule's edge, or anywhere around it."""
+    if wide:
+        return int(rng.integers(-PHASE_LATE, PHASE_EARLY + 1))
+    return int(rng.integers(1, PHASE_NEAR + 1))
+
+
+def check_phase_loads(case, result):
+    """Every load request of the case gets a load of its own."""
+    stimulus = case.stimulus()
+    writes = [data for address, data in stimulus.setup if address == model.CTRL_ADDRESS]
+    writes += [data for _, address, data in stimulus.writes if address == model.CTRL_ADDRESS]
+    requests = 0
+    value = 0
+    for data in writes:
+        if data & model.TRACK_EN and (not value & model.TRACK_EN or (data ^ value) & model.BANK):
+            requests += 1
+        value = data
+    if len(result.loads) != requests:
+        raise ValueError(f"{case.name}: {len(result.loads)} loads for {requests} requests")
 
 
 def coefrw():

@@ -159,6 +159,17 @@ def test_register_map():
         registers.write(15, 0x2000, 0)
 
 
+def test_held_halves_across_a_reset():
+    registers = model.Registers([0] * 256)
+    registers.write(1, 0x1000, 0x11111111)
+    registers.write(2, 0x4000 + 0x1000 * 2, 0x33333333)
+    registers.reset(3)
+    registers.write(4, 0x1000 + 8 * 5 + 4, 0x22222222)
+    registers.write(5, 0x4000 + 0x1000 * 2 + 8 * 7 + 4, 0x44444444)
+    assert registers.table[5].at(6) == 0x2222222200000000
+    assert registers.coefficients[2][0][7].at(6) == 0x4444444433333333
+
+
 def test_table_rows_of_element_beams():
     """Row 32k + 6b + e feeds element e of beam b, and rows 24 to 31 of a bank are never read."""
     rows = [None] * model.TABLE_ROWS
@@ -277,11 +288,12 @@ def test_load_at_next_sync_drops_six_outputs():
             assert result.flags[beam, first + 6] == model.FLAG_WRITTEN
 
 
-def test_load_request_close_to_sync_is_refused():
-    stimulus = make_stimulus(quiet_rows(), silence(1000), ctrl=0x0F,
-                             writes=[(FIRST_SYNC + 36 * 4 - 2, model.CTRL_ADDRESS, 0x1F)])
-    with pytest.raises(model.ModelError):
-        model.Model(stimulus).run()
+def test_load_request_counts_for_the_sync_after_its_landing_sample():
+    sync = FIRST_SYNC + 36 * 4
+    for landing, load_round in ((sync - 1, 16), (sync, 20)):
+        stimulus = make_stimulus(quiet_rows(), silence(1000), ctrl=0x0F,
+                                 writes=[(landing, model.CTRL_ADDRESS, 0x1F)])
+        assert model.Model(stimulus).run().loads == [load_round]
 
 
 # Window rule
