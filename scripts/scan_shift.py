@@ -111,12 +111,30 @@ def patterns(chains, cycles):
     return sequences
 
 
-def write_bench(out, top, ports, reset, sent, assert_resets):
+def toggle_times(resets, duration_ns):
+    """Times at which each functional reset changes, from the start of the shift"""
+    # Short, medium and long gaps, so that resets are asserted for less than
+    # a clock period as well as across many shift cycles
+    draw = random.Random("functional resets")
+    schedule = {}
+    for name in resets:
+        times = []
+        now = 0.0
+        while True:
+            kind = draw.random()
+            low, high = (0.3, 40.0) if kind < 0.4 else (40.0, 400.0) if kind < 0.8 else (400.0, 4000.0)
+            now = round(now + draw.uniform(low, high), 3)
+            if now >= duration_ns:
+                break
+            times.append(now)
+        schedule[name] = times
+    return schedule
+
+
+def write_bench(out, bench, top, ports, reset, sent, assert_resets, schedule):
     chains = len(sent)
     cycles = len(sent[0])
-    (out / "pattern.mem").write_text(
-        "".join("".join(sent[chain][t] for chain in reversed(range(chains))) + "\n"
-                for t in range(cycles)))
+    resets = list(schedule)
 
     connections = []
     for direction, msb, _, name in ports:
@@ -132,6 +150,8 @@ def write_bench(out, top, ports, reset, sent, assert_resets):
             value = "reset_n"
         elif name in ("scan_mode", "scan_en"):
             value = "1'b1"
+        elif name in schedule:
+            value = f"functional_n[{resets.index(name)}]"
         elif name.startswith("rst_"):
             value = "1'b0" if assert_resets else "1'b1"
         else:
@@ -139,7 +159,40 @@ def write_bench(out, top, ports, reset, sent, assert_resets):
         connections.append(f"    .{name}({value})")
     connections = ",\n".join(connections)
 
-    (out / "scan_shift_bench.sv").write_text(f"""\
+    blocks = ""
+    for index, name in enumerate(resets):
+        times = schedule[name]
+        listed = ", ".join(f"{time:.3f}" for time in times)
+        blocks += f"""
+  // {name}
+  localparam real AT_{index} [{len(times)}] = '{{{listed}}};
+
+  initial begin
+    wait (shifting);
+    for (int i = 0; i < {len(times)}; i++) begin
+      #(AT_{index}[i] - ($realtime - shift_start));
+      functional_n[{index}] = ~functional_n[{index}];
+      toggles[{index}]++;
+    end
+  end
+"""
+    if resets:
+        toggling = f"""
+  // Functional resets, toggled at random times while the chains shift
+  logic [{len(resets) - 1}:0] functional_n = '1;
+  int toggles [{len(resets)}] = '{{default: 0}};
+  bit shifting = 1'b0;
+  realtime shift_start;
+{blocks}"""
+        report = "".join(f'    $display("toggled {name} %0d", toggles[{index}]);\n'
+                         for index, name in enumerate(resets))
+        start = "    shift_start = $realtime;\n    shifting = 1'b1;\n"
+    else:
+        toggling = ""
+        report = ""
+        start = ""
+
+    bench.write_text(f"""\
 `timescale 1ns/1ps
 module scan_shift_bench;
 
@@ -153,7 +206,7 @@ module scan_shift_bench;
   logic [CHAINS-1:0] pattern [CYCLES];
 
   always #{HALF_PERIOD_NS} clk = ~clk;
-
+{toggling}
   {top} dut (
 {connections}
   );
@@ -165,12 +218,12 @@ module scan_shift_bench;
     repeat (4) @(negedge clk);
     reset_n = 1'b1;
     repeat (2) @(negedge clk);
-    for (int t = 0; t < CYCLES; t++) begin
+{start}    for (int t = 0; t < CYCLES; t++) begin
       $display("shift %0d %b", t, scan_out);
       scan_in = pattern[t];
       @(negedge clk);
     end
-    $display("shift done");
+{report}    $display("shift done");
     $finish;
   end
 
@@ -185,6 +238,49 @@ def chain_length(sent, seen):
     return None
 
 
+def simulate(args, out, name, files, ports, sent, schedule):
+    """One shift through every chain; the length of each chain, None where it failed"""
+    chains = len(sent)
+    bench = out / f"{name}_bench.sv"
+    write_bench(out, bench, args.top, ports, args.reset, sent, args.assert_resets, schedule)
+    (out / "files.f").write_text("\n".join(files + [str(bench)]) + "\n")
+
+    log = out / f"{name}.log"
+    with log.open("w") as handle:
+        status = subprocess.run(args.simulator, shell=True, cwd=out, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    text = log.read_text()
+    if status != 0 or "shift done" not in text:
+        print(f"the simulator ended with {status} before the shift was done, see {log}")
+        return None
+
+    seen = [[] for _ in range(chains)]
+    for bits in re.findall(r"^shift \d+ ([01xzXZ]+)$", text, re.M):
+        for chain in range(chains):
+            seen[chain].append(bits[chains - 1 - chain].lower())
+    if len(seen[0]) != len(sent[0]):
+        print(f"{len(seen[0])} of {len(sent[0])} shift cycles in {log}")
+        return None
+
+    for reset, times in schedule.items():
+        done = re.search(rf"^toggled {reset} (\d+)$", text, re.M)
+        if not done or int(done.group(1)) != len(times):
+            print(f"{reset} toggled {done.group(1) if done else 'no'} of {len(times)} times, see {log}")
+            return None
+
+    lengths = []
+    for chain in range(chains):
+        length = chain_length(sent[chain], "".join(seen[chain]))
+        if length is None:
+            tail = set(seen[chain][-WINDOW:])
+            state = f"stuck at {tail.pop()}" if len(tail) == 1 else "pattern never arrived intact"
+            print(f"chain {chain:2d}: {state}  FAIL")
+        else:
+            print(f"chain {chain:2d}: {length:5d} flops  PASS")
+        lengths.append(length)
+    return lengths
+
+
 def run(args):
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -197,49 +293,48 @@ def run(args):
     chains = widths.get("scan_in")
     if chains is None or widths.get("scan_out") != chains:
         sys.exit("scan_in and scan_out are missing or of different widths")
+    resets = [name for direction, _, _, name in ports
+              if direction == "input" and name.startswith("rst_") and name != args.reset]
+    if any(widths[name] != 1 for name in resets):
+        sys.exit("a functional reset port is wider than one bit")
     flops = flop_count(args.top, netlists)
     sent = patterns(chains, flops + WINDOW)
-    write_bench(out, args.top, ports, args.reset, sent, args.assert_resets)
+    (out / "pattern.mem").write_text(
+        "".join("".join(sent[chain][t] for chain in reversed(range(chains))) + "\n"
+                for t in range(len(sent[0]))))
 
     models = [str(cell_models(args.liberty, out))]
-    files = models + model_files(netlists, models, args.model_dir) + args.netlists
-    (out / "files.f").write_text("\n".join([str(Path(f).resolve()) for f in files]
-                                           + [str(out / "scan_shift_bench.sv")]) + "\n")
+    files = [str(Path(f).resolve()) for f in models + model_files(netlists, models, args.model_dir)
+             + args.netlists]
 
-    log = out / "simulation.log"
-    with log.open("w") as handle:
-        status = subprocess.run(args.simulator, shell=True, cwd=out, stdout=handle,
-                                stderr=subprocess.STDOUT).returncode
-    text = log.read_text()
-    if status != 0 or "shift done" not in text:
-        print(f"the simulator ended with {status} before the shift was done, see {log}")
-        return 1
+    # Held resets first, then every functional reset toggling through the
+    # whole shift, which must leave the chains' contents alone
+    level = "low" if args.assert_resets else "high"
+    runs = [("held", f"functional resets held {level}" if resets else None, {})]
+    if resets:
+        schedule = toggle_times(resets, len(sent[0]) * 2 * HALF_PERIOD_NS)
+        counts = ", ".join(f"{name} {len(schedule[name])}" for name in resets)
+        runs.append(("toggled", f"functional resets toggled during the shift ({counts} times)", schedule))
+    else:
+        print(f"no functional reset beside {args.reset}, so no run with toggled resets")
 
-    seen = [[] for _ in range(chains)]
-    for bits in re.findall(r"^shift \d+ ([01xzXZ]+)$", text, re.M):
-        for chain in range(chains):
-            seen[chain].append(bits[chains - 1 - chain].lower())
-    if len(seen[0]) != len(sent[0]):
-        print(f"{len(seen[0])} of {len(sent[0])} shift cycles in {log}")
-        return 1
+    passing = [True] * chains
+    counted = True
+    for name, title, schedule in runs:
+        if title:
+            print(title)
+        lengths = simulate(args, out, name, files, ports, sent, schedule)
+        if lengths is None:
+            return 1
+        for chain, length in enumerate(lengths):
+            passing[chain] = passing[chain] and length is not None
+        total = sum(length for length in lengths if length is not None)
+        counted = counted and total == flops
+        print(f"scan flops: {flops} in the netlist, {total} on passing chains{'' if total == flops else '  FAIL'}")
 
-    passed = 0
-    total = 0
-    for chain in range(chains):
-        length = chain_length(sent[chain], "".join(seen[chain]))
-        if length is None:
-            tail = set(seen[chain][-WINDOW:])
-            state = f"stuck at {tail.pop()}" if len(tail) == 1 else "pattern never arrived intact"
-            print(f"chain {chain:2d}: {state}  FAIL")
-            continue
-        print(f"chain {chain:2d}: {length:5d} flops  PASS")
-        passed += 1
-        total += length
-
-    counted = "" if total == flops else "  FAIL"
-    print(f"scan flops: {flops} in the netlist, {total} on passing chains{counted}")
+    passed = sum(passing)
     print(f"{passed} passed, {chains - passed} failed")
-    return 0 if passed == chains and total == flops else 1
+    return 0 if passed == chains and counted else 1
 
 
 def cut(args):
@@ -250,6 +345,55 @@ def cut(args):
     body = re.sub(r"\.SCD\([^)]*\)", ".SCD(1'b0)", flop.group(3))
     Path(args.copy).write_text(text[:flop.start(3)] + body + text[flop.end(3):])
     print(f"scan input of {flop.group(2)} tied low")
+    return 0
+
+
+# The top's reset synchronizers, and the functional reset that cleared their
+# own flops in every mode before scan mode took them over
+FROZEN_RESETS = {"u_rst_smp": "rst_smp_n", "u_rst_apb": "rst_apb_n",
+                 "u_rst_fifo_wr": "rst_fifo_n", "u_rst_fifo_rd": "rst_fifo_n"}
+SYNC_FLOP = re.compile(r"^(\s*sg13g2_s?dfrbpq?_\d+\s+)(\\?(\w+)[.]\S*|\w+)(\s*\()(.*?)(\);)", re.M | re.S)
+
+
+def frozen(args):
+    """Copy of the top's netlist with the synchronizers' flops cleared by the functional resets"""
+    text = Path(args.netlist).read_text()
+    top = re.search(rf"^module\s+{args.top}\b.*?^endmodule", text, re.M | re.S)
+    if not top:
+        sys.exit(f"{args.top} is not in {args.netlist}")
+    body = top.group(0)
+
+    # The FIFO reset was the AND of both sides' resets
+    fifo_net = "rst_fifo_n"
+    extra = ""
+    if not re.search(r"[(\s]rst_fifo_n\s*[),;]", body):
+        fifo_net = "frozen_rst_fifo_n"
+        extra = (f"  wire {fifo_net};\n"
+                 f"  sg13g2_and2_1 frozen_rst_fifo (.A(rst_smp_n), .B(rst_lnk_n), .X({fifo_net}));\n")
+
+    found = {name: [] for name in FROZEN_RESETS}
+
+    def reconnect(flop):
+        instance = flop.group(3) or ""
+        if instance not in FROZEN_RESETS:
+            return flop.group(0)
+        net = FROZEN_RESETS[instance]
+        pins, count = re.subn(r"\.RESET_B\s*\([^)]*\)", f".RESET_B({fifo_net if net == 'rst_fifo_n' else net})",
+                              flop.group(5))
+        if count != 1:
+            sys.exit(f"{flop.group(2)} has no single RESET_B pin")
+        found[instance].append(flop.group(2))
+        return flop.group(1) + flop.group(2) + flop.group(4) + pins + flop.group(6)
+
+    body = SYNC_FLOP.sub(reconnect, body)
+    for instance, flops in found.items():
+        if len(flops) != 2:
+            sys.exit(f"{instance}: {len(flops)} flops found, two expected")
+        for flop in flops:
+            print(f"{flop}: RESET_B from {FROZEN_RESETS[instance]}")
+    declared = list(re.finditer(r"^\s*(input|output|inout|wire)\b[^;]*;\n", body, re.M))[-1].end()
+    body = body[:declared] + extra + body[declared:]
+    Path(args.copy).write_text(text[:top.start()] + body + text[top.end():])
     return 0
 
 
@@ -272,8 +416,13 @@ def main():
     copy.add_argument("netlist")
     copy.add_argument("copy")
 
+    old = commands.add_parser("frozen", help=frozen.__doc__)
+    old.add_argument("--top", default="tutsan_dbf")
+    old.add_argument("netlist")
+    old.add_argument("copy")
+
     args = parser.parse_args()
-    return run(args) if args.command == "run" else cut(args)
+    return {"run": run, "cut": cut, "frozen": frozen}[args.command](args)
 
 
 if __name__ == "__main__":
