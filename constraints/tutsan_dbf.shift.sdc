@@ -77,9 +77,9 @@ set_output_delay {*}$apb_budget -max $port_delay $apb_outputs
 set_output_delay {*}$apb_budget -min 0.0 $apb_outputs
 
 # Resets
-# In shift every domain is reset from scan_rst_n through the synchronizers' bypass, and the
-# functional resets still reach the synchronizers' own flops. All are asynchronous, so each
-# is bounded by the shift period instead of a clocked budget.
+# In shift every domain and every reset synchronizer's own flops take their reset from
+# scan_rst_n, so the functional resets reach no flop and may move. All are asynchronous, so
+# each is bounded by the shift period instead of a clocked budget.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_smp_n rst_lnk_n rst_apb_n scan_rst_n}]
 # No hold on any reset input
 set_false_path -hold -from [get_ports {rst_smp_n rst_lnk_n rst_apb_n scan_rst_n}]

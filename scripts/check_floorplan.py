@@ -33,6 +33,7 @@ SLICE_SLOTS = {
 ROTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 CHANNEL_LIMIT = 30.0
 DELAY_INSTANCE = re.compile(r"g_delay\[(\d+)\]\.")
+ROW_SRAMS = 3
 
 # Two tracks per APB pin, alternating Metal2 and Metal4
 APB_PIN_STEP = 0.96
@@ -586,7 +587,7 @@ def check_slices(check, design, sizes, blocks):
 
 
 def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
-    """Delay SRAM rows facing the logic band, the table SRAM inside it, slice pins over the row gaps."""
+    """Delay SRAM rows and the table SRAM facing the logic band, the band whole, slice pins over the row gaps."""
     delay_master = settings.get("DELAY_SRAM")
     table_master = settings.get("TABLE_SRAM")
     delay = {}
@@ -597,28 +598,26 @@ def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
             delay[int(match.group(1)) if match else name] = name
         elif component["master"] == table_master:
             tables.append(name)
-    check.expect(set(delay) == set(range(8)), f"8 delay SRAMs ({delay_master})", f"delay SRAMs {sorted(delay.values())}, expected elements 0 to 7")
+    elements = set(range(2 * ROW_SRAMS))
+    check.expect(set(delay) == elements, f"{len(elements)} delay SRAMs ({delay_master})",
+                 f"delay SRAMs {sorted(delay.values())}, expected elements 0 to {len(elements) - 1}")
     check.expect(len(tables) == 1, f"table SRAM {tables[0] if tables else ''}",
                  f"{len(tables)} table SRAMs ({table_master}), expected 1")
     if any(design.components[name]["location"] is None for name in list(delay.values()) + tables):
         check.failures.append("spine SRAMs not placed")
         return None
 
-    rows = {"north": [delay[index] for index in range(4) if index in delay],
-            "south": [delay[index] for index in range(4, 8) if index in delay]}
+    rows = {"north": [delay[index] for index in range(ROW_SRAMS) if index in delay],
+            "south": [delay[index] for index in range(ROW_SRAMS, 2 * ROW_SRAMS) if index in delay]}
     row_boxes = {}
     for row, names in rows.items():
-        orientation, facing = ("N", "south") if row == "north" else ("FS", "north")
+        orientation = "N" if row == "north" else "FS"
         for name in names:
             component = design.components[name]
             check.expect(component["orientation"] == orientation and fixed(component),
                          f"{name} {ROTATION_NAMES[orientation]} in the {row} row",
                          f"{name} is {component['orientation']} {component['status']}, expected {orientation} "
                          f"({ROTATION_NAMES[orientation]}) and fixed in the {row} row")
-            if component["orientation"] in ROTATION_NAMES:
-                sides, _ = pin_sides(design, sizes, blocks, name)
-                check.expect(sides == {facing}, f"{name} pins face the logic band",
-                             f"{name} pins on its {'/'.join(sorted(sides))} edge, expected {facing} towards the logic band")
         row_boxes[row] = [box_of(design, sizes, name) for name in names]
         xs = [box[0] for box in row_boxes[row]]
         ys = [box[1] for box in row_boxes[row]]
@@ -629,12 +628,39 @@ def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
     band = (max(box[3] for box in row_boxes["south"]), min(box[1] for box in row_boxes["north"]))
     check.expect(band[1] > band[0], f"logic band {band[0]:.2f} to {band[1]:.2f} um",
                  f"no logic band: south row top {band[0]:.2f} um, north row bottom {band[1]:.2f} um")
+
+    # The table SRAM stands in the north row, so that no macro splits the band
     table = box_of(design, sizes, tables[0])
-    check.expect(band[0] <= table[1] and table[3] <= band[1], f"{tables[0]} in the logic band",
-                 f"{tables[0]} at {table[1]:.2f} to {table[3]:.2f} um, outside the logic band")
+    north_top = max(box[3] for box in row_boxes["north"])
+    check.expect(band[1] <= table[1] and table[3] <= north_top + 0.01 and
+                 design.components[tables[0]]["orientation"] == "N" and fixed(design.components[tables[0]]),
+                 f"{tables[0]} in the north row",
+                 f"{tables[0]} at {table[1]:.2f} to {table[3]:.2f} um, {design.components[tables[0]]['orientation']}, "
+                 f"expected N and fixed in the north row ({band[1]:.2f} to {north_top:.2f} um)")
+
+    # Every spine SRAM's pins face the band, with no macro in front of them
+    # nearer than the band
+    macro_boxes = dict(slice_boxes)
+    macro_boxes.update({name: box for row in rows for name, box in zip(rows[row], row_boxes[row])})
+    macro_boxes[tables[0]] = table
+    for name in rows["north"] + rows["south"] + tables:
+        facing = "south" if name in rows["north"] or name in tables else "north"
+        if design.components[name]["orientation"] not in ROTATION_NAMES:
+            continue
+        sides, _ = pin_sides(design, sizes, blocks, name)
+        box = macro_boxes[name]
+        front = [box[0], band[0], box[2], box[1]] if facing == "south" else [box[0], box[3], box[2], band[1]]
+        blocking = [other for other, other_box in macro_boxes.items()
+                    if other != name and front[1] < front[3] and overlaps(other_box, front)]
+        check.expect(sides == {facing} and not blocking, f"{name} pins face the logic band",
+                     f"{name} pins on its {'/'.join(sorted(sides))} edge, expected {facing} towards the logic band"
+                     if sides != {facing} else f"{name} faces {blocking} instead of the logic band")
+    in_band = [name for name, box in macro_boxes.items() if box[1] < band[1] - 0.01 and box[3] > band[0] + 0.01]
+    check.expect(not in_band, "logic band whole, no macro in it", f"{in_band} in the logic band, which they split")
+
     for name, box in slice_boxes.items():
         row = SLICE_SLOTS[name][1]
-        clear = box[1] >= band[1] if row == "north" else box[3] <= band[0]
+        clear = box[1] >= north_top if row == "north" else box[3] <= band[0]
         check.expect(clear, f"{name} beyond the {row} SRAM row", f"{name} overlaps the spine")
 
         # Every slice pin over the gap in the SRAM row that it faces
@@ -642,7 +668,8 @@ def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
             continue
         _, shapes = pin_sides(design, sizes, blocks, name)
         low, high = min(shape[0] for shape in shapes), max(shape[2] for shape in shapes)
-        covered = [sram for sram, sram_box in zip(rows[row], row_boxes[row])
+        row_macros = list(zip(rows[row], row_boxes[row])) + ([(tables[0], table)] if row == "north" else [])
+        covered = [sram for sram, sram_box in row_macros
                    if any(shape[0] < sram_box[2] and sram_box[0] < shape[2] for shape in shapes)]
         check.expect(not covered, f"{name} pins {low:.2f} to {high:.2f} um, over the row gap",
                      f"{name} pins ({low:.2f} to {high:.2f} um) over {covered}")
@@ -705,11 +732,12 @@ def read_synthesis_cells(path, sizes):
 
 
 def read_generator_target(path):
-    with open(path) as script:
-        match = re.search(r"^START_UTILIZATION = ([\d.]+)", script.read(), re.M)
+    """The spine utilization that the floorplan generator aimed at, from the head of its geometry file."""
+    with open(path) as geometry:
+        match = re.search(r"at ([\d.]+)% of the spine's free area", geometry.readline())
     if not match:
-        raise SystemExit(f"{path}: no START_UTILIZATION")
-    return 100 * float(match.group(1))
+        raise SystemExit(f"{path}: no spine utilization in its first line")
+    return float(match.group(1))
 
 
 def check_spine_utilization(check, design, sizes, slice_boxes, srams, halo, synthesized, target, tolerance, limit):
@@ -724,9 +752,9 @@ def check_spine_utilization(check, design, sizes, slice_boxes, srams, halo, synt
                                                                        if box[0] < box[2] and box[1] < box[3]])
     start = 100 * synthesized / free
     check.expect(abs(start - target) <= tolerance,
-                 f"spine utilization {start:.1f}% at synthesis ({synthesized:.0f} of {free:.0f} um2 free, target {target:.0f}%)",
+                 f"spine utilization {start:.1f}% at synthesis ({synthesized:.0f} of {free:.0f} um2 free, target {target:.1f}%)",
                  f"spine utilization {start:.1f}% at synthesis ({synthesized:.0f} of {free:.0f} um2 free), "
-                 f"target {target:.0f}% within {tolerance}")
+                 f"target {target:.1f}% within {tolerance}")
 
     placed = 0.0
     outside = 0
@@ -813,7 +841,7 @@ def check_top(check, design, settings, sizes, halo, args):
     if srams is None or len(slice_boxes) != len(SLICE_SLOTS):
         check.failures.append("spine utilization not measured, as the slices or SRAMs are missing")
         return
-    target = args.utilization if args.generator is None else read_generator_target(args.generator)
+    target = args.utilization if args.geometry is None else read_generator_target(args.geometry)
     check_spine_utilization(check, design, sizes, slice_boxes, srams, halo, read_synthesis_cells(args.cells, sizes),
                             target, args.tolerance, args.placed_limit)
 
@@ -969,8 +997,9 @@ export SCAN_CHAINS = clk_smp 2 clk_lnk 1 clk_apb 1
 export SCAN_PORT_OFFSET = 8
 """
 
-# 139 flops of 37.8 um2 fill 44.8% of the spine's 11,716 um2
-TOP_CELLS = 139
+# 146 flops of 37.8 um2 fill 45.0% of the spine's 12,276 um2
+TOP_CELLS = 146
+TOP_TARGET = 45.0
 
 
 def top_case():
@@ -979,11 +1008,11 @@ def top_case():
         "u_slice1": ["TOP_SLICE", 120, 160, "FN"],
         "u_slice2": ["TOP_SLICE", 10, 10, "FS"],
         "u_slice3": ["TOP_SLICE", 120, 10, "S"],
-        "u_track.u_ram": ["TOP_TABLE", 120, 121, "N"],
+        "u_track.u_ram": ["TOP_TABLE", 165, 147, "N"],
     }
-    for index, x in enumerate((10, 35, 175, 200)):
-        components[f"g_delay[{index}].u_ram"] = ["TOP_DELAY", x, 145, "N"]
-        components[f"g_delay[{index + 4}].u_ram"] = ["TOP_DELAY", x, 95, "FS"]
+    for index, (north, south) in enumerate(((10, 10), (35, 35), (200, 175))):
+        components[f"g_delay[{index}].u_ram"] = ["TOP_DELAY", north, 145, "N"]
+        components[f"g_delay[{index + 3}].u_ram"] = ["TOP_DELAY", south, 95, "FS"]
     cells = [("smp_a", "sg13g2_sdfrbpq_1"), ("smp_b", "sg13g2_sdfrbpq_1"), ("smp_c", "sg13g2_sdfrbpq_1"),
              ("sync.meta$_DFF_PN0_", "sg13g2_sdfrbpq_1"), ("smp_d", "sg13g2_sdfrbpq_1"),
              ("lnk_a", "sg13g2_sdfrbpq_1"), ("lnk_b", "sg13g2_sdfrbpq_1"), ("apb_a", "sg13g2_sdfrbpq_1"),
@@ -1097,8 +1126,12 @@ def set_item(table, key, index, value):
     table[key][index] = value
 
 
-def table_moved(case):
-    case["components"]["u_track.u_ram"][1:3] = [80, 150]
+def table_in_band(case):
+    case["components"]["u_track.u_ram"][1:3] = [120, 121]
+
+
+def table_in_south_row(case):
+    case["components"]["u_track.u_ram"][1:4] = [140, 97, "FS"]
 
 
 def chain_crosses_domains(case):
@@ -1125,12 +1158,15 @@ TOP_FAULTS = [
      "TOP_SLICE is not a rectangle"),
     ("delay SRAM turned", lambda case: set_item(case["components"], "g_delay[1].u_ram", 3, "FS"),
      "g_delay[1].u_ram pins on its north edge"),
-    ("table SRAM outside the band", table_moved,
-     "u_track.u_ram at 150.00 to 158.00 um, outside the logic band"),
+    ("table SRAM in the band", table_in_band, "['u_track.u_ram'] in the logic band, which they split"),
+    ("table SRAM in the south row", table_in_south_row,
+     "u_track.u_ram at 97.00 to 105.00 um, FS, expected N and fixed in the north row"),
+    ("table SRAM facing away", lambda case: set_item(case["components"], "u_track.u_ram", 3, "FS"),
+     "u_track.u_ram pins on its north edge"),
     ("slice pin over an SRAM", lambda case: set_item(case["components"], "g_delay[1].u_ram", 1, 60),
      "u_slice0 pins (70.00 to 90.26 um) over ['g_delay[1].u_ram']"),
     ("keep-out missing", lambda case: case["bare"].add("u_slice2"), "u_slice2 has no 2.0 um keep-out"),
-    ("spine too full", lambda case: case.update(cells=180), "target 45% within"),
+    ("spine too full", lambda case: case.update(cells=180), "target 45.0% within"),
     ("chain crossing domains", chain_crosses_domains, "chain 10 runs on"),
     ("chain ends on a first stage", chain_ends_on_first_stage, "chain 9 ends on a synchronizer's first stage"),
     ("single inverter in a chain", single_inverter, "chain 8 reaches smp_b through an odd number of inverters"),
@@ -1188,20 +1224,21 @@ def selftest_slice(folder):
 
 
 def selftest_top(folder):
-    generator = write(os.path.join(folder, "floorplan.py"), "START_UTILIZATION = 0.45\n")
+    geometry = write(os.path.join(folder, "geometry.tcl"),
+                     f"# cell area 5519 um2 at {TOP_TARGET}% of the spine's free area\n")
     results = []
     for title, fault, message in [("the good top", lambda case: None, None)] + TOP_FAULTS:
         case = top_case()
         fault(case)
         area = case["cells"] * 37.8
         report = (f"    {case['cells'] + 17}  {area + 9000:.3f} cells\n      4  8000.000   TOP_SLICE\n"
-                  f"      8  800.000   TOP_DELAY\n      1  200.000   TOP_TABLE\n"
+                  f"      6  600.000   TOP_DELAY\n      1  200.000   TOP_TABLE\n"
                   f"    {case['cells']}  {area:.3f}   sg13g2_sdfrbpq_1\n")
         arguments = ["top", "--def", write(os.path.join(folder, "top.def"), top_def(case)),
                      "--config", write(os.path.join(folder, "top.mk"), case["config"]),
                      "--lef", write(os.path.join(folder, "top.lef"), case["lef"]),
                      "--cells", write(os.path.join(folder, "top_cells.txt"), report),
-                     "--generator", generator, "--tolerance", "2"]
+                     "--geometry", geometry, "--tolerance", "2"]
         results.append(judge(f"top: {title}", *run_quietly(arguments, os.path.join(folder, "out.txt")), message))
     return results
 
@@ -1226,7 +1263,7 @@ def parse_arguments(argv):
     parser.add_argument("--placed-limit", type=float, default=70.0, help="largest placed utilization, percent")
     parser.add_argument("--orientations", default="N", help="allowed macro orientations in DEF words")
     parser.add_argument("--clock-reach", type=float, default=60.0, help="clock pin distance from its corner, um")
-    parser.add_argument("--generator", help="floorplan generator of the top, for its starting utilization")
+    parser.add_argument("--geometry", help="geometry file that the top's floorplan generator wrote, for its utilization")
     parser.add_argument("--top-layer", default="Metal5", help="highest signal layer")
     args = parser.parse_args(argv)
     if args.level != "selftest" and not (args.def_file and args.config and args.lef and args.cells):

@@ -51,13 +51,15 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/post_resize.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree. IHP's fanout limit of 8 binds the leaves. The slices' timing
-# views carry their own insertion delay on clk_bm, and the tree builder
-# delays the top's registers to match it, so the boundary registers land
-# next to the slices' leaves. The skew bound is below what the builder asks
-# for (it warns with CTS-0911), because at 0.2 ns the boundary registers
-# came up to 0.29 ns after the leaves and at 0.1 ns within 0.13 ns.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+# Clock tree. IHP's fanout limit of 8 binds the leaves. The tree builder
+# delays the top's registers to the slice registers behind the slice pins,
+# whose latency the tree stage's copies of the slice views carry. Its cells
+# are of drive 4 and more: the buf_1 and inv_1 chains that it picks as delay
+# otherwise scale less from the fast to the slow corner than the slice's
+# tree of strong inverters, and the balance moved by 0.1 ns between corners.
+# The skew bound is below what the builder asks for (it warns with
+# CTS-0911); the routed tree is trimmed after routing.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing, signals on Metal2 to Metal5

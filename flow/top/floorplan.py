@@ -25,11 +25,11 @@ CHANNEL = 62 * SITE_WIDTH
 # Room between a slice's spine edge and the SRAM row that it faces
 SLICE_TO_SRAM = 3 * ROW_HEIGHT
 
-# Between the two SRAMs of a pair (no pins face each other there), and the
-# least gap under the slice channel that carries the slice buses into the
-# logic band. The slices' own width usually sets the gap.
+# Delay SRAMs per row. The gap under the slice channel carries the slice
+# buses into the logic band, so it spans every slice pin and a keep-out
+# either side.
+ROW_SRAMS = 3
 SRAM_SPACING = 7 * SITE_WIDTH
-ROW_GAP_MIN = 390.0
 
 # Strip above the north slices for the APB pins at the channel mouth
 APB_MARGIN = 6 * ROW_HEIGHT
@@ -38,7 +38,18 @@ APB_MARGIN = 6 * ROW_HEIGHT
 # and repair add some 25 to 35% later.
 START_UTILIZATION = 0.45
 
-# Least logic above and below the table SRAM
+# Table SRAM slots: "row" in the north row just east of the gap, beside the
+# generator, so that the band stays whole; "band" in the middle of the
+# band's east half, as the eight-element floorplan had it
+TABLE_SLOTS = ("row", "band")
+
+# Least band height. It carries the buses between the ports, the SRAM rows
+# and the slices, and holds each delay line's logic in front of its SRAM.
+# With 40 rows the global route ran some 200 tracks over its reserves along
+# the band.
+BAND_MIN = 55 * ROW_HEIGHT
+
+# Least logic above and below a table SRAM in the band
 TABLE_CLEARANCE = 60.0
 
 # West and east pins one every four tracks on Metal3, APB pins two tracks
@@ -103,6 +114,7 @@ def main():
     parser.add_argument("--cell-lef", required=True, help="standard cell LEF")
     parser.add_argument("--sram-lef", required=True, nargs="+", help="LEF of each spine SRAM")
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
+    parser.add_argument("--table-slot", choices=TABLE_SLOTS, default=TABLE_SLOTS[0], help="where the table SRAM goes")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
 
@@ -114,7 +126,7 @@ def main():
 
     masters = read_instances(args.netlist)
     counts = {name: masters.count(name) for name in (SLICE, DELAY_SRAM, TABLE_SRAM)}
-    if counts != {SLICE: 4, DELAY_SRAM: 8, TABLE_SRAM: 1}:
+    if counts != {SLICE: 4, DELAY_SRAM: 2 * ROW_SRAMS, TABLE_SRAM: 1}:
         raise SystemExit(f"{args.netlist}: unexpected macro counts {counts}")
     unknown = sorted({name for name in masters if name not in sizes})
     if unknown:
@@ -122,29 +134,49 @@ def main():
     cell_area = sum(sizes[name][0] * sizes[name][1] for name in masters
                     if name not in (SLICE, DELAY_SRAM, TABLE_SRAM))
 
-    # Width: two slices and their channel, or two SRAM pairs and the row
-    # gap, whichever is wider
-    core_width = snap(max(2 * slice_width + CHANNEL,
-                          4 * sram_width + 2 * SRAM_SPACING + ROW_GAP_MIN), SITE_WIDTH, up=True)
+    # Half the core from the channel's centre: a slice and half the channel,
+    # or a side of the SRAM rows and half the row gap, whichever is wider.
+    # The gap reaches from the channel past the farthest slice pin and a
+    # keep-out.
+    pin_reach = round(slice_width - read_lowest_pin(args.slice_lef, SLICE), 3)
+    gap_half = CHANNEL / 2 + pin_reach + halo
+    rows_half = max(ROW_SRAMS * sram_width + (ROW_SRAMS - 1) * SRAM_SPACING,
+                    table_width + SRAM_SPACING + sram_width)
+    half_width = max(slice_width + CHANNEL / 2, rows_half + gap_half)
+    core_width = snap(2 * half_width, 2 * SITE_WIDTH, up=True)
     core_x = round(MARGIN_X, 3)
     core_right = round(core_x + core_width, 3)
-    centre_x = snap(core_x + core_width / 2, SITE_WIDTH)
+    centre_x = round(core_x + core_width / 2, 3)
 
-    # SRAM pairs against the core's side edges
-    sram_columns = [core_x,
-                    snap(core_x + sram_width + SRAM_SPACING, SITE_WIDTH, up=True),
-                    snap(core_right - 2 * sram_width - SRAM_SPACING, SITE_WIDTH),
-                    snap(core_right - sram_width, SITE_WIDTH)]
-    row_gap = round(sram_columns[2] - sram_columns[1] - sram_width, 3)
+    # The SRAMs close round the gap, because each delay line sends four
+    # beams' samples to the slices there. North row: elements 0 and 1 west
+    # of the gap, then east of it the table SRAM beside the generator, whose
+    # buses to the slices are the widest, and element 2. South row: all
+    # three elements west of the gap, so that the rows under the generator
+    # stay free for its logic and for the buses that pass the table.
+    gap_low = snap(centre_x - gap_half, SITE_WIDTH)
+    gap_high = snap(centre_x + gap_half, SITE_WIDTH, up=True)
+    sram_step = sram_width + SRAM_SPACING
+    south_columns = [snap(gap_low - sram_width - k * sram_step, SITE_WIDTH) for k in (2, 1, 0)]
+    table_x = gap_high
+    north_columns = south_columns[1:] + [snap(table_x + table_width + SRAM_SPACING, SITE_WIDTH, up=True)]
+    if south_columns[0] < core_x or north_columns[2] + sram_width > core_right:
+        raise SystemExit(f"the SRAM rows are wider than the core ({core_width} um)")
+    row_gap = round(gap_high - gap_low, 3)
 
     # Logic band between the SRAM rows, tall enough for the cells at the
-    # starting utilization. The row gaps and the strips between slices and
-    # SRAMs over them are free area too, the table SRAM and its halo are not.
+    # starting utilization. The rest of the SRAM rows and the strips between
+    # slices and SRAMs are free area too; macros and their keep-outs are not.
     needed = cell_area / START_UTILIZATION
-    gap_area = 2 * row_gap * (sram_height + SLICE_TO_SRAM)
+    row_depth = sram_height + SLICE_TO_SRAM
+    row_free_area = 2 * (core_width - ROW_SRAMS * (sram_width + 2 * halo)) * row_depth
     table_area = (table_width + 2 * halo) * (table_height + 2 * halo)
-    band = (needed - gap_area + table_area) / core_width
-    band = snap(max(band, table_height + 2 * TABLE_CLEARANCE), ROW_HEIGHT, up=True)
+    if args.table_slot == "row":
+        row_free_area -= table_area
+        band = max((needed - row_free_area) / core_width, BAND_MIN)
+    else:
+        band = max((needed - row_free_area + table_area) / core_width, table_height + 2 * (TABLE_CLEARANCE + halo))
+    band = snap(band, ROW_HEIGHT, up=True)
 
     # Rows from the bottom: south slices, south SRAM row, band, north SRAM
     # row, north slices, APB strip
@@ -167,22 +199,30 @@ def main():
 
     # Every slice pin must lie over the row gap, so that the slice buses
     # drop straight into the band
-    pin_low = read_lowest_pin(args.slice_lef, SLICE)
-    gap_low = sram_columns[1] + sram_width
-    gap_high = sram_columns[2]
-    if west_slice_x + pin_low < gap_low or east_slice_x + slice_width - pin_low > gap_high:
+    if west_slice_x + slice_width - pin_reach < gap_low or east_slice_x + pin_reach > gap_high:
         raise SystemExit(f"slice pins reach past the row gap ({gap_low} to {gap_high} um)")
 
-    # The slices span the core, as the grid can't reach rails in strips
-    # beside them. Narrower slices need a narrower row gap or SRAM row.
+    # Where the SRAM pair is wider than a slice, strips beside the slices get
+    # no rows, since the grid has no TopMetal1 there to reach their rails
+    strips = []
     if west_slice_x > core_x:
-        raise SystemExit(f"slices narrower than the SRAM rows by {round(2 * (west_slice_x - core_x), 3)} um")
+        for low in (south_slice_y, north_slice_y):
+            high = round(low + slice_height, 3)
+            strips.append((core_x, low, west_slice_x, high))
+            strips.append((round(east_slice_x + slice_width, 3), low, core_right, high))
 
-    table_x = snap(centre_x + (core_right - centre_x - table_width) / 2, SITE_WIDTH)
-    table_y = round(band_bottom + snap((band - table_height) / 2, ROW_HEIGHT), 3)
+    # Table SRAM, pins down into the band. In the row it is flush with the
+    # tops of the delay SRAMs, so that no cell sits behind it and its pins
+    # look into a bay of the band.
+    if args.table_slot == "row":
+        table_y = round(north_sram_y + snap(sram_height - table_height, ROW_HEIGHT), 3)
+    else:
+        table_x = snap(centre_x + (core_right - centre_x - table_width) / 2, SITE_WIDTH)
+        table_y = round(band_bottom + snap((band - table_height) / 2, ROW_HEIGHT), 3)
+    east_pin_y = round((band_bottom + band_top) / 2, 3)
 
     spine_height = round(north_slice_y - south_sram_y, 3)
-    free_area = core_width * band - table_area + gap_area
+    free_area = core_width * band + row_free_area - (table_area if args.table_slot == "band" else 0)
     utilization = cell_area / free_area
 
     os.makedirs(args.out, exist_ok=True)
@@ -192,7 +232,7 @@ def main():
 
     # Slices: u_slice0 north-west, 1 north-east, 2 south-west, 3 south-east,
     # each turned so that its pin edge faces the spine and its clock pin the
-    # die centre. Delay SRAMs: elements 0 to 3 in the north row, 4 to 7 in
+    # die centre. Delay SRAMs: elements 0 to 2 in the north row, 3 to 5 in
     # the south row, west to east.
     slice_slots = [
         (west_slice_x, north_slice_y, "R0"),
@@ -200,16 +240,20 @@ def main():
         (west_slice_x, south_slice_y, "MX"),
         (east_slice_x, south_slice_y, "R180"),
     ]
-    delay_slots = [(x, north_sram_y, "R0") for x in sram_columns] + \
-                  [(x, south_sram_y, "MX") for x in sram_columns]
+    delay_slots = [(x, north_sram_y, "R0") for x in north_columns] + \
+                  [(x, south_sram_y, "MX") for x in south_columns]
 
     def slots(entries):
         return " ".join(f"{{{x} {y} {orientation}}}" for x, y, orientation in entries)
 
+    def boxes(entries):
+        return " ".join("{" + " ".join(str(value) for value in box) + "}" for box in entries)
+
     with open(os.path.join(args.out, "geometry.tcl"), "w") as tcl:
         tcl.write(f"# cell area {cell_area:.0f} um2 at {100 * utilization:.1f}% of the spine's free area; "
                   f"die {die_width} x {die_height} um, spine {core_width} x {spine_height} um, "
-                  f"band {band} um, row gap {row_gap} um, channel {channel} um\n")
+                  f"band {band} um, row gap {row_gap} um, channel {channel} um, "
+                  f"table {args.table_slot}\n")
         tcl.write(f"set slice_master {SLICE}\n")
         tcl.write(f"set slice_slots {{{slots(slice_slots)}}}\n")
         tcl.write(f"set delay_master {DELAY_SRAM}\n")
@@ -217,16 +261,20 @@ def main():
         tcl.write(f"set table_master {TABLE_SRAM}\n")
         tcl.write(f"set table_slot {{{table_x} {table_y} R0}}\n")
         channel_x = round(west_slice_x + slice_width, 3)
-        tcl.write(f"set channel_boxes {{{{{channel_x} {north_slice_y} {east_slice_x} {core_top}}} "
-                  f"{{{channel_x} {south_slice_y} {east_slice_x} {round(south_slice_y + slice_height, 3)}}}}}\n")
+        channels = [(channel_x, north_slice_y, east_slice_x, core_top),
+                    (channel_x, south_slice_y, east_slice_x, round(south_slice_y + slice_height, 3))]
+        tcl.write(f"set channel_boxes {{{boxes(channels)}}}\n")
+        tcl.write(f"set strip_boxes {{{boxes(strips)}}}\n")
         tcl.write(f"set band_box {{{core_x} {band_bottom} {core_right} {band_top}}}\n")
         tcl.write(f"set centre_x {centre_x}\n")
+        tcl.write(f"set east_pin_y {east_pin_y}\n")
         tcl.write(f"set side_pin_step {round(SIDE_PIN_STEP, 3)}\n")
         tcl.write(f"set top_pin_step {round(TOP_PIN_STEP, 3)}\n")
 
     print(f"cell area {cell_area:.0f} um2, die {die_width} x {die_height} um, "
           f"spine {core_width} x {spine_height} um (band {band} um, row gap {row_gap} um), "
-          f"channel {channel} um, spine utilization {100 * utilization:.1f}%")
+          f"channel {channel} um, strips {len(strips)}, "
+          f"table {args.table_slot} at {table_x} {table_y}, spine utilization {100 * utilization:.1f}%")
 
 
 if __name__ == "__main__":

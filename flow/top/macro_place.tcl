@@ -56,8 +56,10 @@ foreach inst $macros {
 
 # The channel between each slice pair carries only the APB wires. A hard
 # blockage keeps cells out, so that the channel mouths don't overflow.
-# Repair buffers the 1 mm run at its ends if it must.
-foreach box $channel_boxes {
+# Repair buffers the long run at its ends if it must. Strips beside the
+# slices, where the SRAM rows are wider than the slices, take no cells
+# either.
+foreach box [concat $channel_boxes $strip_boxes] {
   lassign $box x0 y0 x1 y1
   odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -54,17 +54,18 @@ proc pin_row {names edge centre step layers die_width die_height} {
   return $count
 }
 
-# West, top to bottom: elements 0 to 3 by the north SRAM row, the clock and
-# controls in the middle, elements 4 to 7 by the south row. Rows are
+# West, top to bottom: elements 0 to 2 by the north SRAM row, the clock and
+# controls in the middle, elements 3 to 5 by the south row. Rows are
 # placed upwards, so each list runs bottom to top.
 set elements [ports_of $block {elm_data*}]
+set half [expr {[llength $elements] / 2}]
 set controls [ports_of $block {elm_valid elm_sync clk_smp rst_smp_n scan_mode scan_en scan_rst_n scan_in* scan_out*}]
-set west [concat [lreverse [lrange $elements 64 end]] [lreverse $controls] [lreverse [lrange $elements 0 63]]]
+set west [concat [lreverse [lrange $elements $half end]] [lreverse $controls] [lreverse [lrange $elements 0 [expr {$half - 1}]]]]
 set placed [pin_row $west west $band_middle $side_pin_step Metal3 $die_width $die_height]
 
 # East: beam words, tag, valid, then the link clock and reset
 set east [ports_of $block {lnk_data* lnk_tag* lnk_valid clk_lnk rst_lnk_n}]
-incr placed [pin_row $east east $band_middle $side_pin_step Metal3 $die_width $die_height]
+incr placed [pin_row $east east $east_pin_y $side_pin_step Metal3 $die_width $die_height]
 
 # North: the APB bus either side of its clock and reset
 set north [ports_of $block {apb_paddr* apb_pwdata* apb_psel apb_penable apb_pwrite clk_apb rst_apb_n apb_pready apb_pslverr apb_prdata*}]

@@ -7,12 +7,13 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # The slice channels take no cells, and the grid would drop a via stack from
 # Metal1 to TopMetal1 on every row there, across the tracks that the APB
-# wires need. Rows that lie inside a channel go.
+# wires need. Rows that lie inside a channel, or in a strip beside the
+# slices, go.
 source $::env(FLOORPLAN_GEN)/geometry.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set removed 0
-foreach box $channel_boxes {
+foreach box [concat $channel_boxes $strip_boxes] {
   lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -22,6 +23,6 @@ foreach box $channel_boxes {
     }
   }
 }
-utl::info FLW 946 "removed $removed rows in the slice channels"
+utl::info FLW 946 "removed $removed rows in the slice channels and strips"
 
 source $::env(DESIGN_DIR)/stop_gates.tcl
