@@ -19,48 +19,83 @@ TOP_BACKEND_VARS := $(TOP_FLOW_VARS) DESIGN_DIR=$(abspath flow/top) \
 # Timing of a saved stage at one corner with the committed constraints
 # $(call top_stage_timing,STAGE_DB,PARASITICS,CORNER,REPORT)
 define top_stage_timing
-STAGE_DB=$(1) PARASITICS=$(2) SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,$(3))" \
-  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
+  LIB_FILES="$(call top_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
   $(PNR_RUN) flow/top/backend/stage_timing.tcl > $(4) 2>&1
+rm -rf $(basename $(4))_spef
 sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
 endef
 
 # Insertion delay and skew of each clock at one corner; fails over a limit
 # $(call top_clock_report,STAGE_DB,PARASITICS,CORNER,REPORT)
 define top_clock_report
-STAGE_DB=$(1) PARASITICS=$(2) SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,$(3))" \
-  SLICE_LIB=$(call slice_lib,$(3)) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
+  LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
   $(PNR_RUN) flow/top/backend/clock_report.tcl > $(4) 2>&1 || { grep "^FAIL\|ERROR" $(4); exit 1; }
+rm -rf $(basename $(4))_spef
 grep "insertion\|skew" $(4) | sed 's/^/$(3): /'
 endef
 
-# Boundary registers against the slices' leaves at one corner; fails over
-# 0.15 ns
-# $(call top_boundary_check,STAGE_DB,CORNER,REPORT)
+# Latency inside the routed slice of the registers behind each of its pins,
+# one corner a session, from the slice's final database and its own SDC
+SLICE_CLOCK_SLEW := 0.15
+slice_boundary = $(TOP)/slice_boundary/$(1).txt
+
+$(TOP)/slice_boundary/%.txt: $(SLICE)/abstract/routed.done flow/top/slice_boundary.tcl flow/top/backend/corner_rc.tcl
+	mkdir -p $(@D)
+	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc CORNER=$* \
+	  LIB_FILES="$(STD_LIB_$*) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$*))" CLOCK_SLEW=$(SLICE_CLOCK_SLEW) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) SPEF_DIR=$(@D)/spef_$* OUT_FILE=$@ \
+	  $(PNR_RUN) flow/top/slice_boundary.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	rm -rf $(@D)/spef_$*
+	tail -1 $(@D)/$*.log
+
+# Each corner's slice view for the tree builder, its clock tree paths set to
+# the latency of the slice registers behind the pins, so that the builder
+# balances the top's registers against those and not the slice's latest leaf
+$(TOP)/tree_views/dbf_slice_%.lib: $(SLICE_VIEWS)/dbf_slice_%.lib $(TOP)/slice_boundary/%.txt flow/top/tree_view.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/top/tree_view.py --view $< --boundary $(TOP)/slice_boundary/$*.txt --out $@
+
+TOP_TREE_VIEWS := $(foreach corner,slow typ fast,$(TOP)/tree_views/dbf_slice_$(corner).lib)
+TOP_TREE_VARS := $(foreach corner,slow typ fast,SLICE_LIB_$(corner)=$(abspath $(TOP)/tree_views/dbf_slice_$(corner).lib))
+
+# Top boundary registers against the slice registers on their paths at one
+# corner. At the tree the check only catches a tree far off its aim
+# (0.25 ns): the builder lands the pairs within about 0.2 ns build to build,
+# and the trims after routing centre them. The final database, extracted as
+# sign-off scales each corner, is held to the rule's 0.15 ns. The margin is
+# judged by the flat timing, which reads the slice's own wires and reports
+# the pairs some 20 to 40 ps wider than this check.
+# $(call top_boundary_check,STAGE_DB,PARASITICS,CORNER,LIMIT,REPORT)
+TOP_BOUNDARY_LIMIT ?= 0.15
 define top_boundary_check
-STAGE_DB=$(1) SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,$(2))" SLICE_LIB=$(call slice_lib,$(2)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/top/boundary_latency.tcl > $(3) 2>&1 || { grep "ERROR\|^u_slice" $(3); exit 1; }
-grep "^u_slice\|difference" $(3) | sed 's/^/$(2): /'
+STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(5))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
+  LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) SLICE_BOUNDARY=$(call slice_boundary,$(3)) \
+  SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) BOUNDARY_LIMIT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+  $(PNR_RUN) flow/top/boundary_latency.tcl > $(5) 2>&1 || { grep "ERROR\|^u_slice\|^boundary" $(5); exit 1; }
+rm -rf $(basename $(5))_spef
+grep "^u_slice\|^boundary" $(5) | sed 's/^/$(3): /'
 endef
 
-# Clock trees, then timing repair against the trees' mean arrival. The
-# boundary registers must land within 0.15 ns of the slices' leaves.
-$(TOP)/cts.sum: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_BACKEND_SETTINGS) \
-	  flow/top/backend/post_cts.tcl flow/top/backend/clock_report.tcl flow/top/boundary_latency.tcl flow/top/slice_latency.tcl,$(PNR_THREADS))
+# Clock trees, then timing repair against the trees' mean arrival
+$(TOP)/cts.sum: $(TOP)/place.odb $(foreach corner,slow fast,$(call slice_boundary,$(corner))) $(TOP_TREE_VIEWS) FORCE
+	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_TREE_VIEWS) $(TOP_BACKEND_SETTINGS) \
+	  $(foreach corner,slow fast,$(call slice_boundary,$(corner))) flow/top/backend/post_cts.tcl \
+	  flow/top/backend/clock_report.tcl flow/top/boundary_latency.tcl flow/top/slice_latency.tcl,$(PNR_THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	rm -rf $(TOP_ROUTE_FLOW)
 	mkdir -p $(TOP_ROUTE_RESULTS)
 	cp $(TOP)/place.odb $(TOP_ROUTE_RESULTS)/3_place.odb
 	cp $(TOP_SDC) $(TOP_ROUTE_RESULTS)/3_place.sdc
-	$(call run_flow,$(TOP_BACKEND_CONFIG),$(TOP_ROUTE_FLOW),do-cts,$(TOP_BACKEND_VARS))
+	$(call run_flow,$(TOP_BACKEND_CONFIG),$(TOP_ROUTE_FLOW),do-cts,$(TOP_BACKEND_VARS) $(TOP_TREE_VARS))
 	cp $(TOP_ROUTE_RESULTS)/4_cts.odb $@
 	cp $(TOP_ROUTE_RESULTS)/4_cts.sdc $(TOP)/cts.sdc
 	$(call top_stage_timing,$@,placement,slow,$(TOP)/cts_timing_slow.txt)
 	$(call top_stage_timing,$@,placement,fast,$(TOP)/cts_timing_fast.txt)
-	$(call top_boundary_check,$@,slow,$(TOP)/cts_boundary_slow.txt)
-	$(call top_boundary_check,$@,fast,$(TOP)/cts_boundary_fast.txt)
+	$(call top_boundary_check,$@,placement,slow,0.25,$(TOP)/cts_boundary_slow.txt)
+	$(call top_boundary_check,$@,placement,fast,0.25,$(TOP)/cts_boundary_fast.txt)
 	$(call top_clock_report,$@,placement,slow,$(TOP)/cts_clocks_slow.txt)
 	$(call top_clock_report,$@,placement,fast,$(TOP)/cts_clocks_fast.txt)
 
@@ -71,7 +106,7 @@ cts-top: $(TOP)/cts.odb
 # router stops on overflow, so a finished stage has none.
 $(TOP)/grt.sum: $(TOP)/cts.odb FORCE
 	$(call stamp,$(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_BACKEND_SETTINGS) flow/top/backend/pre_global_route.tcl \
-	  flow/top/backend/post_global_route.tcl,$(PNR_THREADS))
+	  flow/top/backend/routing_layers.tcl flow/top/backend/post_global_route.tcl,$(PNR_THREADS))
 
 $(TOP)/grt.odb: $(TOP)/grt.sum
 	mkdir -p $(TOP_ROUTE_RESULTS)
@@ -106,15 +141,56 @@ $(TOP)/route.odb: $(TOP)/route.sum
 .PHONY: route-top
 route-top: $(TOP)/route.odb
 
+# Clock balance of the routed top: the leaf nets of the boundary registers
+# are trimmed against the slice registers on their paths, on extracted wires
+# at both corners, and the touched nets routed again
+$(TOP)/balance.sum: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(foreach corner,slow fast,$(call slice_boundary,$(corner))) \
+	  flow/top/backend/balance.tcl flow/top/backend/balance_leaves.tcl flow/top/backend/routing_layers.tcl \
+	  flow/top/slice_latency.tcl flow/top/backend/corner_rc.tcl flow/common/backend/corner_parasitics.tcl,$(PNR_THREADS) $(SLICE_CLOCK_SLEW))
+
+$(TOP)/balance.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
+$(TOP)/balance.odb: $(TOP)/balance.sum
+	rm -rf $(TOP)/balance && mkdir -p $(TOP)/balance
+	STAGE_DB=$(abspath $(TOP)/route.odb) OUT_DB=$(abspath $@) BALANCE_DIR=$(abspath $(TOP)/balance) \
+	  SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES_slow="$(call top_libs,slow)" LIB_FILES_fast="$(call top_libs,fast)" \
+	  $(foreach corner,slow fast,SLICE_BOUNDARY_$(corner)=$(abspath $(call slice_boundary,$(corner))) \
+	  SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner)))) SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) \
+	  ROUTING_TCL=$(abspath flow/top/backend/routing_layers.tcl) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+	  $(PNR_RUN) flow/top/backend/balance.tcl > $(TOP)/balance/balance.log 2>&1 || { grep "ERROR\|Error" $(TOP)/balance/balance.log; exit 1; }
+	grep "FLW-097[34]" $(TOP)/balance/balance.log
+
+.PHONY: balance-top
+balance-top: $(TOP)/balance.odb
+
+# ECO on the routed top: the last setup, hold, load and antenna repairs at
+# both corners, with the same layer reserves as global routing, and only the
+# touched nets routed again. It passes the database on when nothing fails.
+TOP_ECO_SETUP_MARGIN := 0.05
+TOP_ECO_HOLD_MARGIN := 0.05
+
+$(TOP)/eco.sum: $(TOP)/balance.odb FORCE
+	$(call stamp,$(TOP)/balance.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top/backend/routing_layers.tcl \
+	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl,$(PNR_THREADS) \
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
+
+$(TOP)/eco.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	$(call routed_eco,$(TOP)/balance.odb,$@,$(TOP)/eco,$(TOP_SDC),$(call top_libs,slow),$(call top_libs,fast),\
+	  flow/top/backend/routing_layers.tcl,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+
+.PHONY: eco-top
+eco-top: $(TOP)/eco.odb
+
 # Final database, DEF, netlist, parasitics and the GDS with the SRAMs and
-# the routed slice merged
-$(TOP)/final.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_BACKEND_SETTINGS) $(wildcard $(SLICE_GDS_FILE)),$(PNR_THREADS))
+# the routed slice merged, from the ECO's database
+$(TOP)/final.sum: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb $(TOP)/route.sdc $(TOP_BACKEND_SETTINGS) $(wildcard $(SLICE_GDS_FILE)),$(PNR_THREADS))
 
 $(TOP_FINAL)/tutsan_dbf.odb $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.v &: $(TOP)/final.sum
 	$(if $(wildcard $(SLICE_GDS_FILE)),,@echo "no routed slice GDS: the slices stay empty in the merged GDS")
 	mkdir -p $(TOP_ROUTE_RESULTS) $(TOP_FINAL)
-	cp $(TOP)/route.odb $(TOP_ROUTE_RESULTS)/5_route.odb
+	cp $(TOP)/eco.odb $(TOP_ROUTE_RESULTS)/5_route.odb
 	cp $(TOP)/route.sdc $(TOP_ROUTE_RESULTS)/5_route.sdc
 	$(call run_flow,$(TOP_BACKEND_CONFIG),$(TOP_ROUTE_FLOW),do-finish,$(TOP_BACKEND_VARS))
 	$(call run_flow,$(TOP_BACKEND_CONFIG),$(TOP_ROUTE_FLOW),do-gds,$(TOP_BACKEND_VARS))
@@ -124,6 +200,8 @@ $(TOP_FINAL)/tutsan_dbf.odb $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.
 	$(call top_stage_timing,$(TOP_FINAL)/tutsan_dbf.odb,extracted,fast,$(TOP_FINAL)/timing_fast.txt)
 	$(call top_clock_report,$(TOP_FINAL)/tutsan_dbf.odb,extracted,slow,$(TOP_FINAL)/clocks_slow.txt)
 	$(call top_clock_report,$(TOP_FINAL)/tutsan_dbf.odb,extracted,fast,$(TOP_FINAL)/clocks_fast.txt)
+	$(call top_boundary_check,$(TOP_FINAL)/tutsan_dbf.odb,extracted,slow,$(TOP_BOUNDARY_LIMIT),$(TOP_FINAL)/boundary_slow.txt)
+	$(call top_boundary_check,$(TOP_FINAL)/tutsan_dbf.odb,extracted,fast,$(TOP_BOUNDARY_LIMIT),$(TOP_FINAL)/boundary_fast.txt)
 
 $(TOP_FINAL)/routed.png: $(TOP_FINAL)/tutsan_dbf.def
 	STAGE_DEF=$< OUT_PNG=$@ LEF_FILES="$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF)" \
@@ -143,8 +221,38 @@ signoff-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
 .PHONY: clock-report-selftest-top
 clock-report-selftest-top: private PNR_THREADS = 4
 clock-report-selftest-top: $(TOP)/place.odb
-	if STAGE_DB=$< PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,slow)" \
-	  SLICE_LIB=$(call slice_lib,slow) PLATFORM_DIR=$(PLATFORM_DIR) \
+	if STAGE_DB=$< PARASITICS=placement CORNER=slow SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,slow)" \
+	  SLICE_LIB=$(call slice_lib,slow) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  $(PNR_RUN) flow/top/backend/clock_report.tcl > $(TOP)/clock_selftest.txt 2>&1; then \
 	  echo "clock report passed an untreed clock"; exit 1; fi
 	grep "^FAIL" $(TOP)/clock_selftest.txt
+
+# Antennas by the kit's deck made stricter at run time: a net with a diode
+# of more than 0.16 um2 passes, and every other net is held to the ratio
+# without one. The kit's own deck counts a driver that only a higher metal
+# joins, and passes most of the nets into a hardened block. Both levels'
+# GDS are read, each with its own report.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA := $(BUILD)/antenna
+ANTENNA_THREADS := 4
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test "$$(grep -c 'area(d) > 0.16 ? 0 : area' $@.new)" = 1 && grep -q '{ "d" => diode, var =>' $@.new && \
+	  grep -q "put('has_diode', 0)" $@.new || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
+	mv $@.new $@
+
+# $(call antenna_run,GDS,TOP_CELL,REPORT)
+define antenna_run
+klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) \
+  -rd threads=$(ANTENNA_THREADS) > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; exit 1; }
+$(PYTHON) flow/top/antenna_report.py $(3) --ratio-allowed 220 > $(basename $(3)).txt || { cat $(basename $(3)).txt; exit 1; }
+cat $(basename $(3)).txt
+endef
+
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA)/strict.drc
+	$(call antenna_run,$(SLICE_FINAL)/dbf_slice.gds,dbf_slice,$(ANTENNA)/dbf_slice.lyrdb)
+	$(call antenna_run,$(TOP_FINAL)/tutsan_dbf.gds,tutsan_dbf,$(ANTENNA)/tutsan_dbf.lyrdb)

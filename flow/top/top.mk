@@ -68,14 +68,19 @@ $(TOP)/synth/tutsan_dbf.v: SYNTH_LEFS = $(TOP_SYNTH_LEFS)
 synth-top: $(TOP)/synth/tutsan_dbf.v
 
 # Floorplan: outline and macro slots from the slice's size and the top's
-# cell area, then pins, scan flops, rows and the grid
+# cell area, then pins, scan flops, rows and the grid. The table SRAM goes
+# into the north SRAM row; TOP_TABLE_SLOT=band puts it back in the band, as
+# the eight-element floorplan had it, for comparison.
+TOP_TABLE_SLOT ?= row
+
 $(TOP)/floorplan.sum: $(TOP)/synth/tutsan_dbf.v $(foreach corner,slow typ fast,$(call slice_lib,$(corner))) FORCE
-	$(call stamp,$(TOP)/synth/tutsan_dbf.v $(TOP_SDC) $(SLICE_LEF) $(foreach corner,slow typ fast,$(call slice_lib,$(corner))) $(TOP_FLOW_SCRIPTS),$(PNR_THREADS))
+	$(call stamp,$(TOP)/synth/tutsan_dbf.v $(TOP_SDC) $(SLICE_LEF) $(foreach corner,slow typ fast,$(call slice_lib,$(corner))) $(TOP_FLOW_SCRIPTS),$(PNR_THREADS) $(TOP_TABLE_SLOT))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	rm -rf $(TOP_FLOW) $(TOP)/floorplan_gen
 	$(PYTHON) flow/top/floorplan.py --netlist $(TOP)/synth/tutsan_dbf.v --slice-lef $(SLICE_LEF) \
-	  --cell-lef $(STD_LEF) --sram-lef $(TOP_SRAM_LEFS) --config $(TOP_CONFIG) --out $(TOP)/floorplan_gen
+	  --cell-lef $(STD_LEF) --sram-lef $(TOP_SRAM_LEFS) --config $(TOP_CONFIG) --table-slot $(TOP_TABLE_SLOT) \
+	  --out $(TOP)/floorplan_gen
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/tutsan_dbf.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -110,12 +115,12 @@ early-top: $(TOP)/placed.def
 
 # Floorplan check of the placed top. The check counts the row SRAMs'
 # keep-outs as taken, where the generator counts them as free, so it reads
-# the spine about 1.5 points fuller than the generator's target.
+# the spine somewhat fuller than the generator's figure.
 .PHONY: floorplan-check-top
 floorplan-check-top: $(TOP)/placed.def
 	$(PYTHON) scripts/check_floorplan.py top --def $(TOP)/placed.def --config $(TOP_CONFIG) \
 	  --lef $(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) --cells $(TOP)/synth/cells.txt \
-	  --generator flow/top/floorplan.py --tolerance 2
+	  --geometry $(TOP)/floorplan_gen/geometry.tcl --tolerance 2
 
 # Layout picture
 $(TOP)/placed.png: $(TOP)/placed.def

@@ -1,14 +1,18 @@
 # Insertion delay of each clock port and skew across the slices' leaves
 
+source [file join [file dirname [info script]] corner_rc.tcl]
+
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance $::env(TECH_LEF)
 if {$::env(PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  set spefs [write_corner_spefs $::env(SPEF_DIR) $::env(CORNER)]
+  read_spef [dict get $spefs $::env(CORNER)]
 } else {
+  set_corner_rc $::env(CORNER)
   estimate_parasitics -$::env(PARASITICS)
 }
 set ::clock_tree_built 1

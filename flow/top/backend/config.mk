@@ -4,10 +4,12 @@ include $(DESIGN_DIR)/config.mk
 BACKEND_DIR = $(DESIGN_DIR)/backend
 
 # Clock tree
-# The slices' timing views carry their internal latency on clk_bm, so the
+# The tree stage reads copies of the slice views whose clk_bm latency is
+# that of the slice registers on the boundary paths (tree_view.py), so the
 # builder takes each slice clock pin as a sink that late and delays the rest
 # of clk_smp to match it. CTS_ARGS of the placement settings gives the
-# cluster size of 8 that the fanout limit needs and the skew bound.
+# cluster size of 8 that the fanout limit needs, the skew bound and the
+# cells.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 

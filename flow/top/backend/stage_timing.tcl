@@ -1,21 +1,24 @@
 # Timing of a saved stage at one corner, clocks propagated
 
+source [file join [file dirname [file dirname [file dirname [info script]]]] common slack_summary.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
+
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance $::env(TECH_LEF)
 
+# Wires scaled to the corner as sign-off scales them
 switch $::env(PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
+  placement - global_routing {
+    set_corner_rc $::env(CORNER)
+    estimate_parasitics -$::env(PARASITICS)
   }
   extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set spefs [write_corner_spefs $::env(SPEF_DIR) $::env(CORNER)]
+    read_spef [dict get $spefs $::env(CORNER)]
   }
   default {
     error "unknown parasitics $::env(PARASITICS)"
@@ -31,7 +34,4 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-puts "summary"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_slack_summary
