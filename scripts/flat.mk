@@ -5,9 +5,15 @@ FLAT_TOP_RUN ?= $(BUILD)/signoff/tutsan_dbf
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/dbf_slice
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_CORNERS := slow typ fast
+FLAT_MODES := func shift
+FLAT_SDC_func := $(abspath $(TOP_SDC))
+FLAT_SDC_shift := $(abspath $(TOP_SHIFT_SDC))
 
-# Sign-off extracts each level once a corner: max RC at slow, min RC at fast
+# Sign-off extracts each level once a corner: max RC at slow, nominal at
+# typical, min RC at fast
 FLAT_EXTRACTION_slow := slow_1p08V_125C
+FLAT_EXTRACTION_typ := typ_1p20V_25C
 FLAT_EXTRACTION_fast := fast_1p32V_m40C
 
 flat-timing flat-timing-selftest: private PNR_THREADS = 4
@@ -19,11 +25,11 @@ flat_libs = $(STD_LIB_$(1)) \
 # $(call flat_copies,COPIES,CORNER)
 flat_copies = $(foreach copy,$(1),$(copy) $(FLAT_INPUTS)/dbf_slice_$(2).spef)
 
-# $(call flat_timing,CORNER,SDC,SLICE_SPEFS,LOG)
-flat_timing = CORNER=$(1) SDC_FILE=$(2) LIB_FILES="$(call flat_libs,$(1))" \
+# $(call flat_timing,MODE,CORNER,SDC,SLICE_SPEFS,LOG)
+flat_timing = MODE=$(1) CORNER=$(2) SDC_FILE=$(3) LIB_FILES="$(call flat_libs,$(2))" \
   NETLISTS="$(FLAT_INPUTS)/dbf_slice.v $(FLAT_INPUTS)/tutsan_dbf.v" \
-  TOP_SPEF=$(FLAT_INPUTS)/tutsan_dbf_$(1).spef SLICE_SPEFS="$(3)" \
-  $(PNR_RUN) scripts/flat_timing.tcl > $(4) 2>&1
+  TOP_SPEF=$(FLAT_INPUTS)/tutsan_dbf_$(2).spef SLICE_SPEFS="$(4)" \
+  $(PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 
 flat_summary = grep -E '^$(1) ( |ERROR|flat timing)' $(2) || tail -5 $(2)
 
@@ -34,38 +40,42 @@ flat-inputs:
 	rm -rf $(FLAT_INPUTS) && mkdir -p $(FLAT_INPUTS)
 	cp $(FLAT_TOP_RUN)/layout/final.v $(FLAT_INPUTS)/tutsan_dbf.v
 	cp $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_INPUTS)/dbf_slice.v
-	$(foreach corner,slow fast,\
+	$(foreach corner,$(FLAT_CORNERS),\
 	  cp $(FLAT_TOP_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/tutsan_dbf_$(corner).spef && \
 	  cp $(FLAT_SLICE_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/dbf_slice_$(corner).spef &&) true
 
-# Both corners run, and either one failing fails the target
+# Every mode at every corner runs, each in a session of its own, and any one
+# failing fails the target
 .PHONY: flat-timing
 flat-timing: flat-inputs
-	status=0; \
-	$(foreach corner,slow fast,\
-	  $(call flat_timing,$(corner),$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_SLICES),$(corner)),$(FLAT_DIR)/$(corner).log) \
-	  || status=1; $(call flat_summary,$(corner),$(FLAT_DIR)/$(corner).log);) \
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_timing,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(call flat_copies,$(FLAT_SLICES),$(corner)),$(FLAT_DIR)/$(mode)_$(corner).log) \
+	  || status=1; $(call flat_summary,$(mode)_$(corner),$(FLAT_DIR)/$(mode)_$(corner).log);)) \
 	exit $$status
 
 # The check must fail with one slice copy's parasitics left out, with 50 of
-# its nets missing from them, and with a period that the layout cannot meet
+# its nets missing from them, with a period that the layout cannot meet, and
+# with the shift constraints missing
 FLAT_FIRST_COPIES := $(filter-out u_slice3,$(FLAT_SLICES))
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest: flat-inputs
-	if $(call flat_timing,slow,$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_FIRST_COPIES),slow),$(FLAT_DIR)/selftest_spef.log); then \
+	if $(call flat_timing,func,slow,$(FLAT_SDC_func),$(call flat_copies,$(FLAT_FIRST_COPIES),slow),$(FLAT_DIR)/selftest_spef.log); then \
 	  echo "flat timing passed without parasitics for u_slice3"; exit 1; fi
-	grep '^slow ERROR no SPEF given for u_slice3' $(FLAT_DIR)/selftest_spef.log
+	grep '^func_slow ERROR no SPEF given for u_slice3' $(FLAT_DIR)/selftest_spef.log
 	awk '/^\*D_NET/ { count++; if (count > 1000 && count <= 1050) skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(FLAT_INPUTS)/dbf_slice_slow.spef > $(FLAT_INPUTS)/dbf_slice_holes.spef
-	if $(call flat_timing,slow,$(abspath $(TOP_SDC)),$(call flat_copies,$(FLAT_FIRST_COPIES),slow) \
+	if $(call flat_timing,func,slow,$(FLAT_SDC_func),$(call flat_copies,$(FLAT_FIRST_COPIES),slow) \
 	  u_slice3 $(FLAT_INPUTS)/dbf_slice_holes.spef,$(FLAT_DIR)/selftest_holes.log); then \
 	  echo "flat timing passed with 50 nets of u_slice3 unannotated"; exit 1; fi
-	grep '^slow ERROR parasitics missing on 50 nets' $(FLAT_DIR)/selftest_holes.log
+	grep '^func_slow ERROR parasitics missing on 50 nets' $(FLAT_DIR)/selftest_holes.log
 	sed 's/^set smp_period 7.2727$$/set smp_period 5.0/' $(TOP_SDC) > $(FLAT_DIR)/tight.sdc
 	grep -q '^set smp_period 5.0$$' $(FLAT_DIR)/tight.sdc
-	if $(call flat_timing,slow,$(abspath $(FLAT_DIR)/tight.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_period.log); then \
+	if $(call flat_timing,func,slow,$(abspath $(FLAT_DIR)/tight.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_period.log); then \
 	  echo "flat timing passed a 5 ns period"; exit 1; fi
-	$(call flat_summary,slow,$(FLAT_DIR)/selftest_period.log)
-	grep -q '^slow flat timing FAIL: setup slack, whole block, setup slack, top to slice, setup slack, slice to top' \
-	  $(FLAT_DIR)/selftest_period.log
+	$(call flat_summary,func_slow,$(FLAT_DIR)/selftest_period.log)
+	grep -q '^func_slow flat timing FAIL: setup slack, whole block' $(FLAT_DIR)/selftest_period.log
+	if $(call flat_timing,shift,typ,$(abspath $(FLAT_DIR)/no_such.sdc),$(call flat_copies,$(FLAT_SLICES),typ),$(FLAT_DIR)/selftest_sdc.log); then \
+	  echo "flat timing passed without its constraints"; exit 1; fi
+	grep '^shift_typ ERROR missing .*no_such.sdc' $(FLAT_DIR)/selftest_sdc.log

@@ -1,22 +1,29 @@
-# Flat timing of the top with the four slices' routed netlists, one corner a session
+# Flat timing of the top with the four slices' routed netlists, one mode and
+# corner a session
 
-set corner $::env(CORNER)
+foreach name {MODE CORNER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat ERROR $name is not set"
+    exit 1
+  }
+}
+set run $::env(MODE)_$::env(CORNER)
 set latency_limit 0.15
 set insertion_limit 5.1
 set skew_limit 0.7
 set failures {}
 
 proc judge {name value limit pass} {
-  global corner failures
+  global run failures
   set verdict [expr {$pass ? "PASS" : "FAIL"}]
   if {!$pass} { lappend failures $name }
-  puts [format "%-5s %-34s %8.3f ns  %-10s %s" $corner $name $value $limit $verdict]
+  puts [format "%-11s %-34s %8.3f ns  %-10s %s" $run $name $value $limit $verdict]
 }
 
 proc stop {message} {
-  global corner
-  puts "$corner ERROR $message"
-  puts "$corner flat timing FAIL"
+  global run
+  puts "$run ERROR $message"
+  puts "$run flat timing FAIL"
   exit 1
 }
 
@@ -106,9 +113,9 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {$counted eq ""} { stop "no annotation summary" }
-puts "$corner parasitics: $counted drivers without parasitics, [llength $unannotated] of them not tie cells"
+puts "$run parasitics: $counted drivers without parasitics, [llength $unannotated] of them not tie cells"
 if {[llength $unannotated]} {
-  puts "$corner first drivers without parasitics: [lrange $unannotated 0 9]"
+  puts "$run first drivers without parasitics: [lrange $unannotated 0 9]"
   stop "parasitics missing on [llength $unannotated] nets"
 }
 
@@ -120,7 +127,7 @@ set_propagated_clock [all_clocks]
 # Whole block
 set setup_all [worst_slack [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]
 set hold_all [worst_slack [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]]
-puts "$corner worst paths"
+puts "$run worst paths"
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
 
@@ -139,10 +146,14 @@ foreach slice $slices {
       if {![llength $ends]} { stop "no $side paths $direction of $slice" }
       set slack [worst_slack $ends]
       set worst($direction,$side) [expr {min($worst($direction,$side), $slack)}]
-      puts [format "%s %s %s %s: %d paths, worst slack %.3f ns" $corner $slice $direction $side [llength $ends] $slack]
+      puts [format "%s %s %s %s: %d paths, worst slack %.3f ns" $run $slice $direction $side [llength $ends] $slack]
       if {$side ne "max"} continue
       foreach end $ends {
-        set launch [clock_pin [get_cells -of_objects [get_property $end startpoint]]]
+        # A path from or to a port has no register on that side, and the
+        # endpoint clock pin of a port path names an unrelated register
+        set start [get_property $end startpoint]
+        if {[get_property $start is_port] || [get_property [get_property $end endpoint] is_port]} continue
+        set launch [clock_pin [get_cells -of_objects $start]]
         set capture [get_property $end endpoint_clock_pin]
         if {$launch eq "" || $capture eq ""} continue
         set top [expr {$direction eq "in" ? $launch : $capture}]
@@ -166,7 +177,7 @@ foreach pin [clock_sinks clk_smp] {
   }
 }
 if {!$top_count} { stop "clk_smp reaches no top register" }
-puts [format "%s clk_smp: %d top registers, latency %.3f to %.3f ns" $corner $top_count $top_low $insertion]
+puts [format "%s clk_smp: %d top registers, latency %.3f to %.3f ns" $run $top_count $top_low $insertion]
 set slice_low 1e9
 set slice_high -1e9
 foreach clock {clk_bm0 clk_bm1 clk_bm2 clk_bm3} {
@@ -181,7 +192,7 @@ foreach clock {clk_bm0 clk_bm1 clk_bm2 clk_bm3} {
     set clock_low [expr {min($clock_low, $time)}]
     set clock_high [expr {max($clock_high, $time)}]
   }
-  puts [format "%s %s: %d registers, latency %.3f to %.3f ns" $corner $clock [llength $sinks] $clock_low $clock_high]
+  puts [format "%s %s: %d registers, latency %.3f to %.3f ns" $run $clock [llength $sinks] $clock_low $clock_high]
   set slice_low [expr {min($slice_low, $clock_low)}]
   set slice_high [expr {max($slice_high, $clock_high)}]
   set insertion [expr {max($insertion, $clock_high)}]
@@ -190,7 +201,7 @@ set skew [expr {$slice_high - $slice_low}]
 
 # Latency difference at the boundary registers
 if {![dict size $pairs]} { stop "no register pairs across the boundary" }
-puts "$corner boundary: [dict size $pairs] pairs of registers"
+puts "$run boundary: [dict size $pairs] pairs of registers"
 set low 1e9
 set high -1e9
 foreach slice $slices {
@@ -212,17 +223,19 @@ dict for {key pair} $pairs {
 }
 foreach slice $slices {
   puts [format "%s %s boundary latency, top minus slice: %+.3f to %+.3f ns, %d pairs over %.2f ns (%+.3f to %+.3f against the latest leaf)" \
-    $corner $slice {*}$range($slice) $over($slice) $latency_limit {*}$against_latest($slice)]
+    $run $slice {*}$range($slice) $over($slice) $latency_limit {*}$against_latest($slice)]
 }
 foreach {label gap pair} [list earliest $low $low_pair latest $high $high_pair] {
   lassign $pair slice top own
-  puts [format "%s %s top register: %s at %.3f ns against %s at %.3f ns (%+.3f)" $corner $label \
+  puts [format "%s %s top register: %s at %.3f ns against %s at %.3f ns (%+.3f)" $run $label \
     [get_full_name $top] [latency $top] [get_full_name $own] [latency $own] $gap]
 }
 set latency_gap [expr {max(abs($low), abs($high))}]
+puts [format "%s boundary latency difference %.3f ns, %.0f ps in hand against %.2f ns" $run $latency_gap \
+  [expr {1000 * ($latency_limit - $latency_gap)}] $latency_limit]
 
 # Summary
-puts "$corner summary"
+puts "$run summary"
 judge "setup slack, whole block" $setup_all ">= 0" [expr {$setup_all >= 0}]
 judge "setup slack, top to slice" $worst(in,max) ">= 0" [expr {$worst(in,max) >= 0}]
 judge "setup slack, slice to top" $worst(out,max) ">= 0" [expr {$worst(out,max) >= 0}]
@@ -234,7 +247,7 @@ judge "clk_smp insertion delay" $insertion "<= $insertion_limit" [expr {$inserti
 judge "clk_smp skew across slices" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}]
 
 if {[llength $failures]} {
-  puts "$corner flat timing FAIL: [join $failures {, }]"
+  puts "$run flat timing FAIL: [join $failures {, }]"
   exit 1
 }
-puts "$corner flat timing PASS"
+puts "$run flat timing PASS"
