@@ -194,3 +194,156 @@ Second review
      - A registered ``frm_restart`` input is high while the beam is off and
        through every wake-up; it clears the slice's join state.
      - ``+test=stops`` (coefficient accesses to stopped slices)
+
+Review of the six-element change
+--------------------------------
+
+The change from eight to six element paths was reviewed in the same way, by a
+reader who had only the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With two multipliers a rotator needs six cycles for an output. Beam 0's
+       apply at ``p = 7`` falls while the even output before it is still
+       being rotated, so a gain taken from the fetch unit at that time would
+       belong to the next output.
+     - serious
+     - The rotator takes each element's result together with the gain in
+       force at its fetch, in the one cycle the result is ready, and cycles A
+       and B use those copies (specification, Rotation, sum and rounding).
+     - ``+test=steps`` and ``+test=workload`` (gain and phase stepped in
+       every round, bit-exact)
+   * - V2
+     - The nine samples of a rejoin were counted "since the clock resumed" in
+       one place and "from the first cycle in which frm_restart is low" in
+       another, with no point at which the count is checked, so the first
+       word after a restart could be taken from a stale history or fall a
+       round later than the model expects.
+     - serious
+     - One rule: nine strobes of every element between the first cycle with
+       ``frm_restart`` low and that output's ``gen_apply`` (specification,
+       Stopping and restarting a beam).
+     - ``+test=stops``; the four-state stop and restart run
+       (runs/four_state.rst)
+   * - V3
+     - ``bm_valid`` was said to come ``BM_DELAY`` cycles after its reference
+       strobe, which holds only for the odd output; the even output's word
+       comes 16 cycles after its strobe.
+     - minor
+     - The slice pin table gives both figures.
+     - the bench's check of ``6k + L + b`` on every word
+   * - V4
+     - The reset row said that words wait for a load after ``rst_smp_n``,
+       while the FIFO conditions hold no such rule.
+     - minor
+     - The reset row now says that words before the first load are formed
+       from the generator's reset values and the steps since.
+     - ``+test=reset_smp``
+   * - V5
+     - The edge at which a CTRL change stops counting for the sync period
+       that begins at a sync was not defined, so a randomly timed bank swap
+       could load a whole sync period apart from the model.
+     - minor
+     - The specification names the edge (Track generator).
+     - ``+test=swap``: 21 loads requested at random phases, every other one
+       1 to 5 samples before a sync, each checked to load at a sync that the
+       rule allows. The bench sees the CTRL write only at the APB port, so it
+       places the change in ``clk_smp`` within about 16 to 19 cycles; a rule
+       moved by a round is caught, one moved by a cycle is not.
+   * - V6
+     - After a sync off the round boundary some element-beams have been
+       stepped in the cut round and others not, and the model cannot follow.
+     - minor
+     - Beam words are not defined from such a sync until the next load
+       (specification, Frames, rounds and the sync period).
+     - none needed beyond ``STATUS.SYNC_ERR``, which every bench run checks
+       is clear
+   * - V7
+     - The west inputs are captured at the ``clk_smp`` insertion delay with no
+       minimum input delay promised, so they need about that much hold delay
+       at the slow corner, and nothing budgeted it.
+     - minor
+     - Hold delay on the west inputs is stated and repaired by the flow.
+     - the sign-off hold check on every input at both corners
+       (runs/top_signoff.rst)
+   * - V8
+     - ``|DSTEP| < 1/8`` is false for ``DSTEP = -8192``.
+     - minor
+     - Written as ``<=``.
+     - ``+test=steps`` (steps up to the end of the range)
+
+Findings on the landed eight-element design
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``dbf_rst_sync`` cleared its own two flops from the functional reset in
+       every mode, so a functional reset that moved during shift changed the
+       chains' contents.
+     - serious
+     - In scan mode the synchronizer's flops take ``scan_rst_n`` as well.
+     - the scan shift run with the functional resets toggling during shift,
+       which fails on the old synchronizer (runs/scan_shift.rst)
+   * - F2
+     - The flat check passed the boundary register rule at 0.137 ns against
+       0.15 ns only after a buffer was put in front of each slice clock pin,
+       and the working build had failed it.
+     - serious
+     - The tree builder gets the slice's internal latency and the top's
+       boundary registers are balanced to the slice registers on the same
+       paths, with at least 50 ps in hand.
+     - flat timing at both corners (runs/flat_timing.rst,
+       runs/boundary_balance.rst)
+   * - F3
+     - The table SRAM split the logic band, so vertical nets ran round its
+       ends and repair had to run again after the last reroute.
+     - minor
+     - The table SRAM stands beside the generator where the band stays whole.
+     - global route overflow and worst paths before and after
+       (runs/top_route.rst)
+   * - F4
+     - The stricter antenna deck, and flat timing in the shift mode and at the
+       typical corner, had not been run.
+     - minor
+     - Both are run on the closed build and are part of ``make signoff``.
+     - runs/antenna.rst, runs/flat_timing.rst
+   * - F5
+     - Mutants 1, 13, 20, 21, 101 and 108 survived, and the slice's control
+       mutants were caught at exactly the bar.
+     - minor
+     - Better tests: a scan-mode bench run and an assertion that a stopped or
+       gated clock does not pulse while its enable is low.
+     - runs/mutants.rst
+   * - F6
+     - The slice held 882 tie cells, about one for each constant SRAM pin.
+     - minor
+     - Tie cells are shared within their fanout limit next to the pins they
+       drive.
+     - runs/slice_route.rst
+   * - F7
+     - runs/runs.csv wrote 0.000 as WNS whenever setup was met.
+     - minor
+     - The stage report gives signed worst setup and hold slack.
+     - runs/runs.csv
+   * - F8
+     - The flow had no ECO stage.
+     - minor
+     - A scripted ECO stage on the routed database of each level, run by
+       ``make`` after routing.
+     - runs/slice_route.rst, runs/top_route.rst

@@ -2,11 +2,12 @@ tutsan-dbf specification
 ========================
 
 tutsan-dbf is the digital beamformer of the phased-array receiver tile. It
-takes eight antenna elements, each sampled as 8-bit I and Q at 34.375 MS/s
+takes six antenna elements, each sampled as 8-bit I and Q at 34.375 MS/s
 (one sample every fourth cycle of the 137.5 MHz ``clk_smp``, oversampled by
 3/2), and forms four independent beams by true time delay. Each beam leaves
 as one 16-bit I/Q word every six cycles (22.917 MS/s). The block is built in
-IHP SG13G2 and is sized at about 91,000 placed cells and 17 SRAMs.
+IHP SG13G2 with 15 SRAMs. Why it has six element paths is explained under
+Planned size below.
 
 Each beam is computed in its own beam slice (``dbf_slice``), a hardened block
 placed four times. The top level (``tutsan_dbf``) holds what the four beams
@@ -15,7 +16,8 @@ the APB registers and the output FIFO.
 
 This document is the reference for the RTL, the reference model
 (``model/``) and the testbench. Ports and registers are listed in the
-interface document. Where this document gives a number that a test needs, it
+interface document, and what the tile needs from the block is in the
+integration notes. Where this document gives a number that a test needs, it
 is given here once.
 
 Number formats
@@ -43,7 +45,10 @@ Frames, rounds and the sync period
 together with ``elm_valid`` on the first sample of a sync period. Samples are
 numbered ``n`` from the first sync after reset, so the sync sample is
 ``n = 0``. The sync period ``P`` (in samples) must be a multiple of 9 and at
-least 27, so that every sync period holds a whole number of rounds.
+least 27. A multiple of 9 gives every sync period a whole number of rounds,
+and the lower bound leaves a restarted slice time to refill its history
+within the sync period in which it rejoins. Six elements leave the round as
+it was, so the rule is the same as at eight.
 
 A frame is 12 cycles and holds three samples (``i = 0, 1, 2``, that is
 ``n = 3m + i`` in frame ``m``) and two outputs per beam: the even output
@@ -51,7 +56,9 @@ A frame is 12 cycles and holds three samples (``i = 0, 1, 2``, that is
 (36 cycles, 9 samples, 6 outputs per beam). Frames and rounds restart at
 every sync, and the first round of each sync period is round 0 of that
 period. A sync that does not fall on a round boundary of the running count
-sets ``SYNC_ERR``, and the count restarts at it all the same. A valid that is
+sets ``SYNC_ERR``, and the count restarts at it all the same. Some
+element-beams have then been stepped in the cut round and others not, so the
+beam words are not defined from that sync until the next load. A valid that is
 not four cycles after the previous one sets ``VALID_ERR``.
 
 Output ``k`` of a beam represents the signal at sample time
@@ -119,7 +126,7 @@ Rotation, sum and rounding
 --------------------------
 
 Each element's interpolated sample is multiplied by its complex gain
-``(gi, gq)``, and the eight products are added::
+``(gi, gq)``, and the six products are added::
 
     zi = yr_i * gi - yr_q * gq
     zq = yr_i * gq + yr_q * gi
@@ -127,14 +134,30 @@ Each element's interpolated sample is multiplied by its complex gain
     out_i = sat16((S_i + 256) >>> 9)
     out_q = sat16((S_q + 256) >>> 9)
 
-A full-scale sample (127) through a unity tap and a gain of 511 gives about
-1,016 at the output, so eight coherent elements stay well inside 16 bits.
+A full-scale sample (127) through a unity tap set (taps adding up to 256)
+gives ``yr = 1016``, and with a gain of 511 each element adds 1,014 to the
+output. Six coherent full-scale elements give 6,084, less than a fifth of the
+16-bit range, so ``sat16`` acts only on inputs far beyond full scale.
+
+In the slice, each of the two rotators serves the three elements of one
+coefficient memory with two real multipliers, which form the 12 real
+products of an output in its six cycles. For each element, a cycle A adds
+``yr_i * gi - yr_q * gq`` to the I sum and a cycle B adds
+``yr_i * gq + yr_q * gi`` to the Q sum. The sums are exact, so the order of
+the terms does not show in the result, and the beam words follow the
+formulas above. The rotator takes each element's interpolated sample,
+together with the gain that was in force at that element's fetch, in the one
+cycle in which the interpolator's result is ready, and cycles A and B use
+these copies. A gain applied while an output is still in the rotator
+therefore governs only the outputs fetched after the apply.
 
 Track generator
 ---------------
 
-The track table holds two banks of 32 rows, one row per element-beam. Row
-``32*bank + 8*b + e`` belongs to element ``e`` of beam ``b``.
+The track table holds two banks of 32 rows. Row ``32*bank + 6*b + e`` belongs
+to element ``e`` of beam ``b``, so the 24 element-beams take rows 0 to 23 of
+a bank. Rows 24 to 31 of each bank are not read by the generator, and the APB
+reads and writes them like any other row.
 
 ==========  ==========  ====================================================
 bits        field       meaning
@@ -148,14 +171,21 @@ bits        field       meaning
                         an MSTART step
 ==========  ==========  ====================================================
 
-The generator keeps, for each element-beam, a delay ``DR`` (24 bits, 8.16
-samples), a phase ``PR`` (16 bits, units of 2^-16 turn) and a magnitude
-``MR`` (16 bits, 8.8). After reset ``DR = 2.0``, ``PR = 0`` and ``MR = 0``.
-Once the first sync has been seen, the generator runs a round every 36 cycles
-whatever the beam enables and ``TRACK_EN``, and in slot ``s = 8b + e`` of the
-round it updates element-beam ``(e, b)`` from its row in the active bank. The
-four other cycles of the round (1, 2, 11 and 28) serve APB accesses to the
-table, spread so that none waits more than 16 cycles:
+The generator keeps, for each of the 24 element-beams, a delay ``DR``
+(24 bits, 8.16 samples), a phase ``PR`` (16 bits, units of 2^-16 turn) and a
+magnitude ``MR`` (16 bits, 8.8). After reset ``DR = 2.0``, ``PR = 0`` and
+``MR = 0``. Once the first sync has been seen, the generator runs a round
+every 36 cycles whatever the beam enables and ``TRACK_EN``.
+
+Round cycles are counted from the cycle in which the sync sample is at the
+``elm_`` ports, and cycle 0 counts as cycle 36 of the round before. The
+generator issues the row of element-beam ``(e, b)`` to the table in round
+cycle ``BEAM_ISSUE[b] + e`` (``e = 0..5``), with
+``BEAM_ISSUE = (2, 11, 19, 28)``, and the memory is read in the cycle after
+the issue. The generator therefore issues in cycles 2-7, 11-16, 19-24 and
+28-33. The other twelve cycles of the round (0, 1, 8, 9, 10, 17, 18, 25, 26,
+27, 34 and 35) issue APB accesses to the table, so none waits more than six
+cycles. Each element-beam is updated from its row in the active bank:
 
 * In a load round: ``DR = clamp(DSTART * 256)``, ``PR = PSTART * 64``,
   ``MR = MSTART * 256``.
@@ -168,12 +198,16 @@ requested load is carried out, the rounds keep reading the bank that was
 active before, so software must not rewrite that bank before the load.
 ``clamp`` limits the delay to 2.0 .. 254 + 65535/65536 samples
 (0x020000 .. 0xFEFFFF) and sets ``CLAMP`` when it acts. Since
-``|DSTEP| < 1/8`` sample, the integer delay moves by at most one per round.
+``|DSTEP| <= 1/8`` sample, the integer delay moves by at most one per round.
 
 A load is requested when ``TRACK_EN`` goes from 0 to 1 and when ``BANK``
 changes while ``TRACK_EN`` is 1. It is carried out in round 0 of the next
 sync period that begins after the request reached ``clk_smp``, so every tile
-of an array that got the request in the same sync period loads together.
+of an array that got the request in the same sync period loads together. A
+request counts for the period that begins at a sync when the new CTRL value is
+in its ``clk_smp`` register by the clock edge that begins the cycle in which
+the sync sample is at the ``elm_`` ports. A CTRL change at that edge's
+successor or later waits for the following sync.
 Software writes the shadow bank and then changes ``BANK``.
 
 The sent values are ``Dint = DR[23:16]``, ``f = DR[15:8]``, and the complex
@@ -251,14 +285,16 @@ input register, delay-memory write                2
 wait for the beam's read slot                     0 to 3 (``b``)
 read into the beam register, slice input          2
 register
-slice: fetch, six-tap MAC, rotation, sum          13 (``BM_DELAY``)
+slice: fetch, six-tap MAC, rotation, sum          14 (``BM_DELAY``)
 merge register                                    1
 odd reference sample after ``6k``                 2
-**L**                                             **20**
+**L**                                             **21**
 ===============================================  ============================
 
-So the worst beam is written 23 cycles beyond the programmed delay and the
-group delay. The link side adds three to four ``clk_lnk`` cycles from the
+The rotator's two cycles per element cost the slice one cycle over the
+eight-element design. The worst beam (``b = 3``) is written 24 cycles beyond
+the programmed delay and the group delay, so it meets ``L + b <= 24`` with
+no cycle to spare. The link side adds three to four ``clk_lnk`` cycles from the
 FIFO write to the edge that first samples the word on ``lnk_valid``, when
 the FIFO is empty, and up to one more in the first link cycles after
 ``rst_lnk_n`` is released.
@@ -285,8 +321,10 @@ then:
 #. takes the updates of the round that begins at that sync, which all reach
    it after the sync;
 #. sends words from the first output that those updates govern, provided
-   that its history has received at least nine samples since its clock
-   resumed; otherwise from the same output of the next round.
+   that every element's history has received at least nine samples between
+   the first cycle in which ``frm_restart`` is low and the ``gen_apply`` of
+   that output; otherwise from the same output of the first later round for
+   which this holds.
 
 The nine samples are counted for each element at the slice pins, so a sample
 period without a strobe (a rising integer delay) does not count and a
@@ -300,11 +338,10 @@ Slice boundary timing
 ---------------------
 
 Every slice input is registered near its pin and every output comes from a
-register. Each side of the boundary gets 40% of the period. The top's
-registers on a path into or out of a slice are clocked within 0.15 ns of the
-slice register at the other end of that path, at both corners, measured flat
-across both levels. Times below are at the slice pins, in slice cycles ``p`` of the
-frame (0 to 11), where ``p = 0`` is the cycle in which ``frm_sync`` is high.
+register. The timing budget of the paths across the boundary is derived
+under Floorplan and clocking. Times below are at the slice pins, in slice
+cycles ``p`` of the frame (0 to 11), where ``p = 0`` is the cycle in which
+``frm_sync`` is high.
 Slice ``b`` runs ``b`` cycles behind slice 0, so the four slices use the
 delay memories' port B and the FIFO in turn.
 
@@ -321,16 +358,21 @@ signal              timing at the slice pins
                     the round before its ``gen_apply``
 ``gen_apply``       at ``p = 1``, the pending values govern the even output of
                     this frame on; at ``p = 7``, the odd output
-``bm_valid``        the even output of frame ``m`` at ``p = 5`` of frame
-                    ``m + 1``, the odd output at ``p = 11`` of frame ``m + 1``
-                    (13 cycles after its reference strobe, ``BM_DELAY``)
+``bm_valid``        the even output of frame ``m`` at ``p = 6`` of frame
+                    ``m + 1``, the odd output at ``p = 0`` of frame ``m + 2``
+                    (``BM_DELAY`` = 14 cycles after the odd output's
+                    reference strobe at ``p = 10``, and 16 after the even
+                    output's at ``p = 2``)
 ``frm_restart``     level; high while the beam is off and for at least the first
                     four cycles after its gate reopens
 ==================  ===========================================================
 
-The coefficient memory serves one fetch per element per output. Elements 0
-to 3 fetch from memory 0 and elements 4 to 7 from memory 1, in four
-consecutive cycles, and the other two cycles of the six serve APB accesses.
+Each coefficient memory serves one fetch per element per output. Memory 0
+serves elements 0 to 2 and memory 1 elements 3 to 5. Both fetch in the same
+three consecutive cycles of each six. In slot ``q`` (0 to 2) memory 0 fetches
+for element ``q`` and memory 1 for element ``q + 3``, with the address loaded
+at ``p = 2 + q`` for the even output and at ``p = 8 + q`` for the odd one.
+The other three cycles of each six serve APB accesses.
 The coefficient address leaves a register and passes only the arbitration
 mux; the word read is captured by the MAC's coefficient register, and the
 first tap is multiplied in the next cycle. Before its first sync after a
@@ -368,8 +410,10 @@ rst_smp_n      Resets the top's ``clk_smp`` logic, the registers and every slice
                with the top. Clears both FIFO pointers; the link sends nothing until both
                sides are out of reset. Element samples are ignored. APB accesses end with
                ``apb_pslverr``. The registers return to their reset values, so software
-               writes CTRL again after the release; words then wait for 272 samples,
-               the next sync and a load.
+               writes CTRL again after the release; words then wait for 272 samples
+               and the next sync, and until the first load they are formed from the
+               generator's reset values (delay 2.0, phase and magnitude 0) and the
+               steps taken since.
 rst_lnk_n      Clears both FIFO pointers. Words written meanwhile are dropped and counted,
                ``lnk_valid`` stays low, and the beams go on running.
 rst_apb_n      Resets the APB slave and its side of the request handshake. The registers
@@ -384,20 +428,250 @@ Scan
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the stop gates are
 open, every reset comes from ``scan_rst_n`` and all clocks run at 25 MHz.
 There are twelve chains, each within one clock domain and stitched by
-location in the layout.
+location in the layout. Their lengths are measured after layout, see
+``runs/scan_shift.rst``.
 
-=========  ===================================  ===============  ==========
-chain      path                                 domain           flops
-=========  ===================================  ===============  ==========
-0 to 7     ``scan_in[2k+j]`` through slice      ``clk_bm`` of    1,651 each
-           ``k``'s chain ``j`` to                slice ``k``
-           ``scan_out[2k+j]``
-8, 9       top                                  ``clk_smp``      2,200, 2,201
-10         top                                  ``clk_lnk``      59
-11         top                                  ``clk_apb``      93
-=========  ===================================  ===============  ==========
+=========  ==========================================  ==============================
+chain      path                                        domain
+=========  ==========================================  ==============================
+0 to 7     ``scan_in[2k+j]`` through slice ``k``'s      ``clk_bm`` of slice ``k``
+           chain ``j`` to ``scan_out[2k+j]``
+8, 9       top                                         ``clk_smp``
+10         top                                         ``clk_lnk``
+11         top                                         ``clk_apb``
+=========  ==========================================  ==============================
 
-The two flops of each top reset synchronizer are cleared by their functional
-reset pin even in the scan modes, so ``rst_smp_n``, ``rst_lnk_n`` and
-``rst_apb_n`` must be held high during shift. Only the synchronizers'
-outputs are replaced by ``scan_rst_n``.
+While ``scan_mode`` is 1, the two flops of every reset synchronizer take
+their asynchronous reset from ``scan_rst_n`` as well, not from the functional
+reset pin, and the synchronizers' outputs are replaced by ``scan_rst_n``. The
+functional resets (``rst_smp_n``, ``rst_lnk_n``, ``rst_apb_n``) can therefore
+move during shift without changing what the chains hold.
+
+Planned size
+------------
+
+The requirements plan the block at about 91,000 placed cells and accept six
+to ten element paths per slice after a trial synthesis. The eight-element
+build was that trial, and it placed 140,215 cells (``runs/clean_signoff.rst``).
+Six element paths come nearest the plan, so ``N_ELEM`` is 6
+(``rtl/dbf_pkg.sv``). The requirements' 17 SRAMs, nine spine SRAMs and
+128 input bits are the figures for eight elements. At six the block has
+96 input bits and 15 SRAMs:
+
+============  ==================================  ===========  ==============================
+memory        kit macro                           count        place
+============  ==================================  ===========  ==============================
+coarse delay  RM_IHPSG13_2P_256x16_c2_bm_bist     6            spine, three in each row
+track table   RM_IHPSG13_1P_64x64_c2_bm_bist      1            spine, in the logic band
+coefficients  RM_IHPSG13_1P_256x64_c2_bm_bist     2 per slice  slices
+============  ==================================  ===========  ==============================
+
+The placed cell count at six elements, split by unit and cell class, is
+recorded in ``runs/first_synthesis.rst``.
+
+Floorplan and clocking
+----------------------
+
+A spine runs west to east through the middle of the die and holds the top's
+seven SRAMs and all of its logic. The four slices sit two north and two
+south of it. They are one hardened block, placed R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east), so that every slice's
+pin edge faces the spine and its clock pin lies next to the die centre. The
+layout follows the data: elements enter at the west end of the spine, the
+delayed samples leave for the slices through its middle, and the beam words
+come back to the FIFO at its east end. APB enters at the north edge and runs
+down the channel between the north slices.
+
+Spine
+~~~~~
+
+The spine has two rows of three delay SRAMs, elements 0 to 2 in the north
+row (R0) and elements 3 to 5 in the south row (MX), with their pins facing a
+logic band between the rows. The band holds the input registers, the delay
+control, the beam sample registers, the generator, the APB block, the merge
+and the FIFO. A gap in each row, under the slice channels, carries the slice
+buses on Metal2 and Metal4 straight down into the band, so no slice bus
+crosses an SRAM. The SRAMs close round that gap, because each delay line
+sends its four beams' samples to the slices there. The first two elements of
+a row stand west of the gap and the third east of it.
+
+The table SRAM stands in the north row between the gap and element 2, with
+its pins down into the band beside the generator. At eight elements it stood
+in the middle of the band's east half, where it split the band and sent
+every vertical net round one of its ends. In the row it leaves the band
+whole. The parts of the rows that hold no SRAM take logic like the band.
+
+Inside the slice the two coefficient SRAMs stand side by side along the edge
+away from the spine, memory 0 (elements 0 to 2) farther from the die centre,
+with their pins facing the interpolators that they serve. Every macro has a
+keep-out of 10 um at the top and 20 um in the slice. The slice channels
+carry a hard placement blockage and no rows, because they hold only the APB
+wires.
+
+Sizes
+~~~~~
+
+The sizes follow from the kit's SRAM outlines, the slice's pin row and the
+synthesized cell areas. The SRAM outlines are 419.95 x 136.97 um (delay),
+784.48 x 64.36 um (table) and 784.48 x 118.78 um (coefficients). The rows
+are 3.78 um high and the sites 0.48 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - quantity
+     - rule
+     - value
+   * - slice width
+     - the two coefficient SRAMs with their keep-outs between them (784.48 +
+       40 + 784.48 on the site grid), and 4.80 um at each side
+     - 1,619.04 um
+   * - slice height
+     - synthesized cells plus the two coefficient SRAMs (186,361 um2), over
+       0.53, divided by the core width of 1,609.44 um, and 7.56 um at the top
+       and bottom
+     - ``runs/rtl_freeze.rst``
+   * - slice pin row
+     - 258 signal pins one site apart, with 3.84 um between the nine groups,
+       ending 5.76 um from the slice corner nearest the die centre
+     - 154 um
+   * - slice channel
+     - 62 sites, within the 30 um limit
+     - 29.76 um
+   * - row gap
+     - the channel, every slice pin (the farthest 159.97 um from the
+       channel) and a keep-out of 10 um on each side, 2 x (14.88 + 159.97 +
+       10)
+     - about 370 um
+   * - core width
+     - two slices and the channel. The SRAM rows need less, since their
+       widest part, the table SRAM, element 2 and the 3.36 um between them
+       east of the gap, reaches 184.85 + 1,207.79 um from the centre
+     - 3,267.84 um
+   * - die width
+     - the core and 10.08 um at each side
+     - 3,288.00 um
+   * - logic band height
+     - the top's synthesized cells at 45% of the spine's free area (the band
+       and the parts of the rows outside the SRAMs and their keep-outs), and
+       at least 27 rows (102.06 um) for the buses between the ports, the
+       rows and the slices
+     - ``runs/rtl_freeze.rst``
+   * - spine height
+     - two SRAM rows (the SRAM on the row grid), a strip of 11.34 um between
+       each row and its slices, and the band
+     - ``runs/rtl_freeze.rst``
+   * - die height
+     - two slices, the spine, the 22.68 um strip above the north slices that
+       carries the APB pins, and 11.34 um at the south and north
+     - ``runs/rtl_freeze.rst``
+
+Scan flops, the clock tree and repair add 25 to 35% to the synthesized cell
+area, which the starting utilizations of 53% and 45% leave room for. The
+measured areas and the outline they give are recorded at RTL freeze.
+
+Pins
+~~~~
+
+=================  ================================================  =====================  ==========
+edge               ports                                             layer                  pitch
+=================  ================================================  =====================  ==========
+top, west          ``elm_*``, ``clk_smp``, ``rst_smp_n``,            Metal3                 1.68 um
+                   ``scan_*`` (127)
+top, east          ``lnk_*``, ``clk_lnk``, ``rst_lnk_n`` (39)        Metal3                 1.68 um
+top, north         ``apb_*``, ``clk_apb``, ``rst_apb_n`` (87)        Metal2 and Metal4 in   0.96 um
+                                                                     turn
+slice, spine edge  all 258 signal pins                               Metal2 and Metal4 in   0.48 um
+                                                                     turn
+=================  ================================================  =====================  ==========
+
+The west and east pins are centred on the band. On the west edge elements 0
+to 2 are nearest the north row, the clock, resets and scan ports in the
+middle, and elements 3 to 5 nearest the south row. The 87 APB pins need
+83 um, more than the 29.76 um mouth of the north channel, so they spread over
+the strip above the north slices and turn into the channel. The south edge
+has no pins.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - slice
+     - top
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal1 to Metal5
+   * - grid
+     - Metal1 rails joined to TopMetal1 stripes (2.2 um wide, 75.6 um
+       pitch), which are the supply pins, and Metal5 straps every 20 um over
+       each SRAM
+     - Metal1 rails, TopMetal1 and TopMetal2 stripes at 75.6 um pitch with
+       the supply pins on TopMetal2, Metal5 straps every 20 um over the spine
+       SRAMs, and a TopMetal1 pair down each slice channel
+   * - static IR drop
+     - 2.0%
+     - 1.0%, fed at the TopMetal2 pins
+
+The slices block TopMetal1 over their outline, so the top reaches them from
+its TopMetal2 stripes through TopMetal1 to TopMetal2 vias. The drops of the
+two levels add, because the current for a slice cell passes the top's grid
+to the slice's TopMetal1 pins and then the slice's own grid. The two shares
+together keep every cell within 3% of each rail. The slice keeps Metal5 free
+of core straps, which would run beside the Metal1 rails and block the rail
+vias of the other net.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_smp`` enters at the west edge, and its trunk runs along the band to the
+spine centre. There four stop gates (latch-based clock gates with a test
+enable) drive ``clk_bm0`` to ``clk_bm3`` into the slice clock pins, each gate
+two rows from its slice's pin. The gate enables are registered from the trunk
+near the gates and change only on a clock edge, never through a reset. The
+top's own ``clk_smp`` registers are clock-gated by their enables, so that an
+idle block clocks only the input registers, the delay memories' write side,
+the frame counter and the generator.
+
+The slice's timing view gives its internal latency on ``clk_bm``. The tree
+builder takes each slice clock pin as a sink with that latency and delays
+the rest of ``clk_smp`` to match, so the top's registers land next to the
+slices' leaves.
+
+======================================================  =====================================
+item                                                    budget
+======================================================  =====================================
+``clk_smp`` trunk, port to the stop gates               1.8 ns
+stop gate to slice clock pin                            0.5 ns
+inside the slice                                        2.0 ns
+``clk_smp`` insertion delay, port to any register       4.3 ns planned, 5.1 ns limit
+``clk_smp`` skew across all four slices                 0.7 ns
+top register against the slice register on the same     within 0.15 ns at the slow and fast
+path across the boundary                                corners, measured flat across both levels
+``clk_lnk`` and ``clk_apb``                             insertion 2.7 ns, skew 0.5 ns
+======================================================  =====================================
+
+Slice boundary budget
+~~~~~~~~~~~~~~~~~~~~~
+
+Each side of the slice boundary gets 40% of the ``clk_smp`` period, 2.91 ns,
+for its logic and wire between the register and the pin. The other 20%,
+1.45 ns, covers the setup uncertainty of 0.22 ns (3% of the period), OCV of
+about 0.25 ns on the clock paths that the two registers do not share (5% of
+about 2.5 ns on each side of the branch near the stop gates), and the
+0.15 ns by which the registers' clocks may differ. That leaves about 0.84 ns
+of margin. Balancing the registers is what makes the split work. At the full
+skew of 0.7 ns the margin would shrink to 0.29 ns, and a top register clocked
+that much earlier than its slice register would need hold padding on every
+slice input.
+
+The west inputs have the same kind of hold cost. Element data may change
+right after the edge that launched it (no minimum input delay is promised),
+while the input registers are clocked at the ``clk_smp`` insertion delay, so
+each west input gets delay cells of about that latency at the slow corner.
+The flow's hold repair inserts them, and the sign-off run checks hold on
+every input at both corners.
