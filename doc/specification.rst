@@ -466,8 +466,13 @@ track table   RM_IHPSG13_1P_64x64_c2_bm_bist      1            spine, in the log
 coefficients  RM_IHPSG13_1P_256x64_c2_bm_bist     2 per slice  slices
 ============  ==================================  ===========  ==============================
 
-The placed cell count at six elements, split by unit and cell class, is
-recorded in ``runs/first_synthesis.rst``.
+At six elements the block places about 105,000 cells (21,800 in each slice
+and 17,800 at the top), and this is its planned size. The requirements'
+91,000 cannot be reached at any accepted element count: about 35,000 placed
+cells (the slices' rotators, sums and control, and the top's registers,
+FIFO, link, clock control and generator datapath) do not move with the
+element count, and each element adds about 11,800. The count by unit and
+cell class is in ``runs/first_synthesis.rst``.
 
 Floorplan and clocking
 ----------------------

@@ -1,6 +1,142 @@
 First synthesis and the element count
 =====================================
 
+Six element paths
+-----------------
+
+We set ``N_ELEM`` to 6. The requirements accept six to ten element paths per
+slice after trial synthesis, and the eight-element build was that trial:
+140,215 placed cells in the clean build (``runs/clean_signoff.rst``) against
+about 91,000 planned. Six comes nearest. The requirements' 17 SRAMs, nine
+spine SRAMs and 128 input bits are the figures for eight elements, so the
+two delay SRAMs that leave with two elements are no departure from them. At
+six the block has 15 SRAMs. This replaces the conclusion of the trial below,
+which kept eight on the reading that the SRAM count was fixed.
+
+Six elements, counted
+---------------------
+
+We counted the first six-element synthesis (RTL ``fe2584c``) by unit, and
+the routed slice and top of the build of ``b23b85f`` by cell class, with ``make
+cell-counts``. For the units each level is synthesized once more with its
+units kept as modules of their own. That netlist is for counting only, and
+the layout always takes the flat one. Kept units share no logic across their
+borders, so the slice comes out 1.6% larger than its flat synthesis (18,988
+against 18,689 standard cells) and the top 5.8% larger (12,422 against
+11,742). The split below is good to that accuracy. SRAMs and the slices
+themselves are not counted as cells.
+
+==================  ======  ======  =====  ==================
+slice unit          copies  cells   flops  moves with elements
+==================  ======  ======  =====  ==================
+interpolators       6       10,656  1,440  yes
+fetch               2       1,876   512    yes
+rotators            2       5,378   332    no
+beam sum            1       360     33     no
+slice control       1       511     115    no
+input registers             207     185    sample bits only
+total                       18,988  2,617
+==================  ======  ======  =====  ==================
+
+The input registers include the slice's reset synchronizer. Each fetch unit
+holds the pending, active and held fraction and gain of its three elements,
+so it grows with them.
+
+============================  ======  ======  =====  =====  ==================
+top unit                      copies  cells   flops  gates  moves with elements
+============================  ======  ======  =====  =====  ==================
+input                         1       273     142    15     sample bits only
+delay lines                   6       3,713   822    84     yes
+generator                     1       5,372   1,854  233    slot state only
+clock control                 1       78      23     4      no
+APB registers                 1       976     250    19     no
+merge                         1       332     48     0      no
+FIFO                          1       1,387   616    82     no
+link out                      1       122     37     0      no
+reset synchronizers, buffers          169     8      0      no
+total                                 12,422  3,800  437
+============================  ======  ======  =====  =====  ==================
+
+The generator keeps 56 bits of running delay, phase and magnitude and 8 bits
+of pending integer delay for each of its 24 element-beams, which is 1,536 of
+its 1,854 flops. Its sine table, adders and multiplier do not depend on the
+element count.
+
+The routed counts are taken from each level's final DEF. Flops, clock gates,
+ties and antenna diodes are known by their cell, tree cells are the buffers
+and inverters that drive a clock net, and repair and hold buffers are the
+cells that the router marks as inserted for timing. Scan buffers are the
+``scan_en`` tree and the buffers at the chain ends. Everything else is logic,
+including the buffers and inverters that synthesis placed. The class figures
+agree with the router's own cell report at the finish stage. Fill cells are
+left out (30,556 in the slice, 65,757 at the top).
+
+============================  =======  =======  ===============
+class                         slice    top      block
+                                                (4 slices, top)
+============================  =======  =======  ===============
+logic                         15,022   6,729    66,817
+flops                         2,617    3,800    14,268
+clock gates                   0        435      435
+tree buffers and inverters    504      1,143    3,159
+repair and hold buffers       3,129    3,759    16,275
+scan buffers                  67       356      624
+ties                          407      438      2,066
+antenna diodes                47       1,094    1,282
+placed cells                  21,793   17,754   104,926
+synthesized, flat             18,689   11,742   86,498
+============================  =======  =======  ===============
+
+These are the counts of the build of ``b23b85f``, the one that the sign-off
+figures were recorded from. Hold buffers are 487 of the slice's repair class.
+Of the top's diodes, 1,040 sit at the slice pins. A working build before
+``215bb00`` held 1,741 ties at the top: 431 drove nothing, because they had
+held the test enables of the inferred clock gates low until the scan swap
+moved those enables to ``scan_mode``, and 1,072 drove one load each. The scan
+swap now removes a tie that it leaves without a load, and the top shares its
+ties as the slice does, which took the top from 19,178 to 17,754 placed cells.
+
+The block places 104,926 cells (4 x 21,793 + 17,754), 15% over the planned
+91,000. That plan is the requirements' estimate of 20,000 cells per slice and
+11,000 at the top at eight elements, with the element paths moving the size.
+To see what moves, we shared each level's placed cells out over its units in
+proportion to the per-unit synthesis, and split the generator and the input
+registers by their flops. This estimate was made on the working build before
+the tie fixes, with the top at 19,178 placed cells, and gives:
+
+=====================  ======================  =================
+level                  fixed (placed cells)    per element
+=====================  ======================  =================
+slice, each            7,300                   2,420
+top                    6,300                   2,150
+block                  35,400                  11,800
+=====================  ======================  =================
+
+The tie fixes since then took 1,424 cells off the top, from both parts.
+
+The fixed part is the two rotators, the beam sum and the control of each
+slice (6,250 synthesized cells a slice, a third of it), and at the top the
+APB registers, FIFO, merge, link out, clock control, reset synchronizers and
+the generator's datapath. The layout also adds more at the top than in a
+slice (51% over the flat synthesis against 17%), mostly as tree cells,
+repair buffers and the diodes at the slice pins. At about 11,800 per
+element, 91,000 would need fewer than five elements, fewer than the requirements accept, so no
+element count reaches it. The eight-element trial placed 140,215, mostly
+because its rotators were larger (about 4,000 cells each against 2,689 now)
+and its ties were not shared.
+
+The planned size that the breakdown supports at six elements is therefore
+about 105,000 placed cells (21,800 per slice and 17,800 at the top) with 15
+SRAMs.
+
+Not checked here: the per-unit netlists are not laid out, so the placed
+share of each unit rests on its level's ratio. The counting run of the top
+names the stop gates' outputs inside the clock control, because the
+constraints' walk back from each slice's clock pin needs a flat netlist.
+
+Trial at eight elements
+-----------------------
+
 Both levels were synthesized at full size with ``N_ELEM`` = 8, and the slice
 and the top were then placed. The planned size is about 91,000 placed cells
 and 17 SRAMs.

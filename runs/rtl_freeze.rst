@@ -1,50 +1,40 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``27ca3af``. Both levels were taken to GDS from
-it, the slice's whole sign-off run passed on it, the twelve testbench runs
-pass with 99% of lines and 99% of branches covered, and the bench catches 26
-of 30 general mutants and 18 of 20 in control logic. Later RTL changes need a
-reason from a report, a review or a failing test.
+The six-element RTL is frozen at commit ``fe2584c``. The change from eight
+element paths (commit ``fe2584c``) and the reset synchronizer fix before it
+(``1e0cf52``, finding F1 of the design review) are the only RTL changes since
+the eight-element freeze at ``27ca3af``. Both levels are taken to GDS from
+it, the bench passes all its runs bit-exact with every line and 99.5% of the
+branches covered, and the bench catches 27 of 30 general mutants and 19 of 20
+in control logic (runs/mutants.rst). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 The outline follows from the measured areas:
 
-=====================================  ==============================
-item                                   value
-=====================================  ==============================
-slice standard cells, synthesized      365,878 um2
-slice SRAMs (two 256x64)               186,361 um2
-slice core at 53% starting             1020.96 x 1020.60 um
-slice die                              1031.52 x 1039.50 um
-slice cell area after routing          458,824 um2 (61.6% with SRAMs)
-top standard cells, synthesized        319,975 um2
-spine (two SRAM rows and the band)     2092.80 x 608.58 um
-logic band                             317.52 um high, 44.6% filled
-row gap under the slice channel        406.13 um
-channel between the slices of a pair   29.76 um
-die                                    2112.96 x 2744.28 um
-=====================================  ==============================
+======================================  ================================
+item                                    value
+======================================  ================================
+slice standard cells, synthesized       276,194 um2 (18,689 cells)
+slice SRAMs (two 256x64)                186,361 um2
+slice core at 53% starting              1629.60 x 536.76 um (52.9%)
+slice die                               1639.20 x 551.88 um
+top standard cells, synthesized         269,235 um2 (11,753 cells)
+top SRAMs (six 2P 256x16, one 64x64)    395,612 um2
+spine (two SRAM rows and the band)      3308.16 x 498.96 um
+logic band                              207.90 um (55 rows)
+channel between the slices of a pair    29.76 um
+die                                     3328.32 x 1659.42 um (5.52 mm2)
+======================================  ================================
 
-The die is two slices and their channel wide, and two slices and the spine
-high. The spine's height follows from the delay SRAMs (136.97 um each, two
-rows) and the band, which is sized for the top's cells at 45% of the spine's
-free area.
+The slice's width is set by its two coefficient SRAMs side by side
+(2 x 784.48 um, their keep-outs and a 20 um channel of rows between them),
+and its height by 53% starting utilization. The die is two slices and their
+channel wide. Its height is the two slices, the two SRAM rows with the strips
+beside them, the band, and the APB strip above the north slices. At 53% the
+top's cells would need 508,000 um2 of free area, and the SRAM rows already
+leave about 522,000 um2 beside their SRAMs, so the band is set by the 55 rows
+that the buses between ports, SRAM rows and slices need, not by area. The
+eight-element die was 2112.96 x 2744.28 um (5.80 mm2).
 
-The RTL changes between the first full synthesis and the freeze, each with
-its reason:
-
-=========  ==================================================================
-commit     change and reason
-=========  ==================================================================
-e3a1913    the first top RTL already took two changes from the runs: the APB
-           table cycles are spread to 1, 2, 11 and 28 of the round, so no
-           table access waits more than 16 cycles (steps and swap runs), and
-           the post-reset hold-back is 272 samples, because the model showed
-           that 256 lets a long delay's window read samples from before the
-           reset
-15c9faa    the APB slave takes up an access whose setup cycle fell while it
-           was still held in reset (reset_apb run)
-27ca3af    the delay memory's address check is armed by the first reset
-           (gate-level runs from an all-ones start), and the APB slave reads
-           ``penable`` (the structure check's unread input)
-=========  ==================================================================
+This outline, 3328.32 x 1659.42 um, is the goal for the locked limits.

@@ -1,136 +1,166 @@
-Beam slice: clock tree to sign-off
-==================================
+Beam slice at six elements: floorplan to routed views
+=====================================================
 
-The slice was taken from its placed database through the clock tree, global
-and detailed routing, fill and GDS with ``make final-slice``, and its routed
-views were written with ``make slice-routed-views``. Every stage ran on 8
-threads. The figures below are from the last run, made after the fixes
-described under Changes.
+The six-element slice was taken from synthesis to its routed views with
+``make final-slice slice-routed-views``, on 6 threads throughout. The whole
+run, from synthesis to the three timing views, takes under a minute, so each
+change below was tried in a full run rather than judged at one stage. The
+figures are from the last run (run B) unless a row names another.
 
 Stages
 ------
 
-Timing is at the slow corner for setup and at each corner for hold, with the
-committed functional constraints read behind the tree. The tree and global
-route rows use the router's own wire estimates, the final row extracted
-wires.
+Setup is at the slow corner and hold at each corner, with the committed
+functional constraints read behind the tree. The tree and global route rows
+use the router's own wire estimates. The routed, ECO and final rows use
+extracted wires with the capacitance scaled as sign-off scales it (1.12 at
+the slow corner, 0.88 at the fast one). Every slack is the signed worst
+slack, and TNS was 0 at every stage behind the tree.
 
-=============  =======  ==========  =======  ==========  ==========  ========  ======
-stage          cells    cell area   setup    hold slow   hold fast   overflow  time
-               (count)  (um2)       (ns)     (ns)        (ns)        (tracks)  (s)
-=============  =======  ==========  =======  ==========  ==========  ========  ======
-placed         28,986   445,096     +0.083   -0.477      --          --        --
-clock tree     29,633   455,754     +0.225   +0.207      +0.100      --        13
-global route   30,084   458,655     +0.209   +0.237      +0.065      3         9
-routed, final  30,115   458,824     +0.222   +0.060      +0.021      --        6
-=============  =======  ==========  =======  ==========  ==========  ========  ======
+=============  =======  ==========  =======  ==========  ==========  ========
+stage          cells    cell area   setup    hold slow   hold fast   overflow
+               (count)  (um2)       (ns)     (ns)        (ns)        (tracks)
+=============  =======  ==========  =======  ==========  ==========  ========
+placed         21,073   333,265     +0.156   -0.512      --          --
+clock tree     21,505   340,367     +0.426   +0.242      +0.101      --
+global route   21,635   340,621     +0.467   +0.223      +0.101      0
+routed         21,659   340,752     +0.237   --          +0.055      --
+ECO, final     21,793   341,755     +0.236   +0.372      +0.113      --
+=============  =======  ==========  =======  ==========  ==========  ========
 
-The tree has 667 buffers over 3,304 sinks, a latency of 1.58 to 1.63 ns and a
-skew of 52 ps as built. With derates and both edges the registers lie 212 ps
-apart. Timing repair after the tree added 515 buffers and 296 hold buffers,
-most of the latter on the SRAM inputs. The detailed router started from 1,345
-violations and ended with none, with 1,560,419 um of wire and 216,159 vias.
-Antenna repair put in 55 diodes at global route and 31 more after detailed
-routing. TNS is 0 at every stage behind the tree, and typical hold is
-+0.031 ns. The final die is 1031.52 x 1039.50 um with 62% utilization.
+The tree has 504 buffers over 2,619 sinks, a latency of 1.284 to 1.341 ns and
+a skew of 57 ps as built. Repair behind the tree added 388 buffers and 295
+hold buffers, and 58 more hold buffers at global route. The first global
+route left 2,482 tracks over the adjusted capacity on 959 edges, and the
+reroutes cleared all of them. The detailed router ended with no violations,
+1,032,704 um of wire and 160,184 vias. Antenna repair put in 23 diodes at
+global route, and the detailed router bridged 59 more nets and added 2
+diodes.
 
-The first full global route, before repair and antenna diodes, left 31
-edges over the adjusted capacity, and the incremental routes after repair
-brought that down to 3::
+The ECO found hold 0.055 ns at the fast corner on an SRAM input and setup
+0.237 ns, against the 0.08 ns that it keeps in hand::
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal2          112034         29623           26.44%             0 /  1 / 23
-    Metal3          182525         47577           26.07%             1 /  0 /  5
-    Metal4          226051         58803           26.01%             0 /  1 /  2
-    Metal5          266844         75791           28.40%             1 /  0 /  1
-    Total           787454        211794           26.90%             2 /  2 / 31
+    eco: before: setup 0.237, hold 0.055, slew 0, capacitance 0, fanout 0, antennas 0
+    eco: 134 cells added, 0 removed, 54 resized, 0 moved; 353 nets touched, 107 of them unwired
+    eco: after: setup 0.236, hold 0.113, slew 0, capacitance 0, fanout 0, antennas 0
+    eco: router violations 0
 
-The tightest area is at (763, 590) to (792, 619) um, the top right corner of
-SRAM 0.
+Run again on its own output, it found nothing to fix and passed the
+database on unchanged (byte for byte).
 
-Changes
--------
+Floorplan
+---------
 
-**Global-route capacity.** With adjustments of 0.65 on Metal2, 0.5 on
-Metal3 and 0.15 above, global route ended 66 tracks over capacity on 49
-edges, and setup read -0.38 ns. The worst path crossed from element 1's
-tap counter, placed above SRAM 0, to its accumulator below it, through
-0.3 pF of wire. SRAM 0 blocks Metal1 to Metal4 over 784 of the 1021 um core
-width, so every vertical wire between the two bands runs round its right
-end, and the overflow sat there. We lowered the adjustments to 0.5 on Metal2
-and 0.35 on Metal3, which left 2 to 3 tracks over the adjusted capacity at
-that corner and none over the real tracks.
+The two coefficient SRAMs stand side by side against the top edge, each over
+the band where its three interpolators lie, so no SRAM stands in front of
+another's pins and no wire runs round an SRAM. This makes the core as wide as
+the two SRAMs with their keep-outs (about 1610 um), and 53% utilization then
+gives a height of about 540 um.
 
-**Scan ports and names.** The first sign-off run stopped in the netlist
-reader, because every scan-enable buffer and its output net had the same
-name, and it found ``scan_in[0]`` and ``scan_in[1]`` wired straight to a flop
-with no port buffer. Port buffering runs before the chains are stitched, so
-these inputs had nothing to buffer then. The stitching script now names the
-nets apart and puts a buffer at each scan input that has none. The placement
-ran again with it.
+**Run A** had the SRAMs 40 um apart, with only their two keep-outs between
+them. It routed cleanly and met timing, but the floorplan check read 71.7%
+starting utilization and 80.5% placed, and sign-off gave 81.8%. Both take
+the core from the rows' outline, and the rows ended at the SRAMs' keep-outs,
+141 um below the top edge, over the whole width.
 
-**Setup margin behind the tree.** The new placement met setup at global
-route (-0.002 ns) and missed it by 0.184 ns on extracted wires. The path ran
-from SRAM 0's read data round its right end to ``u_ctrl.cfg_rdata``, with
-one ``buf_2`` driving 0.25 pF. Repair now aims 0.2 ns past zero at the tree
-and at global route.
+**Run B** adds a 20 um channel of rows between the keep-outs, which runs up to
+the top edge. The floorplan check then passes at 52.9%, and the core is 20 um
+wider and 7.6 um lower.
 
-====================  ==========  ==========  ===========  ===========
-run                   GR setup    setup       hold slow    hold fast
-                      (ns)        (ns)        (ns)         (ns)
-====================  ==========  ==========  ===========  ===========
-0.65, 0.5 layers      -0.381      --          --           --
-0.5, 0.35 layers      +0.182      +0.161      +0.238       +0.081
-new scan stitching    -0.002      -0.184      +0.226       +0.064
-0.2 ns setup margin   +0.209      +0.222      +0.060       +0.021
-====================  ==========  ==========  ===========  ===========
+We also tried to hold interpolators 0 to 2 to the band below SRAM 0 and 3 to 5
+to the band below SRAM 1 with placement regions. The placer closes a region
+that holds cells to all other cells, so with the two bands covering the
+logic area, global placement found no room for the rest and stopped. We
+dropped the regions. Without them the placer puts the sample history of
+interpolator 0 (128 flops) in the right half, near the sample pins, while its
+coefficient register and accumulator sit below SRAM 0. Every other
+interpolator lies wholly below its own SRAM.
 
-The setup margin cost hold: the worst hold endpoint is now ``A_DIN[20]`` of
-SRAM 0 (0.88 ns of hold at the slow corner, with the SRAM clocked 0.18 ns
-after its driver), at +0.060 ns slow and +0.021 ns fast.
+========================  ==========  ==========  ==========  ==========
+run                       start util  setup       hold fast   sign-off
+                          (check)     (ns)        (ns)        setup (ns)
+========================  ==========  ==========  ==========  ==========
+A: keep-outs only         71.7%       +0.190      +0.112      +0.287
+B: 20 um channel          52.9%       +0.236      +0.113      +0.317
+regions for the bands     stopped     --          --          --
+========================  ==========  ==========  ==========  ==========
 
-Sign-off
---------
+Ties
+----
 
-The full run (``make signoff-slice``) took 14 minutes and ended ``SIGNOFF
-FAIL``, with 19 checks passed. Its own extraction reads the slow corner with
-12% more capacitance than the router's, so its setup slack is lower.
+The eight-element slice held 882 tie cells, one for each of its 412 constant
+SRAM pins and the rest on flops without a reset. At six elements the flow's
+own repair left 772 after placement, again one for each of the 412 SRAM pins.
+``flow/common/ties.tcl`` now runs after the placement repair and builds the
+ties again, at most 8 loads each within 50 um, with an SRAM's pins grouped
+along its pin edge and each tie placed just outside the keep-out below its
+group. In run A without dont_touch, the clock tree step split the SRAM ties
+again into one for each pin, and the final slice had 756. With the new ties under
+dont_touch the final slice has 407.
 
-==========================  =====================
-figure                      value
-==========================  =====================
-setup slack, slow           +0.089 ns
-hold slack, slow            +0.121 ns
-hold slack, typical         +0.042 ns
-hold slack, fast            +0.012 ns
-shift mode setup, hold      +12.39 ns, +0.012 ns
-clock latency (slow)        1.632 ns
-clock skew, port skew       0.131 ns, 0.059 ns
-clock slew                  61 ps
-DRC, router violations      0, 0
-LVS                         passed
-placed cells, cell area     30,115, 458,824 um2
-utilization                 61.6%
-==========================  =====================
+==============================  ================  ================
+ties                            before (flow's)   after (shared)
+==============================  ================  ================
+on the 412 SRAM pins            412               64
+on flops and other cells        360               343
+total                           772               407
+eight-element slice, total      882               --
+==============================  ================  ================
 
-What failed, each with a row in the pending list:
+On the final slice the farthest load of a tie is 35 um away on average and
+64 um at most, for a group of SRAM pins seen from outside the keep-out. The
+flow's own ties on the eight-element slice had 30 um and 79 um.
 
-* bench, coverage, mutants, gatesim, power and ir: the workload bench does
-  not build for the slice, because ``RM_IHPSG13_1P_64x64_c2_bm_bist`` of the
-  top's track table has no macro entry in the slice's configuration. Power
-  and IR drop are therefore unchecked. The flow's own estimate, with its
-  default activity, read a worst drop of 32 mV (2.7%) on each rail.
-* equiv and rtl: 272 of 3,302 registers differ, exactly those behind the 36
-  clock gates. The scan swap moves each gate's ``SCE`` from a tie to
-  ``scan_mode``, and the checks hold only ``scan_en`` at 0.
-* crossings: ``rst_bm_n`` into ``u_rst_sync`` has no crossing entry.
-* record: there is no sign-off row for the slice yet.
+Stage table
+-----------
+
+``runs/runs.csv`` used to show 0.000 as WNS for every stage that met setup.
+The placement report printed the worst negative slack, which is 0 whenever
+timing is met, and the Makefile showed those lines. The stage reports now end
+with a summary of signed figures (``wns`` and ``whs`` for the worst setup and
+hold slack, ``tns`` and ``ths`` for the totals), and the new rows of the
+run table take them from there::
+
+    slow: summary
+    slow: wns +0.236
+    slow: tns +0.000
+    slow: whs +0.372
+    slow: ths +0.000
+
+Timing views
+------------
+
+Each corner's view is written in a run of its own, with only that corner's
+libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines, and with the wires scaled to that corner. The
+clock-to-output delay of ``bm_valid`` in each view (first table entry, least
+slew and load) stands next to the same path timed on the routed slice at that
+corner (clock pin to port, falling output, with the 20 fF port load and the
+early derate):
+
+==========  ===========  ==============
+corner      view         routed slice
+==========  ===========  ==============
+slow        1.770 ns     1.881 ns
+typical     1.082 ns     1.147 ns
+fast        0.706 ns     0.743 ns
+==========  ===========  ==============
+
+The fast view is within 40 ps of the fast timing and far from the slow
+figure, and the median over all 69 outputs is 0.39 of the slow view.
+
+``check_views.py`` fails a set of views where any output is not fastest in
+the fast view, or where the fast view reaches 0.8 of the slow one. ``make
+views-check-selftest`` gives it the slow view as the fast one and sees it
+fail.
 
 Open and unchecked
 ------------------
 
-* Global route ends 3 tracks over the adjusted capacity at the right end of
-  SRAM 0. The real tracks are free there and detailed routing is clean, but
-  the crossing traffic stays until the floorplan changes.
-* The routed views use the kit's single extraction model at every corner.
-* Hold at the fast corner is 12 ps at sign-off, on the SRAM 0 data inputs.
+* The shared ties run up to 50 um along the SRAMs' pin rows, beside their
+  data wires, where coupling could disturb a constant input such as the
+  BIST enable. We did not analyse crosstalk on these nets.
+* The ECO times the functional mode only. Sign-off's shift mode gave the same
+  worst hold as the functional mode, on the same endpoint.
+* The views still come from the kit's single extraction model, scaled by a
+  constant factor at each corner.

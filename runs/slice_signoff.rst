@@ -1,43 +1,58 @@
 Slice sign-off
 ==============
 
-The slice passes its whole sign-off run. The reference run is the one from a
-clean checkout of commit ``3cb5583``, built by ``make`` and judged with
-``--record``: SIGNOFF PASS, 28 checks passed and six not applicable (frozen,
-rebuilt, levels, goals, faults, and record, whose figures it wrote). An
-earlier pass on the working build at RTL ``27ca3af`` gave the figures in the
-right-hand column; the clean build differs slightly because the working
-build had placed parts of the slice with other thread counts.
+The six-element slice passes its whole sign-off run, in both modes and at all
+three corners. The run was made on the build of ``make final-slice
+slice-routed-views`` from the working tree at RTL ``fe2584c`` (run B of the
+slice's route record), with a copy of the slice's configuration that points
+at that build. Judged with ``--record``, it wrote the figures below into
+``runs/signoff.csv``. A second run without ``--record`` gave SIGNOFF PASS with
+29 checks passed, record among them, and frozen, rebuilt, levels, goals and
+faults not applicable. A clean build of the same scripts in another folder
+gave a bit-identical DEF, netlist and views.
+
+The right-hand column is the eight-element slice's pass from a clean checkout
+of ``3cb5583``.
 
 =====================================  ===============  ===============
-figure                                 clean build      working build
+figure                                 six elements     eight elements
 =====================================  ===============  ===============
-setup slack, func, slow corner         +0.060 ns        +0.089 ns
-hold slack, func, fast corner          +0.067 ns        +0.012 ns
-hold slack, func, slow corner          +0.212 ns        +0.121 ns
-setup slack, shift, slow corner        +11.72 ns        +12.39 ns
-clock latency, slow                    1.374 ns         1.632 ns
-clock skew / port skew                 0.115 / 0.059    0.131 / 0.059
-placed cells (synthesized)             29,389 (25,379)  30,115 (25,389)
-cell area, utilization                 450,586 um2,     458,824 um2,
-                                       61.1%            61.6%
-power on the workload                  13.10 mW         12.81 mW
-static IR drop                         0.027%           0.027%
-coverage, lines / branches             100% / 98.9%     100% / 98.9%
-mutants, all / control                 90% / 70%        90% / 70%
+setup slack, func, slow corner         +0.317 ns        +0.060 ns
+hold slack, func, fast corner          +0.111 ns        +0.067 ns
+hold slack, func, slow / typical       +0.364 / +0.197  +0.212 / --
+setup slack, shift, slow corner        +11.65 ns        +11.72 ns
+hold slack, shift, fast corner         +0.111 ns        --
+clock latency, slow                    1.352 ns         1.374 ns
+clock skew / port skew                 0.079 / 0.040    0.115 / 0.059
+clock slew at the registers            52 ps            --
+placed cells (synthesized)             21,793 (18,689)  29,389 (25,379)
+cell area, utilization                 341,755 um2,     450,586 um2,
+                                       60.4%            61.1%
+die                                    1639.20 x        1030.56 x
+                                       551.88 um        1035.72 um
+wire length, vias                      1,033,741 um,    1,516,460 um,
+                                       160,636          --
+power on the workload                  10.19 mW         13.10 mW
+static IR drop                         0.024%           0.027%
+coverage, lines / branches             100% / 98.1%     100% / 98.9%
+mutants, all / control                 87% / 95%        90% / 70%
 DRC, router violations                 0, 0             0, 0
 =====================================  ===============  ===============
 
-The first whole run, on the working build, failed on configuration rather than
-layout. The slice's bench is the top's bench with the slice where it stands,
-and it did not build because the slice's configuration did not name the top's
-memories. Equivalence and the RTL check found 272 registers behind the 36
-inferred clock gates different, because the scan swap puts each gate's test
-enable on ``scan_mode`` and the check held only ``scan_en``. The reset
-crossing was not listed. With those fixed, every gate-level run from an
-all-ones start stopped on the delay memory wrapper's address check, which
-fired before the reset had acted; the check is now armed by the first reset.
+The worst setup path runs inside rotator 1, from its step counter to bit 22
+of its Q sum. The worst hold, at the fast corner in both modes, is the input
+``smp_data[64]`` into its input register. The ECO stage timed the same
+setup path at +0.236 ns and that input at +0.117 ns, and had padded the SRAM
+inputs, its worst hold endpoints, from +0.055 ns to +0.113 ns. Its slack
+therefore came within 7 ps of sign-off's at the fast corner and 81 ps below it
+at the slow corner, so the flow is cautious on setup.
 
-``make signoff-slice`` repeats the run. Not judged here: flat timing across
-the hierarchy, the stricter antenna deck of the closing notes, and the
-slice's Liberty against its layout.
+The first six-element run (run A of the route record) passed every check but
+record, whose figures were the eight-element slice's. Its floorplan had no
+rows between the two SRAMs, and sign-off read its utilization as 81.8%,
+because it takes the core from the rows. Run B put a channel of rows between
+them, and the utilization reads 60.4% of the whole core.
+
+``make signoff-slice`` repeats the run on the project's build folder. Not
+judged here: flat timing across the hierarchy, the stricter antenna deck of
+the closing notes, and crosstalk on the shared tie nets into the SRAMs.
