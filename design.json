@@ -83,7 +83,7 @@
       "+test=link_stop",
       "+test=apb_errors",
       "+test=stops",
-      "+test=no_converter +scan_mode"
+      "+test=no_converter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,8 +52,16 @@ STATUS and DROP_COUNT must read 0. Mutant 1 now fails there::
 
     ERROR 32 words on the link after a scan reset with the link clock stopped
 
-The bench allows twelve runs and had twelve, so the scan part joins the
-``no_converter`` run, which has no case and ends idle.
+The bench allows twelve runs and had twelve, so the scan part is a part of
+the ``no_converter`` run, which has no case and ends idle, and is switched on
+by ``+scan_mode``. It first stood in the sign-off bench's run list, and the
+clean ``make signoff`` of ``5e0bf73`` failed it in the gate-level runs of the
+top: the sign-off configuration holds ``scan_mode`` low in netlist runs,
+because in the layout ``scan_mode`` also opens the inferred clock gates,
+which the RTL does not have, so the netlist's scan mode is no functional
+mode. The scan part is therefore an RTL-only run of our own (``make
+scan-mode-rtl``, part of ``make signoff``), and mutant 1 is caught there but
+stays a survivor in the sign-off count.
 
 Mutant 13 (equivalent)
 ----------------------
@@ -119,7 +127,8 @@ Results
 =====  =======  ===========================================  ===========================================
 no.    draw     before                                       after
 =====  =======  ===========================================  ===========================================
-1      all      survived                                     caught by ``test=no_converter,scan_mode``
+1      all      survived                                     survives in sign-off; caught by ``make
+                                                             scan-mode-rtl``
 13     all      survived                                     survives; equivalent at the ports (above)
 21     all      survived                                     survives in sign-off; caught by the gate
                                                              monitor of the four-state stop run
@@ -129,9 +138,13 @@ no.    draw     before                                       after
 =====================  ===========================  ===========================
 figure                 before                       after
 =====================  ===========================  ===========================
-all                    90%, 27 of 30 caught         93.3%, 28 of 30 caught
+all                    90%, 27 of 30 caught         90%, 27 of 30 caught in
+                                                    sign-off; 28 with ``make
+                                                    scan-mode-rtl``
 control                95%, 19 of 20 caught         95%, 19 of 20 caught
-branch coverage        99.5%, 625 of 628            100%, 628 of 628
+branch coverage        99.5%, 625 of 628            99.5% in sign-off; the
+                                                    other three branches in
+                                                    ``make scan-mode-rtl``
 =====================  ===========================  ===========================
 
 Both draws are over the bars of 85% and 70%. The three branches that no run
