@@ -22,7 +22,7 @@ tutsan_dbf,exceptions,18
 tutsan_dbf,hold_slack_ns,0.067968
 tutsan_dbf,max_delays_ns,67.2727
 tutsan_dbf,period_ns,7.2727
-tutsan_dbf,power_mw,9.79277
+tutsan_dbf,power_mw,50.552
 tutsan_dbf,setup_slack_ns,0.706692
 tutsan_dbf,synth_cells,11742
 tutsan_dbf,timed_endpoints,22432
