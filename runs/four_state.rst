@@ -15,7 +15,7 @@ The top-level testbench's ``+test=stops`` run stops and restarts each slice,
 the link clock and the APB clock at random phases while the stops case
 streams (the workload at 5,717 samples). It checks every link word bit-exact
 against the reference model, matches each word to the write window of its
-output with L = 20 (so a restart that moved the latency would leave a word
+output with L = 21 (so a restart that moved the latency would leave a word
 outside every window), checks that each slice sends again within two sync
 periods, and fails unless every slice, the link clock and the APB clock have
 been stopped at least 20 times.
@@ -35,17 +35,27 @@ seed   restarts by     link    APB     rejoin    narrowest   closings  words    
        slice           stops   stops   (sync     pulse       per gate  checked
                                        periods)  (period)
 =====  ==============  ======  ======  ========  ==========  ========  =======  ==========
-1      24 24 24 24     24      24      1.54      0.500       1060      9849     BENCH PASS
-2      24 24 24 24     24      24      1.52      0.500       1060      9533     BENCH PASS
-3      24 24 24 24     24      24      1.54      0.500       1060      9523     BENCH PASS
-4      24 24 24 24     24      24      1.54      0.500       1060      9620     BENCH PASS
-5      24 24 24 24     24      24      1.54      0.500       1060      9600     BENCH PASS
-6      24 24 24 24     24      24      1.52      0.500       1060      9670     BENCH PASS
-7      24 24 24 24     24      24      1.53      0.500       1060      9682     BENCH PASS
+1      24 24 24 24     24      24      1.54      0.500       1060      9745     BENCH PASS
+2      24 24 24 24     24      24      1.54      0.500       1060      9767     BENCH PASS
+3      24 24 24 24     24      24      1.54      0.500       1060      9473     BENCH PASS
+4      24 24 24 24     24      24      1.55      0.500       1060      9419     BENCH PASS
+5      24 24 24 24     24      24      1.53      0.500       1060      9544     BENCH PASS
+6      24 24 24 24     24      24      1.54      0.500       1060      9416     BENCH PASS
+7      24 24 24 24     24      24      1.54      0.500       1060      9567     BENCH PASS
 =====  ==============  ======  ======  ========  ==========  ========  =======  ==========
 
-These figures are from commit ``0e53cf5``. Words checked are those received,
-with no mismatch in any run. Most closings fall in the set-up, where every
+These figures are from the clean build of ``5e0bf73`` (six elements, the
+same RTL and bench runs as the candidate ``bbbb3af``), all with L = 21. The
+largest rejoin time is 1.55 sync periods (seed 4). Words checked are those
+received, with no mismatch in any run. The monitor also checks the specification's rule that a gated clock never
+rises while its gate's enable and test enable are low, and that an open gate
+pulses. Every gate in every run reports 0 pulses while shut and 0 missed
+pulses, for example seed 1::
+
+    ...g_gate[1].u_gate.u_gate_monitor: 30301 pulses, 1060 closings (1060 enable falls),
+      1060 openings, 0 while shut, 0 missed, narrowest high 0.500 low 0.500 ... GATE PASS
+
+Most closings fall in the set-up, where every
 broadcast coefficient write opens all four gates for its access, and about
 24 per gate come from the stops themselves. Every gated pulse is exactly half
 a period, because the gate enable only changes on a clock edge and the latch

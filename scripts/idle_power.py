@@ -11,7 +11,8 @@ from scan_shift import cell_models, model_files, modules
 SCENARIOS = ("four_beam", "idle")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
-MACRO_COUNT = 17
+# Six delay SRAMs, the table SRAM and two coefficient SRAMs in each slice
+MACRO_COUNT = 15
 MIN_ANNOTATED_PCT = 95.0
 
 
