@@ -402,7 +402,7 @@ signoff: all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) floorplan-check floorplan-check-top views-check-selftest scan-shift-slice scan-shift-top
-	$(MAKE) four-state-stops four-state-reset scan-mode-rtl power-idle flat-timing antenna-strict
+	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
 
 # ----------------------------------------------------------------------------
 # Continuous integration: model tests, the bench on the RTL, the slice through

@@ -83,7 +83,7 @@
       "+test=link_stop",
       "+test=apb_errors",
       "+test=stops",
-      "+test=no_converter"
+      "+test=no_converter +scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

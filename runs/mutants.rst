@@ -52,16 +52,18 @@ STATUS and DROP_COUNT must read 0. Mutant 1 now fails there::
 
     ERROR 32 words on the link after a scan reset with the link clock stopped
 
-The bench allows twelve runs and had twelve, so the scan part is a part of
-the ``no_converter`` run, which has no case and ends idle, and is switched on
-by ``+scan_mode``. It first stood in the sign-off bench's run list, and the
-clean ``make signoff`` of ``5e0bf73`` failed it in the gate-level runs of the
-top: the sign-off configuration holds ``scan_mode`` low in netlist runs,
-because in the layout ``scan_mode`` also opens the inferred clock gates,
-which the RTL does not have, so the netlist's scan mode is no functional
-mode. The scan part is therefore an RTL-only run of our own (``make
-scan-mode-rtl``, part of ``make signoff``), and mutant 1 is caught there but
-stays a survivor in the sign-off count.
+The bench allows twelve runs and had twelve, so the scan part joins the
+``no_converter`` run, which has no case and ends idle.
+
+The clean ``make signoff`` of ``5e0bf73`` failed this part in the gate-level
+runs of the top (``beam 0 sent 66 words ... at least 69 expected``, CTRL
+read 0). The scan swap had connected the test enable of the top's 431
+inferred clock gates to ``scan_mode``, so in the layout those gates stayed
+open whenever ``scan_mode`` was high and every flop behind them loaded on
+each cycle, which the RTL (with its enables in place of the gates) does not
+do. The test enable now comes from ``scan_en``, as the scan flops' does: the
+gates open for shift and gate as in function otherwise, and a build of the
+top with that change passed the gate-level runs.
 
 Mutant 13 (equivalent)
 ----------------------
@@ -127,8 +129,7 @@ Results
 =====  =======  ===========================================  ===========================================
 no.    draw     before                                       after
 =====  =======  ===========================================  ===========================================
-1      all      survived                                     survives in sign-off; caught by ``make
-                                                             scan-mode-rtl``
+1      all      survived                                     caught by ``test=no_converter,scan_mode``
 13     all      survived                                     survives; equivalent at the ports (above)
 21     all      survived                                     survives in sign-off; caught by the gate
                                                              monitor of the four-state stop run
@@ -138,13 +139,9 @@ no.    draw     before                                       after
 =====================  ===========================  ===========================
 figure                 before                       after
 =====================  ===========================  ===========================
-all                    90%, 27 of 30 caught         90%, 27 of 30 caught in
-                                                    sign-off; 28 with ``make
-                                                    scan-mode-rtl``
+all                    90%, 27 of 30 caught         93.3%, 28 of 30 caught
 control                95%, 19 of 20 caught         95%, 19 of 20 caught
-branch coverage        99.5%, 625 of 628            99.5% in sign-off; the
-                                                    other three branches in
-                                                    ``make scan-mode-rtl``
+branch coverage        99.5%, 625 of 628            100%, 628 of 628
 =====================  ===========================  ===========================
 
 Both draws are over the bars of 85% and 70%. The three branches that no run

@@ -33,18 +33,6 @@ four-state-stops: $(FOUR_STATE)/stops.f
 	done
 	$(PYTHON) scripts/four_state_stops.py $(foreach seed,$(FOUR_STATE_SEEDS),$(FOUR_STATE)/stops_$(seed).log)
 
-# Scan mode with shift off, on the RTL only. In the layout scan_mode also
-# opens the inferred clock gates, and the sign-off netlist runs hold it low,
-# so this part of the no_converter run cannot join the sign-off bench.
-.PHONY: scan-mode-rtl
-scan-mode-rtl: $(FOUR_STATE)/stops.f
-	status=0; \
-	$(call simulate,$<,tb_tutsan_dbf,1,$(call sim_options,$(FOUR_STATE)/cache) +test=no_converter +scan_mode) \
-	  > $(FOUR_STATE)/scan_mode.log 2>&1 || status=$$?; \
-	grep "scan mode\|scan reset\|^BENCH" $(FOUR_STATE)/scan_mode.log || true; \
-	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(FOUR_STATE)/scan_mode.log; then \
-	  echo "scan-mode run failed, see $(FOUR_STATE)/scan_mode.log"; exit 1; fi
-
 # Reset from X
 $(FOUR_STATE)/reset.f: $(FOUR_STATE)/rtl.f
 	{ cat $<; printf '%s\n' $(abspath tb/tb_reset_known.sv); } > $@

@@ -37,10 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates that synthesis inferred come with SCE tied low; scan_mode
-# opens them, so that shift reaches the flops behind them
-set scan_mode_port [$block findBTerm scan_mode]
-set scan_mode [expr {$scan_mode_port eq "NULL" ? "NULL" : [$scan_mode_port getNet]}]
+# Clock gates that synthesis inferred come with SCE tied low. scan_en opens
+# them, so that shift reaches the flops behind them, and with shift off they
+# gate as the RTL's enables do, in the test mode too.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -52,11 +51,8 @@ set freed 0
 foreach inst $gates {
   set enable [$inst findITerm SCE]
   set net [$enable getNet]
-  if {$scan_mode eq "NULL"} {
-    utl::error FLW 924 "[$inst getName] needs scan_mode, and the design has no such port"
-  }
   if {$net eq "NULL"} {
-    $enable connect $scan_mode
+    $enable connect $scan_en
     incr opened
     continue
   }
@@ -64,7 +60,7 @@ foreach inst $gates {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
       set tie [$iterm getInst]
       $enable disconnect
-      $enable connect $scan_mode
+      $enable connect $scan_en
       incr opened
 
       # A tie left with no load goes, with its net
@@ -78,7 +74,7 @@ foreach inst $gates {
   }
 }
 if {$opened > 0} {
-  utl::info FLW 923 "$opened inferred clock gates opened by scan_mode, $freed ties freed and removed"
+  utl::info FLW 923 "$opened inferred clock gates opened by scan_en, $freed ties freed and removed"
 }
 
 if {[llength $unswapped] > 0} {
