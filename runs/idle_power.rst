@@ -45,35 +45,39 @@ left out of the ratio and listed beside it.
 
 ``scripts/idle_power.py report`` refuses a scenario whose simulation failed,
 whose bench did not pass, whose activity file is missing or covers another
-span than the window, whose report lacks a group row or the 17 SRAMs, or
+span than the window, whose report lacks a group row or the 15 SRAMs, or
 where fewer than 95% of the standard-cell pins took their activity from the
 file.
 
 Results
 -------
 
-Both levels were taken routed, from the slice's final database (odb
-sha256 ``c0dd601a...``) and the top's (``50c09750...``), with their
-extracted SPEF. Each scenario simulates in about six minutes on three cores,
-and the power analysis takes about ten seconds.
+Six elements, from the clean build of ``5e0bf73``, both levels routed with
+their extracted SPEF:
 
 =========  ========  =========  =======  ==============  ======  =========
 scenario   internal  switching  leakage  standard cells  SRAMs   total
 =========  ========  =========  =======  ==============  ======  =========
-four-beam  95.267    69.499     0.029    164.796         45.819  210.620
-idle       11.019    7.238      0.028    18.285          5.776   24.062
+four-beam  71.357    49.619     0.022    120.998         29.064  150.060
+idle       8.128     4.912      0.021    13.062          3.544   16.605
 =========  ========  =========  =======  ==============  ======  =========
 
 All figures are in mW, and the first three columns are standard cells only.
-Idle standard-cell power is 11.10% of four-beam power, against the limit of
-15%. With the SRAMs counted it is 11.42%. Every standard-cell pin took its
-activity from the file.
+Idle standard-cell power is 10.79% of four-beam power, against the limit of
+15%. With the SRAMs counted it is 11.07%. Every standard-cell pin took its
+activity from the file::
 
-::
-
-    idle / four_beam, standard cells: 11.10% (limit 15%)
-    idle / four_beam, with the SRAMs: 11.42%
+    idle / four_beam, standard cells: 10.79% (limit 15%)
+    idle / four_beam, with the SRAMs: 11.07%
     IDLE POWER PASS
+
+The first run of the target on that build failed before reading any figure,
+because the report still expected the 17 SRAMs of eight elements
+(``four_beam: .../power.txt: 17 SRAM instances expected``). The count is now
+15, and the same build then passed.
+
+Eight elements, for reference (build of ``0e53cf5``): 164.796 mW four-beam
+and 18.285 mW idle, 11.10%; the split by instance below is from that build.
 
 A split by instance shows where the idle power goes. A stopped slice costs
 its leakage alone (about 6 uW), because its clock stops at the stop gate in
@@ -93,8 +97,8 @@ idle run with beam 0 left on (CTRL     55.028 mW, 33.39% (32.27% with the SRAMs)
 0x11, ``make power-one-beam``)         ``IDLE POWER FAIL``
 idle folder without its activity file  ``missing .../no_activity/activity.saif``,
 (``make power-idle-selftest``)         ``IDLE POWER FAIL``
-window of 9,000 ns given to the        ``activity.saif covers 8378.1 ns, the window is
-verdict                                9000.0 ns``, ``IDLE POWER FAIL``
+window of 9,000 ns given to the        activity.saif covers 8378.1 ns, the window is
+verdict                                9000.0 ns, ``IDLE POWER FAIL``
 power report cut after 20 lines        ``no Sequential row``, ``IDLE POWER FAIL``
 =====================================  ======================================================
 

@@ -1,42 +1,77 @@
 Top-level sign-off
 ==================
 
-The top passes its whole sign-off run. The reference run is the one from a
-clean checkout of commit ``3cb5583``, built by ``make`` and judged with
-``--record``: SIGNOFF PASS, 30 checks passed and four not applicable (frozen,
-rebuilt, faults, and record, whose figures it wrote). The ``levels`` check
-found the slice's own passing run of the same build. An earlier pass on the
-working build (configuration ``0e53cf5``) gave the right-hand column.
+The six-element top was signed off on the final database of the committed
+flow, after its clock balance and ECO, with the routed slice merged into
+the GDS, in both modes at the slow, typical and fast corners. Both levels
+ran from a copy of the working tree whose build folder was the top's, the
+slice first (SIGNOFF PASS, 28 checks), so that the top's ``levels`` and
+``lvs`` checks found the slice's own passing run of the same GDS. The top's
+run was made with ``--record``.
 
-=====================================  ===============  ===============
-figure                                 clean build      working build
-=====================================  ===============  ===============
-setup slack, func, slow corner         +0.181 ns        +0.305 ns
-hold slack, func, fast corner          +0.063 ns        +0.076 ns
-hold slack, func, slow corner          +0.214 ns        +0.229 ns
-setup slack, shift, slow corner        +19.05 ns        +19.20 ns
-clock latency, slow                    2.239 ns         2.674 ns
-clock skew (top registers), port skew  0.210 / 0.080    0.302 / 0.107
-placed cells, top                      22,659           22,584
-logic cells, all levels                111,032          111,550
-power on the workload                  64.07 mW         63.08 mW
-static IR drop                         0.058%           0.071%
-coverage, lines / branches             99.2% / 98.9%    99.2% / 98.9%
-mutants, all / control                 90% / 95%        90% / 95%
-DRC, router violations                 0, 0             0, 0
-=====================================  ===============  ===============
+The first whole run failed one check, ``gatesim``. The bench's scan-mode
+run keeps traffic going with ``scan_mode`` high and shift off, and pulses
+the functional resets, which must then change nothing. It passes on the
+synthesized netlist and failed on the layout's:
 
-Before this run, a run without the decks failed seven checks, all of them on
-configuration or margins rather than the design's function: the crossings
-were not listed (684), equivalence held only ``scan_en`` while the scan swap
-puts the 523 inferred clock gates' test enables on ``scan_mode``, the APB
-slave did not read ``apb_penable``, three nets round the table SRAM were up
-to 7% over the 300 fF load limit at the maximum RC, the bench caught 25 of
-30 general mutants, and the slice had no passing run yet. The crossings are
-now listed by scheme, equivalence holds ``scan_mode`` at 0, the slave reads
-``apb_penable``, repair keeps a fifth of the load limit in hand, the bench
-catches 26, and the slice passed.
+::
 
-Not judged by this run: flat timing across the hierarchy, which is our own
-check (``runs/flat_timing.rst``), the stricter antenna deck of the closing
-notes, and the slice's Liberty against its layout.
+   fail final/test=no_converter,scan_mode: fails from seed1, seed2, seed3, ones
+   ERROR beam 0 sent 66 words in 3166.3 ns of functional resets in scan mode, at least 69 expected
+   ERROR CTRL after functional resets in scan mode: read 00000000 from 0000, expected 0000001f
+
+The reset cones of every flop are the same in both netlists. The cause is
+the scan swap, which connected the test enable of the 431 clock gates that
+synthesis inferred to ``scan_mode``. With ``scan_mode`` high those gates
+stay open, so every flop behind them loads on each cycle whatever its
+enable says. With the test enable on ``scan_en``, as the scan flops' own,
+the gates open for shift and gate as in function otherwise. A build of the
+top with that change passes ``gatesim`` (24 of 24); the change is in the
+shared scan swap, which the slice also runs, but the slice has no inferred
+clock gates.
+
+Results
+-------
+
+The table gives the run of the build with the scan swap's fix, which
+passed every check (``SIGNOFF PASS tutsan_dbf: 29 passed``, with ``lock``,
+``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable). The run
+without the fix read the same figures within 3%, +0.707 ns of setup and
++0.068 ns of hold. The eight-element figures are those of the sign-off
+record.
+
+======================================  ================  ================
+figure                                  six elements      eight elements
+======================================  ================  ================
+setup slack, slow corner                +0.718 ns         +0.181 ns
+hold slack, fast corner                 +0.075 ns         +0.063 ns
+setup slack, shift mode, slow corner    +19.180 ns
+timed endpoints                         22,432            27,172
+exceptions (endpoints)                  18 (4,870)        18 (5,986)
+die                                     5.523 mm2         5.777 mm2
+standard cells                          18,017,           462,436 um2
+                                        380,247 um2
+wire length                             1.74 m            2.12 m
+power, from the bench's activity        50.5 mW           64.1 mW
+DRC and router violations               0                 0
+======================================  ================  ================
+
+The clock pins slew at most 119 ps at the typical corner (limit 150 ps),
+and the IR drop is 0.7 mV. Of the power, 41.2 mW is the SRAMs' and the
+slices' own figure from their timing views. The top's scan shift check
+passes on the same build (12 chains, 14,268 scan flops, with the
+functional resets held and toggled).
+
+Not judged by this run, and judged by our own checks instead: flat timing
+across the hierarchy (run record *Flat timing across the hierarchy*, all
+six runs pass on this build at 0.083, 0.069 and 0.072 ns, so 67 ps of the
+boundary rule in hand at the slow corner), the stricter antenna deck (run
+record *Antennas by the strict deck*, no violation on either level) and the
+slice's Liberty against its layout.
+
+Not covered
+-----------
+
+The copy of the working tree has no lock file beside it, so the ``lock``
+check did not apply; in the repository it compares the locked limits. The
+power is the bench's workload and not a worst case.

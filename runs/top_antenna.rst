@@ -1,0 +1,52 @@
+Antennas by the strict deck
+===========================
+
+Sign-off's antenna check reads the router's own rules, and the kit's
+antenna deck passes most nets into a hardened block, because it counts a
+driver that only a higher metal joins. Neither saw the slice pins in the
+eight-element build. ``make antenna-strict`` makes the kit's deck stricter at
+run time and reads both levels' GDS with it: a net with a diode of more than
+0.16 um2 passes, and every other net is held to the ratio without a diode
+(200). A ratio up to 220 may stand on the cumulative rules; anything else
+fails the target, as does a report that the deck did not write.
+
+The deck is the kit's ``antenna.drc`` with three edits, which the target
+checks before it runs, so that a new kit version that no longer takes them
+fails rather than running the plain deck:
+
+=====================================  ======================================
+kit's deck                             strict copy
+=====================================  ======================================
+``put('has_diode', area(d) > 0.16 ?    ``put('has_diode', 0)``: every net is
+1 : 0)``                               judged by the rules without a diode
+each layer's ratio ``area(layer) /     ``area(d) > 0.16 ? 0 : area(layer) /
+area``                                 area``: a net with a diode reads 0
+the net's layers alone                 the diode layer added to each net
+=====================================  ======================================
+
+Results
+-------
+
+======================  ============  ==============  ====================
+GDS                     rules         violations      time (2 threads)
+======================  ============  ==============  ====================
+``dbf_slice``           31            0               5.5 min
+``tutsan_dbf``, slices  31            0               14 min
+merged
+======================  ============  ==============  ====================
+
+The top's GDS holds the four routed slices, so its run also judges every
+net that crosses a slice boundary with the slice's own wires and gates.
+Those nets carry the 1,040 diodes that global routing puts at the slice
+pins (one beside each slice input, one beside each gate that a slice output
+drives), which is why none of them is over the limit. The report script
+was seen to fail on a report with one planted ``Ant.b_Metal2`` item at a
+ratio of 251.7.
+
+Not covered
+-----------
+
+No violation was found, so the report's reading of a ratio from a real
+item has not been seen; a violation whose ratio the script cannot read
+fails the target. The figures are those of the final build, the one that
+sign-off passed; earlier builds read no violation either.
