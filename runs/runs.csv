@@ -36,3 +36,4 @@ top6_signoff_d,2026-12-20,tutsan_dbf,signoff,+0.707,0.000,+0.068,,0,377094,17754
 top6_final_e,2026-12-20,tutsan_dbf,final,+0.713,0.000,+0.077,35,0,380247,18017,working tree
 top6_signoff_e,2026-12-20,tutsan_dbf,signoff,+0.718,0.000,+0.075,,0,380247,18017,working tree
 top6_flat_e,2026-12-20,both,flat timing,+0.317,0.000,+0.075,,,,,working tree
+top6_antenna_strict_e,2026-12-20,both,antenna strict,,,,,0,,,working tree

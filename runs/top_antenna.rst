@@ -48,5 +48,6 @@ Not covered
 
 No violation was found, so the report's reading of a ratio from a real
 item has not been seen; a violation whose ratio the script cannot read
-fails the target. The figures are those of the final build, the one that
-sign-off passed; earlier builds read no violation either.
+fails the target. The table is the build of the committed flow; the build
+that passed sign-off, with the scan swap's test enables on ``scan_en``,
+reads no violation either, nor did the earlier builds.
