@@ -316,13 +316,13 @@ Findings on the landed eight-element design
      - minor
      - The table SRAM stands beside the generator where the band stays whole.
      - global route overflow and worst paths before and after
-       (runs/top_route.rst)
+       (runs/top_six.rst, Table SRAM)
    * - F4
      - The stricter antenna deck, and flat timing in the shift mode and at the
        typical corner, had not been run.
      - minor
      - Both are run on the closed build and are part of ``make signoff``.
-     - runs/antenna.rst, runs/flat_timing.rst
+     - runs/top_antenna.rst, runs/flat_timing.rst
    * - F5
      - Mutants 1, 13, 20, 21, 101 and 108 survived, and the slice's control
        mutants were caught at exactly the bar.
@@ -335,7 +335,9 @@ Findings on the landed eight-element design
      - minor
      - Tie cells are shared within their fanout limit next to the pins they
        drive.
-     - runs/slice_route.rst
+     - runs/slice_route.rst (772 to 407 ties); the top's shared ties and
+       the removal of the 431 ties that the scan swap left without a load
+       (runs/first_synthesis.rst)
    * - F7
      - runs/runs.csv wrote 0.000 as WNS whenever setup was met.
      - minor
@@ -346,4 +348,5 @@ Findings on the landed eight-element design
      - minor
      - A scripted ECO stage on the routed database of each level, run by
        ``make`` after routing.
-     - runs/slice_route.rst, runs/top_route.rst
+     - runs/slice_route.rst, runs/top_six.rst (Routing, clock balance and
+       ECO)
