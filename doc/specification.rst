@@ -467,7 +467,7 @@ coefficients  RM_IHPSG13_1P_256x64_c2_bm_bist     2 per slice  slices
 ============  ==================================  ===========  ==============================
 
 At six elements the block places about 105,000 cells (21,800 in each slice
-and 17,800 at the top), and this is its planned size. The requirements'
+and 18,000 at the top), and this is its planned size. The requirements'
 91,000 cannot be reached at any accepted element count: about 35,000 placed
 cells (the slices' rotators, sums and control, and the top's registers,
 FIFO, link, clock control and generator datapath) do not move with the

@@ -17,7 +17,7 @@ Six elements, counted
 ---------------------
 
 We counted the first six-element synthesis (RTL ``fe2584c``) by unit, and
-the routed slice and top of the build of ``b23b85f`` by cell class, with ``make
+the routed slice and top of the clean build of ``4b0285f`` by cell class, with ``make
 cell-counts``. For the units each level is synthesized once more with its
 units kept as modules of their own. That netlist is for counting only, and
 the layout always takes the flat one. Kept units share no logic across their
@@ -75,28 +75,30 @@ left out (30,556 in the slice, 65,757 at the top).
 class                         slice    top      block
                                                 (4 slices, top)
 ============================  =======  =======  ===============
-logic                         15,022   6,729    66,817
+logic                         15,022   6,735    66,823
 flops                         2,617    3,800    14,268
 clock gates                   0        435      435
-tree buffers and inverters    504      1,143    3,159
-repair and hold buffers       3,129    3,759    16,275
-scan buffers                  67       356      624
-ties                          407      438      2,066
-antenna diodes                47       1,094    1,282
-placed cells                  21,793   17,754   104,926
+tree buffers and inverters    504      1,090    3,106
+repair and hold buffers       3,129    4,129    16,645
+scan buffers                  67       303      571
+ties                          407      436      2,064
+antenna diodes                47       1,089    1,277
+placed cells                  21,793   18,017   105,189
 synthesized, flat             18,689   11,742   86,498
 ============================  =======  =======  ===============
 
-These are the counts of the build of ``b23b85f``, the one that the sign-off
-figures were recorded from. Hold buffers are 487 of the slice's repair class.
+These are the counts of the clean build of ``4b0285f``, the one that passed
+sign-off at both levels. Hold buffers are 487 of the slice's repair class.
 Of the top's diodes, 1,040 sit at the slice pins. A working build before
 ``215bb00`` held 1,741 ties at the top: 431 drove nothing, because they had
 held the test enables of the inferred clock gates low until the scan swap
-moved those enables to ``scan_mode``, and 1,072 drove one load each. The scan
-swap now removes a tie that it leaves without a load, and the top shares its
-ties as the slice does, which took the top from 19,178 to 17,754 placed cells.
+moved those enables to the scan enable, and 1,072 drove one load each. The
+scan swap now removes a tie that it leaves without a load, and the top shares
+its ties as the slice does, which took the top from 19,178 to 17,754 placed
+cells; the test enables of the inferred clock gates then moved from
+``scan_mode`` to ``scan_en``, whose buffer tree took the top to 18,017.
 
-The block places 104,926 cells (4 x 21,793 + 17,754), 15% over the planned
+The block places 105,189 cells (4 x 21,793 + 18,017), 16% over the planned
 91,000. That plan is the requirements' estimate of 20,000 cells per slice and
 11,000 at the top at eight elements, with the element paths moving the size.
 To see what moves, we shared each level's placed cells out over its units in
@@ -112,7 +114,8 @@ top                    6,300                   2,150
 block                  35,400                  11,800
 =====================  ======================  =================
 
-The tie fixes since then took 1,424 cells off the top, from both parts.
+The tie fixes and the scan enable tree since then took 1,161 cells off the
+top, from both parts.
 
 The fixed part is the two rotators, the beam sum and the control of each
 slice (6,250 synthesized cells a slice, a third of it), and at the top the
@@ -126,7 +129,7 @@ because its rotators were larger (about 4,000 cells each against 2,689 now)
 and its ties were not shared.
 
 The planned size that the breakdown supports at six elements is therefore
-about 105,000 placed cells (21,800 per slice and 17,800 at the top) with 15
+about 105,000 placed cells (21,800 per slice and 18,000 at the top) with 15
 SRAMs.
 
 Not checked here: the per-unit netlists are not laid out, so the placed

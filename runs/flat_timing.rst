@@ -50,40 +50,38 @@ left out of both.
 Results
 -------
 
-The six-element build, with the slice that passed its own sign-off and the
-top after its clock balance and ECO:
+The six-element build, from the clean ``make signoff`` of ``4b0285f``, with
+both levels' sign-off netlists and parasitics:
 
 =============================  ==========  ==========  ==========  ========
 figure, functional mode        slow        typical     fast        limit
 =============================  ==========  ==========  ==========  ========
-setup slack, whole block       +0.317 ns   +2.890 ns   +3.530 ns   0
-setup slack, top to slice      +2.340 ns   +3.665 ns   +4.413 ns   0
-setup slack, slice to top      +2.006 ns   +3.666 ns   +4.444 ns   0
-hold slack, whole block        +0.251 ns   +0.157 ns   +0.068 ns   0
-hold slack, top to slice       +0.722 ns   +0.436 ns   +0.282 ns   0
-hold slack, slice to top       +0.912 ns   +0.523 ns   +0.295 ns   0
-boundary latency difference    0.088 ns    0.068 ns    0.069 ns    0.15 ns
-``clk_smp`` insertion delay    2.133 ns    1.375 ns    0.956 ns    5.1 ns
-``clk_smp`` skew, slices       0.099 ns    0.061 ns    0.043 ns    0.7 ns
+setup slack, whole block       +0.317 ns   +2.890 ns   +3.456 ns   0
+setup slack, top to slice      +1.973 ns   +3.450 ns   +4.288 ns   0
+setup slack, slice to top      +1.926 ns   +3.778 ns   +4.508 ns   0
+hold slack, whole block        +0.255 ns   +0.168 ns   +0.075 ns   0
+hold slack, top to slice       +0.743 ns   +0.441 ns   +0.277 ns   0
+hold slack, slice to top       +0.916 ns   +0.525 ns   +0.296 ns   0
+boundary latency difference    0.083 ns    0.069 ns    0.072 ns    0.15 ns
+``clk_smp`` insertion delay    2.147 ns    1.397 ns    0.981 ns    5.1 ns
+``clk_smp`` skew, slices       0.090 ns    0.055 ns    0.040 ns    0.7 ns
 =============================  ==========  ==========  ==========  ========
 
-In the shift mode every clock runs at 40 ns, and setup has 19.51 ns in hand
-at the slow corner (21.61 ns at the fast one). Hold, the clock figures and
+In the shift mode every clock runs at 40 ns, and setup has 19.17 ns in hand
+at the slow corner (21.49 ns at the fast one). Hold, the clock figures and
 the latency pairs read as in the functional mode, since the tree is the
 same and hold does not depend on the period. All six runs pass.
 
-The boundary difference keeps 62 ps of the 0.15 ns rule in hand at the slow
-corner, 82 ps at the typical and 81 ps at the fast one. The worst setup path
-of the whole block lies inside a slice, and every boundary path has 2 ns in
-hand. The worst pair at the slow corner is::
+The boundary difference keeps 67 ps of the 0.15 ns rule in hand at the slow
+corner, 81 ps at the typical and 78 ps at the fast one. The worst setup path
+of the whole block lies inside a slice, and every boundary path has almost
+2 ns in hand. The worst pair at the slow corner is::
 
-   func_slow latest top register: u_track.gen_gain_q[18]$_DFFE_PP_/CLK
-     at 2.133 ns against u_slice1/gen_gain_q_reg[7]$_DFF_P_/CLK at 2.045 ns (+0.088)
+   func_slow latest top register: u_regs.read_data[1]$_DFFE_PP_/CLK
+     at 2.120 ns against u_slice2/u_ctrl.cfg_rdata[1]$_DFFE_PP_/CLK at 2.037 ns (+0.083)
 
-The build that passed sign-off, with the test enables of the inferred
-clock gates on ``scan_en`` (run record *Top-level sign-off*), reads a
-boundary difference of 0.083, 0.069 and 0.072 ns, +0.317 ns of setup at the
-slow corner and +0.075 ns of hold at the fast one, and all six runs pass.
+The working build before the scan swap's test enables moved to ``scan_en``
+read 0.088, 0.068 and 0.069 ns.
 
 Eight elements, for reference: on a clean build of ``3cb5583`` the slow
 corner read +0.058 ns of setup, +0.212 ns of hold and a boundary difference

@@ -52,29 +52,30 @@ file.
 Results
 -------
 
-Six elements, from the clean build of ``5e0bf73``, both levels routed with
-their extracted SPEF:
+Six elements, from the clean ``make signoff`` of ``4b0285f``, both levels
+routed with their extracted SPEF:
 
 =========  ========  =========  =======  ==============  ======  =========
 scenario   internal  switching  leakage  standard cells  SRAMs   total
 =========  ========  =========  =======  ==============  ======  =========
-four-beam  71.357    49.619     0.022    120.998         29.064  150.060
-idle       8.128     4.912      0.021    13.062          3.544   16.605
+four-beam  71.290    49.682     0.022    120.994         29.064  150.060
+idle       8.108     4.896      0.021    13.025          3.544   16.569
 =========  ========  =========  =======  ==============  ======  =========
 
 All figures are in mW, and the first three columns are standard cells only.
-Idle standard-cell power is 10.79% of four-beam power, against the limit of
-15%. With the SRAMs counted it is 11.07%. Every standard-cell pin took its
+Idle standard-cell power is 10.77% of four-beam power, against the limit of
+15%. With the SRAMs counted it is 11.04%. Every standard-cell pin took its
 activity from the file::
 
-    idle / four_beam, standard cells: 10.79% (limit 15%)
-    idle / four_beam, with the SRAMs: 11.07%
+    idle / four_beam, standard cells: 10.77% (limit 15%)
+    idle / four_beam, with the SRAMs: 11.04%
     IDLE POWER PASS
 
-The first run of the target on that build failed before reading any figure,
+The first run of the target on an earlier clean build (``5e0bf73``) failed
+before reading any figure,
 because the report still expected the 17 SRAMs of eight elements
 (``four_beam: .../power.txt: 17 SRAM instances expected``). The count is now
-15, and the same build then passed.
+15, and that build then read 10.79%.
 
 Eight elements, for reference (build of ``0e53cf5``): 164.796 mW four-beam
 and 18.285 mW idle, 11.10%; the split by instance below is from that build.

@@ -5,9 +5,9 @@ The six-element RTL is frozen at commit ``fe2584c``. The change from eight
 element paths (commit ``fe2584c``) and the reset synchronizer fix before it
 (``1e0cf52``, finding F1 of the design review) are the only RTL changes since
 the eight-element freeze at ``27ca3af``. Both levels are taken to GDS from
-it, the bench passes all its runs bit-exact with every line and 99.5% of the
-branches covered, and the bench catches 27 of 30 general mutants and 19 of 20
-in control logic (runs/mutants.rst). Later RTL changes need a reason from a
+it, the bench passes all its runs bit-exact with every line and every branch
+covered, and the bench catches 28 of 30 general mutants and 19 of 20 in
+control logic (runs/mutants.rst, the clean sign-off run of ``4b0285f``). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The outline follows from the measured areas:
