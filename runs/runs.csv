@@ -37,3 +37,4 @@ top6_final_e,2026-12-20,tutsan_dbf,final,+0.713,0.000,+0.077,35,0,380247,18017,w
 top6_signoff_e,2026-12-20,tutsan_dbf,signoff,+0.718,0.000,+0.075,,0,380247,18017,working tree
 top6_flat_e,2026-12-20,both,flat timing,+0.317,0.000,+0.075,,,,,working tree
 top6_antenna_strict_e,2026-12-20,both,antenna strict,,,,,0,,,working tree
+clean_signoff_2,2026-12-20,both,make signoff,+0.317,0.000,+0.075,,0,,105189,4b0285f
