@@ -17,6 +17,12 @@ EQUIVALENCE_THREADS ?= 6
 PNR_EXE := $(LAYPNR)
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 
+# Clock tree options that only the router's own tree builder takes: a skew
+# bound. Each level's layout settings put $(CTS_TOOL_ARGS) into CTS_ARGS and
+# give the bound as CTS_SKEW_BOUND; the flow's make expands it, so the
+# reference is passed through unexpanded.
+PNR_CTS_ARGS := -max_skew $$(CTS_SKEW_BOUND)
+
 # Synthesis
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR)
 # Also reads SYNTH_LIBS, SYNTH_TECH_LEF, SYNTH_LEFS, SYNTH_WIRE_RC,
