@@ -51,7 +51,7 @@ FORCE:
 # $(call run_flow,CONFIG,WORK_HOME,TARGETS,VARIABLES)
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) $(4) $(3)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' $(4) $(3)
 
 # ECO on a routed database: timing, load and antenna repair at the slow and
 # fast corners, routing of the touched nets, fill and supply connections.

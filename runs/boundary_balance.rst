@@ -111,7 +111,7 @@ attempt                                           outcome
 ================================================  ==================================
 builder with inverters only                       skew 0.238 ns at the tree, pairs
                                                   -0.243 to -0.108 ns
-builder with ``-max_skew 0``                      tree skew 0.108 ns, but pairs up
+builder with a skew bound of 0                    tree skew 0.108 ns, but pairs up
                                                   to +0.189 ns once routed
 aim of the builder moved by 0.02, 0.04, 0.08 ns   windows -0.116..+0.004,
                                                   -0.057..+0.096, -0.029..+0.127:

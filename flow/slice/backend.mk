@@ -29,7 +29,7 @@ endef
 
 # Clock tree, then timing repair against the tree's mean arrival
 $(SLICE)/cts.sum: $(SLICE)/place.odb FORCE
-	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl,$(SLICE_BACKEND_THREADS))
+	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl,$(SLICE_BACKEND_THREADS) $(PNR_CTS_ARGS))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sum
 	rm -rf $(SLICE_ROUTE_FLOW)

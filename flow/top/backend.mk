@@ -82,7 +82,7 @@ endef
 $(TOP)/cts.sum: $(TOP)/place.odb $(foreach corner,slow fast,$(call slice_boundary,$(corner))) $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_TREE_VIEWS) $(TOP_BACKEND_SETTINGS) \
 	  $(foreach corner,slow fast,$(call slice_boundary,$(corner))) flow/top/backend/post_cts.tcl \
-	  flow/top/backend/clock_report.tcl flow/top/boundary_latency.tcl flow/top/slice_latency.tcl,$(PNR_THREADS))
+	  flow/top/backend/clock_report.tcl flow/top/boundary_latency.tcl flow/top/slice_latency.tcl,$(PNR_THREADS) $(PNR_CTS_ARGS))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	rm -rf $(TOP_ROUTE_FLOW)

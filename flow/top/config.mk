@@ -57,9 +57,11 @@ export TNS_END_PERCENT = 100
 # are of drive 4 and more: the buf_1 and inv_1 chains that it picks as delay
 # otherwise scale less from the fast to the slow corner than the slice's
 # tree of strong inverters, and the balance moved by 0.1 ns between corners.
-# The skew bound is below what the builder asks for (it warns with
-# CTS-0911); the routed tree is trimmed after routing.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
+# The skew bound (0.1 ns) is tighter than the builder reaches; the routed
+# tree is trimmed after routing. Its option belongs to the tool and comes in
+# as CTS_TOOL_ARGS (tools/).
+export CTS_SKEW_BOUND = 0.1
+export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS) -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing, signals on Metal2 to Metal5

@@ -7,12 +7,14 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 
 # Clock tree
 # CTS_ARGS replaces the single settings, so the fanout and distance limits are
-# given again as flags. Skew is bounded so that every leaf sees about the same
-# latency, because the top balances its boundary registers to it.
-export CTS_MAX_SKEW = 0.1
+# given again as flags. Skew is bounded (0.1 ns) so that every leaf sees about
+# the same latency, because the top balances its boundary registers to it;
+# the bound's option belongs to the tool and comes in as CTS_TOOL_ARGS
+# (tools/).
+export CTS_SKEW_BOUND = 0.1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW)
+  $(CTS_TOOL_ARGS)
 
 # Port budgets count from the tree's mean arrival, so timing is repaired in
 # our own hook once the constraints have been read again
