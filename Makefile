@@ -18,6 +18,11 @@ STD_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STD_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STD_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+# Extraction reads the kit's rules and the technology LEF's via resistance
+# (flow/common/backend/corner_parasitics.tcl says which figure comes from
+# where); every script that extracts takes both from the environment
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES TECH_LEF
 STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_lef = $(SRAM_DIR)/lef/$(1).lef
@@ -62,7 +67,7 @@ rm -rf $(3) && mkdir -p $(3)
 STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
   ECO_CORNERS="slow fast" LIB_FILES_slow="$(5)" LIB_FILES_fast="$(6)" ECO_ROUTING_TCL=$(abspath $(7)) \
   ECO_SETUP_MARGIN=$(8) ECO_HOLD_MARGIN=$(9) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/common/backend/eco.tcl > $(3)/eco.log 2>&1 || { grep -i "error" $(3)/eco.log; exit 1; }
 grep "^eco:" $(3)/eco.log
 endef
@@ -242,14 +247,14 @@ $(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def
 $(TOP_FINAL)/tutsan_dbf_%.lib: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.view.sdc
 	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(TOP_FINAL)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
 	  CORNER=$* SPEF_DIR=$(TOP_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
+	  VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
 	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(TOP_FINAL)/view_$*.log 2>&1
 	rm -rf $(TOP_FINAL)/view_$*_spef
 
 # Parasitics of a final database at every corner, named LEVEL_CORNER.spef
 # $(call handoff_spefs,DATABASE,LEVEL,FOLDER)
 define handoff_spefs
-STAGE_DB=$(1) OUT_DIR=$(3)/spef CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+STAGE_DB=$(1) OUT_DIR=$(3)/spef CORNERS="$(HANDOFF_CORNERS)" \
   $(PNR_RUN) flow/common/backend/write_spefs.tcl > $(HANDOFF)/logs/$(2)_spef.log 2>&1
 for corner in $(HANDOFF_CORNERS); do mv $(3)/spef/$$corner.spef $(3)/$(2)_$$corner.spef; done
 rm -rf $(3)/spef
@@ -265,7 +270,7 @@ define handoff_sdc
 mkdir -p $(@D)
 STAGE_DB=$(1) SDC_FILE=$(abspath $(2)) OUT_SDC=$(4) CORNERS="$(HANDOFF_CORNERS)" \
   $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(call $(3),$(corner))") \
-  SPEF_DIR=$(basename $(4))_spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SPEF_DIR=$(basename $(4))_spef PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/common/backend/write_handoff_sdc.tcl > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; exit 1; }
 rm -rf $(basename $(4))_spef
 endef

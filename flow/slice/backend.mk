@@ -8,7 +8,6 @@ SLICE_FINAL := $(SLICE)/final
 SLICE_BACKEND_CONFIG := flow/slice/backend/config.mk
 SLICE_BACKEND_SETTINGS := $(SLICE_CONFIG) $(SLICE_BACKEND_CONFIG)
 SLICE_BACKEND_VARS := $(SLICE_FLOW_VARS) DESIGN_DIR=$(abspath flow/slice)
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 slice_corner_libs = $(STD_LIB_$(1)) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$(1)))
 
 # The back end runs on 6 threads. The setting is private so that a placement
@@ -21,7 +20,7 @@ $(SLICE)/cts.odb $(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE)/eco.odb $(SLICE_FI
 # $(call slice_stage_timing,STAGE_DB,PARASITICS,CORNER,REPORT)
 define slice_stage_timing
 STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(SLICE_SDC)) \
-  LIB_FILES="$(call slice_corner_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+  LIB_FILES="$(call slice_corner_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/common/backend/report_stage.tcl > $(4) 2>&1
 rm -rf $(basename $(4))_spef
 sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
@@ -90,7 +89,7 @@ SLICE_ECO_HOLD_MARGIN := 0.08
 
 $(SLICE)/eco.sum: $(SLICE)/route.odb FORCE
 	$(call stamp,$(SLICE)/route.odb $(SLICE_SDC) flow/slice/backend/pre_global_route.tcl \
-	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl,$(SLICE_BACKEND_THREADS) \
+	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(SLICE_BACKEND_THREADS) \
 	  $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
 
 $(SLICE)/eco.odb: $(SLICE)/eco.sum
@@ -103,7 +102,8 @@ eco-slice: $(SLICE)/eco.odb
 # Finish from the ECO's database: final database, DEF, netlist, parasitics
 # and the merged GDS
 $(SLICE)/final.sum: $(SLICE)/eco.odb FORCE
-	$(call stamp,$(SLICE)/eco.odb $(SLICE)/route.sdc $(SLICE_BACKEND_SETTINGS),$(SLICE_BACKEND_THREADS))
+	$(call stamp,$(SLICE)/eco.odb $(SLICE)/route.sdc $(SLICE_BACKEND_SETTINGS) flow/common/backend/pre_final_report.tcl \
+	  flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(SLICE_BACKEND_THREADS))
 
 $(SLICE_FINAL)/dbf_slice.odb $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.v &: $(SLICE)/final.sum
 	mkdir -p $(SLICE_ROUTE_RESULTS) $(SLICE_FINAL)
@@ -120,8 +120,17 @@ $(SLICE_FINAL)/routed.png: $(SLICE_FINAL)/dbf_slice.def
 	STAGE_DEF=$< OUT_PNG=$@ LEF_FILES="$(TECH_LEF) $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1
 
+# Worst setup and hold slack of the paths from the slice's inputs and to its
+# outputs, at the slow and fast corners: what its views carry to the top
+$(SLICE_FINAL)/boundary_%.txt: $(SLICE_FINAL)/dbf_slice.odb flow/common/backend/boundary_slack.tcl \
+  flow/common/backend/corner_parasitics.tcl
+	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(abspath $(SLICE_SDC)) LIB_FILES="$(call slice_corner_libs,$*)" \
+	  CORNER=$* SPEF_DIR=$(SLICE_FINAL)/boundary_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) OUT_FILE=$@ \
+	  $(PNR_RUN) flow/common/backend/boundary_slack.tcl > $(SLICE_FINAL)/boundary_$*.log 2>&1
+	rm -rf $(SLICE_FINAL)/boundary_$*_spef
+
 .PHONY: final-slice
-final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png
+final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png $(SLICE_FINAL)/boundary_slow.txt $(SLICE_FINAL)/boundary_fast.txt
 
 # Routed views for the top: the abstract and one timing view per corner, each
 # corner in a session of its own. They go into the folder and under the names
@@ -129,14 +138,14 @@ final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png
 # later placed build cannot come after them.
 $(SLICE)/views.sum: $(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc FORCE
 	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc flow/common/write_abstract.tcl \
-	  flow/common/backend/write_routed_view.tcl flow/common/backend/corner_parasitics.tcl,$(SLICE_BACKEND_THREADS))
+	  flow/common/backend/write_routed_view.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(SLICE_BACKEND_THREADS))
 
 $(SLICE_FINAL)/dbf_slice.lef: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(SLICE_FINAL)/lef.log 2>&1
 
 $(SLICE_FINAL)/dbf_slice_%.lib: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc LIB_FILES="$(call slice_corner_libs,$*)" \
-	  CORNER=$* SPEF_DIR=$(SLICE_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  CORNER=$* SPEF_DIR=$(SLICE_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_NAME=dbf_slice_$* OUT_LIB=$@ $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(SLICE_FINAL)/view_$*.log 2>&1
 	rm -rf $(SLICE_FINAL)/view_$*_spef
 

@@ -8,7 +8,6 @@ TOP_FINAL := $(TOP)/final
 TOP_BACKEND_CONFIG := flow/top/backend/config.mk
 TOP_BACKEND_SETTINGS := $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,slow typ fast,$(call slice_lib,$(corner)))
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # The routed slice's GDS is merged when it exists. It is no prerequisite,
 # because its rule would rebuild the slice.
@@ -20,7 +19,7 @@ TOP_BACKEND_VARS := $(TOP_FLOW_VARS) DESIGN_DIR=$(abspath flow/top) \
 # $(call top_stage_timing,STAGE_DB,PARASITICS,CORNER,REPORT)
 define top_stage_timing
 STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
-  LIB_FILES="$(call top_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+  LIB_FILES="$(call top_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/top/backend/stage_timing.tcl > $(4) 2>&1
 rm -rf $(basename $(4))_spef
 sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
@@ -30,7 +29,7 @@ endef
 # $(call top_clock_report,STAGE_DB,PARASITICS,CORNER,REPORT)
 define top_clock_report
 STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
-  LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+  LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/top/backend/clock_report.tcl > $(4) 2>&1 || { grep "^FAIL\|ERROR" $(4); exit 1; }
 rm -rf $(basename $(4))_spef
 grep "insertion\|skew" $(4) | sed 's/^/$(3): /'
@@ -45,7 +44,7 @@ $(TOP)/slice_boundary/%.txt: $(SLICE)/abstract/routed.done flow/top/slice_bounda
 	mkdir -p $(@D)
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc CORNER=$* \
 	  LIB_FILES="$(STD_LIB_$*) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$*))" CLOCK_SLEW=$(SLICE_CLOCK_SLEW) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) SPEF_DIR=$(@D)/spef_$* OUT_FILE=$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SPEF_DIR=$(@D)/spef_$* OUT_FILE=$@ \
 	  $(PNR_RUN) flow/top/slice_boundary.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 	rm -rf $(@D)/spef_$*
 	tail -1 $(@D)/$*.log
@@ -72,7 +71,7 @@ TOP_BOUNDARY_LIMIT ?= 0.15
 define top_boundary_check
 STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(5))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
   LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) SLICE_BOUNDARY=$(call slice_boundary,$(3)) \
-  SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) BOUNDARY_LIMIT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+  SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) BOUNDARY_LIMIT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/top/boundary_latency.tcl > $(5) 2>&1 || { grep "ERROR\|^u_slice\|^boundary" $(5); exit 1; }
 rm -rf $(basename $(5))_spef
 grep "^u_slice\|^boundary" $(5) | sed 's/^/$(3): /'
@@ -147,7 +146,7 @@ route-top: $(TOP)/route.odb
 $(TOP)/balance.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP)/route.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(foreach corner,slow fast,$(call slice_boundary,$(corner))) \
 	  flow/top/backend/balance.tcl flow/top/backend/balance_leaves.tcl flow/top/backend/routing_layers.tcl \
-	  flow/top/slice_latency.tcl flow/top/backend/corner_rc.tcl flow/common/backend/corner_parasitics.tcl,$(PNR_THREADS) $(SLICE_CLOCK_SLEW))
+	  flow/top/slice_latency.tcl flow/top/backend/corner_rc.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(PNR_THREADS) $(SLICE_CLOCK_SLEW))
 
 $(TOP)/balance.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
 $(TOP)/balance.odb: $(TOP)/balance.sum
@@ -156,7 +155,7 @@ $(TOP)/balance.odb: $(TOP)/balance.sum
 	  SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES_slow="$(call top_libs,slow)" LIB_FILES_fast="$(call top_libs,fast)" \
 	  $(foreach corner,slow fast,SLICE_BOUNDARY_$(corner)=$(abspath $(call slice_boundary,$(corner))) \
 	  SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner)))) SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) \
-	  ROUTING_TCL=$(abspath flow/top/backend/routing_layers.tcl) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) \
+	  ROUTING_TCL=$(abspath flow/top/backend/routing_layers.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/top/backend/balance.tcl > $(TOP)/balance/balance.log 2>&1 || { grep "ERROR\|Error" $(TOP)/balance/balance.log; exit 1; }
 	grep "FLW-097[34]" $(TOP)/balance/balance.log
 
@@ -171,7 +170,7 @@ TOP_ECO_HOLD_MARGIN := 0.05
 
 $(TOP)/eco.sum: $(TOP)/balance.odb FORCE
 	$(call stamp,$(TOP)/balance.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top/backend/routing_layers.tcl \
-	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl,$(PNR_THREADS) \
+	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(PNR_THREADS) \
 	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
 
 $(TOP)/eco.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
@@ -185,7 +184,8 @@ eco-top: $(TOP)/eco.odb
 # Final database, DEF, netlist, parasitics and the GDS with the SRAMs and
 # the routed slice merged, from the ECO's database
 $(TOP)/final.sum: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb $(TOP)/route.sdc $(TOP_BACKEND_SETTINGS) $(wildcard $(SLICE_GDS_FILE)),$(PNR_THREADS))
+	$(call stamp,$(TOP)/eco.odb $(TOP)/route.sdc $(TOP_BACKEND_SETTINGS) $(wildcard $(SLICE_GDS_FILE)) \
+	  flow/common/backend/pre_final_report.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(PNR_THREADS))
 
 $(TOP_FINAL)/tutsan_dbf.odb $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.v &: $(TOP)/final.sum
 	$(if $(wildcard $(SLICE_GDS_FILE)),,@echo "no routed slice GDS: the slices stay empty in the merged GDS")
@@ -222,7 +222,7 @@ signoff-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
 clock-report-selftest-top: private PNR_THREADS = 4
 clock-report-selftest-top: $(TOP)/place.odb
 	if STAGE_DB=$< PARASITICS=placement CORNER=slow SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES="$(call top_libs,slow)" \
-	  SLICE_LIB=$(call slice_lib,slow) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	  SLICE_LIB=$(call slice_lib,slow) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/top/backend/clock_report.tcl > $(TOP)/clock_selftest.txt 2>&1; then \
 	  echo "clock report passed an untreed clock"; exit 1; fi
 	grep "^FAIL" $(TOP)/clock_selftest.txt

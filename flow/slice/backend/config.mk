@@ -29,6 +29,9 @@ export SETUP_SLACK_MARGIN = 0.2
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
 
+# Final report: its extraction takes the technology LEF's via resistance
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../common/backend/pre_final_report.tcl
+
 # Detailed route and fill
 # Decap cells next to some cells break M1.b, so the gaps get fill cells only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

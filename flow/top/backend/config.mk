@@ -27,6 +27,9 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/post_global_route.tcl
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 10
 
+# Final report: its extraction takes the technology LEF's via resistance
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../common/backend/pre_final_report.tcl
+
 # Detailed route and fill
 # Decap cells next to some cells break M1.b, so the gaps get fill cells only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

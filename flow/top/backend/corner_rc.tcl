@@ -26,35 +26,5 @@ proc set_corner_rc {corners} {
   }
 }
 
-# Via resistances of the technology LEF. The platform's RC script sets the
-# vias ten times lower, and sign-off extracts with the LEF's values, which
-# puts some 0.1 ns more on the top's clock leaves at the slow corner.
-proc set_cut_resistance {lef} {
-  set source [open $lef]
-  set lines [split [read $source] "\n"]
-  close $source
-  set tech [ord::get_db_tech]
-  set layer ""
-  set cut 0
-  set count 0
-  foreach line $lines {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
-      set found [$tech findLayer $layer]
-      if {$found eq "NULL"} {
-        error "$lef: cut layer $layer is not in the database"
-      }
-      $found setResistance $ohms
-      incr count
-    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-      set layer ""
-      set cut 0
-    }
-  }
-  if {!$count} {
-    error "$lef gives no cut layer a resistance"
-  }
-}
+# set_cut_resistance, which puts the technology LEF's via resistance into the
+# database for the estimates too, is in corner_parasitics.tcl.
