@@ -241,8 +241,11 @@ HANDOFF_CORNERS := slow typ fast
 $(TOP_FINAL)/tutsan_dbf.view.sdc: $(TOP_FINAL)/tutsan_dbf.def
 	grep -v "^set_driving_cell" $(TOP_SDC) > $@
 
-$(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def
+$(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def flow/common/check_pin_antennas.py
 	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(TOP_FINAL)/lef.log 2>&1
+	$(PYTHON) flow/common/check_pin_antennas.py $@ --def $(TOP_FINAL)/tutsan_dbf.def \
+	  --cell-lef $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) > $(TOP_FINAL)/pin_antennas.txt || { cat $(TOP_FINAL)/pin_antennas.txt; exit 1; }
+	cat $(TOP_FINAL)/pin_antennas.txt
 
 $(TOP_FINAL)/tutsan_dbf_%.lib: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.view.sdc
 	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(TOP_FINAL)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
@@ -406,7 +409,7 @@ all:
 signoff: all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) floorplan-check floorplan-check-top views-check-selftest scan-shift-slice scan-shift-top
+	$(MAKE) floorplan-check floorplan-check-top views-check-selftest pin-antennas-selftest scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
 
 # ----------------------------------------------------------------------------

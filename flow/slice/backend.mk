@@ -138,10 +138,18 @@ final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png $(SLICE_FINA
 # later placed build cannot come after them.
 $(SLICE)/views.sum: $(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc FORCE
 	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE)/abstract/dbf_slice.sdc flow/common/write_abstract.tcl \
-	  flow/common/backend/write_routed_view.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(SLICE_BACKEND_THREADS))
+	  flow/common/backend/write_routed_view.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF) \
+	  flow/common/check_pin_antennas.py,$(SLICE_BACKEND_THREADS))
+
+# The abstract must state the gate and diffusion area behind each pin, by
+# which the top's antenna repair judges its nets into the slice
+slice_pin_antennas = $(PYTHON) flow/common/check_pin_antennas.py $(1) --def $(SLICE_FINAL)/dbf_slice.def \
+  --cell-lef $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))
 
 $(SLICE_FINAL)/dbf_slice.lef: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(SLICE_FINAL)/lef.log 2>&1
+	$(call slice_pin_antennas,$@) > $(SLICE_FINAL)/pin_antennas.txt || { cat $(SLICE_FINAL)/pin_antennas.txt; exit 1; }
+	cat $(SLICE_FINAL)/pin_antennas.txt
 
 $(SLICE_FINAL)/dbf_slice_%.lib: $(SLICE)/views.sum
 	STAGE_DB=$(SLICE_FINAL)/dbf_slice.odb SDC_FILE=$(SLICE)/abstract/dbf_slice.sdc LIB_FILES="$(call slice_corner_libs,$*)" \
@@ -159,6 +167,14 @@ $(SLICE)/abstract/routed.done: $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/dbf_slice
 	$(call slice_view_check,$(SLICE_FINAL)/dbf_slice_slow.lib,$(SLICE_FINAL)/dbf_slice_typ.lib,$(SLICE_FINAL)/dbf_slice_fast.lib)
 	cp $(SLICE_ROUTED_VIEWS) $(SLICE)/abstract/
 	touch $@
+
+# The pin antenna check must fail on the abstract with its figures taken out
+.PHONY: pin-antennas-selftest
+pin-antennas-selftest: $(SLICE_FINAL)/dbf_slice.lef
+	grep -v "ANTENNAGATEAREA\|ANTENNADIFFAREA" $< > $(SLICE_FINAL)/pin_antennas_selftest.lef
+	if $(call slice_pin_antennas,$(SLICE_FINAL)/pin_antennas_selftest.lef) > $(SLICE_FINAL)/pin_antennas_selftest.txt; then \
+	  echo "pin antenna check passed an abstract without figures"; exit 1; fi
+	grep "^FAIL" $(SLICE_FINAL)/pin_antennas_selftest.txt
 
 # The view check must fail when the slow view stands for the fast one
 .PHONY: views-check-selftest

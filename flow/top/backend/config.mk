@@ -13,11 +13,9 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 
-# Global route: diodes at the slice pins, then the layer reserves. The flow
-# drops MACRO_PLACE_HALO from this stage, so the hook gets the keep-out under
-# a name of its own.
+# Global route: the layer reserves. Antenna repair reads the slice pins'
+# figures from the slice's abstract.
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
-export SLICE_KEEP_OUT = $(word 1,$(MACRO_PLACE_HALO))
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/post_global_route.tcl
 
 # Repair on global routes keeps a fifth of each load limit and a tenth of
