@@ -69,6 +69,7 @@ STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE
   ECO_SETUP_MARGIN=$(8) ECO_HOLD_MARGIN=$(9) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/common/backend/eco.tcl > $(3)/eco.log 2>&1 || { grep -i "error" $(3)/eco.log; exit 1; }
+touch $(2)
 grep "^eco:" $(3)/eco.log
 endef
 
@@ -229,6 +230,7 @@ include scripts/verify.mk
 # Idle power against four-beam power, and flat timing across the levels
 include scripts/power.mk
 include scripts/flat.mk
+include flow/common/pictures.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels: GDS, abstract LEF, netlist, and for each
@@ -397,12 +399,14 @@ cell-counts: $(COUNTS)/dbf_slice/dbf_slice.v $(COUNTS)/tutsan_dbf/tutsan_dbf.v $
 	  echo "$$level, $$table"; cat $(COUNTS)/$$level/$$table.txt; done; done
 
 # The whole build: the slice to its routed views first, so that the top is
-# synthesized and laid out against them, then the top and the hand-off views
+# synthesized and laid out against them, then the top, the hand-off views and
+# the pictures
 .PHONY: all
 all:
 	$(MAKE) final-slice slice-routed-views
 	$(MAKE) final-top
 	$(MAKE) handoff
+	$(MAKE) pictures
 
 # Sign-off of both levels from a clean build, and the project's own checks
 .PHONY: signoff
