@@ -168,15 +168,38 @@ balance-top: $(TOP)/balance.odb
 TOP_ECO_SETUP_MARGIN := 0.05
 TOP_ECO_HOLD_MARGIN := 0.05
 
+# The router's antenna check gives a slice pin's inner metal less weight
+# than sign-off, so an OpenROAD check on the DEF lists the slice pins that
+# fail sign-off's model, before the ECO (which puts a diode beside each) and
+# after it (which must list none)
+# $(call block_pin_antennas,STAGE_DB,OUT_BASE)
+define block_pin_antennas
+STAGE_DB=$(abspath $(1)) OUT_DEF=$(abspath $(2).def) $(PNR_RUN) flow/common/write_def.tcl > $(2).def.log 2>&1
+STAGE_DEF=$(2).def LEF_FILES="$(TECH_LEF) $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF)" OUT_FILE=$(2).txt \
+  openroad -exit -no_init -threads $(PNR_THREADS) flow/top/backend/block_pin_antennas.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; exit 1; }
+rm -f $(2).def
+grep "^block pin antennas" $(2).log
+endef
+
 $(TOP)/eco.sum: $(TOP)/balance.odb FORCE
 	$(call stamp,$(TOP)/balance.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top/backend/routing_layers.tcl \
+	  flow/top/backend/block_pin_antennas.tcl \
 	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(PNR_THREADS) \
 	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
 
 $(TOP)/eco.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
+$(TOP)/eco.odb: private export ECO_DIODE_PINS = $(abspath $(TOP)/eco_antennas/before.txt)
+$(TOP)/eco.odb: private export ECO_DIODE_CELL = sg13g2_antennanp
+# the slices' keep-out of the placement settings (MACRO_PLACE_HALO)
+$(TOP)/eco.odb: private export ECO_DIODE_KEEP_OUT = 10
 $(TOP)/eco.odb: $(TOP)/eco.sum
+	rm -rf $(TOP)/eco_antennas && mkdir -p $(TOP)/eco_antennas
+	$(call block_pin_antennas,$(TOP)/balance.odb,$(TOP)/eco_antennas/before)
 	$(call routed_eco,$(TOP)/balance.odb,$@,$(TOP)/eco,$(TOP_SDC),$(call top_libs,slow),$(call top_libs,fast),\
 	  flow/top/backend/routing_layers.tcl,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+	$(call block_pin_antennas,$@,$(TOP)/eco_antennas/after)
+	test ! -s $(TOP)/eco_antennas/after.txt || { echo "slice pins still over the antenna ratio:"; cat $(TOP)/eco_antennas/after.txt; exit 1; }
 
 .PHONY: eco-top
 eco-top: $(TOP)/eco.odb

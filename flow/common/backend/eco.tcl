@@ -61,9 +61,25 @@ eco_report before $before
 report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $eco_dir before_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -digits 3 > [file join $eco_dir before_hold.rpt]
 
+# Block pins that an antenna check of the level's own (sign-off's model)
+# fails, one "instance pin net" a line
+set diode_pins {}
+if {[info exists ::env(ECO_DIODE_PINS)] && $::env(ECO_DIODE_PINS) ne ""} {
+  set source [open $::env(ECO_DIODE_PINS)]
+  foreach line [split [read $source] "\n"] {
+    if {[llength $line] == 3} {
+      lappend diode_pins $line
+    } elseif {[string trim $line] ne ""} {
+      error "$::env(ECO_DIODE_PINS): cannot read '$line'"
+    }
+  }
+  close $source
+}
+puts "eco: [llength $diode_pins] block pins get a diode"
+
 if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin &&
     [dict get $before slew] == 0 && [dict get $before capacitance] == 0 &&
-    [dict get $before fanout] == 0 && [dict get $before antennas] == 0} {
+    [dict get $before fanout] == 0 && [dict get $before antennas] == 0 && ![llength $diode_pins]} {
   file copy -force $::env(STAGE_DB) $::env(OUT_DB)
   puts "eco: nothing to fix, the database is passed on unchanged"
   exit
@@ -87,6 +103,42 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Diodes beside the listed block pins, just outside the block's keep-out
+# on the pin's side, so that legalization finds them a row there
+if {[llength $diode_pins]} {
+  set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
+  if {$diode_master eq "NULL"} {
+    error "no diode cell $::env(ECO_DIODE_CELL)"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_out [expr {round($::env(ECO_DIODE_KEEP_OUT) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count 0
+  foreach entry $diode_pins {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      error "no pin $inst_name/$pin_name"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne $net_name} {
+      error "$inst_name/$pin_name is not on net $net_name"
+    }
+    set pin_box [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+      set y [expr {[$box yMin] - $keep_out - 2 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $keep_out + $row_height}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr count]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+  }
+}
 
 # Only the new and resized cells move in legalization
 set locked {}
