@@ -350,3 +350,60 @@ Findings on the landed eight-element design
        ``make`` after routing.
      - runs/slice_route.rst, runs/top_six.rst (Routing, clock balance and
        ECO)
+
+Findings before release 1.0
+---------------------------
+
+The landed six-element design was read once more before release. Each
+finding is fixed in the flow, and runs/release.rst has the runs that show
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ECO stage, the slice's timing views and the hand-off SPEF were
+       extracted with the platform's 2 ohm vias, against the technology
+       LEF's 20 ohm that sign-off uses, so the slice Liberty that the top
+       reads was optimistic.
+     - serious
+     - Every extraction goes through one procedure that sets the via
+       resistance from the technology LEF first; one file says where each
+       figure comes from.
+     - runs/release.rst, Via resistance in every extraction (SPEF totals,
+       slice boundary slack before and after, sign-off of both levels)
+   * - G2
+     - The slice picture was the eight-element slice, drawn square.
+     - minor
+     - ``make pictures`` draws both routed levels from the release build at
+       their true aspect ratio, with the SRAMs, slices and interpolator
+       groups labelled.
+     - runs/release.rst, Pictures; ``doc/images``
+   * - G3
+     - Both levels' tree settings held an option that only the router's
+       own tree builder takes, outside ``tools/``.
+     - minor
+     - The option comes from ``tools/`` and the settings keep the bound.
+     - runs/release.rst, Skew bound of the tree builder (tree databases
+       byte for byte the same)
+   * - G4
+     - ``runs/signoff.csv`` held the top's slack of an earlier build while
+       the README quoted the clean run.
+     - minor
+     - Every figure of the release comes from the release run and names it.
+     - runs/clean_signoff.rst, runs/signoff.csv, runs/runs.csv
+   * - G5
+     - The top put a diode at every slice pin whatever the net, because its
+       hook had been written against the placed slice's abstract, which has
+       no antenna figures.
+     - minor
+     - The routed abstracts' figures are checked against the layout, and
+       repair judges each pin by them.
+     - runs/release.rst, Antenna figures of the abstracts (diodes and the
+       strict deck before and after)

@@ -134,5 +134,6 @@ net above it, which the next round sees but the last round does not. The
 flow's check on the final database is held to the rule's 0.15 ns and the
 margin is judged by the flat timing. The balance was made against one routed
 slice; a new slice needs new tables, which the make rules rebuild from its
-final database. The slice's own views and the ECO stage still extract with
-the platform's 2 ohm vias.
+final database. The slice's own views and the ECO stage still extracted
+with the platform's 2 ohm vias in this build; release 1.0 takes the
+technology LEF's vias in every extraction (runs/release.rst).

@@ -183,4 +183,5 @@ The builder's tree lands 0.1 to 0.2 ns off its aim from build to build, and
 the balance takes that up after routing; a build that lands further off
 would need more rounds. The via resistances are set as sign-off sets them
 only in the top's own scripts, so the shared ECO stage still times the top
-with the platform's lower values.
+with the platform's lower values. Release 1.0 sets them in every extraction
+(runs/release.rst).
