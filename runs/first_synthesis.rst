@@ -16,14 +16,14 @@ which kept eight on the reading that the SRAM count was fixed.
 Six elements, counted
 ---------------------
 
-We counted the first six-element synthesis (RTL ``fe2584c``) by unit, and
-the routed slice and top of the clean build of ``4b0285f`` by cell class, with ``make
-cell-counts``. For the units each level is synthesized once more with its
+We counted the six-element synthesis (RTL ``fe2584c``) by unit, and the
+routed slice and top of the release build (clean run of ``e7eb5d1``) by cell
+class, with ``make cell-counts``. For the units each level is synthesized once more with its
 units kept as modules of their own. That netlist is for counting only, and
 the layout always takes the flat one. Kept units share no logic across their
 borders, so the slice comes out 1.6% larger than its flat synthesis (18,988
-against 18,689 standard cells) and the top 5.8% larger (12,422 against
-11,742). The split below is good to that accuracy. SRAMs and the slices
+against 18,689 standard cells) and the top 5.4% larger (12,387 against
+11,750). The split below is good to that accuracy. SRAMs and the slices
 themselves are not counted as cells.
 
 ==================  ======  ======  =====  ==================
@@ -45,16 +45,16 @@ so it grows with them.
 ============================  ======  ======  =====  =====  ==================
 top unit                      copies  cells   flops  gates  moves with elements
 ============================  ======  ======  =====  =====  ==================
-input                         1       273     142    15     sample bits only
+input                         1       276     142    15     sample bits only
 delay lines                   6       3,713   822    84     yes
-generator                     1       5,372   1,854  233    slot state only
-clock control                 1       78      23     4      no
-APB registers                 1       976     250    19     no
-merge                         1       332     48     0      no
-FIFO                          1       1,387   616    82     no
-link out                      1       122     37     0      no
+generator                     1       5,340   1,854  233    slot state only
+clock control                 1       76      23     4      no
+APB registers                 1       971     250    19     no
+merge                         1       333     48     0      no
+FIFO                          1       1,386   616    82     no
+link out                      1       123     37     0      no
 reset synchronizers, buffers          169     8      0      no
-total                                 12,422  3,800  437
+total                                 12,387  3,800  437
 ============================  ======  ======  =====  =====  ==================
 
 The generator keeps 56 bits of running delay, phase and magnitude and 8 bits
@@ -69,36 +69,37 @@ cells that the router marks as inserted for timing. Scan buffers are the
 ``scan_en`` tree and the buffers at the chain ends. Everything else is logic,
 including the buffers and inverters that synthesis placed. The class figures
 agree with the router's own cell report at the finish stage. Fill cells are
-left out (30,556 in the slice, 65,757 at the top).
+left out (30,550 in the slice, 66,441 at the top).
 
 ============================  =======  =======  ===============
 class                         slice    top      block
                                                 (4 slices, top)
 ============================  =======  =======  ===============
-logic                         15,022   6,735    66,823
+logic                         15,022   6,670    66,758
 flops                         2,617    3,800    14,268
 clock gates                   0        435      435
-tree buffers and inverters    504      1,090    3,106
-repair and hold buffers       3,129    4,129    16,645
-scan buffers                  67       303      571
-ties                          407      436      2,064
-antenna diodes                47       1,089    1,277
-placed cells                  21,793   18,017   105,189
-synthesized, flat             18,689   11,742   86,498
+tree buffers and inverters    504      1,192    3,208
+repair and hold buffers       3,141    3,779    16,343
+scan buffers                  67       348      616
+ties                          407      437      2,065
+antenna diodes                47       235      423
+placed cells                  21,805   16,896   104,116
+synthesized, flat             18,689   11,750   86,506
 ============================  =======  =======  ===============
 
-These are the counts of the clean build of ``4b0285f``, the one that passed
-sign-off at both levels. Hold buffers are 487 of the slice's repair class.
-Of the top's diodes, 1,040 sit at the slice pins. A working build before
-``215bb00`` held 1,741 ties at the top: 431 drove nothing, because they had
-held the test enables of the inferred clock gates low until the scan swap
-moved those enables to the scan enable, and 1,072 drove one load each. The
-scan swap now removes a tie that it leaves without a load, and the top shares
-its ties as the slice does, which took the top from 19,178 to 17,754 placed
-cells; the test enables of the inferred clock gates then moved from
-``scan_mode`` to ``scan_en``, whose buffer tree took the top to 18,017.
+These are the counts of the release build. Hold buffers are part of the
+repair class. Of the top's 235 diodes, 196 are on nets into slice pins: the
+antenna repair puts them where a net breaks the rule, 16 of them beside the
+slice inputs that only sign-off's antenna model fails (runs/release.rst).
+The clean run of ``4b0285f`` had 18,017 placed cells at the top, with 1,089
+diodes, because a diode then stood at every slice pin. A working build
+before ``215bb00`` held 1,741 ties at the top: 431 drove nothing, because
+they had held the test enables of the inferred clock gates low until the
+scan swap moved those enables to the scan enable, and 1,072 drove one load
+each. The scan swap now removes a tie that it leaves without a load, and the
+top shares its ties as the slice does.
 
-The block places 105,189 cells (4 x 21,793 + 18,017), 16% over the planned
+The block places 104,116 cells (4 x 21,805 + 16,896), 14% over the planned
 91,000. That plan is the requirements' estimate of 20,000 cells per slice and
 11,000 at the top at eight elements, with the element paths moving the size.
 To see what moves, we shared each level's placed cells out over its units in
@@ -115,14 +116,15 @@ block                  35,400                  11,800
 =====================  ======================  =================
 
 The tie fixes and the scan enable tree since then took 1,161 cells off the
-top, from both parts.
+top, from both parts, and the release's antenna repair at the slice pins
+another 1,121 (18,017 to 16,896).
 
 The fixed part is the two rotators, the beam sum and the control of each
 slice (6,250 synthesized cells a slice, a third of it), and at the top the
 APB registers, FIFO, merge, link out, clock control, reset synchronizers and
 the generator's datapath. The layout also adds more at the top than in a
-slice (51% over the flat synthesis against 17%), mostly as tree cells,
-repair buffers and the diodes at the slice pins. At about 11,800 per
+slice (44% over the flat synthesis against 17%), mostly as tree cells and
+repair buffers. At about 11,800 per
 element, 91,000 would need fewer than five elements, fewer than the requirements accept, so no
 element count reaches it. The eight-element trial placed 140,215, mostly
 because its rotators were larger (about 4,000 cells each against 2,689 now)

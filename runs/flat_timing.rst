@@ -50,38 +50,42 @@ left out of both.
 Results
 -------
 
-The six-element build, from the clean ``make signoff`` of ``4b0285f``, with
-both levels' sign-off netlists and parasitics:
+Release 1.0, from the clean ``make signoff`` of ``e7eb5d1`` with both
+levels' sign-off netlists and parasitics:
 
 =============================  ==========  ==========  ==========  ========
 figure, functional mode        slow        typical     fast        limit
 =============================  ==========  ==========  ==========  ========
-setup slack, whole block       +0.317 ns   +2.890 ns   +3.456 ns   0
-setup slack, top to slice      +1.973 ns   +3.450 ns   +4.288 ns   0
-setup slack, slice to top      +1.926 ns   +3.778 ns   +4.508 ns   0
-hold slack, whole block        +0.255 ns   +0.168 ns   +0.075 ns   0
-hold slack, top to slice       +0.743 ns   +0.441 ns   +0.277 ns   0
-hold slack, slice to top       +0.916 ns   +0.525 ns   +0.296 ns   0
-boundary latency difference    0.083 ns    0.069 ns    0.072 ns    0.15 ns
-``clk_smp`` insertion delay    2.147 ns    1.397 ns    0.981 ns    5.1 ns
-``clk_smp`` skew, slices       0.090 ns    0.055 ns    0.040 ns    0.7 ns
+setup slack, whole block       +0.318 ns   +2.802 ns   +3.309 ns   0
+setup slack, top to slice      +2.106 ns   +3.543 ns   +4.360 ns   0
+setup slack, slice to top      +1.702 ns   +3.826 ns   +4.521 ns   0
+hold slack, whole block        +0.262 ns   +0.175 ns   +0.100 ns   0
+hold slack, top to slice       +0.767 ns   +0.454 ns   +0.282 ns   0
+hold slack, slice to top       +0.855 ns   +0.503 ns   +0.300 ns   0
+boundary latency difference    0.110 ns    0.069 ns    0.056 ns    0.15 ns
+``clk_smp`` insertion delay    2.157 ns    1.390 ns    0.968 ns    5.1 ns
+``clk_smp`` skew, slices       0.096 ns    0.058 ns    0.041 ns    0.7 ns
 =============================  ==========  ==========  ==========  ========
 
-In the shift mode every clock runs at 40 ns, and setup has 19.17 ns in hand
-at the slow corner (21.49 ns at the fast one). Hold, the clock figures and
+In the shift mode every clock runs at 40 ns, and setup has 19.31 ns in hand
+at the slow corner (21.56 ns at the fast one). Hold, the clock figures and
 the latency pairs read as in the functional mode, since the tree is the
 same and hold does not depend on the period. All six runs pass.
 
-The boundary difference keeps 67 ps of the 0.15 ns rule in hand at the slow
-corner, 81 ps at the typical and 78 ps at the fast one. The worst setup path
-of the whole block lies inside a slice, and every boundary path has almost
-2 ns in hand. The worst pair at the slow corner is::
+The boundary difference keeps 40 ps of the 0.15 ns rule in hand at the slow
+corner, 81 ps at the typical and 94 ps at the fast one. The worst setup path
+of the whole block lies inside a slice, and every boundary path has more
+than 1.7 ns in hand. The worst pair at the slow corner is a delay-line
+output register against the slice's sample register::
 
-   func_slow latest top register: u_regs.read_data[1]$_DFFE_PP_/CLK
-     at 2.120 ns against u_slice2/u_ctrl.cfg_rdata[1]$_DFFE_PP_/CLK at 2.037 ns (+0.083)
+   func_slow latest top register: g_delay[2].u_delay.beam_data[59]$_DFFE_PP_/CLK
+     at 2.157 ns against u_slice3/smp_data_reg[43]$_DFF_P_/CLK at 2.046 ns (+0.110)
 
-The working build before the scan swap's test enables moved to ``scan_en``
-read 0.088, 0.068 and 0.069 ns.
+The balance stage's own estimate on the final database reads 0.089 ns for
+that pair, 21 ps less than the flat run with sign-off's parasitics. The
+clean run of ``4b0285f``, before the via resistance was set in every
+extraction (runs/release.rst), read 0.083, 0.069 and 0.072 ns, with
++0.317 ns of setup and +0.075 ns of hold over the whole block.
 
 Eight elements, for reference: on a clean build of ``3cb5583`` the slow
 corner read +0.058 ns of setup, +0.212 ns of hold and a boundary difference

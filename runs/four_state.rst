@@ -44,8 +44,9 @@ seed   restarts by     link    APB     rejoin    narrowest   closings  words    
 7      24 24 24 24     24      24      1.54      0.500       1060      9567     BENCH PASS
 =====  ==============  ======  ======  ========  ==========  ========  =======  ==========
 
-These figures are from the clean build of ``5e0bf73`` (six elements, the
-same RTL and bench runs as the candidate ``bbbb3af``), all with L = 21. The
+These figures are from the clean run of ``e7eb5d1`` (release 1.0), all with
+L = 21, and are the same as those of the earlier clean builds ``5e0bf73``
+and ``4b0285f``, whose RTL and bench runs are the same. The
 largest rejoin time is 1.55 sync periods (seed 4). Words checked are those
 received, with no mismatch in any run. The monitor also checks the specification's rule that a gated clock never
 rises while its gate's enable and test enable are low, and that an open gate

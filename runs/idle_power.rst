@@ -52,30 +52,31 @@ file.
 Results
 -------
 
-Six elements, from the clean ``make signoff`` of ``4b0285f``, both levels
+Release 1.0, from the clean ``make signoff`` of ``e7eb5d1``, both levels
 routed with their extracted SPEF:
 
 =========  ========  =========  =======  ==============  ======  =========
 scenario   internal  switching  leakage  standard cells  SRAMs   total
 =========  ========  =========  =======  ==============  ======  =========
-four-beam  71.290    49.682     0.022    120.994         29.064  150.060
-idle       8.108     4.896      0.021    13.025          3.544   16.569
+four-beam  71.342    49.593     0.022    120.957         29.064  150.020
+idle       8.125     4.906      0.021    13.052          3.544   16.596
 =========  ========  =========  =======  ==============  ======  =========
 
 All figures are in mW, and the first three columns are standard cells only.
-Idle standard-cell power is 10.77% of four-beam power, against the limit of
-15%. With the SRAMs counted it is 11.04%. Every standard-cell pin took its
+Idle standard-cell power is 10.79% of four-beam power, against the limit of
+15%. With the SRAMs counted it is 11.06%. Every standard-cell pin took its
 activity from the file::
 
-    idle / four_beam, standard cells: 10.77% (limit 15%)
-    idle / four_beam, with the SRAMs: 11.04%
+    idle / four_beam, standard cells: 10.79% (limit 15%)
+    idle / four_beam, with the SRAMs: 11.06%
     IDLE POWER PASS
 
 The first run of the target on an earlier clean build (``5e0bf73``) failed
 before reading any figure,
 because the report still expected the 17 SRAMs of eight elements
 (``four_beam: .../power.txt: 17 SRAM instances expected``). The count is now
-15, and that build then read 10.79%.
+15, and that build then read 10.79%. The clean run of ``4b0285f`` read
+10.77% (11.04% with the SRAMs).
 
 Eight elements, for reference (build of ``0e53cf5``): 164.796 mW four-beam
 and 18.285 mW idle, 11.10%; the split by instance below is from that build.

@@ -38,7 +38,8 @@ Results
 -------
 
 Both levels of the six-element design at placement, and the routed top with
-the routed slice (``SCAN_STAGE=route``), gave the same lengths and results.
+the routed slice (``SCAN_STAGE=route``), gave the same lengths and results,
+as did the clean run of ``e7eb5d1`` (release 1.0).
 Slice ``k`` holds chains ``2k`` and ``2k + 1`` of the top.
 
 =========  ==================  =======  ============  ===============

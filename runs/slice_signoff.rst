@@ -1,6 +1,10 @@
 Slice sign-off
 ==============
 
+This record is the first six-element sign-off of the slice. Release 1.0
+reads +0.318 ns of setup and +0.115 ns of hold, with 21,805 placed cells,
+in the clean run of ``e7eb5d1`` (runs/clean_signoff.rst).
+
 The six-element slice passes its whole sign-off run, in both modes and at all
 three corners. The run was made on the build of ``make final-slice
 slice-routed-views`` from the working tree at RTL ``fe2584c`` (run B of the

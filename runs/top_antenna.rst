@@ -35,11 +35,13 @@ GDS                     rules         violations      time (2 threads)
 merged
 ======================  ============  ==============  ====================
 
-The top's GDS holds the four routed slices, so its run also judges every
-net that crosses a slice boundary with the slice's own wires and gates.
-Those nets carry the 1,040 diodes that global routing puts at the slice
-pins (one beside each slice input, one beside each gate that a slice output
-drives), which is why none of them is over the limit. The report script
+The table is the release build (clean run of ``e7eb5d1``). The top's GDS
+holds the four routed slices, so its run also judges every net that crosses
+a slice boundary with the slice's own wires and gates. In the clean run of
+``4b0285f`` those nets carried 1,040 diodes, one at every slice pin. The
+release build has 196 diodes on them, where the antenna repair and the
+top's ECO put them (runs/release.rst), and the deck finds no violation
+either. A build without the ECO's 16 diodes (``c83b22a``) read none as well. The report script
 was seen to fail on a report with one planted ``Ant.b_Metal2`` item at a
 ratio of 251.7.
 

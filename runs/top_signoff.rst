@@ -1,6 +1,10 @@
 Top-level sign-off
 ==================
 
+This record is the first six-element sign-off of the top. Release 1.0
+reads +0.748 ns of setup and +0.100 ns of hold, with 16,896 placed cells,
+in the clean run of ``e7eb5d1`` (runs/clean_signoff.rst).
+
 The six-element top was signed off on the final database of the committed
 flow, after its clock balance and ECO, with the routed slice merged into
 the GDS, in both modes at the slow, typical and fast corners. Both levels

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Writes runs/runs.csv from one build: its stage reports and sign-off runs.
+
+Each level gets a row for placement, the clock tree, global route, the final
+database and sign-off, and the block gets rows for the flat timing and the
+strict antenna deck. Setup is the slow corner's worst slack and hold the
+fast corner's (placement has one report, at the slow corner). A report that
+is missing or lacks its summary fails, so the table never has a silent hole.
+"""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+FIELDS = ["run", "date", "level", "stage", "wns_ns", "tns_ns", "hold_ns", "overflow", "drc",
+          "area_um2", "cells", "commit"]
+
+
+class Missing(Exception):
+    pass
+
+
+def summary(path):
+    text = read(path)
+    found = dict(re.findall(r"^(wns|tns|whs|ths) ([+-]?[\d.]+)$", text, re.M))
+    if not {"wns", "tns", "whs"} <= found.keys():
+        raise Missing(f"{path}: no summary")
+    area = re.search(r"^Design area (\d+) um\^2", text, re.M)
+    return found, area.group(1) if area else ""
+
+
+def read(path):
+    if not path.is_file():
+        raise Missing(f"{path}: missing")
+    return path.read_text(errors="replace")
+
+
+def overflow(log):
+    counts = re.findall(r"Overflow: (\d+) tracks", read(log))
+    if not counts:
+        raise Missing(f"{log}: no overflow line")
+    return counts[-1]
+
+
+def level_rows(build, level, commit, date):
+    root = build / level
+    logs = root / "route_flow" / "logs" / "ihp-sg13g2" / level / "base"
+    rows = []
+    place, area = summary(root / "place_timing.txt")
+    rows.append(["place", place["wns"], place["tns"], place["whs"], "", "", area, ""])
+    for stage, prefix in (("cts", "cts"), ("global_route", "grt")):
+        slow, area = summary(root / f"{prefix}_timing_slow.txt")
+        fast, _ = summary(root / f"{prefix}_timing_fast.txt")
+        spill = overflow(logs / "5_1_grt.log") if stage == "global_route" else ""
+        rows.append([stage, slow["wns"], slow["tns"], fast["whs"], spill, "", area, ""])
+    slow, area = summary(root / "final" / "timing_slow.txt")
+    fast, _ = summary(root / "final" / "timing_fast.txt")
+    rows.append(["final", slow["wns"], slow["tns"], fast["whs"], "", "", area, ""])
+
+    report = root.parent / "signoff" / level / "report.json"
+    figures = json.loads(read(report))["figures"]
+    rows.append(["signoff", f"{figures['setup_slack_ns']:+.3f}", "", f"{figures['hold_slack_ns']:+.3f}", "",
+                 f"{figures['drc_violations']:.0f}", f"{figures['cell_area_um2']:.0f}",
+                 f"{figures['placed_cells']:.0f}"])
+    return [[f"release_{level}_{row[0]}", date, level] + row + [commit] for row in rows]
+
+
+def block_rows(build, commit, date):
+    rows = []
+    setup = hold = None
+    for corner in ("slow", "typ", "fast"):
+        text = read(build / "flat" / f"func_{corner}.log")
+        setup_match = re.search(r"setup slack, whole block\s+([+-]?[\d.]+) ns", text)
+        hold_match = re.search(r"hold slack, whole block\s+([+-]?[\d.]+) ns", text)
+        if not setup_match or not hold_match:
+            raise Missing(f"func_{corner}.log: no whole-block slack")
+        setup = min(setup, float(setup_match.group(1))) if setup is not None else float(setup_match.group(1))
+        hold = min(hold, float(hold_match.group(1))) if hold is not None else float(hold_match.group(1))
+    rows.append(["release_flat_timing", date, "both", "flat timing", f"{setup:+.3f}", "", f"{hold:+.3f}",
+                 "", "", "", "", commit])
+    violations = 0
+    for level in ("dbf_slice", "tutsan_dbf"):
+        match = re.search(r"(\d+) violations", read(build / "antenna" / f"{level}.txt"))
+        if not match:
+            raise Missing(f"{level}.txt: no violation count")
+        violations += int(match.group(1))
+    rows.append(["release_antenna_strict", date, "both", "antenna strict", "", "", "", "", str(violations),
+                 "", "", commit])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("build", help="the build folder")
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--date", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    try:
+        rows = level_rows(build, "dbf_slice", args.commit, args.date)
+        rows += level_rows(build, "tutsan_dbf", args.commit, args.date)
+        rows += block_rows(build, args.commit, args.date)
+    except Missing as missing:
+        print(f"FAIL {missing}")
+        return 1
+    with open(args.out, "w", newline="") as stream:
+        writer = csv.writer(stream, lineterminator="\n")
+        writer.writerow(FIELDS)
+        writer.writerows(rows)
+    print(f"{len(rows)} rows written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
