@@ -65,8 +65,8 @@ grid takes 2.0% from its TopMetal1 pins to its cells, and the top's grid
 drops add, so together they stay within 3% of each rail. That budget counts
 from the stripes. Whatever the tile loses in its own grid, and along the
 stripes from the point where it feeds them, comes on top and must fit in the
-tile's own budget. The measured drops are in the sign-off runs,
-``runs/slice_signoff.rst`` and ``runs/top_signoff.rst``.
+tile's own budget. The measured drops are in the sign-off runs of the
+release (0.024% in the slice and 0.062% at the top, runs/clean_signoff.rst).
 
 Clocks
 ------
@@ -250,7 +250,7 @@ missing. ``make all`` builds both levels and ends with it.
 view         format                               for each level
 ===========  ===================================  ==========================================
 layout       GDS                                  one, the top's with the slices merged in
-abstract     LEF                                  one
+abstract     LEF                                  one, with each pin's antenna figures
 timing       Liberty                              slow (1.08 V, 125 C), typ (1.20 V, 25 C)
                                                   and fast (1.32 V, -40 C)
 netlist      Verilog                              one, the top's instantiating ``dbf_slice``
@@ -258,6 +258,14 @@ parasitics   SPEF                                 slow (maximum RC), typ and fas
                                                   RC)
 constraints  SDC                                  ``func`` and ``shift``
 ===========  ===================================  ==========================================
+
+The abstract of each level states, for every signal pin, the gate area
+behind an input, the diffusion area behind an output or behind an input
+with a diode inside, and the ratio already gathered inside the block
+(``ANTENNAMAXAREACAR``), so that the tile's antenna repair can judge its
+nets into the block by them. The build checks the gate and diffusion
+figures against the routed layout. The SPEF and the Liberty views are
+extracted with the technology LEF's via resistance, as sign-off extracts.
 
 A manifest in ``build/handoff/`` names every file with its level, its corner
 or mode, and the commit that it was built from. The top's netlist and SPEF

@@ -452,7 +452,7 @@ Planned size
 
 The requirements plan the block at about 91,000 placed cells and accept six
 to ten element paths per slice after a trial synthesis. The eight-element
-build was that trial, and it placed 140,215 cells (``runs/clean_signoff.rst``).
+build was that trial, and it placed 140,215 cells (``runs/first_synthesis.rst``).
 Six element paths come nearest the plan, so ``N_ELEM`` is 6
 (``rtl/dbf_pkg.sv``). The requirements' 17 SRAMs, nine spine SRAMs and
 128 input bits are the figures for eight elements. At six the block has
@@ -466,8 +466,9 @@ track table   RM_IHPSG13_1P_64x64_c2_bm_bist      1            spine, in the log
 coefficients  RM_IHPSG13_1P_256x64_c2_bm_bist     2 per slice  slices
 ============  ==================================  ===========  ==============================
 
-At six elements the block places about 105,000 cells (21,800 in each slice
-and 18,000 at the top), and this is its planned size. The requirements'
+At six elements the block places about 105,000 cells by the count per unit
+(104,116 in release 1.0, with 21,805 in each slice and 16,896 at the top),
+and this is its planned size. The requirements'
 91,000 cannot be reached at any accepted element count: about 35,000 placed
 cells (the slices' rotators, sums and control, and the top's registers,
 FIFO, link, clock control and generator datapath) do not move with the

@@ -1,5 +1,12 @@
 # tutsan-dbf
 
+**Release 1.0.** Every figure in this file comes from the build of commit
+`e7eb5d1`, made by one `make signoff` from a fresh clone with an empty home
+folder (runs/clean_signoff.rst). Both levels gave SIGNOFF PASS there and with
+`signoff run --release`, and every own check passed. One target is open: the
+block places 104,116 cells against the planned 91,000. CHANGES.rst lists
+what the release holds and every open item and weakness.
+
 tutsan-dbf is the digital beamformer of a phased-array receiver tile. It takes
 six antenna elements, sampled as 8-bit I and Q at 34.375 MS/s, and forms four
 independent beams by true time delay: a coarse delay in a two-port SRAM per
@@ -9,10 +16,17 @@ by 3/2, a complex gain per element and beam, and a sum. Each beam leaves as one
 built in IHP SG13G2 with 15 SRAMs. Each beam is computed in a beam slice that is
 hardened once and placed four times around a central spine.
 
-<img src="doc/images/routed_top.png" width="300" alt="routed top level">
+<img src="doc/images/routed_top.png" width="640" alt="routed top level">
 
-The picture is the routed top level: four slices around the spine, whose two
-rows of three delay SRAMs and the table SRAM face the logic band.
+The routed top level of the release build (`e7eb5d1`, 3328.32 x 1659.42 um):
+four slices around the spine, whose two rows of delay SRAMs and the table
+SRAM face the logic band.
+
+<img src="doc/images/routed_slice.png" width="640" alt="routed slice">
+
+The routed slice of the same build (1639.20 x 551.88 um): two coefficient
+SRAMs along the north edge, and the registers of the six interpolators in
+their colours.
 
 The requirements plan eight element paths, 17 SRAMs and 128 input bits, and
 accept six to ten element paths after trial synthesis. The eight-element
@@ -20,62 +34,57 @@ build was that trial (140,215 placed cells against about 91,000), so the block
 has six element paths, 15 SRAMs and 96 input bits (specification, Planned
 size).
 
-**Status.** One `make signoff` from a clean checkout of `4b0285f` built both
-levels to GDS and the hand-off views, gave SIGNOFF PASS at both levels (the slice 28 checks
-passed, the top 30), and passed every own check (runs/clean_signoff.rst).
-Later commits change only documents and records. Figures below come from
-that build unless a row names another run. One target stays open: the
-block places 105,189 cells against the planned 91,000, and no accepted
-element count reaches that plan (`signoff/pending`, runs/first_synthesis.rst).
-
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
 | beam throughput | 6 cycles per sample | 6.000 | bench `+test=workload` |
 | latency beyond delay and group delay | at most 24 cycles | 21 + beam (24 for beam 3) | bench, every run |
-| slice setup, slow corner, 5% OCV | 0 ns or more | +0.317 ns | runs/slice_signoff.rst |
-| slice hold, fast / slow corner | 0 ns or more | +0.111 / +0.364 ns | runs/slice_signoff.rst |
-| top setup, slow corner | 0 ns or more | +0.718 ns | runs/clean_signoff.rst |
-| top hold, fast / slow corner | 0 ns or more | +0.075 / +0.255 ns | runs/clean_signoff.rst |
-| flat setup / hold across the hierarchy | 0 ns or more | +0.317 / +0.075 ns (slow, typical and fast, both modes) | runs/flat_timing.rst |
-| top boundary registers against slice registers | within 0.15 ns | 0.083 ns slow, 0.069 typical, 0.072 fast | runs/flat_timing.rst |
-| clk_smp insertion delay, skew across slices | 5.1 ns, 0.7 ns | 2.147 ns, 0.090 ns (flat, slow) | runs/flat_timing.rst |
-| clk_lnk, clk_apb insertion delay | 2.7 ns | 0.539 ns, 0.408 ns | clock report, slow corner |
-| clk_lnk, clk_apb skew | 0.5 ns | 0.013 ns, 0.011 ns | clock report, slow corner |
+| slice setup, slow corner, 5% OCV | 0 ns or more | +0.318 ns | slice sign-off |
+| slice hold, fast / slow corner | 0 ns or more | +0.115 / +0.345 ns | slice sign-off |
+| top setup, slow corner | 0 ns or more | +0.748 ns | top sign-off |
+| top hold, fast / slow corner | 0 ns or more | +0.100 / +0.261 ns | top sign-off |
+| flat setup / hold across the hierarchy | 0 ns or more | +0.318 / +0.100 ns (slow, typical and fast, both modes) | runs/flat_timing.rst |
+| top boundary registers against slice registers | within 0.15 ns | 0.110 ns slow, 0.069 typical, 0.056 fast | runs/flat_timing.rst |
+| clk_smp insertion delay, skew across slices | 5.1 ns, 0.7 ns | 2.157 ns, 0.096 ns (flat, slow) | runs/flat_timing.rst |
+| clk_lnk, clk_apb insertion delay | 2.7 ns | 0.510 ns, 0.410 ns | clock report, slow corner |
+| clk_lnk, clk_apb skew | 0.5 ns | 0.012 ns, 0.008 ns | clock report, slow corner |
 | recovery and removal | met at both corners, both modes | met at both levels | sign-off slack checks |
-| idle standard-cell power | at most 15% of four-beam | 10.77% | runs/idle_power.rst |
-| static IR drop | 2.0% slice, 1.0% top | 0.024% slice, 0.056% top | sign-off runs |
+| idle standard-cell power | at most 15% of four-beam | 10.79% | runs/idle_power.rst |
+| static IR drop | 2.0% slice, 1.0% top | 0.024% slice, 0.062% top | sign-off runs |
+| outline | 1639.20 x 551.88 um slice, 3328.32 x 1659.42 um block (locked die area goals) | 904,642 um2, 5,523,081 um2 | sign-off goals |
 | slice starting utilization | 53% | 52.9% | `make floorplan-check` |
 | channel between slices | at most 30 um | 29.76 um | `make floorplan-check-top` |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5 | both floorplan checks |
-| size | about 91,000 placed cells (17 SRAMs at eight elements) | 105,189 placed cells (4 x 21,793 + 18,017), 15 SRAMs (open; about 105,000 at six elements by the count per unit) | runs/first_synthesis.rst |
+| size | about 91,000 placed cells (17 SRAMs at eight elements) | 104,116 placed cells (4 x 21,805 + 16,896), 15 SRAMs (open) | runs/first_synthesis.rst |
 | four-state stop and restart | 20 stops each, bit-exact, back within 2 sync periods, pulses of 45% or more | 24 stops each in 7 seeds, bit-exact, L = 21, rejoin 1.55 sync periods at most, narrowest pulse 50% | runs/four_state.rst |
 | scan shift | every chain | 12 of 12 chains, with the functional resets held and toggled | runs/scan_shift.rst |
 | antennas, strict deck | ratio 200 (220 may stand) | no violation on either GDS | runs/top_antenna.rst |
-| sign-off, both levels | SIGNOFF PASS | PASS at both levels | runs/clean_signoff.rst |
+| sign-off, both levels | SIGNOFF PASS | PASS at both levels, also with `--release` | runs/clean_signoff.rst |
 
-Open items and known weaknesses:
+The sign-off figures are those of runs/clean_signoff.rst and runs/signoff.csv.
 
-- Size: 105,189 placed cells against about 91,000 (`signoff/pending`). The
-  count per unit supports about 105,000 at six elements, and no accepted
-  element count reaches 91,000 (runs/first_synthesis.rst).
+## Open items and known weaknesses
+
+- Size: 104,116 placed cells against about 91,000 (`signoff/pending`). About
+  35,000 cells do not move with the element count and each element adds
+  about 11,800, so no accepted element count reaches 91,000
+  (runs/first_synthesis.rst).
 - Mutants 13 and 102 survive as equivalent at the ports (by reasoning, not
   proof), and mutant 21 (a stop gate that never closes) is caught only by the
-  gate monitor of the four-state run, which the sign-off bench may not hold
-  (runs/mutants.rst).
+  gate monitor of the four-state run (runs/mutants.rst). The slice's own
+  survivors (0, 7, 18, 22 and control 107) have not been studied one by one.
 - The load-request edge of the specification is checked at the APB port
   only, to within about 16 to 19 cycles (review row V5).
-- The ECO stage and the slice's timing views extract with the platform's
-  via resistance (2 ohm), against 20 ohm in the technology LEF and sign-off,
-  so their slack reads a little optimistic; the top's own scripts use the
-  LEF's values.
-- The clock tree settings of both levels hold a skew bound that only the
-  router's own tree builder takes, in the layout configuration rather than
-  in `tools/`.
-- Scan capture is neither timed nor exercised, only shift; the
-  placement puts part of interpolator 0's history under the far SRAM, which
-  timing allows.
+- Scan capture is neither timed nor exercised, only shift.
+- The placement puts part of interpolator 0's history under the far SRAM,
+  which timing allows (see the slice picture).
+- The router's antenna check weighs a slice pin's inner metal less than
+  sign-off does. An OpenROAD check in the top's ECO stands in for it at the
+  slice pins (tools/README.rst).
+- The boundary registers of the top are 0.110 ns from the slice registers
+  at the slow corner, 40 ps inside the 0.15 ns rule, where the clean run of
+  `4b0285f` had 67 ps in hand (runs/flat_timing.rst).
 
 ## Running
 
@@ -87,18 +96,23 @@ placement with its floorplan check; and the early sign-off of both levels.
 
 `make signoff` builds both levels from the RTL to GDS (the slice to its
 routed views first, then the top against them, each through its ECO stage),
-writes the hand-off views, runs the sign-off command on both levels, and then
-the project's own checks: floorplan, scan shift with the functional resets
-held and toggled, the four-state stop and restart and reset runs, idle
-power, flat timing across the hierarchy at three corners in both modes, and
-the strict antenna deck on both GDS.
+writes the hand-off views and the pictures, runs the sign-off command on
+both levels, and then the project's own checks: floorplan, the timing view
+and pin antenna self-tests, scan shift with the functional resets held and
+toggled, the four-state stop and restart and reset runs, idle power, flat
+timing across the hierarchy at three corners in both modes, and the strict
+antenna deck on both GDS.
 
 `make handoff` writes, into `build/handoff/`, for both levels: GDS, abstract
-LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, plain
-SDC for the functional and shift modes (read back in a fresh session at each
-corner), and `manifest.csv`, which names each file, its level, its corner or
-mode and the commit. Nothing that is built is committed. The integration
-notes (doc/integration.rst) describe what the tile needs from the block.
+LEF with each pin's antenna figures, netlist, Liberty and SPEF at the slow,
+typical and fast corners, plain SDC for the functional and shift modes (read
+back in a fresh session at each corner), and `manifest.csv`, which names
+each file, its level, its corner or mode and the commit. Nothing that is
+built is committed. The integration notes (doc/integration.rst) describe
+what the tile needs from the block.
+
+`make pictures` draws both routed levels into `build/pictures/`; the
+pictures above come from the release build.
 
 Other targets: `make place-slice`, `make final-slice`, `make signoff-slice`,
 `make place-top`, `make final-top`, `make signoff-top`, `make power-idle`,
@@ -120,9 +134,10 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 | model/ | bit-exact reference model, filter design, case generator and their tests |
 | tests/cases/ | generated test cases and coefficients |
 | constraints/ | SDC for each level and mode |
-| flow/ | floorplan, grid, pins, scan, placement, clock, routing and ECO scripts for each level |
+| flow/ | floorplan, grid, pins, scan, placement, clock, routing, ECO and picture scripts for each level |
 | tools/ | everything that names the project's tools |
 | signoff/ | sign-off configurations, the locked limits and pending items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
+| CHANGES.rst | release notes |
 | scripts/ | own checks: floorplan, scan shift, four-state runs, idle power, flat timing |
