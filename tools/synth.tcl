@@ -27,9 +27,15 @@ set_keep_registers
 # Inferred clock gates need a test enable so that scan shift reaches every
 # flop behind them: synthesis ties SCE low, and the scan swap moves it to
 # scan_mode
+# SYNTH_CLOCK_GATE_EXCEPT names registers that keep their multiplexer and
+# an ungated clock (patterns, as u.q in the flat netlist).
 if {[info exists ::env(SYNTH_CLOCK_GATE_CELL)] && $::env(SYNTH_CLOCK_GATE_CELL) ne ""} {
   unset_dont_use $::env(SYNTH_CLOCK_GATE_CELL)
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits 4 -max_bits 16
+  set gating_args [list -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits 4 -max_bits 16]
+  if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    lappend gating_args -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gating_args
 }
 
 # Units kept apart, for counting cells by unit only. Such a netlist never
