@@ -230,6 +230,7 @@ include scripts/verify.mk
 # Idle power against four-beam power, and flat timing across the levels
 include scripts/power.mk
 include scripts/flat.mk
+include scripts/baseline.mk
 include flow/common/pictures.mk
 
 # ----------------------------------------------------------------------------
