@@ -93,17 +93,34 @@ SLICE_FLOW_SCRIPTS := $(SLICE_CONFIG) $(wildcard flow/slice/*.tcl flow/slice/*.p
 SLICE_FLOW_VARS := SLICE_GEN=$(abspath $(SLICE)/floorplan_gen) SLICE_SDC=$(abspath $(SLICE_SDC))
 
 # Synthesis
+# Registers that load on an enable get clock gates with a test enable. The
+# registers behind the slice's output pins keep an ungated clock, so that
+# every register at the slice boundary sits on the one balanced tree.
+SLICE_CLOCK_GATE_CELL := sg13g2_slgcp_1
+SLICE_CLOCK_GATE_EXCEPT := u_beam_sum.bm_data* u_beam_sum.bm_valid* u_ctrl.cfg_rdata* u_ctrl.cfg_done* u_ctrl.cfg_ready*
+
 $(SLICE)/synth.sum: FORCE
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLICE_CLOCK_GATE_CELL) $(SLICE_CLOCK_GATE_EXCEPT))
 
 $(SLICE)/files.f: $(SLICE)/synth.sum
 	printf '%s\n' $(abspath $(SLICE_RTL)) > $@
 
-$(SLICE)/synth/dbf_slice.v: $(SLICE)/synth.sum $(SLICE)/files.f
-	$(call synthesize,dbf_slice,$(abspath $(SLICE)/files.f),$(abspath $(SLICE_SDC)),$(SLICE)/synth)
+# Synthesis constraints: the reset gets a clocked input delay in place of
+# its bound and hold exception, and scan_mode one too, so that the reset
+# that the synchronizer puts out counts as timed and the enables of the
+# registers behind it can become clock gates. The layout and sign-off read
+# the committed constraints.
+$(SLICE)/synthesis.sdc: $(SLICE)/synth.sum
+	grep -v 'get_ports rst_bm_n' $(SLICE_SDC) > $@
+	echo 'set_input_delay 0 -clock clk_bm [get_ports {rst_bm_n scan_mode}]' >> $@
+
+$(SLICE)/synth/dbf_slice.v: $(SLICE)/synth.sum $(SLICE)/files.f $(SLICE)/synthesis.sdc
+	$(call synthesize,dbf_slice,$(abspath $(SLICE)/files.f),$(abspath $(SLICE)/synthesis.sdc),$(SLICE)/synth)
 	grep -h "^cells\|^area\|slack" $(SLICE)/synth/results.txt || true
 
 $(SLICE)/synth/dbf_slice.v: SYNTH_LIBS = $(SLICE_SYNTH_LIBS)
+$(SLICE)/synth/dbf_slice.v: SYNTH_CLOCK_GATE_CELL = $(SLICE_CLOCK_GATE_CELL)
+$(SLICE)/synth/dbf_slice.v: SYNTH_CLOCK_GATE_EXCEPT = $(SLICE_CLOCK_GATE_EXCEPT)
 $(SLICE)/synth/dbf_slice.v: SYNTH_LEFS = $(SLICE_SYNTH_LEFS)
 
 .PHONY: synth-slice
