@@ -26,9 +26,25 @@ rm -rf $(basename $(4))_spef
 sed -n '/^summary/,$$p' $(4) | sed 's/^/$(3): /'
 endef
 
+# Clock latency of the pin registers, the other free registers and the
+# gated ones at one corner (flow/slice/backend/gated_latency.tcl)
+# $(call slice_gated_latency,STAGE_DB,PARASITICS,CORNER,REPORT,LIMIT)
+define slice_gated_latency
+STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(4))_spef SDC_FILE=$(abspath $(SLICE_SDC)) \
+  LIB_FILES="$(call slice_corner_libs,$(3))" PLATFORM_DIR=$(PLATFORM_DIR) OUT_FILE=$(4) GATED_LIMIT=$(5) \
+  $(PNR_RUN) flow/slice/backend/gated_latency.tcl > $(basename $(4)).log 2>&1 || { grep "ERROR" $(basename $(4)).log; exit 1; }
+rm -rf $(basename $(4))_spef
+grep -v "^#" $(4)
+endef
+
+# The gated registers' mean clock latency may differ from the pin
+# registers' by this much at the tree before the flow goes on
+SLICE_GATED_LIMIT := 0.05
+
 # Clock tree, then timing repair against the tree's mean arrival
 $(SLICE)/cts.sum: $(SLICE)/place.odb FORCE
-	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl,$(SLICE_BACKEND_THREADS) $(PNR_CTS_ARGS))
+	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl \
+	  flow/slice/backend/gated_latency.tcl,$(SLICE_BACKEND_THREADS) $(PNR_CTS_ARGS) $(SLICE_GATED_LIMIT))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sum
 	rm -rf $(SLICE_ROUTE_FLOW)
@@ -40,6 +56,8 @@ $(SLICE)/cts.odb: $(SLICE)/cts.sum
 	cp $(SLICE_ROUTE_RESULTS)/4_cts.sdc $(SLICE)/cts.sdc
 	$(call slice_stage_timing,$@,placement,slow,$(SLICE)/cts_timing_slow.txt)
 	$(call slice_stage_timing,$@,placement,fast,$(SLICE)/cts_timing_fast.txt)
+	$(call slice_gated_latency,$@,placement,slow,$(SLICE)/cts_gated_slow.txt,$(SLICE_GATED_LIMIT))
+	$(call slice_gated_latency,$@,placement,fast,$(SLICE)/cts_gated_fast.txt,$(SLICE_GATED_LIMIT))
 
 .PHONY: cts-slice
 cts-slice: $(SLICE)/cts.odb
@@ -129,8 +147,14 @@ $(SLICE_FINAL)/boundary_%.txt: $(SLICE_FINAL)/dbf_slice.odb flow/common/backend/
 	  $(PNR_RUN) flow/common/backend/boundary_slack.tcl > $(SLICE_FINAL)/boundary_$*.log 2>&1
 	rm -rf $(SLICE_FINAL)/boundary_$*_spef
 
+# The same latency split on the final database's extracted wires
+$(SLICE_FINAL)/gated_%.txt: $(SLICE_FINAL)/dbf_slice.odb flow/slice/backend/gated_latency.tcl \
+  flow/common/backend/corner_parasitics.tcl
+	$(call slice_gated_latency,$(SLICE_FINAL)/dbf_slice.odb,extracted,$*,$@,)
+
 .PHONY: final-slice
-final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png $(SLICE_FINAL)/boundary_slow.txt $(SLICE_FINAL)/boundary_fast.txt
+final-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/routed.png $(SLICE_FINAL)/boundary_slow.txt $(SLICE_FINAL)/boundary_fast.txt \
+  $(SLICE_FINAL)/gated_slow.txt $(SLICE_FINAL)/gated_fast.txt
 
 # Routed views for the top: the abstract and one timing view per corner, each
 # corner in a session of its own. They go into the folder and under the names

@@ -12,9 +12,12 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 # the bound's option belongs to the tool and comes in as CTS_TOOL_ARGS
 # (tools/).
 export CTS_SKEW_BOUND = 0.1
+# Its cells are buffers and inverters of drive 4 and more, also behind each
+# clock gate, whose own drive is 1: weak and strong clock cells scale
+# differently between the corners, and the top's boundary balance would move.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  $(CTS_TOOL_ARGS)
+  $(CTS_TOOL_ARGS) -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 
 # Port budgets count from the tree's mean arrival, so timing is repaired in
 # our own hook once the constraints have been read again
