@@ -36,6 +36,10 @@ export MACRO_PLACE_HALO = 20 20
 # Synthesis buffers go before placement, which repairs on real wires
 export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.62
+# Timed placement keeps none of the buffers of its trial repairs: with
+# slack in hand they added some 2,200 cells a slice (release 1.0), and the
+# repairs after placement and after the tree buffer only what misses.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
 export TNS_END_PERCENT = 100

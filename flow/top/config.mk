@@ -47,6 +47,10 @@ export SCAN_PORT_OFFSET = 8
 # their SRAM's read port. The scan_en tree is built after it.
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
+# It keeps none of the buffers of its trial repairs: with slack in hand they
+# added some 2,600 cells (release 1.0); the setup repair after placement
+# buffers only what misses.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/post_resize.tcl
 export TNS_END_PERCENT = 100
