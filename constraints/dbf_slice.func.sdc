@@ -7,9 +7,13 @@ set_clock_uncertainty -setup 0.2182 [get_clocks clk_bm]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_bm]
 
 # Scan is held off in the functional mode, which never shifts and keeps the
-# synchronized reset
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# synchronized reset. The layout flow sets SCAN_PORTS_FREE and leaves both
+# free, so that repair also sees the shift paths, which with gated branches
+# run between registers of different clock latency.
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # OCV on cells and nets
 set_timing_derate -early 0.95
@@ -26,6 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_bm]
 set budget [expr {0.6 * $period}]
 set data_inputs [get_ports {smp_* frm_* gen_* cfg_req cfg_write cfg_sram cfg_addr* cfg_half cfg_wdata* scan_in*}]
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+  # Free scan controls get the same share of the period as the data
+  set data_inputs [get_ports {smp_* frm_* gen_* cfg_req cfg_write cfg_sram cfg_addr* cfg_half cfg_wdata* scan_in* scan_en scan_mode}]
+}
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]

@@ -8,8 +8,10 @@ export COMMON_DIR = $(abspath $(DESIGN_DIR)/../common)
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Constraints, given by the Makefile
+# Constraints, given by the Makefile. The scan controls stay free here, so
+# that repair sees the shift paths too.
 export SDC_FILE = $(SLICE_SDC)
+export SCAN_PORTS_FREE = 1
 
 # Corners: setup at slow, hold at fast
 export CORNERS = slow fast
