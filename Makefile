@@ -61,9 +61,11 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ECO on a routed database: timing, load and antenna repair at the slow and
 # fast corners, routing of the touched nets, fill and supply connections.
 # It passes the database on unchanged when there is nothing to fix.
-# $(call routed_eco,STAGE_DB,OUT_DB,WORK_DIR,SDC,SLOW_LIBS,FAST_LIBS,ROUTING_TCL,SETUP_MARGIN,HOLD_MARGIN)
+# DIODE_PINS, if given, lists block pins that get a diode beside them.
+# $(call routed_eco,STAGE_DB,OUT_DB,WORK_DIR,SDC,SLOW_LIBS,FAST_LIBS,ROUTING_TCL,SETUP_MARGIN,HOLD_MARGIN[,DIODE_PINS])
 define routed_eco
 rm -rf $(3) && mkdir -p $(3)
+$(if $(10),ECO_DIODE_PINS=$(abspath $(10))) \
 STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
   ECO_CORNERS="slow fast" LIB_FILES_slow="$(5)" LIB_FILES_fast="$(6)" ECO_ROUTING_TCL=$(abspath $(7)) \
   ECO_SETUP_MARGIN=$(8) ECO_HOLD_MARGIN=$(9) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \

@@ -189,15 +189,20 @@ $(TOP)/eco.sum: $(TOP)/balance.odb FORCE
 	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
 
 $(TOP)/eco.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
-$(TOP)/eco.odb: private export ECO_DIODE_PINS = $(abspath $(TOP)/eco_antennas/before.txt)
 $(TOP)/eco.odb: private export ECO_DIODE_CELL = sg13g2_antennanp
 # the slices' keep-out of the placement settings (MACRO_PLACE_HALO)
 $(TOP)/eco.odb: private export ECO_DIODE_KEEP_OUT = 10
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	rm -rf $(TOP)/eco_antennas && mkdir -p $(TOP)/eco_antennas
 	$(call block_pin_antennas,$(TOP)/balance.odb,$(TOP)/eco_antennas/before)
-	$(call routed_eco,$(TOP)/balance.odb,$@,$(TOP)/eco,$(TOP_SDC),$(call top_libs,slow),$(call top_libs,fast),\
-	  flow/top/backend/routing_layers.tcl,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+	$(call routed_eco,$(TOP)/balance.odb,$(TOP)/eco_round1.odb,$(TOP)/eco,$(TOP_SDC),$(call top_libs,slow),$(call top_libs,fast),\
+	  flow/top/backend/routing_layers.tcl,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP)/eco_antennas/before.txt)
+	# The first round's routing can leave another slice-pin net over the
+	# ratio; a second round gives those their diodes and passes the database
+	# on unchanged if there are none
+	$(call block_pin_antennas,$(TOP)/eco_round1.odb,$(TOP)/eco_antennas/round1)
+	$(call routed_eco,$(TOP)/eco_round1.odb,$@,$(TOP)/eco_round2,$(TOP_SDC),$(call top_libs,slow),$(call top_libs,fast),\
+	  flow/top/backend/routing_layers.tcl,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP)/eco_antennas/round1.txt)
 	$(call block_pin_antennas,$@,$(TOP)/eco_antennas/after)
 	test ! -s $(TOP)/eco_antennas/after.txt || { echo "slice pins still over the antenna ratio:"; cat $(TOP)/eco_antennas/after.txt; exit 1; }
 

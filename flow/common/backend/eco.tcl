@@ -133,7 +133,9 @@ if {[llength $diode_pins]} {
     } else {
       set y [expr {[$box yMax] + $keep_out + $row_height}]
     }
-    set diode [odb::dbInst_create $block $diode_master "eco_diode_[incr count]"]
+    # Names go on from those of an earlier round
+    while {[$block findInst "eco_diode_[incr count]"] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_$count"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
