@@ -44,7 +44,7 @@ SLICE_GATED_LIMIT := 0.05
 # Clock tree, then timing repair against the tree's mean arrival
 $(SLICE)/cts.sum: $(SLICE)/place.odb FORCE
 	$(call stamp,$(SLICE)/place.odb $(SLICE)/floorplan.sdc $(SLICE_SDC) $(SLICE_BACKEND_SETTINGS) flow/slice/backend/post_cts.tcl \
-	  flow/slice/backend/gated_latency.tcl,$(SLICE_BACKEND_THREADS) $(PNR_CTS_ARGS) $(SLICE_GATED_LIMIT))
+	  flow/common/backend/early_macro_clock.tcl flow/slice/backend/gated_latency.tcl,$(SLICE_BACKEND_THREADS) $(PNR_CTS_ARGS) $(SLICE_GATED_LIMIT))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sum
 	rm -rf $(SLICE_ROUTE_FLOW)

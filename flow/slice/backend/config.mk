@@ -23,6 +23,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # our own hook once the constraints have been read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+# The SRAM clock pins move up the tree by this much of clock arrival at the
+# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
+export MACRO_CLOCK_ADVANCE = 0.5
 
 # Repair aims past zero at the tree and at global route, because setup reads
 # about 0.2 ns worse on extracted wires at sign-off's slow-corner capacitance

@@ -12,6 +12,9 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 # cells.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+# The SRAM clock pins move up the tree by this much of clock arrival at the
+# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
+export MACRO_CLOCK_ADVANCE = 0.5
 
 # Global route: the layer reserves. Antenna repair reads the slice pins'
 # figures from the slice's abstract.

@@ -7,8 +7,15 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup at the slow corner and hold at both. The SRAM inputs need up to 1 ns
-# of hold at the slow corner, which only delay cells give.
+# The SRAMs' clock pins move up the tree, MACRO_CLOCK_ADVANCE earlier at
+# the slow corner: their read paths are the top's slowest, their inputs
+# have some 5 ns of setup slack, and hold on those inputs took some 320
+# delay cells (runs/baseline_1_0.rst)
+source $::env(COMMON_DIR)/backend/early_macro_clock.tcl
+early_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE)
+estimate_parasitics -placement
+
+# Setup at the slow corner and hold at both
 repair_timing_helper
 detailed_placement
 check_placement -verbose
