@@ -87,6 +87,13 @@ foreach pass {1 2 3 4} {
       }
     }
   }
+  # Nets whose loads a move to an earlier stage changed
+  foreach name $::balance_rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

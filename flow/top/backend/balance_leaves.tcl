@@ -92,10 +92,11 @@ proc leaf_cost {pairs} {
   return $worst
 }
 
-# Drivers of the same kind in other strengths
+# Drivers of the same kind in other strengths, of drive 4 and more: weak
+# and strong clock cells scale differently between the corners
 proc sizes_of {master} {
   if {[regexp {^(sg13g2_(?:buf|inv))_\d+$} $master -> family]} {
-    return [lmap size {2 4 8 16} { string cat $family _ $size }]
+    return [lmap size {4 8 16} { string cat $family _ $size }]
   }
   return {}
 }
@@ -123,6 +124,76 @@ proc remove_leaf_buffer {buffer net} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $new_net
 }
+
+# One stage earlier: the cell that starts a leaf's branch takes its clock
+# from the net above the buffer that drives it now (above two inverters,
+# which keep the polarity). Behind a clock gate the cell is the gate. The
+# branch then comes one buffer's delay earlier at both corners, which is
+# the only way a leaf that reads late can move; trims delay the rest.
+# Returns the cell, its clock pin, and its present and new clock nets.
+proc is_gate {inst} { string match "sg13g2_*lgcp*" [[$inst getMaster] getName] }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc earlier_move {leaf_net} {
+  set block [ord::get_db_block]
+  set cell [net_driver [$block findNet $leaf_net]]
+  for {set depth 0} {$cell ne "" && $depth < 8} {incr depth} {
+    set pin [expr {[is_gate $cell] ? "CLK" : "A"}]
+    set iterm [$cell findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return {} }
+    set above [net_driver $net]
+    if {$above eq ""} { return {} }
+    set master [[$above getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      return [list $cell $pin $net [[$above findITerm A] getNet]]
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set second [net_driver [[$above findITerm A] getNet]]
+      if {$second ne "" && [regexp {^sg13g2_inv_} [[$second getMaster] getName]]} {
+        return [list $cell $pin $net [[$second findITerm A] getNet]]
+      }
+      if {$second ne "" && [is_gate $second]} {
+        set cell $second
+        continue
+      }
+      return {}
+    } elseif {[is_gate $above]} {
+      set cell $above
+      continue
+    }
+    return {}
+  }
+  return {}
+}
+# Boundary leaves below a cell of the tree
+proc leaves_below {cell} {
+  set found {}
+  set frontier [list $cell]
+  while {[llength $frontier]} {
+    set inst [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      if {[dict exists $::leaves [$net getName]]} { lappend found [$net getName] }
+      foreach load [$net getITerms] {
+        set below [$load getInst]
+        if {[$load isInputSignal] && ([is_gate $below] || [regexp {^sg13g2_(buf|inv)_} [[$below getMaster] getName]])} {
+          lappend frontier $below
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+proc move_clock {cell pin net} {
+  set iterm [$cell findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+set ::balance_rewired {}
 
 set changed 0
 set before_worst 0.0
@@ -156,7 +227,7 @@ dict for {net pairs} $leaves {
     if {![regexp {Wire capacitance: ([\d.]+)} $report -> wire]} {
       utl::error FLW 975 "no wire capacitance on $net"
     }
-    foreach cell {sg13g2_buf_2 sg13g2_buf_4} {
+    foreach cell {sg13g2_buf_4 sg13g2_buf_8} {
       set buffer [insert_leaf_buffer $net $cell $loads $wire]
       set cost [leaf_cost $pairs]
       remove_leaf_buffer $buffer $net
@@ -166,8 +237,38 @@ dict for {net pairs} $leaves {
     }
   }
 
+  # One stage earlier, judged on every boundary leaf below the moved cell,
+  # on a net that has room under the fanout limit of 8
+  if {$::balance_insert} {
+    set move [earlier_move $net]
+    if {[llength $move]} {
+      lassign $move moved pin old_net new_net
+      set new_loads 0
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isInputSignal]} { incr new_loads }
+      }
+      set below [leaves_below $moved]
+      if {$new_loads < 8 && [llength $below]} {
+        set affected {}
+        foreach leaf $below { lappend affected {*}[dict get $leaves $leaf] }
+        set start_affected [leaf_cost $affected]
+        move_clock $moved $pin $new_net
+        set cost_affected [leaf_cost $affected]
+        move_clock $moved $pin $old_net
+        if {$cost_affected < $start_affected - 0.010 && $cost_affected < [lindex $best 0] - 0.010} {
+          set best [list $cost_affected earlier [$moved getName]]
+          set earlier [list $moved $pin $old_net $new_net]
+        }
+      }
+    }
+  }
+
   lassign $best cost kind cell
-  if {$kind eq "size"} {
+  if {$kind eq "earlier"} {
+    lassign $earlier moved pin old_net new_net
+    move_clock $moved $pin $new_net
+    lappend ::balance_rewired [$old_net getName] [$new_net getName]
+  } elseif {$kind eq "size"} {
     replace_cell $driver $cell
   } elseif {$kind eq "buffer"} {
     insert_leaf_buffer $net $cell $loads $wire
