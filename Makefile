@@ -418,6 +418,20 @@ cell-counts: $(COUNTS)/dbf_slice/dbf_slice.v $(COUNTS)/tutsan_dbf/tutsan_dbf.v $
 	for level in dbf_slice tutsan_dbf; do for table in units classes; do \
 	  echo "$$level, $$table"; cat $(COUNTS)/$$level/$$table.txt; done; done
 
+# Clock buffers and inverters of drive 4 and more at both levels, and the
+# check must fail on a slice whose first tree inverter is a drive-2 one
+.PHONY: clock-cells-check clock-cells-selftest
+clock-cells-check: $(SLICE_FINAL)/dbf_slice.def $(TOP_FINAL)/tutsan_dbf.def
+	$(PYTHON) flow/common/check_clock_cells.py $(SLICE_FINAL)/dbf_slice.def | tail -1
+	$(PYTHON) flow/common/check_clock_cells.py $(TOP_FINAL)/tutsan_dbf.def | tail -1
+
+clock-cells-selftest: $(SLICE_FINAL)/dbf_slice.def
+	mkdir -p $(BUILD)/clock_cells_selftest
+	sed '0,/\(- clkbuf_[^ ]*\) sg13g2_inv_4 /s//\1 sg13g2_inv_2 /' $< > $(BUILD)/clock_cells_selftest/weak.def
+	if $(PYTHON) flow/common/check_clock_cells.py $(BUILD)/clock_cells_selftest/weak.def > $(BUILD)/clock_cells_selftest/result.txt; then \
+	  echo "the clock cell check passed a drive-2 tree inverter"; exit 1; fi
+	grep "^FAIL\|^CLOCK CELLS" $(BUILD)/clock_cells_selftest/result.txt
+
 # The whole build: the slice to its routed views first, so that the top is
 # synthesized and laid out against them, then the top, the hand-off views and
 # the pictures
@@ -433,7 +447,8 @@ all:
 signoff: all
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) floorplan-check floorplan-check-top views-check-selftest pin-antennas-selftest scan-shift-slice scan-shift-top
+	$(MAKE) floorplan-check floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
+	  scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
 
 # ----------------------------------------------------------------------------
