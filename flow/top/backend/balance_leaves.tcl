@@ -247,8 +247,14 @@ dict for {net pairs} $leaves {
       foreach iterm [$new_net getITerms] {
         if {[$iterm isInputSignal]} { incr new_loads }
       }
+      # A move that leaves the old net without a load would leave its
+      # driver behind with nothing to drive
+      set old_loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} { incr old_loads }
+      }
       set below [leaves_below $moved]
-      if {$new_loads < 8 && [llength $below]} {
+      if {$new_loads < 8 && $old_loads > 1 && [llength $below]} {
         set affected {}
         foreach leaf $below { lappend affected {*}[dict get $leaves $leaf] }
         set start_affected [leaf_cost $affected]
