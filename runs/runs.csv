@@ -1,13 +1,13 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
-release_dbf_slice_place,2026-12-20,dbf_slice,place,+0.156,+0.000,-0.512,,,,,e7eb5d1
-release_dbf_slice_cts,2026-12-20,dbf_slice,cts,+0.426,+0.000,+0.101,,,526728,,e7eb5d1
-release_dbf_slice_global_route,2026-12-20,dbf_slice,global_route,+0.467,+0.000,+0.101,1,,526982,,e7eb5d1
-release_dbf_slice_final,2026-12-20,dbf_slice,final,+0.220,+0.000,+0.115,,,528205,,e7eb5d1
-release_dbf_slice_signoff,2026-12-20,dbf_slice,signoff,+0.318,,+0.115,,0,341844,21805,e7eb5d1
-release_tutsan_dbf_place,2026-12-20,tutsan_dbf,place,+0.804,+0.000,-0.705,,,,,e7eb5d1
-release_tutsan_dbf_cts,2026-12-20,tutsan_dbf,cts,+0.640,+0.000,+0.070,,,4382978,,e7eb5d1
-release_tutsan_dbf_global_route,2026-12-20,tutsan_dbf,global_route,+0.739,+0.000,+0.081,40,,4385293,,e7eb5d1
-release_tutsan_dbf_final,2026-12-20,tutsan_dbf,final,+0.740,+0.000,+0.103,,,4386955,,e7eb5d1
-release_tutsan_dbf_signoff,2026-12-20,tutsan_dbf,signoff,+0.748,,+0.100,,0,372776,16896,e7eb5d1
-release_flat_timing,2026-12-20,both,flat timing,+0.318,,+0.100,,,,,e7eb5d1
-release_antenna_strict,2026-12-20,both,antenna strict,,,,,0,,,e7eb5d1
+release_1_0_dbf_slice_place,2026-12-20,dbf_slice,place,+0.156,+0.000,-0.512,,,,,e7eb5d1
+release_1_0_dbf_slice_cts,2026-12-20,dbf_slice,cts,+0.426,+0.000,+0.101,,,526728,,e7eb5d1
+release_1_0_dbf_slice_global_route,2026-12-20,dbf_slice,global_route,+0.467,+0.000,+0.101,1,,526982,,e7eb5d1
+release_1_0_dbf_slice_final,2026-12-20,dbf_slice,final,+0.220,+0.000,+0.115,,,528205,,e7eb5d1
+release_1_0_dbf_slice_signoff,2026-12-20,dbf_slice,signoff,+0.318,,+0.115,,0,341844,21805,e7eb5d1
+release_1_0_tutsan_dbf_place,2026-12-20,tutsan_dbf,place,+0.804,+0.000,-0.705,,,,,e7eb5d1
+release_1_0_tutsan_dbf_cts,2026-12-20,tutsan_dbf,cts,+0.640,+0.000,+0.070,,,4382978,,e7eb5d1
+release_1_0_tutsan_dbf_global_route,2026-12-20,tutsan_dbf,global_route,+0.739,+0.000,+0.081,40,,4385293,,e7eb5d1
+release_1_0_tutsan_dbf_final,2026-12-20,tutsan_dbf,final,+0.740,+0.000,+0.103,,,4386955,,e7eb5d1
+release_1_0_tutsan_dbf_signoff,2026-12-20,tutsan_dbf,signoff,+0.748,,+0.100,,0,372776,16896,e7eb5d1
+release_1_0_flat_timing,2026-12-20,both,flat timing,+0.318,,+0.100,,,,,e7eb5d1
+release_1_0_antenna_strict,2026-12-20,both,antenna strict,,,,,0,,,e7eb5d1

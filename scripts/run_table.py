@@ -15,6 +15,7 @@ import re
 import sys
 from pathlib import Path
 
+NAME = "release"
 FIELDS = ["run", "date", "level", "stage", "wns_ns", "tns_ns", "hold_ns", "overflow", "drc",
           "area_um2", "cells", "commit"]
 
@@ -65,7 +66,7 @@ def level_rows(build, level, commit, date):
     rows.append(["signoff", f"{figures['setup_slack_ns']:+.3f}", "", f"{figures['hold_slack_ns']:+.3f}", "",
                  f"{figures['drc_violations']:.0f}", f"{figures['cell_area_um2']:.0f}",
                  f"{figures['placed_cells']:.0f}"])
-    return [[f"release_{level}_{row[0]}", date, level] + row + [commit] for row in rows]
+    return [[f"{NAME}_{level}_{row[0]}", date, level] + row + [commit] for row in rows]
 
 
 def block_rows(build, commit, date):
@@ -79,7 +80,7 @@ def block_rows(build, commit, date):
             raise Missing(f"func_{corner}.log: no whole-block slack")
         setup = min(setup, float(setup_match.group(1))) if setup is not None else float(setup_match.group(1))
         hold = min(hold, float(hold_match.group(1))) if hold is not None else float(hold_match.group(1))
-    rows.append(["release_flat_timing", date, "both", "flat timing", f"{setup:+.3f}", "", f"{hold:+.3f}",
+    rows.append([f"{NAME}_flat_timing", date, "both", "flat timing", f"{setup:+.3f}", "", f"{hold:+.3f}",
                  "", "", "", "", commit])
     violations = 0
     for level in ("dbf_slice", "tutsan_dbf"):
@@ -87,7 +88,7 @@ def block_rows(build, commit, date):
         if not match:
             raise Missing(f"{level}.txt: no violation count")
         violations += int(match.group(1))
-    rows.append(["release_antenna_strict", date, "both", "antenna strict", "", "", "", "", str(violations),
+    rows.append([f"{NAME}_antenna_strict", date, "both", "antenna strict", "", "", "", "", str(violations),
                  "", "", commit])
     return rows
 
@@ -98,7 +99,12 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--date", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--name", default="release", help="prefix of the rows' run names")
+    parser.add_argument("--keep", action="store_true",
+                        help="keep the rows of other names that the table already holds")
     args = parser.parse_args()
+    global NAME
+    NAME = args.name
 
     build = Path(args.build)
     try:
@@ -108,10 +114,18 @@ def main():
     except Missing as missing:
         print(f"FAIL {missing}")
         return 1
+    kept = []
+    if args.keep and Path(args.out).is_file():
+        with open(args.out, newline="") as stream:
+            reader = csv.reader(stream)
+            if next(reader, None) != FIELDS:
+                print(f"FAIL {args.out}: another header")
+                return 1
+            kept = [row for row in reader if not row[0].startswith(f"{NAME}_")]
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(FIELDS)
-        writer.writerows(rows)
+        writer.writerows(kept + rows)
     print(f"{len(rows)} rows written to {args.out}")
     return 0
 
