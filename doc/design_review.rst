@@ -407,3 +407,110 @@ it.
        repair judges each pin by them.
      - runs/release.rst, Antenna figures of the abstracts (diodes and the
        strict deck before and after)
+
+Area and power recovery (release 1.1)
+-------------------------------------
+
+Rows P1 to P5 are the architecture's cases for the cost-down release, and
+rows H1 to H5 came from reading release 1.0 once it had landed. Release 1.1
+answers each of them; runs/recovery.rst has the builds that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Gated and ungated slice registers would not balance, while the slice
+       pin registers must stay near one latency for the top's boundary rule.
+     - serious
+     - The registers behind the slice's output pins stay ungated (its input
+       registers have no enable); the tree is built of strong cells only. A
+       report after the tree and on the final database splits the clock
+       latency into pin, free and gated registers at slow and fast, fails if
+       a pin register is gated, and stops the flow if the gated mean is more
+       than 0.05 ns from the pin registers'. The gated branches came out
+       within 4 ps of the pin registers' mean, so they needed no trims.
+     - runs/recovery.rst, Slice clock gating (latency table); slice
+       sign-off clocks and slack items; flat timing (runs/flat_timing.rst)
+   * - P2
+     - The slice's layout held ``scan_en`` at 0, so no repair saw a shift
+       path between a free and a gated register.
+     - serious
+     - The slice's constraints leave the scan controls free when the layout
+       sets ``SCAN_PORTS_FREE``, as the top's do.
+     - runs/recovery.rst, The slice's scan pins free; slice sign-off, shift
+       mode, hold at the fast corner (runs/clean_signoff.rst)
+   * - P3
+     - Weak clock cells scale differently between the corners; release 1.0
+       had 27 clock cells of drive 1 and 2 in the slice's tree and 16 from
+       the top's balance trims.
+     - serious
+     - Both levels' trees, and the top's balance, use buffers and inverters
+       of drive 4, 8 and 16 only; each clock gate (drive 1, the kit's only
+       size) drives a strong inverter. ``make clock-cells-check`` fails on
+       any weaker clock cell, and a self-test shows it failing.
+     - runs/recovery.rst, Clock cells of drive 4 and more; flat timing at
+       slow, typical and fast (runs/flat_timing.rst)
+   * - P4
+     - The idle ratio had no lever on the idle side, and four-beam power
+       below some 87 mW would fail it.
+     - minor
+     - The ratio was read after each lever with its split by instance and
+       group. Four-beam power came to 95.567 mW with idle at 13.357 mW
+       (13.98%), above the 89.0 mW where the ratio would pass 15%, so no
+       idle lever was needed.
+     - runs/recovery.rst, Idle power after each lever; runs/idle_power.rst
+   * - P5
+     - The estimate of the gating saving rested on the top's drop, which
+       came with other changes.
+     - minor
+     - A trial of the slice with gating alone set the figure: 4,128 fewer
+       synthesized cells and 4,169 fewer placed cells, against the estimate
+       of 2,000.
+     - runs/recovery.rst, Slice clock gating (trial table)
+   * - H1
+     - The clean-run record did not say that a checkout without the lock
+       beside it counts one check fewer at each level.
+     - minor
+     - The record says so.
+     - runs/clean_signoff.rst
+   * - H2
+     - The landed repository holds main alone, so the tag ``v1.0`` is not
+       there.
+     - minor
+     - Releases are named by their build commit in CHANGES.rst and the
+       README, and the README says how to rebuild each one.
+     - README, Releases; CHANGES.rst
+   * - H3
+     - The tools notes put the inferred gates' test enable on
+       ``scan_mode``; the scan swap connects it to ``scan_en``.
+     - minor
+     - The notes say ``scan_en``, and why both levels synthesize from a
+       copy of their constraints.
+     - tools/README.rst
+   * - H4
+     - Interpolator 0's history registers lay across interpolators 3 to 5,
+       about 900 um from the rest of it.
+     - minor
+     - Cause: each history bit held its value through a multiplexer on
+       ``push``, the element's sample valid from the input register at
+       the pins, and timed placement kept buffers along that net. With
+       gating ``push`` drives 16 gate enables, and with the trial buffers
+       dropped the history sits with its taps, beside interpolators 1 and 2.
+     - runs/recovery.rst, Interpolator 0; the slice picture
+   * - H5
+     - Sign-off's power figure of the top (50.62 mW) and the idle-power
+       run's four-beam figure (120.96 mW) differ by 2.4 times without a
+       word on why.
+     - minor
+     - Sign-off averages the whole workload test, of which the beams track
+       the last 16.9%, and counts each slice at its own run's figure and
+       the SRAMs; the idle-power run reads a window of steady four-beam
+       tracking and counts standard cells. The power target uses the
+       idle-power run's figure.
+     - runs/baseline_1_0.rst, Sign-off power against the idle-power run

@@ -466,14 +466,15 @@ track table   RM_IHPSG13_1P_64x64_c2_bm_bist      1            spine, in the log
 coefficients  RM_IHPSG13_1P_256x64_c2_bm_bist     2 per slice  slices
 ============  ==================================  ===========  ==============================
 
-At six elements the block places about 105,000 cells by the count per unit
-(104,116 in release 1.0, with 21,805 in each slice and 16,896 at the top),
-and this is its planned size. The requirements'
-91,000 cannot be reached at any accepted element count: about 35,000 placed
-cells (the slices' rotators, sums and control, and the top's registers,
-FIFO, link, clock control and generator datapath) do not move with the
-element count, and each element adds about 11,800. The count by unit and
-cell class is in ``runs/first_synthesis.rst``.
+At six elements release 1.0 placed 104,116 cells (21,805 in each slice and
+16,896 at the top). Release 1.1 gates the slice's enabled registers and
+removes layout-added cells at their causes, and places 88,090 (17,802 in
+each slice and 16,882 at the top), within the requirements' 91,000
+(``runs/recovery.rst``). About 35,000 placed cells of release 1.0 (the
+slices' rotators, sums and control, and the top's registers, FIFO, link,
+clock control and generator datapath) did not move with the element count,
+and each element added about 11,800; the count by unit and cell class is in
+``runs/first_synthesis.rst``.
 
 Floorplan and clocking
 ----------------------
