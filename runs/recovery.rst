@@ -21,8 +21,9 @@ gating trial                the slice of ``3b95a85`` (clock gating alone), to th
                             earlier stage
 ==========================  =========================================================
 
-Every build after release 1.0 was made with ``make`` from scratch into a
-folder of its own. The lever figures are the flow's own final reports
+Each build was made with ``make`` in a folder of its own; where a build
+started from a copy of an earlier one, the stages whose inputs had not
+changed stayed, as ``make`` decides by content. The lever figures are the flow's own final reports
 (``final/timing_*.txt``, ``final/gated_*.txt``, ``final/boundary_*.txt``),
 ``make cell-counts``' class table of the final DEF, ``make power-idle`` and
 ``make baseline-power``, and, where named, the flat timing.
