@@ -23,10 +23,14 @@ gating trial                the slice of ``3b95a85`` (clock gating alone), to th
 
 Each build was made with ``make`` in a folder of its own; where a build
 started from a copy of an earlier one, the stages whose inputs had not
-changed stayed, as ``make`` decides by content. The lever figures are the flow's own final reports
-(``final/timing_*.txt``, ``final/gated_*.txt``, ``final/boundary_*.txt``),
-``make cell-counts``' class table of the final DEF, ``make power-idle`` and
-``make baseline-power``, and, where named, the flat timing.
+changed stayed, as ``make`` decides by content. The lever figures are the
+flow's own final reports (``final/timing_*.txt``, ``final/gated_*.txt``,
+``final/boundary_*.txt``), ``make cell-counts``' class table of the final
+DEF, ``make power-idle`` and ``make baseline-power``, and, where named, the
+flat timing. The steps of ``9ffffb4`` after the gating trial (tree cells,
+placement buffers, scan pins) were judged together on that build, each with
+the figures of its own stage that the sections below give; the power,
+boundary and idle figures of those steps are the build's.
 
 Cells by class
 --------------
@@ -56,19 +60,19 @@ SRAMs.
 Timing and power by build
 -------------------------
 
-===========================================  ==============  ==============  ==============
-figure                                       release 1.0     ``9ffffb4``     ``a67dcf3``
-===========================================  ==============  ==============  ==============
-slice setup slow / hold fast (flow), ns      +0.220 / +0.115  +0.215 / +0.117  +0.229 / +0.125
-slice hold slow (flow), ns                   +0.345          +0.384          +0.331
-top setup slow / hold fast (flow), ns        +0.740 / +0.103  +0.639 / +0.106  +1.075 / +0.084
-top hold slow (flow), ns                     +0.261          +0.292          +0.250
-boundary pairs, slow / fast (flow), ns       0.089 / 0.050   0.133 / 0.057   0.096 / 0.046
-boundary pairs, slow (flat timing), ns       0.110           0.150 (fails)   see below
-four-beam standard-cell power, mW            120.957         95.770          95.567
-idle standard-cell power, mW                 13.052          13.544          13.357
-idle against four-beam                       10.79%          14.14%          13.98%
-===========================================  ==============  ==============  ==============
+=======================================  ===============  ===============  ===============
+figure                                   release 1.0      ``9ffffb4``      ``a67dcf3``
+=======================================  ===============  ===============  ===============
+slice setup slow / hold fast (flow), ns  +0.220 / +0.115  +0.215 / +0.117  +0.229 / +0.125
+slice hold slow (flow), ns               +0.345           +0.384           +0.331
+top setup slow / hold fast (flow), ns    +0.740 / +0.103  +0.639 / +0.106  +1.075 / +0.084
+top hold slow (flow), ns                 +0.261           +0.292           +0.250
+boundary pairs, slow / fast (flow), ns   0.089 / 0.050    0.133 / 0.057    0.096 / 0.046
+boundary pairs, slow (flat timing), ns   0.110            0.150 (fails)    see below
+four-beam standard-cell power, mW        120.957          95.770           95.567
+idle standard-cell power, mW             13.052           13.544           13.357
+idle against four-beam                   10.79%           14.14%           13.98%
+=======================================  ===============  ===============  ===============
 
 Power is that of ``make power-idle`` at the typical corner, on the block's
 gate netlist with both levels' extracted SPEF (runs/idle_power.rst). With
@@ -100,18 +104,18 @@ and ``scan_mode`` a clocked input delay in place of the reset's bound and
 hold exception, as the top has done since release 1.0
 (tools/README.rst). Layout and sign-off read the committed constraints.
 
-=================================  ==============  ==============
-gating trial, slice                release 1.0     gated
-=================================  ==============  ==============
-clock gates (bits behind them)     0               261 (2,012)
-synthesized cells                  18,691          14,563
-synthesized area, um2              462,555         434,768
-placed cells                       21,075          16,906
-cells at the tree                  21,507          18,059
-tree cells                         504             818
-setup slow at placement / tree     +0.156 / +0.426  +0.300 / +0.324
-hold fast at the tree              +0.101          +0.100
-=================================  ==============  ==============
+==============================  ===============  ===============
+gating trial, slice             release 1.0      gated
+==============================  ===============  ===============
+clock gates (bits behind them)  0                261 (2,012)
+synthesized cells               18,691           14,563
+synthesized area, um2           462,555          434,768
+placed cells                    21,075           16,906
+cells at the tree               21,507           18,059
+tree cells                      504              818
+setup slow at placement / tree  +0.156 / +0.426  +0.300 / +0.324
+hold fast at the tree           +0.101           +0.100
+==============================  ===============  ===============
 
 The saving at placement, 4,169 cells, is twice the estimate of about 2,000
 a slice: the synthesized netlist lost 4,128 cells, most of them the hold
@@ -127,13 +131,13 @@ than the architecture feared. Clock latency by group, final database of
 ``a67dcf3``, mean of early and late arrival, ns
 (``final/gated_slow.txt``, ``final/gated_fast.txt``):
 
-=====================  ==========  ===================  ===================
-group                  registers   slow: min, mean, max  fast: min, mean, max
-=====================  ==========  ===================  ===================
-at the slice pins      250         1.289, 1.351, 1.431  0.572, 0.594, 0.621
-free, not at the pins  355         1.304, 1.359, 1.397  0.574, 0.597, 0.610
-behind clock gates     2,012       1.315, 1.347, 1.400  0.579, 0.596, 0.618
-=====================  ==========  ===================  ===================
+=====================  =========  ====================  ====================
+group                  registers  slow: min, mean, max  fast: min, mean, max
+=====================  =========  ====================  ====================
+at the slice pins      250        1.289, 1.351, 1.431   0.572, 0.594, 0.621
+free, not at the pins  355        1.304, 1.359, 1.397   0.574, 0.597, 0.610
+behind clock gates     2,012      1.315, 1.347, 1.400   0.579, 0.596, 0.618
+=====================  =========  ====================  ====================
 
 Gated against pin registers: -0.004 ns slow, +0.002 ns fast. The same split
 runs after the tree (``cts_gated_*.txt``) and stops the flow if the gated
