@@ -1,6 +1,95 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit ``a915d40``. ``make signoff`` ran on a
+fresh clone of it with an empty home folder and ended with exit 0 after
+67 minutes (4,043 s). It built the slice to its routed views, the
+top against them (both through their ECO stages), the hand-off views and
+the pictures, then ran the sign-off command on both levels and every own
+check. ``make handoff`` then ran in the same clone and ended with exit 0
+after 5 s, and ``signoff run --release`` passed at both levels of the
+same build.
+
+==================================  ==========================================
+step                                result
+==================================  ==========================================
+build, hand-off views, pictures     both levels to GDS; abstracts' antenna
+                                    figures true to the layout; hand-off SDC
+                                    read back at three corners in both modes
+slice sign-off                      SIGNOFF PASS, 30 passed, lock, goals and
+                                    record included
+top sign-off                        SIGNOFF PASS, 31 passed, lock, levels,
+                                    goals and record included
+floorplan checks                    25 passed (slice), 97 passed (top);
+                                    starting utilization 52.7%
+timing views, pin antennas          in corner order; the self-tests fail a
+                                    slow view given as the fast one and an
+                                    abstract without antenna figures
+clock cells                         drive 4 and more at both levels; the
+                                    self-test fails a drive-2 tree inverter
+scan shift                          2 of 2 chains (slice), 12 of 12 (top), with
+                                    the functional resets held and toggled
+four-state stop and restart         7 seeds, FOUR-STATE STOPS PASS
+four-state reset                    RESET PASS
+idle power                          13.98%, IDLE POWER PASS
+flat timing                         func and shift at slow, typical and fast,
+                                    all PASS, boundary 0.082 ns at most
+strict antenna deck                 31 rules, 0 violations on each GDS
+``make handoff``                    22 files in
+                                    ``build/handoff/manifest.csv``, commit
+                                    ``a915d40``
+slice, ``signoff run --release``    SIGNOFF PASS, 30 passed, in 340 s
+top, ``signoff run --release``      SIGNOFF PASS, 31 passed, in 475 s
+==================================  ==========================================
+
+Main figures of the two sign-off runs (``scripts/signoff_figures.py`` on
+their reports):
+
+==============================  ==================  ==================
+figure                          dbf_slice           tutsan_dbf
+==============================  ==================  ==================
+verdict                         PASS                PASS
+setup slack, slow corner, func  +0.249 ns           +1.057 ns
+hold slack, fast corner, func   +0.123 ns           +0.083 ns
+hold slack, slow corner, func   +0.326 ns           +0.243 ns
+worst setup / hold, any mode    +0.249 / +0.123 ns  +1.057 / +0.083 ns
+placed cells                    17,802              16,882
+synthesized cells               14,561              11,787
+die area                        855,072 um2         5,321,784 um2
+cell area                       317,743 um2         372,870 um2
+wire length                     963,020 um          1,729,755 um
+power on the workload           5.93 mW             33.92 mW
+static IR drop                  0.025%              0.052%
+clock skew at the registers     0.141 ns            0.219 ns
+lines / branches covered        100.0% / 98.1%      100.0% / 100.0%
+mutants caught, all / control   86.7% / 95.0%       93.3% / 95.0%
+DRC / router violations         0 / 0               0 / 0
+==============================  ==================  ==================
+
+These equal the figures recorded in ``runs/signoff.csv`` from the working
+build of ``977cfb4`` (the same flow; the commits since change records), and
+the record check passed at both levels. The working build's final DEFs and
+the clean run's are the same byte for byte.
+
+The top's clock report of the same build (``build/tutsan_dbf/final/
+clocks_slow.txt``) at the slow corner::
+
+    clk_lnk: 59 top sinks from 0.469 to 0.478 ns, skew 0.009 ns
+    clk_apb: 94 top sinks from 0.435 to 0.446 ns, skew 0.011 ns
+
+The lock check compares the project with the locked files that stand beside
+the checkout. In a checkout without them the check is not applicable (a
+clone of the release commit in a folder of its own reads ``N/A lock``), so
+each level passes one check fewer there: 29 and 30 where this run passed 30
+and 31, and likewise for release 1.0, with the other checks and figures
+unchanged.
+
+Release 1.0
+-----------
+
 Release 1.0 is the build of commit ``e7eb5d1``. ``make signoff`` ran on a
 fresh clone of it with an empty home folder and ended with exit 0 after
 94 minutes (5,630 s). It built the slice to its routed
@@ -82,7 +171,7 @@ planned size corrected to about 105,000 from the count per unit
 because no check of the sign-off command matches it.
 
 Earlier clean runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 =============  =============================================================
 commit         outcome

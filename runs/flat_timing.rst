@@ -50,6 +50,45 @@ left out of both.
 Results
 -------
 
+Release 1.1, from the clean ``make signoff`` of ``a915d40`` with both
+levels' sign-off netlists and parasitics:
+
+=============================  ==========  ==========  ==========  ========
+figure, functional mode        slow        typical     fast        limit
+=============================  ==========  ==========  ==========  ========
+setup slack, whole block       +0.242 ns   +2.933 ns   +3.493 ns   0
+setup slack, top to slice      +2.041 ns   +3.520 ns   +4.358 ns   0
+setup slack, slice to top      +2.322 ns   +3.642 ns   +4.399 ns   0
+hold slack, whole block        +0.243 ns   +0.169 ns   +0.083 ns   0
+hold slack, top to slice       +0.771 ns   +0.441 ns   +0.261 ns   0
+hold slack, slice to top       +0.765 ns   +0.460 ns   +0.278 ns   0
+boundary latency difference    0.082 ns    0.050 ns    0.041 ns    0.15 ns
+``clk_smp`` insertion delay    2.118 ns    1.364 ns    0.950 ns    5.1 ns
+``clk_smp`` skew, slices       0.644 ns    0.398 ns    0.263 ns    0.7 ns
+=============================  ==========  ==========  ==========  ========
+
+In the shift mode setup has 18.76 ns in hand at the slow corner (21.26 ns
+at the fast one); hold, the clock figures and the pairs read as in the
+functional mode. All six runs pass.
+
+The boundary difference keeps 68 ps of the 0.15 ns rule in hand at the slow
+corner, 100 ps at the typical and 109 ps at the fast one, more than release
+1.0 did. The latest pair is again a delay-line output register against the
+slice's sample register, and the earliest a generator register::
+
+   func_slow latest top register: g_delay[3].u_delay.beam_data[56]$_DFFE_PP_/CLK
+     at 2.099 ns against u_slice3/smp_data_reg[56]$_DFF_P_/CLK at 2.017 ns (+0.082)
+   func_slow earliest top register: u_track.gen_valid[3]$_DFFE_PP0P_/CLK
+     at 1.993 ns against u_slice3/gen_valid_reg$_DFF_PP0_/CLK at 2.070 ns (-0.076)
+
+The skew across the slices counts every clock pin of the four beam clocks,
+the coefficient SRAMs' among them. Those are scheduled 0.59 ns early on
+purpose (runs/recovery.rst), and they set the figure: at the slow corner
+the beam clocks reach their pins from 1.433 to 2.077 ns, while a slice's
+registers alone span 0.148 ns (``final/gated_slow.txt``). The figure keeps
+56 ps of the 0.7 ns limit in hand. The balance stage's own estimate on the
+final database reads -0.096 to +0.069 ns at the slow corner.
+
 Release 1.0, from the clean ``make signoff`` of ``e7eb5d1`` with both
 levels' sign-off netlists and parasitics:
 

@@ -46,7 +46,11 @@ seed   restarts by     link    APB     rejoin    narrowest   closings  words    
 
 These figures are from the clean run of ``e7eb5d1`` (release 1.0), all with
 L = 21, and are the same as those of the earlier clean builds ``5e0bf73``
-and ``4b0285f``, whose RTL and bench runs are the same. The
+and ``4b0285f``, whose RTL and bench runs are the same. The clean run of
+``a915d40`` (release 1.1) read the same table; the runs are on the
+RTL, which release 1.1 did not change. The slice's inferred clock gates
+exist only in its netlist, so the gate monitor does not see them; sign-off
+judges them. The
 largest rejoin time is 1.55 sync periods (seed 4). Words checked are those
 received, with no mismatch in any run. The monitor also checks the specification's rule that a gated clock never
 rises while its gate's enable and test enable are low, and that an open gate

@@ -52,6 +52,30 @@ file.
 Results
 -------
 
+Release 1.1, from the clean ``make signoff`` of ``a915d40``, both
+levels routed with their extracted SPEF:
+
+=========  ========  =========  =======  ==============  ======  =========
+scenario   internal  switching  leakage  standard cells  SRAMs   total
+=========  ========  =========  =======  ==============  ======  =========
+four-beam  54.169    41.377     0.021    95.567          29.064  124.630
+idle       8.360     4.976      0.020    13.357          3.544   16.901
+=========  ========  =========  =======  ==============  ======  =========
+
+Idle standard-cell power is 13.98% of four-beam power (13.56% with the
+SRAMs), against the limit of 15%, and four-beam standard-cell power is
+20.99% below release 1.0's 120.957 mW, against the release's aim of at
+least 20%. Every standard-cell pin took its activity from the file::
+
+    idle / four_beam, standard cells: 13.98% (limit 15%)
+    idle / four_beam, with the SRAMs: 13.56%
+    IDLE POWER PASS
+
+The gated slices take 18.9 mW each with four beams (25.4 mW in release
+1.0) and the top 19.83 mW; idle power is the top's alone (13.34 mW) but for
+4 uW of leakage in each stopped slice. The split by group, instance and
+unit after each step of the release is in runs/recovery.rst.
+
 Release 1.0, from the clean ``make signoff`` of ``e7eb5d1``, both levels
 routed with their extracted SPEF:
 

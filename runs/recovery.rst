@@ -170,7 +170,10 @@ added with slack in hand. Both levels now keep none
 after the tree buffer what misses. The slice's placement went from 16,906
 to 16,477 cells (its repair added 1,007 fanout, load and length buffers in
 place of the rebuffers), and after the tree the slice's repair added 859
-rebuffers where release 1.0 had 2,212 in the final slice. At the top the
+rebuffers where release 1.0 had 2,212 in the final slice. The price is
+that the placed slice misses setup on its own (-1.230 ns at the slow corner
+with ideal clocks in the release build, runs/runs.csv), which the repair
+after the tree takes to +0.426 ns. At the top the
 repair after placement put back about as many as were dropped (16,896 to
 16,910 final), the same that the baseline's removal check had shown.
 

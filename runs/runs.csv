@@ -11,3 +11,15 @@ release_1_0_tutsan_dbf_final,2026-12-20,tutsan_dbf,final,+0.740,+0.000,+0.103,,,
 release_1_0_tutsan_dbf_signoff,2026-12-20,tutsan_dbf,signoff,+0.748,,+0.100,,0,372776,16896,e7eb5d1
 release_1_0_flat_timing,2026-12-20,both,flat timing,+0.318,,+0.100,,,,,e7eb5d1
 release_1_0_antenna_strict,2026-12-20,both,antenna strict,,,,,0,,,e7eb5d1
+release_1_1_dbf_slice_place,2026-12-21,dbf_slice,place,-1.230,-9.669,-0.553,,,,,a915d40
+release_1_1_dbf_slice_cts,2026-12-21,dbf_slice,cts,+0.426,+0.000,+0.101,,,502678,,a915d40
+release_1_1_dbf_slice_global_route,2026-12-21,dbf_slice,global_route,+0.407,+0.000,+0.101,2,,503384,,a915d40
+release_1_1_dbf_slice_final,2026-12-21,dbf_slice,final,+0.229,+0.000,+0.125,,,504104,,a915d40
+release_1_1_dbf_slice_signoff,2026-12-21,dbf_slice,signoff,+0.249,,+0.123,,0,317743,17802,a915d40
+release_1_1_tutsan_dbf_place,2026-12-21,tutsan_dbf,place,+0.835,+0.000,-0.700,,,,,a915d40
+release_1_1_tutsan_dbf_cts,2026-12-21,tutsan_dbf,cts,+1.148,+0.000,+0.068,,,4184136,,a915d40
+release_1_1_tutsan_dbf_global_route,2026-12-21,tutsan_dbf,global_route,+1.147,+0.000,+0.087,19,,4185796,,a915d40
+release_1_1_tutsan_dbf_final,2026-12-21,tutsan_dbf,final,+1.075,+0.000,+0.084,,,4188772,,a915d40
+release_1_1_tutsan_dbf_signoff,2026-12-21,tutsan_dbf,signoff,+1.057,,+0.083,,0,372870,16882,a915d40
+release_1_1_flat_timing,2026-12-21,both,flat timing,+0.242,,+0.083,,,,,a915d40
+release_1_1_antenna_strict,2026-12-21,both,antenna strict,,,,,0,,,a915d40

@@ -39,7 +39,10 @@ Results
 
 Both levels of the six-element design at placement, and the routed top with
 the routed slice (``SCAN_STAGE=route``), gave the same lengths and results,
-as did the clean run of ``e7eb5d1`` (release 1.0).
+as did the clean run of ``e7eb5d1`` (release 1.0) and that of
+``a915d40`` (release 1.1), whose slice chains run through the 2,012
+flops behind the slice's 261 inferred gates, which ``scan_en`` opens in
+shift.
 Slice ``k`` holds chains ``2k`` and ``2k + 1`` of the top.
 
 =========  ==================  =======  ============  ===============

@@ -3,7 +3,8 @@ Slice sign-off
 
 This record is the first six-element sign-off of the slice. Release 1.0
 reads +0.318 ns of setup and +0.115 ns of hold, with 21,805 placed cells,
-in the clean run of ``e7eb5d1`` (runs/clean_signoff.rst).
+in the clean run of ``e7eb5d1``, and release 1.1 +0.249 ns and +0.123 ns
+with 17,802, in the clean run of ``a915d40`` (runs/clean_signoff.rst).
 
 The six-element slice passes its whole sign-off run, in both modes and at all
 three corners. The run was made on the build of ``make final-slice

@@ -35,7 +35,10 @@ GDS                     rules         violations      time (2 threads)
 merged
 ======================  ============  ==============  ====================
 
-The table is the release build (clean run of ``e7eb5d1``). The top's GDS
+The table is the release 1.0 build (clean run of ``e7eb5d1``); the clean
+run of ``a915d40`` (release 1.1) found no violation on either GDS
+either, with 171 diodes at the top (139 on nets into the slices).
+The top's GDS
 holds the four routed slices, so its run also judges every net that crosses
 a slice boundary with the slice's own wires and gates. In the clean run of
 ``4b0285f`` those nets carried 1,040 diodes, one at every slice pin. The
