@@ -36,7 +36,8 @@ figure                   value            from
 =======================  ===============  ===============================
 die                      3328.32 x        two slices, channel, margins;
                          1659.42 um       slices, SRAM rows, band, strip
-spine (rows and band)    3308.16 x 498.96
+spine (rows and band)    3308.16 x
+                         498.96 um
 band                     207.90 um        least height, 55 rows
 row gap                  370.56 um        farthest slice pin 160 um
                                           from the channel, keep-out
