@@ -14,15 +14,15 @@ The deck is the kit's ``antenna.drc`` with three edits, which the target
 checks before it runs, so that a new kit version that no longer takes them
 fails rather than running the plain deck:
 
-=====================================  ======================================
-kit's deck                             strict copy
-=====================================  ======================================
-``put('has_diode', area(d) > 0.16 ?    ``put('has_diode', 0)``: every net is
-1 : 0)``                               judged by the rules without a diode
-each layer's ratio ``area(layer) /     ``area(d) > 0.16 ? 0 : area(layer) /
-area``                                 area``: a net with a diode reads 0
-the net's layers alone                 the diode layer added to each net
-=====================================  ======================================
+==============================================  ==================================================
+kit's deck                                      strict copy
+==============================================  ==================================================
+``put('has_diode', area(d) > 0.16 ? 1 : 0)``    ``put('has_diode', 0)``: every net is judged by
+                                                the rules without a diode
+each layer's ratio ``area(layer) / area``       ``area(d) > 0.16 ? 0 : area(layer) / area``: a
+                                                net with a diode reads 0
+the net's layers alone                          the diode layer added to each net
+==============================================  ==================================================
 
 Results
 -------
