@@ -117,6 +117,10 @@ setup slow at placement / tree  +0.156 / +0.426  +0.300 / +0.324
 hold fast at the tree           +0.101           +0.100
 ==============================  ===============  ===============
 
+The message of the gating commit (``3b95a85``) quotes 14,398 cells and
+433,222 um2: that synthesis still gated the registers behind the output
+pins; the table is the committed one's.
+
 The saving at placement, 4,169 cells, is twice the estimate of about 2,000
 a slice: the synthesized netlist lost 4,128 cells, most of them the hold
 multiplexers of the history and coefficient registers, 261 gates included.
