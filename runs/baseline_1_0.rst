@@ -132,11 +132,12 @@ placed cells                21,805  16,896
 Buffers from timed global placement
 -----------------------------------
 
-The hint holds for the slice. Timed global placement adds 2,194 ``rebuffer``
-cells (1,246 buffers and 948 inverters), all of them still in the placed
-database. 1,866 of them reach the final layout, and the repair after the
-clock tree adds 346 more, so the final slice holds 2,212. At the top the
-figure needs a correction. The floorplan's own timing repair leaves 453
+In the slice, timed global placement adds 2,194 ``rebuffer`` cells (1,246
+buffers and 948 inverters), all of them still in the placed database. 1,866
+of them reach the final layout, and the repair after the clock tree adds
+346 more, so the final slice holds 2,212. At the top the count of the placed
+database (2,662) is not what placement added. The floorplan's own timing
+repair leaves 453
 ``rebuffer`` cells, and global placement removes part of them and adds
 2,858. The placed database holds 2,662 (1,946 of them from global
 placement). The final top holds 2,614, of which 1,783 come from global
