@@ -172,6 +172,24 @@ At power-up the sequence is:
 After a later ``rst_smp_n`` alone the registers are back at their reset
 values, so software repeats the last two steps.
 
+Identification
+--------------
+
+Software finds out which block it is driving by reading IDENT at 0x000C,
+once ``rst_smp_n`` has been released. The interface document (Register map)
+lists its fields and what the earlier releases answer there. A driver
+should first check the block code, then take the number of element paths
+and beams from the register rather than assume them, because they set the
+track table's rows (row ``6b + e`` of a bank at six elements) and which
+slices' coefficient windows exist. The major and minor revision tell the
+driver which release it is driving.
+
+The revision byte is changed by metal alone. Its eight bits come from one
+tie-high and one tie-low cell, each bit through its own multiplexer, and a
+new revision only changes which tie each multiplexer's data pin is wired
+to. Such a revision keeps every cell and its placement, the pins and the
+outline, so the tile's layout around the block stays as it is.
+
 Scan
 ----
 

@@ -48,6 +48,7 @@ address            access  contents
 0x0000             RW      CTRL
 0x0004             RW1C    STATUS
 0x0008             RO      DROP_COUNT; a write of any value clears it
+0x000C             RO      IDENT; writes are ignored
 0x1000 - 0x11FC    RW      track table, row ``r`` at ``0x1000 + 8r`` (bits 31:0) and
                            ``+4`` (bits 63:32); bank 1 from row 32, rows laid out as in
                            the specification (Track generator)
@@ -94,6 +95,23 @@ bits     name        function
 
 DROP_COUNT (0x0008) counts the words dropped at the FIFO (full, or link side
 in reset), and stops at 65535 in bits 15:0.
+
+IDENT (0x000C) identifies the block and its build. It reads 0xDBF0_6412 in
+release 1.2, that is block code 0xDBF0, six element paths, four beams and
+revision 1.2.
+
+=======  ========  ==============================================================
+bits     name      function
+=======  ========  ==============================================================
+3:0      MINOR     minor revision, 2
+7:4      MAJOR     major revision, 1
+11:8     BEAMS     number of beams (``N_BEAM``), 4
+15:12    ELEMENTS  number of element paths (``N_ELEM``), 6
+31:16    CODE      block code, 0xDBF0
+=======  ========  ==============================================================
+
+IDENT is new in release 1.2. Releases 1.0 and 1.1 have no register at
+0x000C and answer any access to it with ``apb_pslverr``.
 
 Memory access
 -------------

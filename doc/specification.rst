@@ -395,6 +395,29 @@ serves both memories of a slice. ``cfg_ready``
 is a register that follows the slice's own synchronized reset, and the top
 issues no request while it is low.
 
+Identification register
+-----------------------
+
+IDENT (0x000C) is a read-only register that gives the block code, the
+element and beam counts of the build (``N_ELEM`` and ``N_BEAM``) and the
+revision. Its fields and the value of this release are in the interface
+document (Register map). The APB side decodes it with CTRL, STATUS and
+DROP_COUNT, so an access to it passes to ``clk_smp`` by the same handshake,
+takes the same wait states, and ends with ``apb_pslverr`` when ``clk_smp``
+is in reset. A write ends without an error and changes nothing.
+
+In ``clk_smp`` the word is a leg of its own in front of the read-data
+register. A register read of 0x000C selects it, and every other access
+passes through unchanged. Release 1.2 adds the leg to release 1.1's routed
+top as a functional ECO, so the rest of the block is release 1.1's.
+
+The revision byte (bits 7:0) is not a constant, which synthesis would fold
+into the read logic. It comes from one tie-high and one tie-low cell
+through eight kit multiplexers (``dbf_ident_revision``), one for each bit,
+selected by the IDENT read and with a data pin joined to one tie or the
+other. Every bit's path is therefore timed whatever its value, and a later
+revision changes only the metal between the multiplexers and the ties.
+
 Resets
 ------
 

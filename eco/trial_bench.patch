@@ -1,0 +1,11 @@
+--- a/tb/tb_tutsan_dbf.sv	2026-12-21 05:19:40.697577496 +0000
++++ b/tb/tb_tutsan_dbf.sv	2026-12-21 05:19:40.704017681 +0000
+@@ -50,7 +50,7 @@
+   localparam logic [15:0] ADDR_BCAST = 16'h8000;
+ 
+   // IDENT of this revision
+-  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6412;
++  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6413;
+ 
+   // Transfer outcomes of the APB master
+   localparam int OKAY = 0;
