@@ -242,6 +242,25 @@ early-slice: $(SLICE)/placed.def
 
 -include flow/top/top.mk
 
+# ----------------------------------------------------------------------------
+# Identification register, added by ECO on the routed top. The patched
+# sources are built under build/eco, and the ECO's top is the released top.
+
+ECO := $(BUILD)/tutsan_dbf_eco
+ECO_FINAL := $(ECO)/final
+TRIAL := $(BUILD)/tutsan_dbf_trial
+TRIAL_FINAL := $(TRIAL)/final
+include scripts/eco_sources.mk
+-include flow/eco/eco.mk
+
+# Released top, whose final files, full sign-off run and design file the
+# project's own checks and the hand-off read. In release 1.2 it is the ECO's
+# top. Release 1.1's is checked with RELEASE_TOP_FINAL=build/tutsan_dbf/final
+# RELEASE_TOP_RUN=build/signoff/tutsan_dbf RELEASE_DESIGN=design.json.
+RELEASE_TOP_FINAL ?= $(ECO_FINAL)
+RELEASE_TOP_RUN ?= $(BUILD)/signoff/tutsan_dbf_eco
+RELEASE_DESIGN ?= designs/tutsan_dbf_eco.json
+
 # Scan shift through every chain, and the four-state runs
 include flow/common/scan.mk
 include scripts/verify.mk
@@ -253,28 +272,53 @@ include scripts/baseline.mk
 include flow/common/pictures.mk
 
 # ----------------------------------------------------------------------------
-# Hand-off views of both levels: GDS, abstract LEF, netlist, and for each
-# corner a timing view and parasitics, with the constraints of both modes and
-# a manifest of them all
+# Hand-off views of the slice and the released top: GDS, abstract LEF,
+# netlist, and for each corner a timing view and parasitics, with the
+# constraints of both modes and a manifest of them all
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 
-$(TOP_FINAL)/tutsan_dbf.view.sdc: $(TOP_FINAL)/tutsan_dbf.def
+# Views written from the final databases. They are kept apart from the
+# hand-off folder, which every run empties.
+HANDOFF_VIEWS := $(BUILD)/handoff_views
+HANDOFF_SLICE := $(HANDOFF_VIEWS)/dbf_slice
+HANDOFF_TOP := $(HANDOFF_VIEWS)/tutsan_dbf
+
+# Each session of the hand-off, and the views it makes, on four threads
+handoff handoff-sdc-selftest: PNR_THREADS = 4
+
+HANDOFF_SCRIPTS := flow/common/write_abstract.tcl flow/common/check_pin_antennas.py \
+  flow/common/backend/write_routed_view.tcl flow/common/backend/write_handoff_sdc.tcl \
+  flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF)
+
+# The final files are read where the layout flow left them and are never
+# prerequisites, so that a hand-off run cannot start the flow. A content
+# stamp of them makes the views again when they change.
+$(HANDOFF_SLICE)/inputs.sum: FORCE
+	$(call stamp,$(SLICE_FINAL)/dbf_slice.odb $(SLICE_SDC) constraints/dbf_slice.shift.sdc $(HANDOFF_SCRIPTS),$(SLICE_FINAL))
+
+$(HANDOFF_TOP)/inputs.sum: FORCE
+	$(call stamp,$(addprefix $(RELEASE_TOP_FINAL)/tutsan_dbf.,odb def) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call top_libs,$(corner))) \
+	  $(HANDOFF_SCRIPTS),$(RELEASE_TOP_FINAL))
+
+$(HANDOFF_TOP)/tutsan_dbf.view.sdc: $(HANDOFF_TOP)/inputs.sum
 	grep -v "^set_driving_cell" $(TOP_SDC) > $@
 
-$(TOP_FINAL)/tutsan_dbf.lef: $(TOP_FINAL)/tutsan_dbf.def flow/common/check_pin_antennas.py
-	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(TOP_FINAL)/lef.log 2>&1
-	$(PYTHON) flow/common/check_pin_antennas.py $@ --def $(TOP_FINAL)/tutsan_dbf.def \
-	  --cell-lef $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) > $(TOP_FINAL)/pin_antennas.txt || { cat $(TOP_FINAL)/pin_antennas.txt; exit 1; }
-	cat $(TOP_FINAL)/pin_antennas.txt
+$(HANDOFF_TOP)/tutsan_dbf.lef: $(HANDOFF_TOP)/inputs.sum
+	STAGE_DB=$(RELEASE_TOP_FINAL)/tutsan_dbf.odb OUT_LEF=$@ $(PNR_RUN) flow/common/write_abstract.tcl > $(HANDOFF_TOP)/lef.log 2>&1
+	$(PYTHON) flow/common/check_pin_antennas.py $@ --def $(RELEASE_TOP_FINAL)/tutsan_dbf.def \
+	  --cell-lef $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF) > $(HANDOFF_TOP)/pin_antennas.txt || { cat $(HANDOFF_TOP)/pin_antennas.txt; exit 1; }
+	cat $(HANDOFF_TOP)/pin_antennas.txt
 
-$(TOP_FINAL)/tutsan_dbf_%.lib: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.view.sdc
-	STAGE_DB=$(TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(TOP_FINAL)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
-	  CORNER=$* SPEF_DIR=$(TOP_FINAL)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) \
+$(HANDOFF_TOP)/tutsan_dbf_%.lib: $(HANDOFF_TOP)/inputs.sum $(HANDOFF_TOP)/tutsan_dbf.view.sdc
+	STAGE_DB=$(RELEASE_TOP_FINAL)/tutsan_dbf.odb SDC_FILE=$(HANDOFF_TOP)/tutsan_dbf.view.sdc LIB_FILES="$(call top_libs,$*)" \
+	  CORNER=$* SPEF_DIR=$(HANDOFF_TOP)/view_$*_spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_NAME=tutsan_dbf_$* OUT_LIB=$@ \
-	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(TOP_FINAL)/view_$*.log 2>&1
-	rm -rf $(TOP_FINAL)/view_$*_spef
+	  $(PNR_RUN) flow/common/backend/write_routed_view.tcl > $(HANDOFF_TOP)/view_$*.log 2>&1
+	rm -rf $(HANDOFF_TOP)/view_$*_spef
 
 # Parasitics of a final database at every corner, named LEVEL_CORNER.spef
 # $(call handoff_spefs,DATABASE,LEVEL,FOLDER)
@@ -288,8 +332,6 @@ endef
 # Constraints of each mode as read on the final database, with every
 # corner's extracted wires, and written back as plain SDC. The committed
 # files source the sign-off helper, which an integrator does not have.
-HANDOFF_MODES := func shift
-
 # $(call handoff_sdc,DATABASE,SDC,LIBS_MACRO,OUT)
 define handoff_sdc
 mkdir -p $(@D)
@@ -300,14 +342,13 @@ STAGE_DB=$(1) SDC_FILE=$(abspath $(2)) OUT_SDC=$(4) CORNERS="$(HANDOFF_CORNERS)"
 rm -rf $(basename $(4))_spef
 endef
 
-$(SLICE_FINAL)/handoff/dbf_slice.%.sdc: $(SLICE_FINAL)/dbf_slice.odb constraints/dbf_slice.%.sdc
-	$(call handoff_sdc,$<,constraints/dbf_slice.$*.sdc,slice_corner_libs,$@)
+$(HANDOFF_SLICE)/dbf_slice.%.sdc: $(HANDOFF_SLICE)/inputs.sum constraints/dbf_slice.%.sdc
+	$(call handoff_sdc,$(SLICE_FINAL)/dbf_slice.odb,constraints/dbf_slice.$*.sdc,slice_corner_libs,$@)
 
-$(TOP_FINAL)/handoff/tutsan_dbf.%.sdc: $(TOP_FINAL)/tutsan_dbf.def constraints/tutsan_dbf.%.sdc
-	$(call handoff_sdc,$(TOP_FINAL)/tutsan_dbf.odb,constraints/tutsan_dbf.$*.sdc,top_libs,$@)
+$(HANDOFF_TOP)/tutsan_dbf.%.sdc: $(HANDOFF_TOP)/inputs.sum constraints/tutsan_dbf.%.sdc
+	$(call handoff_sdc,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,constraints/tutsan_dbf.$*.sdc,top_libs,$@)
 
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(SLICE_FINAL)/handoff/dbf_slice.$(mode).sdc \
-  $(TOP_FINAL)/handoff/tutsan_dbf.$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/dbf_slice.$(mode).sdc $(HANDOFF_TOP)/tutsan_dbf.$(mode).sdc)
 
 # Read-back of a hand-off SDC at one corner, in a fresh session with the
 # kit's libraries and the level's netlist alone. The slices are empty boxes
@@ -333,30 +374,35 @@ done; done
 echo "$(1): both modes' SDC read back cleanly at $(HANDOFF_CORNERS)"
 endef
 
+# The slice's own routed views come from its layout flow, which writes them
+# for the top as well
 .PHONY: handoff
-handoff: $(SLICE_ROUTED_VIEWS) $(TOP_FINAL)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
+handoff: $(HANDOFF_TOP)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tutsan_dbf_$(corner).lib) \
   $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf $(HANDOFF)/logs
 	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.lef $(SLICE_FINAL)/dbf_slice.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_FINAL)/dbf_slice_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),$(SLICE_FINAL)/handoff/dbf_slice.$(mode).sdc) $(HANDOFF)/dbf_slice/
-	cp $(TOP_FINAL)/tutsan_dbf.gds $(TOP_FINAL)/tutsan_dbf.lef $(TOP_FINAL)/tutsan_dbf.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/tutsan_dbf_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),$(TOP_FINAL)/handoff/tutsan_dbf.$(mode).sdc) $(HANDOFF)/tutsan_dbf/
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/dbf_slice.$(mode).sdc) $(HANDOFF)/dbf_slice/
+	cp $(RELEASE_TOP_FINAL)/tutsan_dbf.gds $(HANDOFF_TOP)/tutsan_dbf.lef $(RELEASE_TOP_FINAL)/tutsan_dbf.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tutsan_dbf_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tutsan_dbf.$(mode).sdc) $(HANDOFF)/tutsan_dbf/
 	$(call check_handoff_sdcs,dbf_slice,$(HANDOFF)/dbf_slice)
 	$(call check_handoff_sdcs,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
 	$(call handoff_spefs,$(SLICE_FINAL)/dbf_slice.odb,dbf_slice,$(HANDOFF)/dbf_slice)
-	$(call handoff_spefs,$(TOP_FINAL)/tutsan_dbf.odb,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
-	$(PYTHON) flow/common/handoff_manifest.py $(HANDOFF) --levels dbf_slice tutsan_dbf \
-	  --commit "$$(git describe --always --dirty)"
+	$(call handoff_spefs,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
+	$(PYTHON) flow/common/handoff_manifest.py $(HANDOFF) --level dbf_slice=$(SLICE_FINAL) \
+	  --level tutsan_dbf=$(RELEASE_TOP_FINAL) --commit "$$(git describe --always --dirty)"
 
-# The read-back must fail on the committed SDC, which sources the sign-off
-# helper, and on a written one with a pin that the netlist lacks
+# The read-back must pass the written SDC as it is, and fail on the
+# committed SDC, which sources the sign-off helper, and on a written one with
+# a pin that the netlist lacks
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 
 .PHONY: handoff-sdc-selftest
-handoff-sdc-selftest: $(SLICE_FINAL)/handoff/dbf_slice.func.sdc $(SLICE_FINAL)/dbf_slice.v
+handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.func.sdc
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	$(call read_handoff_sdc,$<,$(SLICE_FINAL)/dbf_slice.v,dbf_slice,typ,$(HANDOFF_SELFTEST)/written.log) || \
+	  { echo "read-back failed on the written SDC"; tail -5 $(HANDOFF_SELFTEST)/written.log; exit 1; }
 	cp $(SLICE_SDC) $(HANDOFF_SELFTEST)/committed.sdc
 	{ cat $<; echo 'set_false_path -to [get_pins no_such_cell/D]'; } > $(HANDOFF_SELFTEST)/planted.sdc
 	for case in committed planted; do \
@@ -418,36 +464,73 @@ cell-counts: $(COUNTS)/dbf_slice/dbf_slice.v $(COUNTS)/tutsan_dbf/tutsan_dbf.v $
 	for level in dbf_slice tutsan_dbf; do for table in units classes; do \
 	  echo "$$level, $$table"; cat $(COUNTS)/$$level/$$table.txt; done; done
 
-# Clock buffers and inverters of drive 4 and more at both levels, and the
-# check must fail on a slice whose first tree inverter is a drive-2 one
+# Clock buffers and inverters of drive 4 and more in the slice and the
+# released top, and the check must fail on a slice whose first tree inverter
+# is a drive-2 one. The DEFs are read where the layout flow left them and are
+# never prerequisites, so that the check cannot start the flow.
 .PHONY: clock-cells-check clock-cells-selftest
-clock-cells-check: $(SLICE_FINAL)/dbf_slice.def $(TOP_FINAL)/tutsan_dbf.def
+clock-cells-check:
 	$(PYTHON) flow/common/check_clock_cells.py $(SLICE_FINAL)/dbf_slice.def | tail -1
-	$(PYTHON) flow/common/check_clock_cells.py $(TOP_FINAL)/tutsan_dbf.def | tail -1
+	$(PYTHON) flow/common/check_clock_cells.py $(RELEASE_TOP_FINAL)/tutsan_dbf.def | tail -1
 
-clock-cells-selftest: $(SLICE_FINAL)/dbf_slice.def
+clock-cells-selftest:
 	mkdir -p $(BUILD)/clock_cells_selftest
-	sed '0,/\(- clkbuf_[^ ]*\) sg13g2_inv_4 /s//\1 sg13g2_inv_2 /' $< > $(BUILD)/clock_cells_selftest/weak.def
+	sed '0,/\(- clkbuf_[^ ]*\) sg13g2_inv_4 /s//\1 sg13g2_inv_2 /' $(SLICE_FINAL)/dbf_slice.def > $(BUILD)/clock_cells_selftest/weak.def
 	if $(PYTHON) flow/common/check_clock_cells.py $(BUILD)/clock_cells_selftest/weak.def > $(BUILD)/clock_cells_selftest/result.txt; then \
 	  echo "the clock cell check passed a drive-2 tree inverter"; exit 1; fi
 	grep "^FAIL\|^CLOCK CELLS" $(BUILD)/clock_cells_selftest/result.txt
 
+# The slice is release 1.1's: its final DEF and netlist must equal those of
+# the clean build of a915d40 byte for byte, and the check must fail on a DEF
+# with one line added
+SLICE_RELEASE_SUMS := runs/slice_1_1.sha256
+
+# $(call check_slice_sums,FOLDER)
+define check_slice_sums
+test "$$(grep -vc '^#' $(SLICE_RELEASE_SUMS))" = 2 || { echo "$(SLICE_RELEASE_SUMS) must list two files"; exit 1; }
+grep -v '^#' $(SLICE_RELEASE_SUMS) | while read -r sum name; do \
+  test -f $(1)/$$name || { echo "missing $(1)/$$name"; exit 1; }; \
+  actual=$$(sha256sum < $(1)/$$name | cut -d' ' -f1); \
+  if [ "$$actual" = "$$sum" ]; then echo "$$name: equal to release 1.1"; \
+  else echo "$$name: differs from release 1.1 ($$actual)"; exit 1; fi; \
+done
+endef
+
+SLICE_UNCHANGED_DIR ?= $(SLICE_FINAL)
+
+.PHONY: slice-unchanged slice-unchanged-selftest
+slice-unchanged:
+	$(call check_slice_sums,$(SLICE_UNCHANGED_DIR))
+
+slice-unchanged-selftest:
+	rm -rf $(BUILD)/slice_unchanged_selftest && mkdir -p $(BUILD)/slice_unchanged_selftest
+	cp $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.v $(BUILD)/slice_unchanged_selftest/
+	echo "# planted" >> $(BUILD)/slice_unchanged_selftest/dbf_slice.def
+	if $(MAKE) --no-print-directory slice-unchanged SLICE_UNCHANGED_DIR=$(BUILD)/slice_unchanged_selftest \
+	  > $(BUILD)/slice_unchanged_selftest/result.txt 2>&1; then \
+	  echo "the slice check passed a changed DEF"; exit 1; fi
+	grep "differs" $(BUILD)/slice_unchanged_selftest/result.txt
+
 # The whole build: the slice to its routed views first, so that the top is
-# synthesized and laid out against them, then the top, the hand-off views and
-# the pictures
+# synthesized and laid out against them, then release 1.1's top, the ECO on
+# it, and the hand-off views and pictures of the released top
 .PHONY: all
 all:
 	$(MAKE) final-slice slice-routed-views
 	$(MAKE) final-top
+	$(MAKE) final-eco
 	$(MAKE) handoff
 	$(MAKE) pictures
 
-# Sign-off of both levels from a clean build, and the project's own checks
+# Sign-off of the slice and the released top from a clean build, and the
+# project's own checks. Release 1.1's top is the ECO's start and is not
+# signed off again here (make signoff-top).
 .PHONY: signoff
 signoff: all
 	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) floorplan-check floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
+	$(MAKE) signoff-eco
+	$(MAKE) slice-unchanged slice-unchanged-selftest revision-paths revision-paths-selftest floorplan-check \
+	  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
 	  scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
 
@@ -466,3 +549,5 @@ ci:
 	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
 	$(MAKE) scan-shift-slice scan-shift-selftest
 	$(MAKE) place-top floorplan-check-top early-top
+	$(MAKE) eco-sources
+	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco

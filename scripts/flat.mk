@@ -1,7 +1,8 @@
-# Flat timing of the whole block from both levels' routed netlists
+# Flat timing of the whole block from the released top's and the slice's
+# routed netlists
 
 FLAT_DIR ?= $(BUILD)/flat
-FLAT_TOP_RUN ?= $(BUILD)/signoff/tutsan_dbf
+FLAT_TOP_RUN ?= $(RELEASE_TOP_RUN)
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/dbf_slice
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
@@ -31,7 +32,7 @@ flat_timing = MODE=$(1) CORNER=$(2) SDC_FILE=$(3) LIB_FILES="$(call flat_libs,$(
   TOP_SPEF=$(FLAT_INPUTS)/tutsan_dbf_$(2).spef SLICE_SPEFS="$(4)" \
   $(PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 
-flat_summary = grep -E '^$(1) ( |ERROR|flat timing)' $(2) || tail -5 $(2)
+flat_summary = grep -E '^$(1) ( |ERROR|flat timing|clk_smp skew)' $(2) || tail -5 $(2)
 
 # Sign-off empties its folders at every run, so the netlists and parasitics
 # are copied first
@@ -55,9 +56,23 @@ flat-timing: flat-inputs
 	exit $$status
 
 # The check must fail with one slice copy's parasitics left out, with 50 of
-# its nets missing from them, with a period that the layout cannot meet, and
-# with the shift constraints missing
+# its nets missing from them, with a period that the layout cannot meet,
+# with the shift constraints missing, and with every clock figure over its
+# limit
 FLAT_FIRST_COPIES := $(filter-out u_slice3,$(FLAT_SLICES))
+
+# 3 ns of source latency on the three clocks, clk_bm3's own replaced by
+# 0.2 ns, and 0.6 ns of wire to one register of clk_lnk and of clk_apb
+FLAT_LATE_CLOCKS := \
+  'set_clock_latency -source 3.0 [get_clocks {clk_smp clk_lnk clk_apb}]' \
+  'set_clock_latency -source 0.2 [get_clocks clk_bm3]' \
+  'foreach late_clock {clk_lnk clk_apb} {' \
+  '  set late_pin [lindex [all_registers -clock $$late_clock -clock_pins] 0]' \
+  '  set late_driver [get_pins -of_objects [get_nets -of_objects $$late_pin] -filter "direction == output"]' \
+  '  set_assigned_delay -net -from $$late_driver -to $$late_pin 0.6' \
+  '}'
+FLAT_CLOCK_FIGURES := 'clk_smp insertion delay' 'clk_smp skew across slices' 'clk_lnk insertion delay' \
+  'clk_lnk skew' 'clk_apb insertion delay' 'clk_apb skew'
 
 .PHONY: flat-timing-selftest
 flat-timing-selftest: flat-inputs
@@ -79,3 +94,9 @@ flat-timing-selftest: flat-inputs
 	if $(call flat_timing,shift,typ,$(abspath $(FLAT_DIR)/no_such.sdc),$(call flat_copies,$(FLAT_SLICES),typ),$(FLAT_DIR)/selftest_sdc.log); then \
 	  echo "flat timing passed without its constraints"; exit 1; fi
 	grep '^shift_typ ERROR missing .*no_such.sdc' $(FLAT_DIR)/selftest_sdc.log
+	{ cat $(TOP_SDC); printf '%s\n' $(FLAT_LATE_CLOCKS); } > $(FLAT_DIR)/late_clocks.sdc
+	if $(call flat_timing,func,slow,$(abspath $(FLAT_DIR)/late_clocks.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_clocks.log); then \
+	  echo "flat timing passed clocks over their limits"; exit 1; fi
+	$(call flat_summary,func_slow,$(FLAT_DIR)/selftest_clocks.log)
+	for figure in $(FLAT_CLOCK_FIGURES); do \
+	  grep -q "^func_slow  *$$figure  .* FAIL$$" $(FLAT_DIR)/selftest_clocks.log || { echo "no failure of $$figure"; exit 1; }; done

@@ -11,6 +11,8 @@ set run $::env(MODE)_$::env(CORNER)
 set latency_limit 0.15
 set insertion_limit 5.1
 set skew_limit 0.7
+set lnk_apb_insertion_limit 2.7
+set lnk_apb_skew_limit 0.5
 set failures {}
 
 proc judge {name value limit pass} {
@@ -50,15 +52,31 @@ proc worst_slack {ends} {
   return $worst
 }
 
-# Registers of a clock, without SRAMs and clock gates
-proc clock_sinks {clock} {
+# Clock pins of a clock's registers and SRAMs, without the clock gates.
+# Linked from Liberty alone, no cell is a macro, so the SRAMs are told apart
+# by their memory attribute.
+proc clock_sinks {clock {kind all}} {
   set sinks {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    if {[get_property $cell is_clock_gate]} continue
+    set memory [get_property $cell is_memory]
+    if {($kind eq "registers" && $memory) || ($kind eq "memories" && !$memory)} continue
     lappend sinks $pin
   }
   return $sinks
+}
+
+# Earliest and latest latency over a list of clock pins
+proc spread {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set time [latency $pin]
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  return [list $low $high]
 }
 
 # Inputs
@@ -164,7 +182,7 @@ foreach slice $slices {
   }
 }
 
-# Insertion delay and skew of clk_smp at the registers
+# Insertion delay and skew of clk_smp at the registers and SRAMs
 set insertion 0.0
 set top_low 1e9
 set top_count 0
@@ -178,26 +196,45 @@ foreach pin [clock_sinks clk_smp] {
 }
 if {!$top_count} { stop "clk_smp reaches no top register" }
 puts [format "%s clk_smp: %d top registers, latency %.3f to %.3f ns" $run $top_count $top_low $insertion]
-set slice_low 1e9
-set slice_high -1e9
+
+# The slices' SRAM clock pins are scheduled early on purpose, so the skew
+# across the slices is also given for the registers and the SRAMs apart.
+# The limit holds for both together.
+set slice_registers {}
+set slice_memories {}
 foreach clock {clk_bm0 clk_bm1 clk_bm2 clk_bm3} {
-  set sinks [clock_sinks $clock]
-  if {![llength $sinks]} { stop "$clock reaches no register" }
-  set clock_low 1e9
-  set clock_high -1e9
-  foreach pin $sinks {
+  set registers [clock_sinks $clock registers]
+  set memories [clock_sinks $clock memories]
+  if {![llength $registers]} { stop "$clock reaches no register" }
+  if {![llength $memories]} { stop "$clock reaches no SRAM" }
+  foreach pin [concat $registers $memories] {
     set time [latency $pin]
     set slice [lindex [split [get_full_name $pin] /] 0]
     set latest($slice) [expr {[info exists latest($slice)] ? max($latest($slice), $time) : $time}]
-    set clock_low [expr {min($clock_low, $time)}]
-    set clock_high [expr {max($clock_high, $time)}]
   }
-  puts [format "%s %s: %d registers, latency %.3f to %.3f ns" $run $clock [llength $sinks] $clock_low $clock_high]
-  set slice_low [expr {min($slice_low, $clock_low)}]
-  set slice_high [expr {max($slice_high, $clock_high)}]
-  set insertion [expr {max($insertion, $clock_high)}]
+  puts [format "%s %s: %d registers at %.3f to %.3f ns, %d SRAMs at %.3f to %.3f ns" $run $clock \
+    [llength $registers] {*}[spread $registers] [llength $memories] {*}[spread $memories]]
+  lappend slice_registers {*}$registers
+  lappend slice_memories {*}$memories
 }
+lassign [spread [concat $slice_registers $slice_memories]] slice_low slice_high
+set insertion [expr {max($insertion, $slice_high)}]
 set skew [expr {$slice_high - $slice_low}]
+lassign [spread $slice_registers] register_low register_high
+lassign [spread $slice_memories] memory_low memory_high
+puts [format "%s clk_smp skew across slices %.3f ns: registers %.3f to %.3f ns (%.3f), SRAMs %.3f to %.3f ns (%.3f)" \
+  $run $skew $register_low $register_high [expr {$register_high - $register_low}] \
+  $memory_low $memory_high [expr {$memory_high - $memory_low}]]
+
+# Insertion delay and skew of the link and APB clocks
+foreach clock {clk_lnk clk_apb} {
+  set sinks [clock_sinks $clock]
+  if {![llength $sinks]} { stop "$clock reaches no register" }
+  lassign [spread $sinks] low high
+  set insertion_of($clock) $high
+  set skew_of($clock) [expr {$high - $low}]
+  puts [format "%s %s: %d registers, latency %.3f to %.3f ns" $run $clock [llength $sinks] $low $high]
+}
 
 # Latency difference at the boundary registers
 if {![dict size $pairs]} { stop "no register pairs across the boundary" }
@@ -245,6 +282,11 @@ judge "hold slack, slice to top" $worst(out,min) ">= 0" [expr {$worst(out,min) >
 judge "boundary latency difference" $latency_gap "<= $latency_limit" [expr {$latency_gap <= $latency_limit}]
 judge "clk_smp insertion delay" $insertion "<= $insertion_limit" [expr {$insertion <= $insertion_limit}]
 judge "clk_smp skew across slices" $skew "<= $skew_limit" [expr {$skew <= $skew_limit}]
+foreach clock {clk_lnk clk_apb} {
+  judge "$clock insertion delay" $insertion_of($clock) "<= $lnk_apb_insertion_limit" \
+    [expr {$insertion_of($clock) <= $lnk_apb_insertion_limit}]
+  judge "$clock skew" $skew_of($clock) "<= $lnk_apb_skew_limit" [expr {$skew_of($clock) <= $lnk_apb_skew_limit}]
+}
 
 if {[llength $failures]} {
   puts "$run flat timing FAIL: [join $failures {, }]"

@@ -1,4 +1,5 @@
-# Idle power against four-beam power, on the gate-level netlists of both levels
+# Idle power against four-beam power, on the gate-level netlists of the
+# released top and the slice
 
 include $(TOOLS_DIR)/power.mk
 
@@ -22,31 +23,36 @@ power-%: private PNR_THREADS = 3
 power_libs = $(STD_LIB_typ) $(foreach sram,$(SLICE_SRAM) $(DELAY_SRAM) $(TABLE_SRAM),$(call sram_lib,$(sram),$(SRAM_CORNER_typ)))
 
 # Layout
-# Each level is taken routed where its final database exists, else placed,
-# with parasitics estimated from the placement. The database is copied
-# first and is never a prerequisite, so that no power run starts the flow.
-# $(call power_level,LEVEL_DIR,NAME,LIBS)
+# A level is taken routed where its final database exists. The slice can
+# also be taken placed, with parasitics estimated from the placement, but
+# the released top only routed. The database is copied first and is never a
+# prerequisite, so that no power run starts the flow.
+# $(call power_level,FINAL_DIR,NAME,LIBS[,PLACED_DB])
 define power_level
 mkdir -p $(POWER_DIR)/layout
-if [ -f $(1)/final/$(2).odb ]; then \
-  cp $(1)/final/$(2).odb $(1)/final/$(2).spef $(POWER_DIR)/layout/ && echo "$(2): routed, extracted parasitics"; \
-elif [ -f $(1)/place.odb ]; then \
-  cp $(1)/place.odb $(POWER_DIR)/layout/$(2).odb && echo "$(2): placed, estimated parasitics" && \
+if [ -f $(1)/$(2).odb ]; then \
+  cp $(1)/$(2).odb $(1)/$(2).spef $(POWER_DIR)/layout/ && echo "$(2): routed $(1), extracted parasitics"; \
+elif [ -n "$(4)" ] && [ -f "$(4)" ]; then \
+  cp $(4) $(POWER_DIR)/layout/$(2).odb && echo "$(2): placed $(4), estimated parasitics" && \
   STAGE_DB=$(POWER_DIR)/layout/$(2).odb OUT_SPEF=$(POWER_DIR)/layout/$(2).spef LIB_FILES="$(3)" \
     PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/placed_parasitics.tcl > $(POWER_DIR)/layout/$(2)_spef.log 2>&1; \
 else \
-  echo "$(2): no routed or placed database"; exit 1; \
+  echo "$(2): no database in $(1)"; exit 1; \
 fi
 STAGE_DB=$(POWER_DIR)/layout/$(2).odb OUT_NETLIST=$(POWER_DIR)/layout/$(2).v REMOVED_PORTS= \
   $(PNR_RUN) flow/common/write_netlist.tcl > $(POWER_DIR)/layout/$(2)_netlist.log 2>&1
 endef
 
+# The package and the benches of the released design
+POWER_BENCH = $(filter %/dbf_pkg.sv,$(VERIFY_RTL)) $(addprefix $(VERIFY_BENCH)/,tb_apb_master.sv tb_idle_power.sv)
+
 .PHONY: power-layout
 power-layout:
-	$(call power_level,$(SLICE),dbf_slice,$(power_libs))
-	$(call power_level,$(TOP),tutsan_dbf,$(power_libs) $(SLICE)/abstract/dbf_slice_typ.lib)
+	@for file in $(POWER_BENCH); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	$(call power_level,$(SLICE_FINAL),dbf_slice,$(power_libs),$(SLICE)/place.odb)
+	$(call power_level,$(RELEASE_TOP_FINAL),tutsan_dbf,$(power_libs))
 	$(PYTHON) scripts/idle_power.py prepare --netlists $(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v \
-	  --bench rtl/dbf_pkg.sv tb/tb_apb_master.sv tb/tb_idle_power.sv --liberty $(STD_LIB_typ) \
+	  --bench $(POWER_BENCH) --liberty $(STD_LIB_typ) \
 	  --model-dir $(SRAM_DIR)/verilog --case $(POWER_CASE) --out $(POWER_DIR)
 
 # Activity of one scenario over the window, and its power

@@ -4,23 +4,37 @@ include $(TOOLS_DIR)/sim.mk
 
 FOUR_STATE := $(BUILD)/four_state
 FOUR_STATE_SEEDS ?= 1 2 3 4 5 6 7
-VERIFY_RTL ?= $(call design_files,design.json)
+VERIFY_BENCHES := tb_apb_master.sv tb_tutsan_dbf.sv tb_gate_monitor.sv tb_reset_known.sv
 
-# Kit cell and SRAM models, as the sign-off design check writes them. They are
-# taken afresh on every run and never kept in the repository.
+# RTL and benches of the released design. The design file lists the
+# top-level testbench, and the runs' own benches are taken from its folder.
+bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+VERIFY_RTL ?= $(call design_files,$(RELEASE_DESIGN))
+VERIFY_BENCH ?= $(patsubst %/,%,$(dir $(filter %/tb_tutsan_dbf.sv,$(call bench_files,$(RELEASE_DESIGN)))))
+
+# Kit cell and SRAM models, as the sign-off design check writes them for the
+# cells that the released RTL names. The released top's sign-off
+# configuration is named like its run folder. The models are taken afresh on
+# every run and never kept in the repository.
+VERIFY_SIGNOFF_CONFIG ?= signoff/$(notdir $(RELEASE_TOP_RUN)).toml
+
 $(FOUR_STATE)/models.sv: FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/tutsan_dbf.toml --only design --out $(BUILD)/signoff/models > $(FOUR_STATE)/models.log 2>&1 \
+	signoff run $(VERIFY_SIGNOFF_CONFIG) --only design --out $(BUILD)/signoff/models > $(FOUR_STATE)/models.log 2>&1 \
 	  || { tail -5 $(FOUR_STATE)/models.log; exit 1; }
 	cp $(BUILD)/signoff/models/design/models.sv $@
 
 $(FOUR_STATE)/rtl.f: $(FOUR_STATE)/models.sv FORCE
+	@test -f $(RELEASE_DESIGN) || { echo "missing design file $(RELEASE_DESIGN)"; exit 1; }
+	@test -n "$(VERIFY_BENCH)" || { echo "$(RELEASE_DESIGN) lists no tb_tutsan_dbf.sv"; exit 1; }
+	@for file in $(VERIFY_RTL) $(addprefix $(VERIFY_BENCH)/,$(VERIFY_BENCHES)); do \
+	  test -f $$file || { echo "missing $$file"; exit 1; }; done
 	{ echo '+define+FUNCTIONAL'; echo '+define+UNIT_DELAY='; \
 	  printf '%s\n' $(abspath $(FOUR_STATE)/models.sv $(VERIFY_RTL)); } > $@
 
 # Stop and restart
 $(FOUR_STATE)/stops.f: $(FOUR_STATE)/rtl.f
-	{ cat $<; printf '%s\n' $(abspath tb/tb_apb_master.sv tb/tb_tutsan_dbf.sv tb/tb_gate_monitor.sv); } > $@
+	{ cat $<; printf '%s\n' $(abspath $(addprefix $(VERIFY_BENCH)/,tb_apb_master.sv tb_tutsan_dbf.sv tb_gate_monitor.sv)); } > $@
 
 .PHONY: four-state-stops
 four-state-stops: $(FOUR_STATE)/stops.f
@@ -35,7 +49,7 @@ four-state-stops: $(FOUR_STATE)/stops.f
 
 # Reset from X
 $(FOUR_STATE)/reset.f: $(FOUR_STATE)/rtl.f
-	{ cat $<; printf '%s\n' $(abspath tb/tb_reset_known.sv); } > $@
+	{ cat $<; printf '%s\n' $(abspath $(VERIFY_BENCH)/tb_reset_known.sv); } > $@
 
 .PHONY: four-state-reset
 four-state-reset: $(FOUR_STATE)/reset.f

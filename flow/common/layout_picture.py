@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Picture of a routed layout, with named instance groups outlined
+# Picture of a routed layout, with instance groups and pins outlined
 
 import argparse
 import os
@@ -27,8 +27,10 @@ PR_BOUNDARY = (189, 4)
 
 GROUP_COLORS = [
     "#ff5050", "#ffb020", "#50ff50", "#30d0ff", "#ff60ff", "#ffff50",
-    "#9090ff", "#ff8c40", "#40ffc0", "#e8e8e8", "#b0ff40", "#ffa0c8",
+    "#9090ff", "#ff8c40", "#40ffc0", "#d0b090", "#b0ff40", "#ffa0c8",
+    "#c080ff", "#60a0ff",
 ]
+MARK_COLOR = "#ffffff"
 
 # Layer numbers above anything the kit uses
 OVERLAY_LAYER = 1000
@@ -38,10 +40,25 @@ LABEL_PIXELS = 20
 SMALLEST_LABEL_PIXELS = 12
 TITLE_PIXELS = 22
 OUTLINE_PIXELS = 3
+MARK_OUTLINE_PIXELS = 5
 MACRO_OUTLINE_PIXELS = 1.5
+
+# A group of a few small cells or pins is outlined at least this wide, so
+# that it can be found
+SMALLEST_OUTLINE_PIXELS = 24
 
 # Every standard cell is one row high, far below this
 MACRO_MIN_SIZE = 20.0
+
+# Cells at which a fan-in stops: registers, latches and clock gates by their
+# clock pin, and every block
+CLOCK_PINS = ("CLK", "GATE")
+# The data input of a register, where a fan-in starts
+DATA_PIN = "D"
+
+# DEF orientation as rotation in quarter turns and mirroring
+ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
 
 # Each pixel is drawn from 3 x 3 samples, so a wire much narrower than a
 # pixel comes out faint instead of filling it
@@ -52,31 +69,56 @@ def fail(message):
     sys.exit(f"layout_picture: {message}")
 
 
+def tagged(kind):
+    return lambda value: (kind, value)
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Draw a routed layout as a PNG picture.")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", default=[], help="cell LEF files, for the pin directions of --fan-in")
     parser.add_argument("--top", required=True, help="top cell in the GDS")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, required=True, help="picture width in pixels")
     parser.add_argument("--title", default="", help="caption drawn in the lower left corner")
-    parser.add_argument("--label", action="append", default=[], metavar="NAME=REGEX",
+    # Every group option adds to one list, so that the groups keep the order
+    # of the command line; groups of the same NAME are drawn as one
+    parser.set_defaults(groups=[])
+    parser.add_argument("--label", dest="groups", action="append", type=tagged("label"), metavar="NAME=REGEX",
                         help="outline the instances whose whole unescaped DEF name matches REGEX "
                              "and write NAME over them (repeatable)")
+    parser.add_argument("--fan-in", dest="groups", action="append", type=tagged("fan-in"), metavar="NAME=REGEX",
+                        help="outline the logic in front of the data inputs of the instances that REGEX "
+                             "matches, back to the registers, blocks and ports before it (repeatable)")
+    parser.add_argument("--pins", dest="groups", action="append", type=tagged("pins"), metavar="NAME=REGEX",
+                        help="outline the block pins whose whole name matches REGEX (repeatable)")
+    parser.add_argument("--mark", dest="groups", action="append", type=tagged("mark"), metavar="NAME=FILE",
+                        help="box the instances listed in FILE, one name a line, in white over "
+                             "everything else (repeatable)")
     arguments = parser.parse_args()
     if arguments.width < 100:
         fail(f"width {arguments.width} is too small")
 
     groups = []
-    for entry in arguments.label:
-        name, separator, pattern = entry.partition("=")
-        if not separator or not name or not pattern:
-            fail(f"--label {entry!r} is not NAME=REGEX")
+    for kind, entry in arguments.groups:
+        name, separator, value = entry.partition("=")
+        if not separator or not name or not value:
+            fail(f"--{kind} {entry!r} is not NAME=" + ("FILE" if kind == "mark" else "REGEX"))
+        if kind == "mark":
+            groups.append((kind, name, value))
+            continue
         try:
-            groups.append((name, re.compile(pattern)))
+            groups.append((kind, name, re.compile(value)))
         except re.error as error:
-            fail(f"--label {name}: bad regex '{pattern}': {error}")
+            fail(f"--{kind} {name}: bad regex '{value}': {error}")
+    if any(kind == "fan-in" for kind, _, _ in groups) and not arguments.lef:
+        fail("--fan-in needs the cells' LEF files (--lef)")
     return arguments, groups
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def read_def(path):
@@ -108,12 +150,125 @@ def read_def(path):
         where = placement.search(statement)
         if not head or not where:
             continue
-        name = re.sub(r"\\(.)", r"\1", head.group(1))
-        components.append((name, head.group(2), int(where.group(1)) * scale,
+        components.append((unescape(head.group(1)), head.group(2), int(where.group(1)) * scale,
                            int(where.group(2)) * scale, where.group(3)))
     if not components:
         fail(f"DEF {path} has no placed components")
-    return die_box, components
+    return text, scale, die_box, components
+
+
+def read_pins(text, scale):
+    """Name and box of every placed block pin"""
+    section = re.search(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS", text, re.M | re.S)
+    if not section:
+        return []
+    pins = []
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        shape = re.search(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          statement)
+        where = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        if not head or not shape or not where:
+            continue
+        rotation, mirror = ORIENTATIONS.get(where.group(3), (0, False))
+        place = db.DTrans(rotation, mirror, int(where.group(1)) * scale, int(where.group(2)) * scale)
+        box = db.DBox(*(int(value) * scale for value in shape.groups())).transformed(place)
+        pins.append((unescape(head.group(1)), box))
+    return pins
+
+
+def read_nets(text):
+    """Net of each instance pin. A block pin drives no instance pin, so a
+    fan-in ends there."""
+    section = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
+    if not section:
+        fail("DEF has no NETS section")
+    pin_net = {}
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)([^+]*)", statement)
+        if not head:
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2)):
+            if instance != "PIN":
+                pin_net[(unescape(instance), unescape(pin))] = head.group(1)
+    return pin_net
+
+
+def read_lef(paths):
+    """Pin directions of every macro, and whether it is a block"""
+    masters = {}
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except (OSError, UnicodeDecodeError) as error:
+            fail(f"cannot read LEF {path}: {error}")
+        macro = pin = None
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro, pin = words[1], None
+                masters[macro] = {"pins": {}, "block": False}
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None and len(words) > 1:
+                masters[macro]["block"] = words[1] == "BLOCK"
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and len(words) > 1:
+                masters[macro]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    if not masters:
+        fail(f"no macro in the LEF files {' '.join(paths)}")
+    return masters
+
+
+def fan_in(starts, components, masters, pin_net):
+    """Instances of the logic in front of the starts' data inputs"""
+    master_of = {instance: master for instance, master, *_ in components}
+
+    def pins_of(instance, direction):
+        master = master_of[instance]
+        if master not in masters:
+            fail(f"cell {master} of instance {instance} is not in the LEF files")
+        return [pin for pin, way in masters[master]["pins"].items() if way == direction]
+
+    def stops_at(instance):
+        master = masters.get(master_of[instance])
+        return master is None or master["block"] or any(pin in master["pins"] for pin in CLOCK_PINS)
+
+    drivers = {}
+    for (instance, pin), net in pin_net.items():
+        if instance in master_of and pin in pins_of(instance, "OUTPUT"):
+            drivers[net] = instance
+
+    waiting = []
+    for instance in starts:
+        if stops_at(instance):
+            if DATA_PIN not in pins_of(instance, "INPUT"):
+                fail(f"instance {instance} has no data input {DATA_PIN}")
+            waiting.append((instance, DATA_PIN))
+        else:
+            waiting += [(instance, pin) for pin in pins_of(instance, "INPUT")]
+
+    seen = set(starts)
+    logic = set()
+    while waiting:
+        net = pin_net.get(waiting.pop())
+        driver = drivers.get(net)
+        if driver is None or driver in seen:
+            continue
+        seen.add(driver)
+        if stops_at(driver):
+            continue
+        logic.add(driver)
+        waiting += [(driver, pin) for pin in pins_of(driver, "INPUT")]
+    return logic
 
 
 def master_size(layout, master):
@@ -126,13 +281,57 @@ def master_size(layout, master):
     return box.width(), box.height()
 
 
-def group_boxes(layout, components, groups):
+def listed_instances(name, path, components):
+    try:
+        listed = [line.strip() for line in open(path) if line.strip()]
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"--mark {name}: cannot read {path}: {error}")
+    if not listed:
+        fail(f"--mark {name}: {path} lists no instance")
+    placed = {instance for instance, *_ in components}
+    missing = [instance for instance in listed if unescape(instance) not in placed]
+    if missing:
+        fail(f"--mark {name}: {len(missing)} listed instances are not placed in the DEF, "
+             f"the first {missing[0]}")
+    return {unescape(instance) for instance in listed}
+
+
+def group_boxes(layout, arguments, groups, text, scale, components):
+    """Boxes and kind of each group by name, in the order of the command line"""
     sizes = {}
-    result = []
-    for name, pattern in groups:
+    pins = read_pins(text, scale)
+    pin_net = None
+    masters = None
+    result = {}
+    for kind, name, value in groups:
+        if kind == "pins":
+            boxes = [box for pin, box in pins if value.fullmatch(pin)]
+            if not boxes:
+                fail(f"--pins {name}: no placed pin matches '{value.pattern}'")
+            result.setdefault(name, ([], kind))[0].extend(boxes)
+            continue
+
+        if kind == "label":
+            chosen = {instance for instance, *_ in components if value.fullmatch(instance)}
+            if not chosen:
+                fail(f"--label {name}: no placed instance matches '{value.pattern}'")
+        elif kind == "mark":
+            chosen = listed_instances(name, value, components)
+        else:
+            if pin_net is None:
+                pin_net = read_nets(text)
+                masters = read_lef(arguments.lef)
+            starts = [instance for instance, *_ in components if value.fullmatch(instance)]
+            if not starts:
+                fail(f"--fan-in {name}: no placed instance matches '{value.pattern}'")
+            chosen = fan_in(starts, components, masters, pin_net)
+            if not chosen:
+                fail(f"--fan-in {name}: no logic in front of the {len(starts)} instances")
+            print(f"{name}: {len(chosen)} cells in front of {len(starts)} instances")
+
         boxes = []
         for instance, master, x, y, orientation in components:
-            if not pattern.fullmatch(instance):
+            if instance not in chosen:
                 continue
             if master not in sizes:
                 sizes[master] = master_size(layout, master)
@@ -143,10 +342,8 @@ def group_boxes(layout, components, groups):
             if orientation in ("E", "W", "FE", "FW"):
                 width, height = height, width
             boxes.append(db.DBox(x, y, x + width, y + height))
-        if not boxes:
-            fail(f"--label {name}: no placed instance matches '{pattern.pattern}'")
-        result.append((name, boxes))
-    return result
+        result.setdefault(name, ([], kind))[0].extend(boxes)
+    return [(name, boxes, kind) for name, (boxes, kind) in result.items()]
 
 
 def macro_boxes(layout, top):
@@ -235,13 +432,37 @@ class Overlay:
         self.top.shapes(layer).insert(region.moved(round(shift.x / dbu), round(shift.y / dbu)))
 
 
+def outline_box(boxes):
+    # The outline of a large group holds the middle 90% of its cells each
+    # way, so that a few cells placed far off do not stretch it across the
+    # picture. Every cell is still filled.
+    if len(boxes) < 20:
+        bound = db.DBox()
+        for box in boxes:
+            bound += box
+        return bound
+    cut = len(boxes) // 20
+    lefts = sorted(box.left for box in boxes)
+    bottoms = sorted(box.bottom for box in boxes)
+    rights = sorted(box.right for box in boxes)
+    tops = sorted(box.top for box in boxes)
+    return db.DBox(lefts[cut], bottoms[cut], rights[-1 - cut], tops[-1 - cut])
+
+
+def beside(bound, overlay):
+    # The label of a mark or of pins goes just above the box, so that what
+    # it names stays in view
+    height = LABEL_PIXELS * overlay.microns_per_pixel
+    return db.DBox(bound.left, bound.top + 0.5 * height, bound.right, bound.top + 2.0 * height)
+
+
 def main():
     arguments, groups = parse_arguments()
     for path in (arguments.gds, arguments.def_file):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
 
-    die_box, components = read_def(arguments.def_file)
+    text, scale, die_box, components = read_def(arguments.def_file)
 
     # The reader guesses the format from the content, so a DEF given as the
     # GDS would load without complaint; check for the GDS header record
@@ -268,7 +489,7 @@ def main():
     if not metals:
         fail(f"GDS {arguments.gds} holds none of the metal layers")
 
-    grouped = group_boxes(layout, components, groups)
+    grouped = group_boxes(layout, arguments, groups, text, scale, components)
 
     width = arguments.width
     height = max(1, round(width * die_box.height() / die_box.width()))
@@ -287,23 +508,40 @@ def main():
         corner = die_box.p1 + db.DVector(margin, margin) - region.bbox().to_dtype(layout.dbu).p1
         overlay.label(title_layer, region.moved(round(corner.x / layout.dbu), round(corner.y / layout.dbu)))
 
-    # Groups
-    group_layers = []
-    for index, (name, boxes) in enumerate(grouped):
-        bound = db.DBox()
-        for box in boxes:
-            bound += box
+    # Groups. The marks are labelled first and no other label may cover
+    # them, and they are drawn over every other group.
+    smallest = SMALLEST_OUTLINE_PIXELS * overlay.microns_per_pixel
+    bounds = []
+    for _, boxes, _ in grouped:
+        bound = outline_box(boxes)
+        bounds.append(bound.enlarged(max(0, (smallest - bound.width()) / 2),
+                                     max(0, (smallest - bound.height()) / 2)))
+    overlay.plates += [bound for bound, (_, _, kind) in zip(bounds, grouped) if kind == "mark"]
+
+    colors = iter(GROUP_COLORS * len(grouped))
+    group_colors = [MARK_COLOR if kind == "mark" else next(colors) for _, _, kind in grouped]
+    order = sorted(range(len(grouped)), key=lambda index: grouped[index][2] != "mark")
+    group_layers = {}
+    for index in order:
+        name, boxes, kind = grouped[index]
+        bound = bounds[index]
         outline_layer = layout.layer(OVERLAY_LAYER + 10 + index, 0)
         cell_layer = layout.layer(OVERLAY_LAYER + 10 + index, 1)
-        overlay.outline(outline_layer, bound, OUTLINE_PIXELS)
+        overlay.outline(outline_layer, bound, MARK_OUTLINE_PIXELS if kind == "mark" else OUTLINE_PIXELS)
         # A group of many small cells is shown by filling each of them
         if len(boxes) > 1:
             cells = db.Region()
             for box in boxes:
                 cells.insert(box.to_itype(layout.dbu))
             top.shapes(cell_layer).insert(cells.merged())
-        overlay.label(outline_layer, overlay.fitted_text(name, bound), bound)
-        group_layers.append((outline_layer, cell_layer, GROUP_COLORS[index % len(GROUP_COLORS)]))
+        if kind in ("mark", "pins"):
+            overlay.label(outline_layer, overlay.text(name, LABEL_PIXELS), beside(bound, overlay))
+        elif len(boxes) == 1:
+            overlay.label(outline_layer, overlay.fitted_text(name, bound), bound)
+        else:
+            overlay.label(outline_layer, overlay.text(name, LABEL_PIXELS), bound)
+        group_layers[index] = (outline_layer, cell_layer, group_colors[index])
+    group_layers = [group_layers[index] for index in sorted(order, key=lambda index: grouped[index][2] == "mark")]
 
     # View
     view = lay.LayoutView()

@@ -26,10 +26,11 @@ scan-shift-slice:
 	$(call scan_netlist,$(SLICE)/$(SCAN_STAGE).odb,$(SCAN_DIR)/slice/dbf_slice.v)
 	$(call scan_shift,$(SCAN_DIR)/slice,dbf_slice,rst_bm_n,$(SCAN_DIR)/slice/dbf_slice.v)
 
-# The slices run as their own netlist of the same stage
+# The released top's final database, with the slice's own final netlist in
+# each slot
 scan-shift-top:
-	$(call scan_netlist,$(SLICE)/$(SCAN_STAGE).odb,$(SCAN_DIR)/top/dbf_slice.v)
-	$(call scan_netlist,$(TOP)/$(SCAN_STAGE).odb,$(SCAN_DIR)/top/tutsan_dbf.v)
+	$(call scan_netlist,$(SLICE_FINAL)/dbf_slice.odb,$(SCAN_DIR)/top/dbf_slice.v)
+	$(call scan_netlist,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,$(SCAN_DIR)/top/tutsan_dbf.v)
 	$(call scan_shift,$(SCAN_DIR)/top,tutsan_dbf,scan_rst_n,$(SCAN_DIR)/top/tutsan_dbf.v $(SCAN_DIR)/top/dbf_slice.v)
 
 # A slice with one flop's scan input tied low must fail on that chain alone

@@ -127,3 +127,28 @@ final-trial: $(TRIAL_FINAL)/tutsan_dbf.def
 
 signoff-trial: $(TRIAL_FINAL)/tutsan_dbf.def $(TRIAL_FINAL)/tutsan_dbf.gds $(TRIAL)/synth/tutsan_dbf.v
 	signoff run signoff/tutsan_dbf_trial.toml --out $(BUILD)/signoff/tutsan_dbf_trial
+
+# Each revision bit's path through its mux is timed, at the slow and fast
+# corners on the released top; the check must fail on release 1.1's top,
+# which has no revision muxes
+# $(call revision_paths,DATABASE,CORNER,REPORT)
+revision_paths = STAGE_DB=$(1) CORNER=$(2) SPEF_DIR=$(basename $(3))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
+  LIB_FILES="$(call top_libs,$(2))" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_RUN) flow/eco/revision_paths.tcl > $(3) 2>&1
+
+.PHONY: revision-paths revision-paths-selftest
+revision-paths: private PNR_THREADS = 4
+revision-paths:
+	mkdir -p $(BUILD)/revision_paths
+	$(foreach corner,slow fast,\
+	  $(call revision_paths,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,$(corner),$(BUILD)/revision_paths/$(corner).txt) \
+	    || { grep "^revision\|^REVISION\|Error" $(BUILD)/revision_paths/$(corner).txt; exit 1; }; \
+	  rm -rf $(BUILD)/revision_paths/$(corner)_spef; \
+	  grep "^revision\|^REVISION" $(BUILD)/revision_paths/$(corner).txt;)
+
+revision-paths-selftest: private PNR_THREADS = 4
+revision-paths-selftest:
+	mkdir -p $(BUILD)/revision_paths
+	if $(call revision_paths,$(TOP_FINAL)/tutsan_dbf.odb,slow,$(BUILD)/revision_paths/selftest.txt); then \
+	  echo "the revision path check passed a top without the muxes"; exit 1; fi
+	grep "^REVISION PATHS FAIL" $(BUILD)/revision_paths/selftest.txt

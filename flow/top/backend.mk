@@ -258,8 +258,8 @@ clock-report-selftest-top: $(TOP)/place.odb
 # Antennas by the kit's deck made stricter at run time: a net with a diode
 # of more than 0.16 um2 passes, and every other net is held to the ratio
 # without one. The kit's own deck counts a driver that only a higher metal
-# joins, and passes most of the nets into a hardened block. Both levels'
-# GDS are read, each with its own report.
+# joins, and passes most of the nets into a hardened block. The slice's GDS
+# and the released top's are read, each with its own report.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA := $(BUILD)/antenna
 ANTENNA_THREADS := 4
@@ -283,4 +283,4 @@ endef
 .PHONY: antenna-strict
 antenna-strict: $(ANTENNA)/strict.drc
 	$(call antenna_run,$(SLICE_FINAL)/dbf_slice.gds,dbf_slice,$(ANTENNA)/dbf_slice.lyrdb)
-	$(call antenna_run,$(TOP_FINAL)/tutsan_dbf.gds,tutsan_dbf,$(ANTENNA)/tutsan_dbf.lyrdb)
+	$(call antenna_run,$(RELEASE_TOP_FINAL)/tutsan_dbf.gds,tutsan_dbf,$(ANTENNA)/tutsan_dbf.lyrdb)
