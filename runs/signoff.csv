@@ -27,3 +27,31 @@ tutsan_dbf,setup_slack_ns,1.05655
 tutsan_dbf,synth_cells,11787
 tutsan_dbf,timed_endpoints,22424
 tutsan_dbf,wire_length_um,1.72976e+06
+tutsan_dbf_eco,bench_cycles_per_sample,6
+tutsan_dbf_eco,cell_area_um2,373345
+tutsan_dbf_eco,core_area_um2,3.48885e+06
+tutsan_dbf_eco,die_area_um2,5.32178e+06
+tutsan_dbf_eco,excepted_endpoints,4854
+tutsan_dbf_eco,exceptions,18
+tutsan_dbf_eco,hold_slack_ns,0.082762
+tutsan_dbf_eco,max_delays_ns,67.2727
+tutsan_dbf_eco,period_ns,7.2727
+tutsan_dbf_eco,power_mw,33.9256
+tutsan_dbf_eco,setup_slack_ns,1.05655
+tutsan_dbf_eco,synth_cells,11652
+tutsan_dbf_eco,timed_endpoints,22424
+tutsan_dbf_eco,wire_length_um,1.73381e+06
+tutsan_dbf_trial,bench_cycles_per_sample,6
+tutsan_dbf_trial,cell_area_um2,373345
+tutsan_dbf_trial,core_area_um2,3.48885e+06
+tutsan_dbf_trial,die_area_um2,5.32178e+06
+tutsan_dbf_trial,excepted_endpoints,4854
+tutsan_dbf_trial,exceptions,18
+tutsan_dbf_trial,hold_slack_ns,0.082762
+tutsan_dbf_trial,max_delays_ns,67.2727
+tutsan_dbf_trial,period_ns,7.2727
+tutsan_dbf_trial,power_mw,33.9256
+tutsan_dbf_trial,setup_slack_ns,1.05655
+tutsan_dbf_trial,synth_cells,11758
+tutsan_dbf_trial,timed_endpoints,22424
+tutsan_dbf_trial,wire_length_um,1.73381e+06

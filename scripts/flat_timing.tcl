@@ -112,9 +112,11 @@ foreach slice $slices {
   }
 }
 
-# Every driver must be annotated but the tie cells, whose nets carry no wire
+# Every driver must be annotated but the tie cells, whose nets carry no
+# wire, and drivers without a load (the ECO leaves one such gate in place)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
+set unloaded {}
 set counted ""
 foreach line [split $annotation "\n"] {
   set line [string trim $line]
@@ -126,12 +128,18 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $line]
   if {[llength $pin] != 1} { stop "unparsed annotation line: $line" }
-  if {![string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend unannotated $line
+  if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    lappend unloaded $line
+    continue
   }
+  lappend unannotated $line
 }
 if {$counted eq ""} { stop "no annotation summary" }
-puts "$run parasitics: $counted drivers without parasitics, [llength $unannotated] of them not tie cells"
+puts "$run parasitics: $counted drivers without parasitics, [llength $unloaded] of them without a load\
+  ([lrange $unloaded 0 9]), [llength $unannotated] others not tie cells"
 if {[llength $unannotated]} {
   puts "$run first drivers without parasitics: [lrange $unannotated 0 9]"
   stop "parasitics missing on [llength $unannotated] nets"
