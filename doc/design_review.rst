@@ -514,3 +514,87 @@ answers each of them; runs/recovery.rst has the builds that show it.
        tracking and counts standard cells. The power target uses the
        idle-power run's figure.
      - runs/baseline_1_0.rst, Sign-off power against the idle-power run
+
+Identification register by functional ECO (release 1.2)
+--------------------------------------------------------
+
+Rows E1 to E5 are the review of the plan to add IDENT to release 1.1's
+routed top by ECO, and rows J1 to J3 came from reading release 1.1 once it
+had landed. runs/ident_eco.rst has the stage and the trial that show them;
+the release figures are those of its clean run (runs/clean_signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The revision nets could not stay on Metal1 and Metal2: the router
+       would join a bit to the other tie on Metal3 and move neighbouring
+       nets.
+     - major
+     - The ties and the eight muxes stand in one column, and both tie nets
+       are drawn by script after routing: a Metal2 line each side of the
+       column and, for each bit, a Via1 on the mux's A1 pin with one stub
+       from each line, the unused one stopping 0.3 um short. A bump moves
+       that gap, Metal2 alone. While the router works, obstructions keep
+       every net from the lines and stub rows.
+     - the trial's sign-off (``tutsan_dbf_trial``), ``frozen``;
+       runs/ident_eco.rst, The trial revision
+   * - E2
+     - A trial table with only ``base_layers``, ``pins`` and ``outline``
+       compares no wiring.
+     - major
+     - The trial's table lists Metal1 and every layer from Via2 up to
+       TopMetal2 under ``layers``.
+     - the trial's sign-off, ``frozen`` (14 items)
+   * - E3
+     - A bit at 0 behind an AND gate is a constant, and its path is never
+       timed.
+     - minor
+     - Each bit enters through a mux with the bit on A1 and the select on
+       S, so the select's path through every mux is timed for either
+       value.
+     - ``make revision-paths`` at slow and fast, in make signoff, with a
+       self-test that fails on release 1.1's top
+   * - E4
+     - The trial would fail its bench and equivalence, which expect the
+       released revision.
+     - minor
+     - The trial has its own RTL and bench patches, design file and
+       synthesis for revision 1.3.
+     - the trial's sign-off, ``bench``, ``equiv`` and ``rtl``
+   * - E5
+     - "Slice unchanged" had nothing to compare with: no built file is
+       committed, and the GDS and SPEF carry a date.
+     - minor
+     - runs/slice_1_1.sha256 holds the checksums of the slice's final DEF
+       and netlist from the clean build of ``a915d40``, and ``make
+       slice-unchanged`` compares every build's slice with them; its
+       self-test fails on a DEF with one line added.
+     - make signoff of the release (runs/clean_signoff.rst)
+   * - J1
+     - clk_smp's skew across slices is 0.644 of 0.7 ns because the slices'
+       SRAM clock pins are early on purpose, and the ECO must not move it.
+     - minor
+     - The ECO keeps the clock tree (``frozen`` clock_tree), and flat
+       timing gives the skew with the registers and the SRAM pins apart.
+     - runs/flat_timing.rst, Release 1.2
+   * - J2
+     - The slice picture left its middle unlabelled, and the top picture
+       could not show where an ECO went.
+     - minor
+     - The slice picture labels the rotators, the beam sum, the output
+       registers and the ``bm_data`` pins; the top picture marks the ECO's
+       cells.
+     - doc/images, from the release build
+   * - J3
+     - The hand-off manifest named files and the commit but no checksum.
+     - minor
+     - The manifest gives a SHA-256 for every file and the final folder
+       each level came from.
+     - ``make handoff`` of the release build

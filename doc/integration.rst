@@ -261,8 +261,11 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into ``build/handoff/``, one folder for
-each level (``dbf_slice`` and ``tutsan_dbf``), and first builds whatever is
-missing. ``make all`` builds both levels and ends with it.
+each level (``dbf_slice`` and ``tutsan_dbf``). The top is the released one,
+which from release 1.2 is the top after the identification register's ECO.
+The views that it writes from the final databases are kept in
+``build/handoff_views/`` and made again when a database changes. ``make
+all`` builds both levels and the ECO and ends with it.
 
 ===========  ===================================  ==========================================
 view         format                               for each level
@@ -286,7 +289,8 @@ figures against the routed layout. The SPEF and the Liberty views are
 extracted with the technology LEF's via resistance, as sign-off extracts.
 
 A manifest in ``build/handoff/`` names every file with its level, its corner
-or mode, and the commit that it was built from. The top's netlist and SPEF
+or mode, its SHA-256, the final folder that the level came from, and the
+commit that it was built from. The top's netlist and SPEF
 cover the top's own cells and nets. For a flat gate-level simulation or
 timing run, the slice's netlist and SPEF go into each of the four slice
 instances, as ``runs/flat_timing.rst`` does it.

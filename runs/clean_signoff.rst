@@ -1,6 +1,100 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit ``03b3908``. ``make signoff`` ran on a
+fresh clone of it with an empty home folder and ended with exit 0 after
+71 minutes (4,230 s). It built the slice to its routed views, release
+1.1's top against them (both through their ECO stages), then the
+identification register's ECO on that top (33 s for the stage and 26 s for
+the final views), the hand-off views and the pictures of the released top,
+then ran the sign-off command on the slice and on the ECO's top and every
+own check. ``make handoff`` then ran in the same clone and ended with exit
+0 after 3 s, and ``signoff run --release`` passed at both levels of the
+same build.
+
+==================================  ==========================================
+step                                result
+==================================  ==========================================
+build, hand-off views, pictures     both levels to GDS, release 1.1's top and
+                                    the ECO on it; hand-off SDC read back at
+                                    three corners in both modes
+slice sign-off                      SIGNOFF PASS, 30 passed, lock, goals and
+                                    record included
+ECO top sign-off                    SIGNOFF PASS, 32 passed, lock, levels,
+(``tutsan_dbf_eco``)                frozen, goals and record included
+slice against release 1.1           final DEF and netlist equal to those of
+                                    ``a915d40``'s build by SHA-256; the
+                                    self-test fails a DEF with a line added
+revision bits                       8 of 8 timed through their muxes at slow
+                                    and fast; the self-test fails release
+                                    1.1's top (8 bits without a path)
+floorplan checks                    25 passed (slice), 97 passed (top);
+                                    starting utilization 52.7%
+timing views, pin antennas          in corner order; the self-tests fail a
+                                    slow view given as the fast one and an
+                                    abstract without antenna figures
+clock cells                         drive 4 and more at both levels (1,029 of
+                                    1,030 and 1,743 of 1,746 clock net
+                                    drivers, the rest not clock cells); the
+                                    self-test fails a drive-2 tree inverter
+scan shift                          2 of 2 chains (slice), 12 of 12 (ECO top,
+                                    14,268 flops), with the functional resets
+                                    held and toggled
+four-state stop and restart         7 seeds on the patched RTL, FOUR-STATE
+                                    STOPS PASS, the table of release 1.1
+four-state reset                    RESET PASS
+idle power                          13.98%, IDLE POWER PASS
+flat timing                         func and shift at slow, typical and fast,
+                                    all PASS, boundary 0.082 ns at most
+strict antenna deck                 31 rules, 0 violations on each GDS
+``make handoff``                    22 files in
+                                    ``build/handoff/manifest.csv``, each with
+                                    its SHA-256, commit ``03b3908``, the top
+                                    from ``build/tutsan_dbf_eco/final``
+slice, ``signoff run --release``    SIGNOFF PASS, 30 passed, in 346 s
+ECO top, ``signoff run --release``  SIGNOFF PASS, 32 passed, in 539 s
+==================================  ==========================================
+
+Main figures of the two sign-off runs (``scripts/signoff_figures.py`` on
+their reports):
+
+==============================  ==================  ==================
+figure                          dbf_slice           tutsan_dbf_eco
+==============================  ==================  ==================
+verdict                         PASS                PASS
+setup slack, slow corner, func  +0.249 ns           +1.057 ns
+hold slack, fast corner, func   +0.123 ns           +0.083 ns
+hold slack, slow corner, func   +0.326 ns           +0.243 ns
+worst setup / hold, any mode    +0.249 / +0.123 ns  +1.057 / +0.083 ns
+placed cells                    17,802              16,924
+synthesized cells               14,561              11,652
+die area                        855,072 um2         5,321,784 um2
+cell area                       317,743 um2         373,345 um2
+wire length                     963,020 um          1,733,814 um
+power on the workload           5.93 mW             33.93 mW
+static IR drop                  0.025%              0.052%
+clock skew at the registers     0.141 ns            0.219 ns
+lines / branches covered        100.0% / 98.1%      100.0% / 100.0%
+mutants caught, all / control   86.7% / 95.0%       90.0% / 95.0%
+DRC / router violations         0 / 0               0 / 0
+==============================  ==================  ==================
+
+The ECO top's frozen check against release 1.1's final DEF::
+
+    PASS  frozen       5 of 5 items passed
+      placement, clock_tree, pins, pin_order, outline: 0 changes each
+      cells_added 42, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 105
+
+The ECO top's figures equal those recorded in ``runs/signoff.csv`` from the
+working build, and the record check passed at both levels. The clean run's
+final DEFs equal the working build's byte for byte, its slice DEF and
+netlist equal the clean build of ``a915d40`` (the checksum check above),
+and release 1.1's top, rebuilt on the way, equals that build's final DEF
+too. The lock note of release 1.1 below holds here as well.
+
 Release 1.1
 -----------
 

@@ -50,6 +50,50 @@ left out of both.
 Results
 -------
 
+Release 1.2, from the clean ``make signoff`` of ``03b3908``: the ECO's top
+(sign-off run ``tutsan_dbf_eco``) with the slice of release 1.1.
+
+=============================  ==========  ==========  ==========  ========
+figure, functional mode        slow        typical     fast        limit
+=============================  ==========  ==========  ==========  ========
+setup slack, whole block       +0.242 ns   +2.933 ns   +3.493 ns   0
+setup slack, top to slice      +2.041 ns   +3.520 ns   +4.358 ns   0
+setup slack, slice to top      +1.927 ns   +3.642 ns   +4.399 ns   0
+hold slack, whole block        +0.243 ns   +0.169 ns   +0.083 ns   0
+hold slack, top to slice       +0.771 ns   +0.441 ns   +0.261 ns   0
+hold slack, slice to top       +0.765 ns   +0.460 ns   +0.278 ns   0
+boundary latency difference    0.082 ns    0.050 ns    0.041 ns    0.15 ns
+``clk_smp`` insertion delay    2.118 ns    1.364 ns    0.950 ns    5.1 ns
+``clk_smp`` skew, slices       0.644 ns    0.398 ns    0.263 ns    0.7 ns
+registers alone                0.144 ns    0.084 ns    0.049 ns
+SRAM clock pins alone          0.016 ns    0.007 ns    0.002 ns
+``clk_lnk`` insertion, skew    0.452,      0.303,      0.223,      2.7, 0.5
+                               0.008 ns    0.004 ns    0.005 ns
+``clk_apb`` insertion, skew    0.420,      0.284,      0.205,      2.7, 0.5
+                               0.011 ns    0.009 ns    0.008 ns
+=============================  ==========  ==========  ==========  ========
+
+The ECO keeps the clock tree (sign-off's frozen check), and every clock
+figure is release 1.1's but ``clk_apb``'s, whose insertion delay and skew
+at the slow corner read 1 ps more (0.419 / 0.010 ns on release 1.1's top):
+the router moved wires beside the APB registers, whose clock is
+``clk_apb``. The skew across the slices is still 0.644 ns at the
+slow corner, and it is the SRAM clock pins, scheduled early on purpose, that
+set it: the beam clocks reach the slices' registers from 1.934 to 2.077 ns
+(0.144 ns) and their SRAM clock pins from 1.433 to 1.449 ns (0.016 ns).
+Flat timing now gives the two apart at every corner, and judges the
+insertion delay and skew of ``clk_lnk`` and ``clk_apb`` against the
+specification's 2.7 and 0.5 ns; its self-test fails all six clock figures
+on an SDC with late clocks.
+
+Slice-to-top setup at the slow corner falls from +2.322 to +1.927 ns; the
+ECO's cells stand in front of the ``read_data`` registers, whose inputs
+come from the slices' coefficient read data (sign-off's own table of the
+run gives ``read_data[1]``'s worst setup path from ``u_slice3/cfg_done``).
+The other slacks are release 1.1's to the picosecond. The parasitics rule
+passes one driver without parasitics, the APB decode's old NAND, which the
+ECO leaves in place without a load; every other driver is annotated.
+
 Release 1.1, from the clean ``make signoff`` of ``a915d40`` with both
 levels' sign-off netlists and parasitics:
 
@@ -133,16 +177,22 @@ of 0.137 ns, and the typical corner and the shift mode were not run.
 Checks on bad inputs
 --------------------
 
-``make flat-timing-selftest`` runs four times on bad inputs and passes only
-if each run fails for the planted reason:
+``make flat-timing-selftest`` runs five times on bad inputs and passes only
+if each run fails for the planted reason. The figures are those of the
+ECO's top in the working build of ``03b3908`` (release 1.1's in brackets):
 
 ==========================================  ==========================================
 input                                       outcome
 ==========================================  ==========================================
 no SPEF for ``u_slice3``                    ``ERROR no SPEF given for u_slice3``
 ``u_slice3``'s SPEF without 50 of its nets  ``ERROR parasitics missing on 50 nets``
-SDC with a 5.0 ns ``clk_smp`` period        setup FAIL at -1.956 ns over the block
-                                            and -0.267 ns slice to top
+SDC with a 5.0 ns ``clk_smp`` period        setup FAIL at -2.031 ns over the block
+                                            and -0.345 ns slice to top (-1.956
+                                            and -0.267 ns in release 1.1's record)
+SDC with 3 ns of source latency on the      all six clock figures FAIL, among them
+three clocks, 0.2 ns on ``clk_bm3`` and     ``clk_smp`` skew 4.041 ns, ``clk_lnk``
+0.6 ns of wire to one ``clk_lnk`` and one   skew 0.606 ns
+``clk_apb`` register
 shift mode at the typical corner with its   ``ERROR missing .../no_such.sdc``
 constraints missing
 ==========================================  ==========================================
@@ -150,7 +200,7 @@ constraints missing
 Not covered
 -----------
 
-The insertion and skew limits have not been seen to fail. A slice SPEF that
-lacks only nets on the slice's pins still passes the annotation check. The
-paths into the slices still have slack at a 5 ns period (+0.262 ns), so the
-planted period fault does not show on them.
+A slice SPEF that lacks only nets on the slice's pins still passes the
+annotation check, and so does a driver without a load, whose net has
+nothing to time. The paths into the slices still have slack at a 5 ns
+period, so the planted period fault does not show on them.

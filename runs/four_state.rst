@@ -48,7 +48,11 @@ These figures are from the clean run of ``e7eb5d1`` (release 1.0), all with
 L = 21, and are the same as those of the earlier clean builds ``5e0bf73``
 and ``4b0285f``, whose RTL and bench runs are the same. The clean run of
 ``a915d40`` (release 1.1) read the same table; the runs are on the
-RTL, which release 1.1 did not change. The slice's inferred clock gates
+RTL, which release 1.1 did not change. From release 1.2 the runs take the
+released design's RTL and benches, the patched copies under
+``build/eco/src`` (``RELEASE_DESIGN``), and the clean run of ``03b3908``
+read the same table again: IDENT's leg and the decode change no stop,
+restart or word. The slice's inferred clock gates
 exist only in its netlist, so the gate monitor does not see them; sign-off
 judges them. The
 largest rejoin time is 1.55 sync periods (seed 4). Words checked are those
@@ -107,13 +111,16 @@ to the end.
 outputs                                     domain      known from
 ==========================================  ==========  ====================================
 lnk_valid, lnk_tag, lnk_data                clk_lnk     0 ns, 49.9 cycles before release
-apb_pready, apb_pslverr, apb_prdata         clk_apb     4.7 ns, 24.5 cycles before release
+apb_pready, apb_pslverr, apb_prdata         clk_apb     0 ns, 24.7 cycles before release
 scan_out                                    clk_smp     0 ns, 39.7 cycles before release
 ==========================================  ==========  ====================================
 
-The run ends ``RESET PASS``. The APB outputs wait for the first clock edge
-because ``rst_apb_n`` is low from time 0 and has no falling edge to start
-the asynchronous reset. A copy of ``dbf_link_out`` whose ``lnk_data``
+The run ends ``RESET PASS``; the table is that of the clean run of
+``03b3908`` (release 1.2). Earlier builds' records gave the APB outputs as
+known from 4.7 ns, after the first clock edge, because ``rst_apb_n`` is low
+from time 0 and has no falling edge to start the asynchronous reset. A run
+of release 1.1's RTL on this machine now reads 0 ns as well, so the change
+is not the ECO's; its cause in the simulator was not traced. A copy of ``dbf_link_out`` whose ``lnk_data``
 register has no reset ended ``RESET FAIL``::
 
     lnk_data is unknown at 430.900 ns, 4.0 cycles after its release

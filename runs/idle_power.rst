@@ -52,6 +52,12 @@ file.
 Results
 -------
 
+Release 1.2, from the clean ``make signoff`` of ``03b3908``, with the
+ECO's top: four-beam standard-cell power 95.570 mW, idle 13.358 mW, 13.98%
+(13.56% with the SRAMs), IDLE POWER PASS. The ECO's 42 cells add 3 uW to
+four-beam power and 1 uW to idle; four-beam power is still 20.99% below
+release 1.0's.
+
 Release 1.1, from the clean ``make signoff`` of ``a915d40``, both
 levels routed with their extracted SPEF:
 
@@ -120,7 +126,9 @@ Failing inputs
 input                                  result
 =====================================  ======================================================
 idle run with beam 0 left on (CTRL     55.028 mW, 33.39% (32.27% with the SRAMs),
-0x11, ``make power-one-beam``)         ``IDLE POWER FAIL``
+0x11, ``make power-one-beam``)         ``IDLE POWER FAIL`` (an earlier build; on
+                                       release 1.1's build 35.56%, still
+                                       ``IDLE POWER FAIL``)
 idle folder without its activity file  ``missing .../no_activity/activity.saif``,
 (``make power-idle-selftest``)         ``IDLE POWER FAIL``
 window of 9,000 ns given to the        activity.saif covers 8378.1 ns, the window is

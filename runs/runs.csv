@@ -23,3 +23,8 @@ release_1_1_tutsan_dbf_final,2026-12-21,tutsan_dbf,final,+1.075,+0.000,+0.084,,,
 release_1_1_tutsan_dbf_signoff,2026-12-21,tutsan_dbf,signoff,+1.057,,+0.083,,0,372870,16882,a915d40
 release_1_1_flat_timing,2026-12-21,both,flat timing,+0.242,,+0.083,,,,,a915d40
 release_1_1_antenna_strict,2026-12-21,both,antenna strict,,,,,0,,,a915d40
+release_1_2_dbf_slice_signoff,2026-12-21,dbf_slice,signoff,+0.249,,+0.123,,0,317743,17802,03b3908
+release_1_2_tutsan_dbf_eco_stage,2026-12-21,tutsan_dbf,eco,+1.075,+0.000,+0.084,,0,,,03b3908
+release_1_2_tutsan_dbf_eco_final,2026-12-21,tutsan_dbf,final,+1.075,+0.000,+0.084,,,,,03b3908
+release_1_2_tutsan_dbf_eco_signoff,2026-12-21,tutsan_dbf,signoff,+1.057,,+0.083,,0,373345,16924,03b3908
+release_1_2_trial_signoff,2026-12-21,tutsan_dbf,trial signoff,+1.057,,+0.083,,0,373345,16924,4d3145f

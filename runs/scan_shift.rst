@@ -32,7 +32,9 @@ in both runs. The slice has no reset besides ``rst_bm_n``, so it has the
 first run alone.
 
 Commands: ``make scan-shift-slice``, ``make scan-shift-top`` and ``make
-scan-shift-selftest``. ``SCAN_STAGE=route`` runs the routed databases.
+scan-shift-selftest``. ``SCAN_STAGE=route`` runs the slice's routed
+database; the top's run always takes the released top's final database
+with the slice's final netlist.
 
 Results
 -------
@@ -42,7 +44,10 @@ the routed slice (``SCAN_STAGE=route``), gave the same lengths and results,
 as did the clean run of ``e7eb5d1`` (release 1.0) and that of
 ``a915d40`` (release 1.1), whose slice chains run through the 2,012
 flops behind the slice's 261 inferred gates, which ``scan_en`` opens in
-shift.
+shift. From release 1.2 the top's run takes the released top's final
+database and the slice's final netlist; the ECO's top of ``03b3908``
+(clean run) gave the same lengths and results, since the ECO adds no flop
+and keeps the chains.
 Slice ``k`` holds chains ``2k`` and ``2k + 1`` of the top.
 
 =========  ==================  =======  ============  ===============

@@ -5,6 +5,9 @@ This record is the first six-element sign-off of the top. Release 1.0
 reads +0.748 ns of setup and +0.100 ns of hold, with 16,896 placed cells,
 in the clean run of ``e7eb5d1``, and release 1.1 +1.057 ns and +0.083 ns
 with 16,882, in the clean run of ``a915d40`` (runs/clean_signoff.rst).
+From release 1.2 the released top is the ECO's, signed off with
+``signoff/tutsan_dbf_eco.toml`` (+1.057 ns and +0.083 ns with 16,924 in the
+clean run of ``03b3908``; runs/ident_eco.rst).
 
 The six-element top was signed off on the final database of the committed
 flow, after its clock balance and ECO, with the routed slice merged into
