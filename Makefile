@@ -8,6 +8,16 @@ SHELL := /usr/bin/env bash
 include tools/tools.mk
 
 BUILD := build
+
+# Speed grades. The sample clock runs at 150 MHz (6.6667 ns) or at 137.5 MHz
+# (7.2727 ns), and one database serves both. The layout is built for the
+# faster grade: every constraint file that make or the layout flow reads
+# takes CLK_SMP_PERIOD from the environment, every sign-off configuration
+# names its grade, and the own checks that depend on the clock run at both.
+GRADES := 150 137
+CLK_SMP_PERIOD_150 := 6.6667
+CLK_SMP_PERIOD_137 := 7.2727
+export CLK_SMP_PERIOD := $(CLK_SMP_PERIOD_150)
 PLATFORM := ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 SIGNOFF_HOME := /opt/signoff

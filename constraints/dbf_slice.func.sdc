@@ -1,9 +1,13 @@
 # dbf_slice, functional mode
 
-# clk_bm, the slice's gated beam clock
+# clk_bm, the slice's gated beam clock. The speed grade sets the period:
+# 137.5 MHz by default, 150 MHz with CLK_SMP_PERIOD=6.6667 in the
+# environment. Setup uncertainty is 3% of the period at either grade.
 set period 7.2727
+if {[info exists ::env(CLK_SMP_PERIOD)]} { set period $::env(CLK_SMP_PERIOD) }
+set setup_uncertainty [expr {round(300.0 * $period) / 10000.0}]
 create_clock -name clk_bm -period $period [get_ports clk_bm]
-set_clock_uncertainty -setup 0.2182 [get_clocks clk_bm]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_bm]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_bm]
 
 # Scan is held off in the functional mode, which never shifts and keeps the

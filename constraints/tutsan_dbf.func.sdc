@@ -1,13 +1,18 @@
 # tutsan_dbf functional mode
 source /opt/signoff/sdc.tcl
 
+# The speed grade sets the sample clock's period: 137.5 MHz by default,
+# 150 MHz with CLK_SMP_PERIOD=6.6667 in the environment. Setup uncertainty
+# is 3% of the period at either grade.
 set smp_period 7.2727
+if {[info exists ::env(CLK_SMP_PERIOD)]} { set smp_period $::env(CLK_SMP_PERIOD) }
+set smp_setup_uncertainty [expr {round(300.0 * $smp_period) / 10000.0}]
 set lnk_period 8.0
 set apb_period 20.0
 
 # Sample clock
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
-set_clock_uncertainty -setup 0.2182 [get_clocks clk_smp]
+set_clock_uncertainty -setup $smp_setup_uncertainty [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
 # Beam clocks behind the stop gates
@@ -31,7 +36,7 @@ foreach beam {0 1 2 3} {
   create_generated_clock -name clk_bm$beam -source [get_ports clk_smp] -divide_by 1 \
     [stop_gate_output u_slice$beam]
 }
-set_clock_uncertainty -setup 0.2182 [get_clocks clk_bm*]
+set_clock_uncertainty -setup $smp_setup_uncertainty [get_clocks clk_bm*]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_bm*]
 
 # Link and APB clocks

@@ -85,7 +85,7 @@ flat-timing-selftest: flat-inputs
 	  u_slice3 $(FLAT_INPUTS)/dbf_slice_holes.spef,$(FLAT_DIR)/selftest_holes.log); then \
 	  echo "flat timing passed with 50 nets of u_slice3 unannotated"; exit 1; fi
 	grep '^func_slow ERROR parasitics missing on 50 nets' $(FLAT_DIR)/selftest_holes.log
-	sed 's/^set smp_period 7.2727$$/set smp_period 5.0/' $(TOP_SDC) > $(FLAT_DIR)/tight.sdc
+	sed -e 's/^set smp_period 7.2727$$/set smp_period 5.0/' -e '/::env(CLK_SMP_PERIOD)/d' $(TOP_SDC) > $(FLAT_DIR)/tight.sdc
 	grep -q '^set smp_period 5.0$$' $(FLAT_DIR)/tight.sdc
 	if $(call flat_timing,func,slow,$(abspath $(FLAT_DIR)/tight.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_period.log); then \
 	  echo "flat timing passed a 5 ns period"; exit 1; fi

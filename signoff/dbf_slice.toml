@@ -45,6 +45,8 @@ reason = "the top's asynchronous reset, released by the slice's own synchronizer
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_slice.func.sdc"]
+# The 137.5 MHz speed grade
+vars = { CLK_SMP_PERIOD = "7.2727" }
 
 [[mode]]
 name = "shift"

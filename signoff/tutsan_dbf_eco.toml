@@ -68,6 +68,8 @@ lib = { slow = "build/dbf_slice/abstract/dbf_slice_slow.lib", typical = "build/d
 [[mode]]
 name = "func"
 sdc = ["constraints/tutsan_dbf.func.sdc"]
+# The 137.5 MHz speed grade
+vars = { CLK_SMP_PERIOD = "7.2727" }
 
 [[mode]]
 name = "shift"

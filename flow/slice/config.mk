@@ -21,6 +21,9 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # Floorplan
+# The outline is release 1.2's, 1639.20 x 521.64 um, which the 150 MHz speed
+# grade keeps; the width follows from the SRAMs and the height is fixed here
+export SLICE_DIE_HEIGHT = 521.64
 include $(SLICE_GEN)/floorplan.mk
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/layers.tcl

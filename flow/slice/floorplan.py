@@ -72,6 +72,16 @@ def read_halo(config_path):
     raise SystemExit(f"{config_path}: no MACRO_PLACE_HALO")
 
 
+def read_fixed_height(config_path):
+    """Die height in um that the layout settings fix, or None."""
+    with open(config_path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+SLICE_DIE_HEIGHT\s*=\s*([\d.]+)", line)
+            if match:
+                return float(match.group(1))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cells", required=True, help="cell report of synthesis")
@@ -97,10 +107,17 @@ def main():
     sram1_offset = snap(sram_width + 2 * halo + SRAM_CHANNEL, SITE_WIDTH, up=True)
     core_width = snap(sram1_offset + sram_width, SITE_WIDTH, up=True)
     core_height = snap(core_target / core_width, ROW_HEIGHT, up=True)
+    # A speed grade keeps the outline of the release that it replaces: the
+    # height is then fixed, and the utilization follows from it
+    fixed_height = read_fixed_height(args.config)
+    if fixed_height is not None:
+        core_height = snap(fixed_height - 2 * MARGIN_Y, ROW_HEIGHT)
     core_x = MARGIN_X
     core_y = MARGIN_Y
     die_width = snap(core_x + core_width + MARGIN_X, TRACK_X, up=True)
     die_height = snap(core_y + core_height + MARGIN_Y, TRACK_Y, up=True)
+    if fixed_height is not None and die_height != fixed_height:
+        raise SystemExit(f"die height {die_height} um, not the fixed {fixed_height} um")
     core_top = round(core_y + core_height, 3)
     core_right = round(core_x + core_width, 3)
 

@@ -48,7 +48,7 @@ $(TOP)/files.f: $(TOP)/synth.sum
 # as a ripple chain that placement cannot recover.
 $(TOP)/synthesis.sdc: $(TOP)/synth.sum
 	sed -e '/^set_max_delay .*-from \[get_ports .*rst/d' -e '/^set_false_path -hold -from \[get_ports .*rst/d' \
-	  -e 's/^set smp_period 7.2727$$/set smp_period 6.2/' $(TOP_SDC) > $@
+	  -e 's/^set smp_period 7.2727$$/set smp_period 6.2/' -e '/::env(CLK_SMP_PERIOD)/d' $(TOP_SDC) > $@
 	echo 'set_input_delay 0 -clock clk_smp [get_ports {rst_smp_n rst_lnk_n scan_rst_n}]' >> $@
 	echo 'set_input_delay 0 -clock clk_apb [get_ports rst_apb_n]' >> $@
 
