@@ -40,14 +40,32 @@ module dbf_rotator
   // step[s] is high in cycle s of the rotation, the cycle in which element
   // s is ready from its interpolator.
   logic [STEPS-1:0] step;
+  logic [STEPS-1:0] step_next;
+
+  assign step_next = start ? STEPS'(1) : {step[STEPS-2:0], step[STEPS-1]};
+
+  // Selects decoded a cycle early
+  // The schedule is fixed, so the operand select, the cycle kind, the first
+  // pair and the I sum's load come from registers that take the next step's
+  // decode, and no decode stands between the ring and the multipliers.
+  logic select_b;
+  logic cycle_b;
+  logic first_pair;
+  logic load_i;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (start) begin
-      step <= STEPS'(1);
+      select_b <= 1'b0;
+      cycle_b <= 1'b0;
+      first_pair <= 1'b0;
+      load_i <= 1'b0;
     end else begin
-      step <= {step[STEPS-2:0], step[STEPS-1]};
+      step <= step_next;
+      select_b <= step_next[2] || step_next[3];
+      cycle_b <= step_next[1] || step_next[3] || step_next[5];
+      first_pair <= step_next[0] || step_next[1];
+      load_i <= step_next[0] || step_next[2] || step_next[4];
     end
   end
 
@@ -91,7 +109,6 @@ module dbf_rotator
   logic [VALUE_W-1:0] value_q;
   logic [GAIN_W-1:0]  element_gi;
   logic [GAIN_W-1:0]  element_gq;
-  logic               cycle_b;
 
   always_comb begin
     if (step[0]) begin
@@ -99,7 +116,7 @@ module dbf_rotator
       value_q = yr_q[0][VALUE_W-1:0];
       element_gi = gain_i[0];
       element_gq = gain_q[0];
-    end else if (step[2] || step[3]) begin
+    end else if (select_b) begin
       value_i = hold_b_i;
       value_q = hold_b_q;
       element_gi = hold_b_gi;
@@ -112,17 +129,17 @@ module dbf_rotator
     end
   end
 
-  assign cycle_b = step[1] || step[3] || step[5];
-
   // Products
-  // Cycle A: yr_i*gi + (-yr_q)*gq. Cycle B: yr_i*gq + yr_q*gi.
+  // Cycle A: yr_i*gi - yr_q*gq. Cycle B: yr_i*gq + yr_q*gi. The sign of the
+  // second product is taken in the sum, as an inversion and a carry in, so
+  // no negation stands in front of the multipliers.
   logic signed [VALUE_W-1:0] factor_i;
   logic signed [VALUE_W-1:0] factor_q;
   logic signed [GAIN_W-1:0]  weight_i;
   logic signed [GAIN_W-1:0]  weight_q;
 
   assign factor_i = value_i;
-  assign factor_q = cycle_b ? value_q : -value_q;
+  assign factor_q = value_q;
   assign weight_i = cycle_b ? element_gq : element_gi;
   assign weight_q = cycle_b ? element_gi : element_gq;
 
@@ -133,15 +150,21 @@ module dbf_rotator
   assign product_q = factor_q * weight_q;
 
   // Partial sums
-  // Each sum starts from the rounding constant at its element 0.
+  // Each sum starts from the rounding constant at its element 0. |yr| is at
+  // most 12,288 and |gain| at most 1,024, so neither product nor its
+  // negation overflows PRODUCT_W bits.
   logic signed [SUM_W-1:0] base;
+  logic signed [SUM_W-1:0] term_q;
   logic signed [SUM_W-1:0] total;
+  logic                    negate;
 
-  assign base = step[0] || step[1] ? SUM_W'(ROUND) : cycle_b ? sum_q : sum_i;
-  assign total = base + SUM_W'(product_i) + SUM_W'(product_q);
+  assign negate = !cycle_b;
+  assign base = first_pair ? SUM_W'(ROUND) : cycle_b ? sum_q : sum_i;
+  assign term_q = SUM_W'(product_q) ^ {SUM_W{negate}};
+  assign total = base + SUM_W'(product_i) + term_q + SUM_W'(negate);
 
   always_ff @(posedge clk) begin
-    if (!cycle_b && |step) begin
+    if (load_i) begin
       sum_i <= total;
     end
     if (cycle_b) begin

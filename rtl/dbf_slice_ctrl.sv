@@ -155,20 +155,24 @@ module dbf_slice_ctrl
   assign output_valid = valid_pipe[2] && !frm_restart;
 
   // Coefficient port
-  logic        access_wait;
-  logic        read_wait;
-  logic        read_capture;
-  logic [31:0] held_low;
-  logic        request_new;
-  logic        granted;
-  logic [63:0] read_word;
+  // A read takes the addressed half of each memory's word into a register of
+  // that memory's own in the cycle after the read, and the selected one into
+  // cfg_rdata a cycle later, so that no path runs from one memory's output
+  // across the slice in the cycle of its read.
+  logic             access_wait;
+  logic             read_wait;
+  logic             read_capture;
+  logic             read_select;
+  logic [31:0]      held_low;
+  logic             request_new;
+  logic             granted;
+  logic [1:0][31:0] read_half;
 
-  assign request_new = cfg_req && !cfg_done && !access_wait && !read_wait && !read_capture;
+  assign request_new = cfg_req && !cfg_done && !access_wait && !read_wait && !read_capture && !read_select;
   assign granted = |access_grant;
   assign access_request[0] = access_wait && !cfg_sram;
   assign access_request[1] = access_wait && cfg_sram;
   assign access_wdata = {cfg_wdata, held_low};
-  assign read_word = sram_rdata[cfg_sram];
 
   always_ff @(posedge clk) begin
     if (request_new && cfg_write && !cfg_half) begin
@@ -176,7 +180,13 @@ module dbf_slice_ctrl
     end
 
     if (read_capture) begin
-      cfg_rdata <= cfg_half ? read_word[63:32] : read_word[31:0];
+      for (int m = 0; m < 2; m++) begin
+        read_half[m] <= cfg_half ? sram_rdata[m][63:32] : sram_rdata[m][31:0];
+      end
+    end
+
+    if (read_select) begin
+      cfg_rdata <= read_half[cfg_sram];
     end
   end
 
@@ -187,10 +197,12 @@ module dbf_slice_ctrl
       access_wait <= 1'b0;
       read_wait <= 1'b0;
       read_capture <= 1'b0;
+      read_select <= 1'b0;
     end else begin
       cfg_ready <= 1'b1;
       read_wait <= granted && !cfg_write;
       read_capture <= read_wait;
+      read_select <= read_capture;
 
       if (granted) begin
         access_wait <= 1'b0;
@@ -202,7 +214,7 @@ module dbf_slice_ctrl
         cfg_done <= cfg_req;
       end else if (request_new && cfg_write && !cfg_half) begin
         cfg_done <= 1'b1;
-      end else if ((granted && cfg_write) || read_capture) begin
+      end else if ((granted && cfg_write) || read_select) begin
         cfg_done <= 1'b1;
       end
     end
