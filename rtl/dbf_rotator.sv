@@ -130,18 +130,20 @@ module dbf_rotator
   end
 
   // Products
-  // Cycle A: yr_i*gi - yr_q*gq. Cycle B: yr_i*gq + yr_q*gi. The sign of the
-  // second product is taken in the sum, as an inversion and a carry in, so
-  // no negation stands in front of the multipliers.
+  // Cycle A: yr_i*gi - yr_q*gq. Cycle B: yr_i*gq + yr_q*gi. Cycle A takes
+  // -yr_q*gq as yr_q*~gq + yr_q, so no negation stands in front of the
+  // multipliers and both products stay in one multiply-accumulate.
   logic signed [VALUE_W-1:0] factor_i;
   logic signed [VALUE_W-1:0] factor_q;
   logic signed [GAIN_W-1:0]  weight_i;
   logic signed [GAIN_W-1:0]  weight_q;
+  logic signed [VALUE_W-1:0] correction;
 
   assign factor_i = value_i;
   assign factor_q = value_q;
   assign weight_i = cycle_b ? element_gq : element_gi;
-  assign weight_q = cycle_b ? element_gi : element_gq;
+  assign weight_q = cycle_b ? element_gi : ~element_gq;
+  assign correction = cycle_b ? '0 : value_q;
 
   logic signed [PRODUCT_W-1:0] product_i;
   logic signed [PRODUCT_W-1:0] product_q;
@@ -150,18 +152,12 @@ module dbf_rotator
   assign product_q = factor_q * weight_q;
 
   // Partial sums
-  // Each sum starts from the rounding constant at its element 0. |yr| is at
-  // most 12,288 and |gain| at most 1,024, so neither product nor its
-  // negation overflows PRODUCT_W bits.
+  // Each sum starts from the rounding constant at its element 0.
   logic signed [SUM_W-1:0] base;
-  logic signed [SUM_W-1:0] term_q;
   logic signed [SUM_W-1:0] total;
-  logic                    negate;
 
-  assign negate = !cycle_b;
   assign base = first_pair ? SUM_W'(ROUND) : cycle_b ? sum_q : sum_i;
-  assign term_q = SUM_W'(product_q) ^ {SUM_W{negate}};
-  assign total = base + SUM_W'(product_i) + term_q + SUM_W'(negate);
+  assign total = base + SUM_W'(product_i) + SUM_W'(product_q) + SUM_W'(correction);
 
   always_ff @(posedge clk) begin
     if (load_i) begin

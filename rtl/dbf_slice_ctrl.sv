@@ -155,10 +155,9 @@ module dbf_slice_ctrl
   assign output_valid = valid_pipe[2] && !frm_restart;
 
   // Coefficient port
-  // A read takes the addressed half of each memory's word into a register of
-  // that memory's own in the cycle after the read, and the selected one into
-  // cfg_rdata a cycle later, so that no path runs from one memory's output
-  // across the slice in the cycle of its read.
+  // A read takes the addressed half word into read_half in the cycle after
+  // the memory's read, and into cfg_rdata a cycle later. read_half can then
+  // stand near the memories, away from the output pins that hold cfg_rdata.
   logic             access_wait;
   logic             read_wait;
   logic             read_capture;
@@ -166,13 +165,15 @@ module dbf_slice_ctrl
   logic [31:0]      held_low;
   logic             request_new;
   logic             granted;
-  logic [1:0][31:0] read_half;
+  logic [63:0]      read_word;
+  logic [31:0]      read_half;
 
   assign request_new = cfg_req && !cfg_done && !access_wait && !read_wait && !read_capture && !read_select;
   assign granted = |access_grant;
   assign access_request[0] = access_wait && !cfg_sram;
   assign access_request[1] = access_wait && cfg_sram;
   assign access_wdata = {cfg_wdata, held_low};
+  assign read_word = sram_rdata[cfg_sram];
 
   always_ff @(posedge clk) begin
     if (request_new && cfg_write && !cfg_half) begin
@@ -180,13 +181,11 @@ module dbf_slice_ctrl
     end
 
     if (read_capture) begin
-      for (int m = 0; m < 2; m++) begin
-        read_half[m] <= cfg_half ? sram_rdata[m][63:32] : sram_rdata[m][31:0];
-      end
+      read_half <= cfg_half ? read_word[63:32] : read_word[31:0];
     end
 
     if (read_select) begin
-      cfg_rdata <= read_half[cfg_sram];
+      cfg_rdata <= read_half;
     end
   end
 
