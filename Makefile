@@ -263,6 +263,12 @@ TRIAL_FINAL := $(TRIAL)/final
 include scripts/eco_sources.mk
 -include flow/eco/eco.mk
 
+# The released top at the 150 MHz grade: the same database, and the 150 MHz
+# slice run for the level check
+.PHONY: signoff-eco-150
+signoff-eco-150: $(ECO_FINAL)/tutsan_dbf.def $(ECO_FINAL)/tutsan_dbf.gds $(ECO)/synth/tutsan_dbf.v
+	signoff run signoff/tutsan_dbf_eco_150.toml --out $(BUILD)/signoff/tutsan_dbf_eco_150
+
 # Released top, whose final files, full sign-off run and design file the
 # project's own checks and the hand-off read. In release 1.2 it is the ECO's
 # top. Release 1.1's is checked with RELEASE_TOP_FINAL=build/tutsan_dbf/final
@@ -288,7 +294,12 @@ include flow/common/pictures.mk
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+
+# Constraints of the functional mode at each speed grade, and of the shift
+# mode, which is the same at both
+HANDOFF_SDC_KINDS := func_150 func_137 shift
+handoff_sdc_mode = $(word 1,$(subst _, ,$(1)))
+handoff_sdc_grade = $(if $(word 2,$(subst _, ,$(1))),CLK_SMP_PERIOD=$(CLK_SMP_PERIOD_$(word 2,$(subst _, ,$(1)))))
 
 # Views written from the final databases. They are kept apart from the
 # hand-off folder, which every run empties.
@@ -342,23 +353,28 @@ endef
 # Constraints of each mode as read on the final database, with every
 # corner's extracted wires, and written back as plain SDC. The committed
 # files source the sign-off helper, which an integrator does not have.
-# $(call handoff_sdc,DATABASE,SDC,LIBS_MACRO,OUT)
+# $(call handoff_sdc,DATABASE,SDC,LIBS_MACRO,OUT[,ENVIRONMENT])
 define handoff_sdc
 mkdir -p $(@D)
-STAGE_DB=$(1) SDC_FILE=$(abspath $(2)) OUT_SDC=$(4) CORNERS="$(HANDOFF_CORNERS)" \
+$(5) STAGE_DB=$(1) SDC_FILE=$(abspath $(2)) OUT_SDC=$(4) CORNERS="$(HANDOFF_CORNERS)" \
   $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(call $(3),$(corner))") \
   SPEF_DIR=$(basename $(4))_spef PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR_RUN) flow/common/backend/write_handoff_sdc.tcl > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; exit 1; }
 rm -rf $(basename $(4))_spef
 endef
 
-$(HANDOFF_SLICE)/dbf_slice.%.sdc: $(HANDOFF_SLICE)/inputs.sum constraints/dbf_slice.%.sdc
-	$(call handoff_sdc,$(SLICE_FINAL)/dbf_slice.odb,constraints/dbf_slice.$*.sdc,slice_corner_libs,$@)
+# $(call handoff_sdc_rules,KIND)
+define handoff_sdc_rules
+$(HANDOFF_SLICE)/dbf_slice.$(1).sdc: $(HANDOFF_SLICE)/inputs.sum constraints/dbf_slice.$(call handoff_sdc_mode,$(1)).sdc
+	$$(call handoff_sdc,$(SLICE_FINAL)/dbf_slice.odb,constraints/dbf_slice.$(call handoff_sdc_mode,$(1)).sdc,slice_corner_libs,$$@,$(call handoff_sdc_grade,$(1)))
 
-$(HANDOFF_TOP)/tutsan_dbf.%.sdc: $(HANDOFF_TOP)/inputs.sum constraints/tutsan_dbf.%.sdc
-	$(call handoff_sdc,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,constraints/tutsan_dbf.$*.sdc,top_libs,$@)
+$(HANDOFF_TOP)/tutsan_dbf.$(1).sdc: $(HANDOFF_TOP)/inputs.sum constraints/tutsan_dbf.$(call handoff_sdc_mode,$(1)).sdc
+	$$(call handoff_sdc,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,constraints/tutsan_dbf.$(call handoff_sdc_mode,$(1)).sdc,top_libs,$$@,$(call handoff_sdc_grade,$(1)))
+endef
 
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/dbf_slice.$(mode).sdc $(HANDOFF_TOP)/tutsan_dbf.$(mode).sdc)
+$(foreach kind,$(HANDOFF_SDC_KINDS),$(eval $(call handoff_sdc_rules,$(kind))))
+
+HANDOFF_SDCS := $(foreach kind,$(HANDOFF_SDC_KINDS),$(HANDOFF_SLICE)/dbf_slice.$(kind).sdc $(HANDOFF_TOP)/tutsan_dbf.$(kind).sdc)
 
 # Read-back of a hand-off SDC at one corner, in a fresh session with the
 # kit's libraries and the level's netlist alone. The slices are empty boxes
@@ -376,12 +392,12 @@ read_handoff_sdc = SDC_FILE=$(1) NETLIST=$(2) TOP_MODULE=$(3) CORNER=$(4) \
 
 # $(call check_handoff_sdcs,LEVEL,FOLDER)
 define check_handoff_sdcs
-for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+for mode in $(HANDOFF_SDC_KINDS); do for corner in $(HANDOFF_CORNERS); do \
   log=$(HANDOFF)/logs/$(1).$$mode.read_$$corner.log; \
   $(call read_handoff_sdc,$(2)/$(1).$$mode.sdc,$(2)/$(1).v,$(1),$$corner,$$log) || \
   { echo "FAIL $(1).$$mode.sdc at $$corner"; sed -n '/^sdc: reading/,$$p' $$log | grep -m5 "WARNING\|ERROR\|Error"; exit 1; }; \
 done; done
-echo "$(1): both modes' SDC read back cleanly at $(HANDOFF_CORNERS)"
+echo "$(1): $(HANDOFF_SDC_KINDS) SDC read back cleanly at $(HANDOFF_CORNERS)"
 endef
 
 # The slice's own routed views come from its layout flow, which writes them
@@ -392,10 +408,10 @@ handoff: $(HANDOFF_TOP)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dbf_slice $(HANDOFF)/tutsan_dbf $(HANDOFF)/logs
 	cp $(SLICE_FINAL)/dbf_slice.gds $(SLICE_FINAL)/dbf_slice.lef $(SLICE_FINAL)/dbf_slice.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_FINAL)/dbf_slice_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/dbf_slice.$(mode).sdc) $(HANDOFF)/dbf_slice/
+	  $(foreach kind,$(HANDOFF_SDC_KINDS),$(HANDOFF_SLICE)/dbf_slice.$(kind).sdc) $(HANDOFF)/dbf_slice/
 	cp $(RELEASE_TOP_FINAL)/tutsan_dbf.gds $(HANDOFF_TOP)/tutsan_dbf.lef $(RELEASE_TOP_FINAL)/tutsan_dbf.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tutsan_dbf_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/tutsan_dbf.$(mode).sdc) $(HANDOFF)/tutsan_dbf/
+	  $(foreach kind,$(HANDOFF_SDC_KINDS),$(HANDOFF_TOP)/tutsan_dbf.$(kind).sdc) $(HANDOFF)/tutsan_dbf/
 	$(call check_handoff_sdcs,dbf_slice,$(HANDOFF)/dbf_slice)
 	$(call check_handoff_sdcs,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
 	$(call handoff_spefs,$(SLICE_FINAL)/dbf_slice.odb,dbf_slice,$(HANDOFF)/dbf_slice)
@@ -409,7 +425,7 @@ handoff: $(HANDOFF_TOP)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 
 .PHONY: handoff-sdc-selftest
-handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.func.sdc
+handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.func_150.sdc
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	$(call read_handoff_sdc,$<,$(SLICE_FINAL)/dbf_slice.v,dbf_slice,typ,$(HANDOFF_SELFTEST)/written.log) || \
 	  { echo "read-back failed on the written SDC"; tail -5 $(HANDOFF_SELFTEST)/written.log; exit 1; }
@@ -490,37 +506,6 @@ clock-cells-selftest:
 	  echo "the clock cell check passed a drive-2 tree inverter"; exit 1; fi
 	grep "^FAIL\|^CLOCK CELLS" $(BUILD)/clock_cells_selftest/result.txt
 
-# The slice is release 1.1's: its final DEF and netlist must equal those of
-# the clean build of a915d40 byte for byte, and the check must fail on a DEF
-# with one line added
-SLICE_RELEASE_SUMS := runs/slice_1_1.sha256
-
-# $(call check_slice_sums,FOLDER)
-define check_slice_sums
-test "$$(grep -vc '^#' $(SLICE_RELEASE_SUMS))" = 2 || { echo "$(SLICE_RELEASE_SUMS) must list two files"; exit 1; }
-grep -v '^#' $(SLICE_RELEASE_SUMS) | while read -r sum name; do \
-  test -f $(1)/$$name || { echo "missing $(1)/$$name"; exit 1; }; \
-  actual=$$(sha256sum < $(1)/$$name | cut -d' ' -f1); \
-  if [ "$$actual" = "$$sum" ]; then echo "$$name: equal to release 1.1"; \
-  else echo "$$name: differs from release 1.1 ($$actual)"; exit 1; fi; \
-done
-endef
-
-SLICE_UNCHANGED_DIR ?= $(SLICE_FINAL)
-
-.PHONY: slice-unchanged slice-unchanged-selftest
-slice-unchanged:
-	$(call check_slice_sums,$(SLICE_UNCHANGED_DIR))
-
-slice-unchanged-selftest:
-	rm -rf $(BUILD)/slice_unchanged_selftest && mkdir -p $(BUILD)/slice_unchanged_selftest
-	cp $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.v $(BUILD)/slice_unchanged_selftest/
-	echo "# planted" >> $(BUILD)/slice_unchanged_selftest/dbf_slice.def
-	if $(MAKE) --no-print-directory slice-unchanged SLICE_UNCHANGED_DIR=$(BUILD)/slice_unchanged_selftest \
-	  > $(BUILD)/slice_unchanged_selftest/result.txt 2>&1; then \
-	  echo "the slice check passed a changed DEF"; exit 1; fi
-	grep "differs" $(BUILD)/slice_unchanged_selftest/result.txt
-
 # The whole build: the slice to its routed views first, so that the top is
 # synthesized and laid out against them, then release 1.1's top, the ECO on
 # it, and the hand-off views and pictures of the released top
@@ -532,14 +517,15 @@ all:
 	$(MAKE) handoff
 	$(MAKE) pictures
 
-# Sign-off of the slice and the released top from a clean build, and the
-# project's own checks. Release 1.1's top is the ECO's start and is not
-# signed off again here (make signoff-top).
+# Sign-off of the slice and the released top at both speed grades from a
+# clean build, and the project's own checks. The pre-ECO top is the ECO's
+# start and is not signed off again here (make signoff-top signoff-top-150).
+# The 150 MHz top names the 150 MHz slice run, so the slices go first.
 .PHONY: signoff
 signoff: all
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-eco
-	$(MAKE) slice-unchanged slice-unchanged-selftest revision-paths revision-paths-selftest floorplan-check \
+	$(MAKE) -j2 signoff-slice signoff-slice-150
+	$(MAKE) -j2 signoff-eco signoff-eco-150
+	$(MAKE) revision-paths revision-paths-selftest floorplan-check \
 	  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
 	  scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
@@ -561,3 +547,5 @@ ci:
 	$(MAKE) place-top floorplan-check-top early-top
 	$(MAKE) eco-sources
 	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco
+	signoff run signoff/tutsan_dbf_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_150
+	signoff run signoff/tutsan_dbf_eco_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco_150

@@ -74,11 +74,17 @@ Clocks
 ==========  ========  =========  ====================================================
 clock       port      rate       source
 ==========  ========  =========  ====================================================
-clk_smp     west      137.5 MHz  the converter block
+clk_smp     west      150 MHz    the converter block (137.5 MHz in tiles of the
+                                 slower grade)
 clk_lnk     east      125 MHz    the serializer, stopped while it retrains
 clk_apb     north     50 MHz     the control processor's bus clock, stopped while
                                  the processor idles
 ==========  ========  =========  ====================================================
+
+The block is signed off at both ``clk_smp`` rates from one layout, so the
+same GDS, views and pins serve both speed grades. Only the functional
+constraints differ between them. At 150 MHz the four beams fill 100 of the
+link's 125 Mwords/s.
 
 ``clk_lnk`` and ``clk_apb`` are asynchronous to ``clk_smp`` and to each
 other. Every crossing inside the block passes a synchronizer or the output
@@ -277,7 +283,8 @@ timing       Liberty                              slow (1.08 V, 125 C), typ (1.2
 netlist      Verilog                              one, the top's instantiating ``dbf_slice``
 parasitics   SPEF                                 slow (maximum RC), typ and fast (minimum
                                                   RC)
-constraints  SDC                                  ``func`` and ``shift``
+constraints  SDC                                  ``func_150`` and ``func_137`` (the functional
+                                                  mode at 150 and 137.5 MHz) and ``shift``
 ===========  ===================================  ==========================================
 
 The abstract of each level states, for every signal pin, the gate area

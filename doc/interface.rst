@@ -10,7 +10,7 @@ Ports
 =================  =====  ========  ===============================================================
 port               dir    edge      function
 =================  =====  ========  ===============================================================
-clk_smp            in     west      137.5 MHz sample clock from the converter block
+clk_smp            in     west      150 or 137.5 MHz sample clock from the converter block
 rst_smp_n          in     west      reset of the ``clk_smp`` domain and the slices, active low
 elm_data[95:0]     in     west      element ``e`` (0 to 5): I in bits ``16e+7:16e``, Q in ``16e+15:16e+8``
 elm_valid          in     west      one cycle in four, with each sample

@@ -9,6 +9,13 @@ as one 16-bit I/Q word every six cycles (22.917 MS/s). The block is built in
 IHP SG13G2 with 15 SRAMs. Why it has six element paths is explained under
 Planned size below.
 
+The same block also runs ``clk_smp`` at 150 MHz, for tiles whose converters
+give 37.5 MS/s per element, and each beam then leaves at 25 MS/s. Both speed
+grades come from one layout, with the same function, latency in cycles,
+outline and pins. Every figure in this document that is given in cycles
+holds at both, and a time in nanoseconds is for 137.5 MHz unless the 150 MHz
+figure is given beside it.
+
 Each beam is computed in its own beam slice (``dbf_slice``), a hardened block
 placed four times. The top level (``tutsan_dbf``) holds what the four beams
 share: the coarse delay memories, the track generator, the clock stop gates,
@@ -151,6 +158,13 @@ cycle in which the interpolator's result is ready, and cycles A and B use
 these copies. A gain applied while an output is still in the rotator
 therefore governs only the outputs fetched after the apply.
 
+The rotator's schedule is fixed, so its operand select, the kind of cycle
+(A or B), the restart of each sum and the I sum's load come from registers
+that are loaded with the next cycle's decode of the step ring. Cycle A forms
+``-yr_q * gq`` as ``yr_q * ~gq + yr_q``, so both products and the sum stay in
+one multiply-accumulate and nothing stands between the operand registers and
+the multipliers but the select.
+
 Track generator
 ---------------
 
@@ -291,6 +305,11 @@ odd reference sample after ``6k``                 2
 **L**                                             **21**
 ===============================================  ============================
 
+The 150 MHz grade keeps every count in this table. Its changes for timing
+(the rotator's early decode and the coefficient read's staging register)
+add no cycle on the sample stream, and the staging register lengthens only
+a coefficient read, whose handshake waits for ``cfg_done``.
+
 The rotator's two cycles per element cost the slice one cycle over the
 eight-element design. The worst beam (``b = 3``) is written 24 cycles beyond
 the programmed delay and the group delay, so it meets ``L + b <= 24`` with
@@ -391,7 +410,10 @@ A coefficient access on the ``cfg_`` port is a request held until
 ``cfg_done``. Each 64-bit word is written in two halves: the low half (offset
 0) is held in the slice, and the whole word is written when the high half
 (offset 4) arrives, so a fetch never sees half of a new word. One held half
-serves both memories of a slice. ``cfg_ready``
+serves both memories of a slice. A read takes the addressed half word
+into a staging register (``read_half``) in the cycle after the memory's
+read, and into ``cfg_rdata`` with ``cfg_done`` one cycle later, so that no
+path runs from a memory's output to the output pins in one cycle. ``cfg_ready``
 is a register that follows the slice's own synchronized reset, and the top
 issues no request while it is low.
 
@@ -688,8 +710,9 @@ path across the boundary                                corners, measured flat a
 Slice boundary budget
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each side of the slice boundary gets 40% of the ``clk_smp`` period, 2.91 ns,
-for its logic and wire between the register and the pin. The other 20%,
+Each side of the slice boundary gets 40% of the ``clk_smp`` period, 2.91 ns
+(2.67 ns at 150 MHz), for its logic and wire between the register and the
+pin. The other 20%,
 1.45 ns, covers the setup uncertainty of 0.22 ns (3% of the period), OCV of
 about 0.25 ns on the clock paths that the two registers do not share (5% of
 about 2.5 ns on each side of the branch near the stop gates), and the
@@ -697,7 +720,8 @@ about 2.5 ns on each side of the branch near the stop gates), and the
 of margin. Balancing the registers is what makes the split work. At the full
 skew of 0.7 ns the margin would shrink to 0.29 ns, and a top register clocked
 that much earlier than its slice register would need hold padding on every
-slice input.
+slice input. At 150 MHz the 20% is 1.33 ns and the setup uncertainty
+0.2 ns, which leaves about 0.73 ns of margin.
 
 The west inputs have the same kind of hold cost. Element data may change
 right after the edge that launched it (no minimum input delay is promised),

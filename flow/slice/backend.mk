@@ -210,7 +210,10 @@ views-check-selftest: $(SLICE_ROUTED_VIEWS)
 .PHONY: slice-routed-views
 slice-routed-views: $(SLICE)/abstract/routed.done
 
-# Full sign-off of the routed slice
-.PHONY: signoff-slice
+# Full sign-off of the routed slice at each speed grade
+.PHONY: signoff-slice signoff-slice-150
 signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
 	signoff run signoff/dbf_slice.toml --out $(BUILD)/signoff/dbf_slice
+
+signoff-slice-150: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
+	signoff run signoff/dbf_slice_150.toml --out $(BUILD)/signoff/dbf_slice_150

@@ -238,11 +238,14 @@ $(TOP_FINAL)/routed.png: $(TOP_FINAL)/tutsan_dbf.def
 .PHONY: final-top
 final-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/routed.png
 
-# Full sign-off of the routed top. The level check needs the slice's own
-# full run under build/signoff.
-.PHONY: signoff-top
+# Full sign-off of the routed top at each speed grade. The level check
+# needs the slice's own full run of the same grade under build/signoff.
+.PHONY: signoff-top signoff-top-150
 signoff-top: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
 	signoff run signoff/tutsan_dbf.toml --out $(BUILD)/signoff/tutsan_dbf
+
+signoff-top-150: $(TOP_FINAL)/tutsan_dbf.def $(TOP_FINAL)/tutsan_dbf.gds
+	signoff run signoff/tutsan_dbf_150.toml --out $(BUILD)/signoff/tutsan_dbf_150
 
 # The clock report must fail on the placed database, whose clocks have no
 # tree and reach the registers of clk_smp up to 18 ns late
