@@ -96,15 +96,15 @@ bits     name        function
 DROP_COUNT (0x0008) counts the words dropped at the FIFO (full, or link side
 in reset), and stops at 65535 in bits 15:0.
 
-IDENT (0x000C) identifies the block and its build. It reads 0xDBF0_6412 in
-release 1.2, that is block code 0xDBF0, six element paths, four beams and
-revision 1.2.
+IDENT (0x000C) identifies the block and its build. It reads 0xDBF0_6420 in
+release 2.0, that is block code 0xDBF0, six element paths, four beams and
+revision 2.0 (0xDBF0_6412 in release 1.2).
 
 =======  ========  ==============================================================
 bits     name      function
 =======  ========  ==============================================================
-3:0      MINOR     minor revision, 2
-7:4      MAJOR     major revision, 1
+3:0      MINOR     minor revision, 0
+7:4      MAJOR     major revision, 2
 11:8     BEAMS     number of beams (``N_BEAM``), 4
 15:12    ELEMENTS  number of element paths (``N_ELEM``), 6
 31:16    CODE      block code, 0xDBF0

@@ -10,7 +10,7 @@
    localparam logic [15:0] ADDR_BCAST = 16'h8000;
  
 +  // IDENT of this revision
-+  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6412;
++  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6420;
 +
    // Transfer outcomes of the APB master
    localparam int OKAY = 0;

@@ -18,7 +18,7 @@ diff -ruN a/rtl/dbf_apb_regs.sv b/rtl/dbf_apb_regs.sv
  
 +  // IDENT: block code, element paths, beams, then the revision
 +  localparam logic [15:0] IDENT_CODE = 16'hDBF0;
-+  localparam logic [7:0] IDENT_REVISION = 8'h12;
++  localparam logic [7:0] IDENT_REVISION = 8'h20;
 +
    typedef enum logic [1:0] {
      APB_IDLE,

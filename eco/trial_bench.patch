@@ -4,8 +4,8 @@
    localparam logic [15:0] ADDR_BCAST = 16'h8000;
  
    // IDENT of this revision
--  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6412;
-+  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6413;
+-  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6420;
++  localparam logic [31:0] IDENT_VALUE = 32'hDBF0_6421;
  
    // Transfer outcomes of the APB master
    localparam int OKAY = 0;

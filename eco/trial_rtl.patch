@@ -4,8 +4,8 @@
  
    // IDENT: block code, element paths, beams, then the revision
    localparam logic [15:0] IDENT_CODE = 16'hDBF0;
--  localparam logic [7:0] IDENT_REVISION = 8'h12;
-+  localparam logic [7:0] IDENT_REVISION = 8'h13;
+-  localparam logic [7:0] IDENT_REVISION = 8'h20;
++  localparam logic [7:0] IDENT_REVISION = 8'h21;
  
    typedef enum logic [1:0] {
      APB_IDLE,

@@ -1,4 +1,4 @@
-# The top after the identification register's ECO on release 1.1's routed top
+# The top after the identification register's ECO on the routed top
 include = "signoff/tutsan_dbf.limits.toml"
 design = "designs/tutsan_dbf_eco.json"
 
@@ -8,8 +8,8 @@ synth = "build/tutsan_dbf_eco/synth/tutsan_dbf.v"
 def = "build/tutsan_dbf_eco/final/tutsan_dbf.def"
 gds = "build/tutsan_dbf_eco/final/tutsan_dbf.gds"
 
-# Release 1.1's final top is the start. The new cells go into free sites, so
-# no start cell moves or goes, and the tree, pins and outline stay.
+# The routed top without the ECO is the start. The new cells go into free
+# sites, so no start cell moves or goes, and the tree, pins and outline stay.
 [frozen]
 start = "build/tutsan_dbf/final/tutsan_dbf.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]

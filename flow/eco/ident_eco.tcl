@@ -19,6 +19,62 @@ read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_ROUTING_TCL)
 
+# Both modes are timed at both corners, before and after the change. The
+# corners of define_corners are the functional mode's scenes, and the shift
+# mode gets a scene of its own at each corner. Each SDC is read after the
+# wires, because its port budgets count from the mean arrival of the tree.
+set modes {func shift}
+set mode_sdc [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+set spefs [write_corner_spefs [file join $eco_dir spef_before] $corners]
+foreach corner $corners {
+  read_spef -corner $corner [dict get $spefs $corner]
+}
+set ::clock_tree_built 1
+read_sdc -mode func [dict get $mode_sdc func]
+set_propagated_clock [all_clocks]
+set_mode shift
+foreach corner $corners {
+  define_scene shift_$corner -mode shift -liberty $::env(LIB_FILES_$corner)
+  read_spef -corner shift_$corner [dict get $spefs $corner]
+}
+read_sdc [dict get $mode_sdc shift]
+set_propagated_clock [all_clocks]
+set_mode func
+file delete -force [file join $eco_dir spef_before]
+puts [format "eco: clk_smp period %.4f ns in func mode" [get_property [get_clocks clk_smp] period]]
+
+proc mode_scenes {mode} {
+  return [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+}
+
+# Worst setup and hold of each mode over its corners, printed and returned
+# as a dict by mode and kind. A mode without a timed path fails, since its
+# constraints did not apply.
+proc mode_timing {label} {
+  set result {}
+  foreach mode $::modes {
+    set line {}
+    foreach {kind side} {setup max hold min} {
+      set worst {}
+      foreach scene [mode_scenes $mode] {
+        set slack [sta::worst_slack -$side -scene $scene]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_scene $scene
+        }
+      }
+      if {$worst eq "" || abs($worst) > 1e6} {
+        error "$mode mode has no timed $kind path"
+      }
+      dict set result $mode $kind $worst
+      lappend line [format "%s %+.3f ns (%s)" $kind $worst [string map {shift_ {}} $worst_scene]]
+    }
+    puts "eco: $mode $label: [join $line {, }]"
+  }
+  return $result
+}
+set before [mode_timing before]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -429,24 +485,38 @@ if {$violations > 0 || $antennas > 0} {
   error "the ECO left $violations router violations and $antennas antenna violations"
 }
 
-# Timing with extracted wires at both corners
+# Timing with the new wires, both modes at both corners
 set spefs [write_corner_spefs [file join $eco_dir spef] $corners]
 foreach corner $corners {
   read_spef -corner $corner [dict get $spefs $corner]
+  read_spef -corner shift_$corner [dict get $spefs $corner]
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set setup [sta::format_time [sta::worst_slack_cmd max] 3]
-set hold [sta::format_time [sta::worst_slack_cmd min] 3]
-puts "eco: setup $setup ns, hold $hold ns,\
-  slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
-report_checks -to [get_pins u_regs.read_data*/D] -path_delay max -group_path_count 32 -endpoint_path_count 1 \
-  -fields {input_pin} -digits 3 > [file join $eco_dir read_data_setup.rpt]
-report_checks -to [get_pins u_regs.read_data*/D] -path_delay min -group_path_count 32 -endpoint_path_count 1 \
-  -fields {input_pin} -digits 3 > [file join $eco_dir read_data_hold.rpt]
-if {$setup < 0 || $hold < 0} {
-  error "the ECO left setup $setup ns and hold $hold ns"
+set after [mode_timing after]
+puts "eco: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count],\
+  fanout [sta::max_fanout_violation_count]"
+report_checks -to [get_pins u_regs.read_data*/D] -path_delay max -scenes [mode_scenes func] -group_path_count 32 \
+  -endpoint_path_count 1 -fields {input_pin} -digits 3 > [file join $eco_dir read_data_setup.rpt]
+report_checks -to [get_pins u_regs.read_data*/D] -path_delay min -scenes [mode_scenes func] -group_path_count 32 \
+  -endpoint_path_count 1 -fields {input_pin} -digits 3 > [file join $eco_dir read_data_hold.rpt]
+foreach mode $modes {
+  report_checks -path_delay max -scenes [mode_scenes $mode] -group_path_count 5 -digits 3 > [file join $eco_dir ${mode}_setup.rpt]
+  report_checks -path_delay min -scenes [mode_scenes $mode] -group_path_count 5 -digits 3 > [file join $eco_dir ${mode}_hold.rpt]
+}
+
+# The stage repairs no timing, since a repair would resize or move start
+# cells. A negative slack stops it, and the message says whether the start
+# already had it.
+set failures {}
+foreach mode $modes {
+  foreach kind {setup hold} {
+    set slack [dict get $after $mode $kind]
+    if {$slack < 0} {
+      lappend failures [format "%s %s %+.3f ns (start %+.3f ns)" $mode $kind $slack [dict get $before $mode $kind]]
+    }
+  }
+}
+if {[llength $failures]} {
+  error "the ECO left [join $failures {, }]"
 }
 
 write_db $::env(OUT_DB)

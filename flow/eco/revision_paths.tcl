@@ -17,7 +17,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The speed grade comes from the environment; an SDC that ignored it would
+# time both grades alike
+set period [get_property [get_clocks clk_smp] period]
+set grade [format "clk_smp %.4f ns" $period]
+if {[info exists ::env(CLK_SMP_PERIOD)] && abs($period - $::env(CLK_SMP_PERIOD)) > 1e-4} {
+  puts "REVISION PATHS FAIL: $grade, where CLK_SMP_PERIOD is $::env(CLK_SMP_PERIOD)"
+  exit 1
+}
+
 set failed 0
+set worst {setup {} hold {}}
 for {set bit 0} {$bit < 8} {incr bit} {
   set pins [get_pins -quiet "u_regs.u_revision.g_bit\\\[$bit\\\].u_mux/S"]
   if {[llength $pins] != 1} {
@@ -39,10 +49,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
     if {$slack < 0} {
       incr failed
     }
+    if {[dict get $worst $kind] eq "" || $slack < [dict get $worst $kind]} {
+      dict set worst $kind $slack
+    }
   }
 }
 if {$failed} {
-  puts "REVISION PATHS FAIL: $failed"
+  puts "REVISION PATHS FAIL: $failed at $::env(CORNER), $grade"
   exit 1
 }
-puts "REVISION PATHS PASS: 8 bits timed through their muxes at $::env(CORNER)"
+puts [format "REVISION PATHS PASS: 8 bits timed through their muxes at %s, %s, setup %+.3f ns, hold %+.3f ns" \
+  $::env(CORNER) $grade [dict get $worst setup] [dict get $worst hold]]
