@@ -68,6 +68,10 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' $(4) $(3)
 
+# The routed ECO leaves the scan controls free, as the layout flow does, so
+# that its repair sees the shift paths as well as the functional ones
+ROUTED_ECO_SCAN := SCAN_PORTS_FREE=1
+
 # ECO on a routed database: timing, load and antenna repair at the slow and
 # fast corners, routing of the touched nets, fill and supply connections.
 # It passes the database on unchanged when there is nothing to fix.
@@ -76,7 +80,7 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define routed_eco
 rm -rf $(3) && mkdir -p $(3)
 $(if $(10),ECO_DIODE_PINS=$(abspath $(10))) \
-STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
+$(ROUTED_ECO_SCAN) STAGE_DB=$(abspath $(1)) OUT_DB=$(abspath $(2)) ECO_DIR=$(abspath $(3)) SDC_FILE=$(abspath $(4)) \
   ECO_CORNERS="slow fast" LIB_FILES_slow="$(5)" LIB_FILES_fast="$(6)" ECO_ROUTING_TCL=$(abspath $(7)) \
   ECO_SETUP_MARGIN=$(8) ECO_HOLD_MARGIN=$(9) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -525,7 +529,7 @@ all:
 signoff: all
 	$(MAKE) -j2 signoff-slice signoff-slice-150
 	$(MAKE) -j2 signoff-eco signoff-eco-150
-	$(MAKE) revision-paths revision-paths-selftest floorplan-check \
+	$(MAKE) revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
 	  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
 	  scan-shift-slice scan-shift-top
 	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict

@@ -108,7 +108,7 @@ SLICE_ECO_HOLD_MARGIN := 0.08
 $(SLICE)/eco.sum: $(SLICE)/route.odb FORCE
 	$(call stamp,$(SLICE)/route.odb $(SLICE_SDC) flow/slice/backend/pre_global_route.tcl \
 	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(SLICE_BACKEND_THREADS) \
-	  $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
+	  $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE) $(ROUTED_ECO_SCAN))
 
 $(SLICE)/eco.odb: $(SLICE)/eco.sum
 	$(call routed_eco,$(SLICE)/route.odb,$@,$(SLICE)/eco,$(SLICE_SDC),$(call slice_corner_libs,slow),\

@@ -186,7 +186,7 @@ $(TOP)/eco.sum: $(TOP)/balance.odb FORCE
 	$(call stamp,$(TOP)/balance.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top/backend/routing_layers.tcl \
 	  flow/top/backend/block_pin_antennas.tcl \
 	  flow/common/backend/eco.tcl flow/common/backend/corner_parasitics.tcl $(RCX_RULES) $(TECH_LEF),$(PNR_THREADS) \
-	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE))
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(LAYOUT_DONT_USE) $(ROUTED_ECO_SCAN))
 
 $(TOP)/eco.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
 $(TOP)/eco.odb: private export ECO_DIODE_CELL = sg13g2_antennanp
