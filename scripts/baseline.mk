@@ -36,7 +36,7 @@ endef
 # $(call power_split,SCENARIO)
 define power_split
 mkdir -p $(BASELINE)/power
-LIB_FILES="$(power_libs)" NETLISTS="$(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v" \
+CLK_SMP_PERIOD=$(CLK_SMP_PERIOD_137) LIB_FILES="$(power_libs)" NETLISTS="$(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v" \
   SDC_FILE=$(TOP_SDC) TOP_SPEF=$(POWER_DIR)/layout/tutsan_dbf.spef SLICE_SPEF=$(POWER_DIR)/layout/dbf_slice.spef \
   ACTIVITY=$(POWER_DIR)/$(1)/activity.saif ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) SPLIT_SLICE=u_slice0 \
   EXPECTED_MW=$(BASELINE_POWER_$(1)) \

@@ -7,7 +7,6 @@ FLAT_SLICE_RUN ?= $(BUILD)/signoff/dbf_slice
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_CORNERS := slow typ fast
-FLAT_MODES := func shift
 FLAT_SDC_func := $(abspath $(TOP_SDC))
 FLAT_SDC_shift := $(abspath $(TOP_SHIFT_SDC))
 
@@ -26,13 +25,21 @@ flat_libs = $(STD_LIB_$(1)) \
 # $(call flat_copies,COPIES,CORNER)
 flat_copies = $(foreach copy,$(1),$(copy) $(FLAT_INPUTS)/dbf_slice_$(2).spef)
 
-# $(call flat_timing,MODE,CORNER,SDC,SLICE_SPEFS,LOG)
+# A grade sets the sample clock's period in the session and names the run
+# (func150_slow). Without one the session keeps the period that make
+# exports and the run is named by mode and corner alone.
+# $(call flat_timing,MODE,CORNER,SDC,SLICE_SPEFS,LOG[,GRADE])
 flat_timing = MODE=$(1) CORNER=$(2) SDC_FILE=$(3) LIB_FILES="$(call flat_libs,$(2))" \
+  $(if $(6),GRADE=$(6) CLK_SMP_PERIOD=$(CLK_SMP_PERIOD_$(6))) \
   NETLISTS="$(FLAT_INPUTS)/dbf_slice.v $(FLAT_INPUTS)/tutsan_dbf.v" \
   TOP_SPEF=$(FLAT_INPUTS)/tutsan_dbf_$(2).spef SLICE_SPEFS="$(4)" \
   $(PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 
-flat_summary = grep -E '^$(1) ( |ERROR|flat timing|clk_smp skew)' $(2) || tail -5 $(2)
+flat_summary = grep -E '^$(1) ( |ERROR|flat timing|clk_smp (skew|period))' $(2) || tail -5 $(2)
+
+# $(call flat_run,MODE,CORNER,NAME[,GRADE])
+flat_run = $(call flat_timing,$(1),$(2),$(FLAT_SDC_$(1)),$(call flat_copies,$(FLAT_SLICES),$(2)),$(FLAT_DIR)/$(3).log,$(4)) \
+  || failed="$$failed $(3)"; $(call flat_summary,$(3),$(FLAT_DIR)/$(3).log);
 
 # Sign-off empties its folders at every run, so the netlists and parasitics
 # are copied first
@@ -45,20 +52,25 @@ flat-inputs:
 	  cp $(FLAT_TOP_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/tutsan_dbf_$(corner).spef && \
 	  cp $(FLAT_SLICE_RUN)/parasitics/$(FLAT_EXTRACTION_$(corner)).spef $(FLAT_INPUTS)/dbf_slice_$(corner).spef &&) true
 
-# Every mode at every corner runs, each in a session of its own, and any one
-# failing fails the target
+# The functional mode runs at every corner at both grades, and the shift mode
+# once a corner, because its 40 ns clocks are the same at either grade. Each
+# run is a session of its own, and any one failing fails the target.
+FLAT_RUNS := $(foreach grade,$(GRADES),$(addprefix func$(grade)_,$(FLAT_CORNERS))) $(addprefix shift_,$(FLAT_CORNERS))
+
 .PHONY: flat-timing
 flat-timing: flat-inputs
-	@status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_timing,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(call flat_copies,$(FLAT_SLICES),$(corner)),$(FLAT_DIR)/$(mode)_$(corner).log) \
-	  || status=1; $(call flat_summary,$(mode)_$(corner),$(FLAT_DIR)/$(mode)_$(corner).log);)) \
-	exit $$status
+	rm -f $(FLAT_DIR)/func*.log $(FLAT_DIR)/shift*.log
+	@failed=; \
+	$(foreach grade,$(GRADES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,func,$(corner),func$(grade)_$(corner),$(grade)))) \
+	echo "shift mode: every clock at 40 ns whatever the grade, so one run a corner serves both grades"; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,shift,$(corner),shift_$(corner))) \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
+	echo "FLAT TIMING PASS: $(words $(FLAT_RUNS)) runs, $(FLAT_RUNS)"
 
 # The check must fail with one slice copy's parasitics left out, with 50 of
 # its nets missing from them, with a period that the layout cannot meet,
-# with the shift constraints missing, and with every clock figure over its
-# limit
+# with a grade whose period the constraints do not take, with the shift
+# constraints missing, and with every clock figure over its limit
 FLAT_FIRST_COPIES := $(filter-out u_slice3,$(FLAT_SLICES))
 
 # 3 ns of source latency on the three clocks, clk_bm3's own replaced by
@@ -91,6 +103,9 @@ flat-timing-selftest: flat-inputs
 	  echo "flat timing passed a 5 ns period"; exit 1; fi
 	$(call flat_summary,func_slow,$(FLAT_DIR)/selftest_period.log)
 	grep -q '^func_slow flat timing FAIL: setup slack, whole block' $(FLAT_DIR)/selftest_period.log
+	if $(call flat_timing,func,slow,$(abspath $(FLAT_DIR)/tight.sdc),$(call flat_copies,$(FLAT_SLICES),slow),$(FLAT_DIR)/selftest_grade.log,137); then \
+	  echo "flat timing passed a grade whose period the constraints ignore"; exit 1; fi
+	grep '^func137_slow ERROR clk_smp period 5.0000 ns in the constraints' $(FLAT_DIR)/selftest_grade.log
 	if $(call flat_timing,shift,typ,$(abspath $(FLAT_DIR)/no_such.sdc),$(call flat_copies,$(FLAT_SLICES),typ),$(FLAT_DIR)/selftest_sdc.log); then \
 	  echo "flat timing passed without its constraints"; exit 1; fi
 	grep '^shift_typ ERROR missing .*no_such.sdc' $(FLAT_DIR)/selftest_sdc.log

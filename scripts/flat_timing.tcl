@@ -7,7 +7,8 @@ foreach name {MODE CORNER} {
     exit 1
   }
 }
-set run $::env(MODE)_$::env(CORNER)
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set run $::env(MODE)${grade}_$::env(CORNER)
 set latency_limit 0.15
 set insertion_limit 5.1
 set skew_limit 0.7
@@ -19,7 +20,7 @@ proc judge {name value limit pass} {
   global run failures
   set verdict [expr {$pass ? "PASS" : "FAIL"}]
   if {!$pass} { lappend failures $name }
-  puts [format "%-11s %-34s %8.3f ns  %-10s %s" $run $name $value $limit $verdict]
+  puts [format "%-13s %-34s %8.3f ns  %-10s %s" $run $name $value $limit $verdict]
 }
 
 proc stop {message} {
@@ -149,6 +150,24 @@ if {[llength $unannotated]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Sample clock period
+# A graded run must time the period of its grade, which the constraints take
+# from CLK_SMP_PERIOD. The shift mode's clocks do not depend on the grade.
+set smp_clock [get_clocks -quiet clk_smp]
+if {[llength $smp_clock] != 1} { stop "no clock clk_smp" }
+set smp_period [get_property $smp_clock period]
+set smp_rate [format "%.1f MHz" [expr {1000.0 / $smp_period}]]
+if {$grade ne ""} {
+  if {![info exists ::env(CLK_SMP_PERIOD)] || abs($smp_period - $::env(CLK_SMP_PERIOD)) > 1e-3} {
+    stop [format "clk_smp period %.4f ns in the constraints, not the grade's CLK_SMP_PERIOD" $smp_period]
+  }
+  puts [format "%s clk_smp period %.4f ns (%s), grade %s" $run $smp_period $smp_rate $grade]
+} elseif {$::env(MODE) eq "shift"} {
+  puts [format "%s clk_smp period %.4f ns, shift timing is the same at both grades" $run $smp_period]
+} else {
+  puts [format "%s clk_smp period %.4f ns" $run $smp_period]
+}
 
 # Whole block
 set setup_all [worst_slack [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Figures and verdict of the four-state stop and restart runs, one log per seed."""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -11,6 +12,7 @@ MIN_STOPS = 20
 MAX_REJOIN_PERIODS = 2.0
 MIN_PULSE = 0.45
 
+HEADER = re.compile(r"^test stops, .*, clk_smp ([\d.]+) ns$")
 STOPS = re.compile(r"stops done, slice rejoins (\d+) (\d+) (\d+) (\d+), link stops (\d+), clk_apb stops (\d+)")
 REJOINS = re.compile(r"^rejoins (\d+), .*largest ([\d.]+) clk_smp cycles \(([\d.]+) sync periods\), (\d+) not measurable")
 WORDS = re.compile(r"^words received (\d+): (\d+) data, (\d+) alt, (\d+) optional, (\d+) past the listed end, (\d+) mismatches")
@@ -19,7 +21,7 @@ GATE = re.compile(r"^gate (\S+): (\d+) pulses, (\d+) closings .*narrowest high (
                   r"opening ([\d.]+) closing ([\d.]+) of the period, (\d+) short, (\d+) unknown, GATE (PASS|FAIL)")
 
 
-def judge(log_path):
+def judge(log_path, period):
     """Return the figures of one run and the list of reasons it fails."""
     problems = []
     rc_path = log_path.with_suffix(".rc")
@@ -40,6 +42,12 @@ def judge(log_path):
         return None
 
     figures = {}
+    header = find(HEADER)
+    if header:
+        figures["period"] = header.group(1)
+        if period is not None and abs(float(header.group(1)) - period) > 1e-4:
+            problems.append(f"clk_smp ran at {header.group(1)} ns, not {period:g} ns")
+
     stops = find(STOPS)
     if stops:
         restarts = [int(value) for value in stops.groups()[:4]]
@@ -91,29 +99,35 @@ def judge(log_path):
 
 
 def main():
-    logs = [Path(arg) for arg in sys.argv[1:]]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--period", type=float, help="clk_smp period in ns that every run must have used")
+    parser.add_argument("logs", nargs="*")
+    args = parser.parse_args()
+    logs = [Path(arg) for arg in args.logs]
     if not logs:
         print("no logs given")
         return 1
 
-    print(f"{'seed log':<14} {'restarts':<12} {'link':>4} {'apb':>4} {'rejoin':>6} "
+    print(f"{'seed log':<14} {'clk_smp':>7} {'restarts':<12} {'link':>4} {'apb':>4} {'rejoin':>6} "
           f"{'pulse':>6} {'closings':>8} {'words':>6} {'L':>3}  bench")
     failed = 0
     for log_path in logs:
-        figures, problems = judge(log_path)
-        print(f"{log_path.stem:<14} {figures.get('restarts', '-'):<12} {figures.get('link', '-'):>4} "
-              f"{figures.get('apb', '-'):>4} {figures.get('rejoin', '-'):>6} {figures.get('pulse', '-'):>6} "
-              f"{figures.get('closings', '-'):>8} {figures.get('words', '-'):>6} {figures.get('latency', '-'):>3}  "
-              f"{figures.get('bench', '-')}")
+        figures, problems = judge(log_path, args.period)
+        print(f"{log_path.stem:<14} {figures.get('period', '-'):>7} {figures.get('restarts', '-'):<12} "
+              f"{figures.get('link', '-'):>4} {figures.get('apb', '-'):>4} {figures.get('rejoin', '-'):>6} "
+              f"{figures.get('pulse', '-'):>6} {figures.get('closings', '-'):>8} {figures.get('words', '-'):>6} "
+              f"{figures.get('latency', '-'):>3}  {figures.get('bench', '-')}")
         for problem in problems:
             print(f"  FAIL {problem}")
         failed += bool(problems)
 
-    print("rejoin in sync periods, pulse as a fraction of the clk_smp period, closings per gate (least)")
+    print("clk_smp period in ns, rejoin in sync periods, pulse as a fraction of the clk_smp period, "
+          "closings per gate (least)")
+    at = f" at {args.period:g} ns ({1000.0 / args.period:.1f} MHz)" if args.period else ""
     if failed:
-        print(f"FOUR-STATE STOPS FAIL: {failed} of {len(logs)} runs")
+        print(f"FOUR-STATE STOPS FAIL{at}: {failed} of {len(logs)} runs")
         return 1
-    print(f"FOUR-STATE STOPS PASS: {len(logs)} runs")
+    print(f"FOUR-STATE STOPS PASS{at}: {len(logs)} runs")
     return 0
 
 

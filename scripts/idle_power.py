@@ -14,6 +14,7 @@ STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 # Six delay SRAMs, the table SRAM and two coefficient SRAMs in each slice
 MACRO_COUNT = 15
 MIN_ANNOTATED_PCT = 95.0
+TIME = re.compile(r"\((T0|T1|TX|TZ) (\d+)\)")
 
 
 def prepare(args):
@@ -82,12 +83,60 @@ def read_power(path):
     return groups, None
 
 
-def check_scenario(folder, window_ns):
-    """Power figures of one scenario, or the reason it can't be used"""
+def scale(args):
+    """Copy of a SAIF file with every time stretched from one clock period to another"""
+    source = Path(args.activity)
+    out = Path(args.out)
+    if not source.exists():
+        sys.exit(f"missing {source}")
+    factor = args.to_period / args.from_period
+    partial = out.with_name(out.name + ".partial")
+    nets = 0
+    duration = None
+
+    # Each net's T0, T1 and TX (and TZ) add up to the duration, so the
+    # rounding is taken up by the largest of them to keep the sum exact.
+    # Toggle counts stay as they are.
+    with source.open() as reader, partial.open("w") as writer:
+        for line in reader:
+            times = list(TIME.finditer(line))
+            if times:
+                values = {match.group(1): int(match.group(2)) for match in times}
+                scaled = {name: round(value * factor) for name, value in values.items()}
+                largest = max(values, key=values.get)
+                scaled[largest] = round(sum(values.values()) * factor) - sum(
+                    value for name, value in scaled.items() if name != largest)
+                line = TIME.sub(lambda match: f"({match.group(1)} {scaled[match.group(1)]})", line)
+                nets += 1
+            elif line.startswith("(DURATION"):
+                match = re.fullmatch(r"\(DURATION (\d+)\)\s*", line)
+                if not match:
+                    partial.unlink()
+                    sys.exit(f"{source}: unparsed duration line {line.strip()}")
+                duration = round(int(match.group(1)) * factor)
+                line = f"(DURATION {duration})\n"
+            writer.write(line)
+    if duration is None or not nets:
+        partial.unlink()
+        sys.exit(f"{source}: no duration or no net times")
+    partial.rename(out)
+    print(f"{out}: {nets} nets and the duration scaled by {factor:.6f} ({args.from_period:g} to {args.to_period:g} ns)")
+    return 0
+
+
+def activity_file(folder, grade):
+    """The recorded activity at the bench's period, a scaled copy at any other"""
+    if abs(grade.period - grade.bench_period) < 1e-6:
+        return folder / "activity.saif"
+    return folder / f"activity_{grade.name}.saif"
+
+
+def check_scenario(folder, grade, window_ns):
+    """Power figures of one scenario at one grade, or the reason they can't be used"""
     log = folder / "simulation.log"
     status = folder / "simulation.rc"
-    activity = folder / "activity.saif"
-    report = folder / "power.txt"
+    activity = activity_file(folder, grade)
+    report = folder / f"power_{grade.name}.txt"
     for path in (log, status, activity, report):
         if not path.exists():
             return None, f"missing {path}"
@@ -116,31 +165,68 @@ def check_scenario(folder, window_ns):
     return figures, None
 
 
+class Grade:
+    def __init__(self, name, period, ceiling, bench_period):
+        self.name = name
+        self.period = float(period)
+        self.ceiling = float(ceiling)
+        self.bench_period = bench_period
+        self.rate = f"{1000.0 / self.period:.1f} MHz"
+
+
 def report(args):
     folders = {"four_beam": Path(args.four_beam), "idle": Path(args.idle)}
     labels = {"four_beam": "four_beam", "idle": folders["idle"].name}
-    figures = {}
-    for scenario, folder in folders.items():
-        figures[scenario], problem = check_scenario(folder, args.window_ns)
-        if problem:
-            print(f"{labels[scenario]}: {problem}")
-            print("IDLE POWER FAIL")
-            return 1
+    grades = [Grade(*spec, args.bench_period) for spec in args.grade]
+    verdicts = []
 
-    print(f"{'scenario':10s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'cells':>9s} "
-          f"{'SRAMs':>9s} {'total':>9s} {'annotated':>9s}")
-    for scenario in SCENARIOS:
-        row = figures[scenario]
-        print(f"{labels[scenario]:10s} {row['internal']:9.3f} {row['switching']:9.3f} {row['leakage']:9.4f} "
-              f"{row['total']:9.3f} {row['macro_total']:9.3f} {row['with_macros']:9.3f} {row['annotated']:8.1f}%")
+    for grade in grades:
+        # The window of the recorded activity, on the grade's time base
+        window_ns = args.window_ns * grade.period / args.bench_period
+        figures = {}
+        problems = {}
+        for scenario, folder in folders.items():
+            figures[scenario], problems[scenario] = check_scenario(folder, grade, window_ns)
+
+        print(f"{grade.rate} ({grade.period:g} ns)")
+        if abs(grade.period - args.bench_period) > 1e-6:
+            print(f"  activity recorded at {args.bench_period:g} ns a cycle, taken at {grade.period:g} ns a cycle; "
+                  "clk_lnk and clk_apb are sped up alike, which errs high")
+        if not any(problems.values()):
+            print(f"  {'scenario':10s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'cells':>9s} "
+                  f"{'SRAMs':>9s} {'total':>9s} {'annotated':>9s}")
+            for scenario in SCENARIOS:
+                row = figures[scenario]
+                print(f"  {labels[scenario]:10s} {row['internal']:9.3f} {row['switching']:9.3f} "
+                      f"{row['leakage']:9.4f} {row['total']:9.3f} {row['macro_total']:9.3f} "
+                      f"{row['with_macros']:9.3f} {row['annotated']:8.1f}%")
+            ratio_macros = 100.0 * figures["idle"]["with_macros"] / figures["four_beam"]["with_macros"]
+            print(f"  {labels['idle']} / four_beam with the SRAMs: {ratio_macros:.2f}%")
+        for scenario, problem in problems.items():
+            if problem:
+                print(f"  {labels[scenario]}: {problem}")
+
+        # Four-beam power against the grade's ceiling, and idle against four-beam
+        if problems["four_beam"]:
+            verdicts.append((f"four_beam, standard cells, {grade.rate}: no figure "
+                             f"(ceiling {grade.ceiling:g} mW)", False))
+        else:
+            total = figures["four_beam"]["total"]
+            verdicts.append((f"four_beam, standard cells, {grade.rate}: {total:.3f} mW "
+                             f"(ceiling {grade.ceiling:g} mW)", total <= grade.ceiling))
+        if any(problems.values()):
+            verdicts.append((f"{labels['idle']} / four_beam, standard cells, {grade.rate}: no figure "
+                             f"(limit {args.limit:g}%)", False))
+        else:
+            ratio = 100.0 * figures["idle"]["total"] / figures["four_beam"]["total"]
+            verdicts.append((f"{labels['idle']} / four_beam, standard cells, {grade.rate}: {ratio:.2f}% "
+                             f"(limit {args.limit:g}%)", ratio <= args.limit))
+
     print("(mW; cells = standard cells, internal + switching + leakage; annotated = standard-cell pins "
           "with activity from the file)")
-
-    ratio = 100.0 * figures["idle"]["total"] / figures["four_beam"]["total"]
-    ratio_macros = 100.0 * figures["idle"]["with_macros"] / figures["four_beam"]["with_macros"]
-    print(f"{labels['idle']} / four_beam, standard cells: {ratio:.2f}% (limit {args.limit:g}%)")
-    print(f"{labels['idle']} / four_beam, with the SRAMs: {ratio_macros:.2f}%")
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    for text, passed in verdicts:
+        print(f"{text} {'PASS' if passed else 'FAIL'}")
+    verdict = "PASS" if all(passed for _, passed in verdicts) else "FAIL"
     print(f"IDLE POWER {verdict}")
     return 0 if verdict == "PASS" else 1
 
@@ -157,14 +243,23 @@ def main():
     files.add_argument("--case", required=True, help="case folder whose table set-up is used")
     files.add_argument("--out", required=True)
 
-    judge = commands.add_parser("report", help="the two powers, the ratio and the verdict")
+    stretch = commands.add_parser("scale", help="SAIF copy on the time base of another clock period")
+    stretch.add_argument("--activity", required=True)
+    stretch.add_argument("--out", required=True)
+    stretch.add_argument("--from-period", type=float, required=True, help="ns, the bench's")
+    stretch.add_argument("--to-period", type=float, required=True, help="ns")
+
+    judge = commands.add_parser("report", help="the powers, the ratios and the verdict at each grade")
     judge.add_argument("--four-beam", required=True, help="folder of the four-beam run")
     judge.add_argument("--idle", required=True, help="folder of the idle run")
-    judge.add_argument("--window-ns", type=float, required=True)
+    judge.add_argument("--window-ns", type=float, required=True, help="of the recorded activity")
+    judge.add_argument("--bench-period", type=float, required=True, help="ns, clk_smp in the bench")
     judge.add_argument("--limit", type=float, required=True, help="percent")
+    judge.add_argument("--grade", nargs=3, action="append", required=True,
+                       metavar=("NAME", "PERIOD_NS", "CEILING_MW"), help="four-beam ceiling at a clk_smp period")
 
     args = parser.parse_args()
-    return prepare(args) if args.command == "prepare" else report(args)
+    return {"prepare": prepare, "scale": scale, "report": report}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,17 @@ POWER_SCOPE := tb_idle_power.dut
 POWER_WINDOW_FROM_NS := 280000
 POWER_WINDOW_NS := 8378.1504
 
+# Speed grades. The bench runs clk_smp at the 137.5 MHz grade's period and
+# takes no other. Its activity has no delays and is counted per cycle, so
+# the 150 MHz figures take the same activity with every time scaled to
+# 6.6667 ns a cycle, and that grade's constraints. The scaling speeds up
+# clk_lnk and clk_apb as well, which errs high. The four-beam ceilings are
+# the same energy per cycle at both grades.
+POWER_BENCH_GRADE := 137
+POWER_BENCH_PERIOD := $(CLK_SMP_PERIOD_$(POWER_BENCH_GRADE))
+POWER_CEILING_MW_137 := 96.77
+POWER_CEILING_MW_150 := 105.6
+
 # CTRL of each scenario: every beam with tracking, or tracking alone
 POWER_CTRL_four_beam := 1f
 POWER_CTRL_idle := 10
@@ -55,8 +66,8 @@ power-layout:
 	  --bench $(POWER_BENCH) --liberty $(STD_LIB_typ) \
 	  --model-dir $(SRAM_DIR)/verilog --case $(POWER_CASE) --out $(POWER_DIR)
 
-# Activity of one scenario over the window, and its power
-# $(call power_run,SCENARIO)
+# Activity of one scenario over the window, and its power at each grade
+# $(call power_run,SCENARIO,GRADES)
 define power_run
 rm -rf $(POWER_DIR)/$(1) && mkdir -p $(POWER_DIR)/$(1)
 status=0; \
@@ -68,45 +79,69 @@ $(call power_simulate,$(POWER_DIR)/files.f,tb_idle_power,$(POWER_DIR)/$(1)/activ
   > $(POWER_DIR)/$(1)/simulation.log 2>&1 || status=$$?; \
 echo $$status > $(POWER_DIR)/$(1)/simulation.rc
 grep "^beam\|settled\|POWER BENCH" $(POWER_DIR)/$(1)/simulation.log | sed 's/^/$(1): /' || true
-$(call power_analysis,$(1))
+$(foreach grade,$(2),$(call power_analysis,$(1),$(grade)))
 endef
 
-# $(call power_analysis,SCENARIO)
+# The recorded activity at the bench's period, a scaled copy at another
+# $(call power_activity,SCENARIO,GRADE)
+power_activity = $(POWER_DIR)/$(1)/activity$(if $(filter $(POWER_BENCH_GRADE),$(2)),,_$(2)).saif
+
+# A failed step leaves its file missing or incomplete, which the verdict
+# refuses, so the steps themselves do not stop the run
+# $(call power_analysis,SCENARIO,GRADE)
 define power_analysis
-LIB_FILES="$(power_libs)" NETLISTS="$(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v" \
+rm -f $(POWER_DIR)/$(1)/power_$(2).txt $(POWER_DIR)/$(1)/activity_$(2).saif
+$(if $(filter $(POWER_BENCH_GRADE),$(2)),,\
+  $(PYTHON) scripts/idle_power.py scale --activity $(POWER_DIR)/$(1)/activity.saif --out $(call power_activity,$(1),$(2)) \
+  --from-period $(POWER_BENCH_PERIOD) --to-period $(CLK_SMP_PERIOD_$(2)) || true)
+CLK_SMP_PERIOD=$(CLK_SMP_PERIOD_$(2)) LIB_FILES="$(power_libs)" \
+  NETLISTS="$(POWER_DIR)/layout/dbf_slice.v $(POWER_DIR)/layout/tutsan_dbf.v" \
   SDC_FILE=$(TOP_SDC) TOP_SPEF=$(POWER_DIR)/layout/tutsan_dbf.spef SLICE_SPEF=$(POWER_DIR)/layout/dbf_slice.spef \
-  ACTIVITY=$(POWER_DIR)/$(1)/activity.saif ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
-  $(PNR_RUN) scripts/idle_power.tcl > $(POWER_DIR)/$(1)/power.txt 2>&1 || true
+  ACTIVITY=$(call power_activity,$(1),$(2)) ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+  $(PNR_RUN) scripts/idle_power.tcl > $(POWER_DIR)/$(1)/power_$(2).txt 2>&1 || true
+
 endef
 
+# Ceilings at the given grades
+# $(call power_grades,GRADES)
+power_grades = $(foreach grade,$(1),--grade $(grade) $(CLK_SMP_PERIOD_$(grade)) $(POWER_CEILING_MW_$(grade)))
+
+# $(call power_report,SCENARIO,GRADE_OPTIONS)
 power_report = $(PYTHON) scripts/idle_power.py report --four-beam $(POWER_DIR)/four_beam --idle $(POWER_DIR)/$(1) \
-  --window-ns $(POWER_WINDOW_NS) --limit $(POWER_LIMIT_PCT)
+  --window-ns $(POWER_WINDOW_NS) --bench-period $(POWER_BENCH_PERIOD) --limit $(POWER_LIMIT_PCT) $(2)
 
 .PHONY: power-idle power-idle-report power-idle-selftest power-one-beam
 power-idle: power-layout
-	$(call power_run,four_beam)
-	$(call power_run,idle)
-	$(call power_report,idle)
+	$(call power_run,four_beam,$(GRADES))
+	$(call power_run,idle,$(GRADES))
+	$(call power_report,idle,$(call power_grades,$(GRADES)))
 
 # Power and verdict again from the activity already recorded
 power-idle-report:
-	$(call power_analysis,four_beam)
-	$(call power_analysis,idle)
-	$(call power_report,idle)
+	$(foreach scenario,four_beam idle,$(foreach grade,$(GRADES),$(call power_analysis,$(scenario),$(grade))))
+	$(call power_report,idle,$(call power_grades,$(GRADES)))
 
-# The verdict must fail on a missing activity file
+# The verdict must fail on a missing activity file, and on four-beam power
+# over a ceiling of 50 mW at the bench's grade
 power-idle-selftest:
-	rm -rf $(POWER_DIR)/no_activity && cp -r $(POWER_DIR)/idle $(POWER_DIR)/no_activity
-	rm $(POWER_DIR)/no_activity/activity.saif
-	if $(call power_report,no_activity) > $(POWER_DIR)/no_activity/result.txt; then \
+	rm -rf $(POWER_DIR)/no_activity && mkdir -p $(POWER_DIR)/no_activity
+	cp $(POWER_DIR)/idle/simulation.* $(POWER_DIR)/idle/power_*.txt $(POWER_DIR)/no_activity/
+	if $(call power_report,no_activity,$(call power_grades,$(GRADES))) > $(POWER_DIR)/no_activity/result.txt; then \
 	  cat $(POWER_DIR)/no_activity/result.txt; echo "the verdict passed without activity"; exit 1; fi
 	cat $(POWER_DIR)/no_activity/result.txt
+	grep -q "missing .*/no_activity/activity.saif" $(POWER_DIR)/no_activity/result.txt
+	mkdir -p $(POWER_DIR)/ceiling
+	if $(call power_report,idle,--grade $(POWER_BENCH_GRADE) $(POWER_BENCH_PERIOD) 50 \
+	  $(call power_grades,$(filter-out $(POWER_BENCH_GRADE),$(GRADES)))) > $(POWER_DIR)/ceiling/result.txt; then \
+	  cat $(POWER_DIR)/ceiling/result.txt; echo "the verdict passed four-beam power over its ceiling"; exit 1; fi
+	cat $(POWER_DIR)/ceiling/result.txt
+	grep -q "^four_beam, standard cells, .* (ceiling 50 mW) FAIL$$" $(POWER_DIR)/ceiling/result.txt
 
 # The idle scenario with beam 0 left on must fail the limit, against the
-# same four-beam run
+# same four-beam run, at the bench's grade
 power-one-beam:
-	$(call power_run,one_beam)
-	if $(call power_report,one_beam) > $(POWER_DIR)/one_beam/result.txt; then \
+	$(call power_run,one_beam,$(POWER_BENCH_GRADE))
+	if $(call power_report,one_beam,$(call power_grades,$(POWER_BENCH_GRADE))) > $(POWER_DIR)/one_beam/result.txt; then \
 	  cat $(POWER_DIR)/one_beam/result.txt; echo "the verdict passed with a beam left on"; exit 1; fi
 	cat $(POWER_DIR)/one_beam/result.txt
 	grep -q "^one_beam / four_beam, standard cells" $(POWER_DIR)/one_beam/result.txt

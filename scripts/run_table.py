@@ -71,17 +71,19 @@ def level_rows(build, level, commit, date):
 
 def block_rows(build, commit, date):
     rows = []
-    setup = hold = None
-    for corner in ("slow", "typ", "fast"):
-        text = read(build / "flat" / f"func_{corner}.log")
-        setup_match = re.search(r"setup slack, whole block\s+([+-]?[\d.]+) ns", text)
-        hold_match = re.search(r"hold slack, whole block\s+([+-]?[\d.]+) ns", text)
-        if not setup_match or not hold_match:
-            raise Missing(f"func_{corner}.log: no whole-block slack")
-        setup = min(setup, float(setup_match.group(1))) if setup is not None else float(setup_match.group(1))
-        hold = min(hold, float(hold_match.group(1))) if hold is not None else float(hold_match.group(1))
-    rows.append([f"{NAME}_flat_timing", date, "both", "flat timing", f"{setup:+.3f}", "", f"{hold:+.3f}",
-                 "", "", "", "", commit])
+    for grade in ("150", "137"):
+        setup = hold = None
+        for corner in ("slow", "typ", "fast"):
+            run = f"func{grade}_{corner}"
+            text = read(build / "flat" / f"{run}.log")
+            setup_match = re.search(r"setup slack, whole block\s+([+-]?[\d.]+) ns", text)
+            hold_match = re.search(r"hold slack, whole block\s+([+-]?[\d.]+) ns", text)
+            if not setup_match or not hold_match:
+                raise Missing(f"{run}.log: no whole-block slack")
+            setup = min(setup, float(setup_match.group(1))) if setup is not None else float(setup_match.group(1))
+            hold = min(hold, float(hold_match.group(1))) if hold is not None else float(hold_match.group(1))
+        rows.append([f"{NAME}_flat_timing_{grade}", date, "both", "flat timing", f"{setup:+.3f}", "", f"{hold:+.3f}",
+                     "", "", "", "", commit])
     violations = 0
     for level in ("dbf_slice", "tutsan_dbf"):
         match = re.search(r"(\d+) violations", read(build / "antenna" / f"{level}.txt"))

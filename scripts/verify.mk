@@ -36,18 +36,25 @@ $(FOUR_STATE)/rtl.f: $(FOUR_STATE)/models.sv FORCE
 $(FOUR_STATE)/stops.f: $(FOUR_STATE)/rtl.f
 	{ cat $<; printf '%s\n' $(abspath $(addprefix $(VERIFY_BENCH)/,tb_apb_master.sv tb_tutsan_dbf.sv tb_gate_monitor.sv)); } > $@
 
+# Every seed runs at each grade's sample clock period, which the bench takes
+# as +period_ns, and each grade gets its own verdict
 .PHONY: four-state-stops
 four-state-stops: $(FOUR_STATE)/stops.f
-	rm -f $(FOUR_STATE)/stops_*.log $(FOUR_STATE)/stops_*.rc
-	for seed in $(FOUR_STATE_SEEDS); do \
+	rm -f $(FOUR_STATE)/stops*.log $(FOUR_STATE)/stops*.rc
+	$(foreach grade,$(GRADES),for seed in $(FOUR_STATE_SEEDS); do \
 	  status=0; \
-	  $(call simulate,$<,tb_tutsan_dbf,$$seed,$(call sim_options,$(FOUR_STATE)/cache) +test=stops +seed=$$seed +gate_min_closings=20) \
-	    > $(FOUR_STATE)/stops_$$seed.log 2>&1 || status=$$?; \
-	  echo $$status > $(FOUR_STATE)/stops_$$seed.rc; \
-	done
-	$(PYTHON) scripts/four_state_stops.py $(foreach seed,$(FOUR_STATE_SEEDS),$(FOUR_STATE)/stops_$(seed).log)
+	  $(call simulate,$<,tb_tutsan_dbf,$$seed,$(call sim_options,$(FOUR_STATE)/cache) +test=stops +seed=$$seed \
+	    +gate_min_closings=20 +period_ns=$(CLK_SMP_PERIOD_$(grade))) > $(FOUR_STATE)/stops$(grade)_$$seed.log 2>&1 || status=$$?; \
+	  echo $$status > $(FOUR_STATE)/stops$(grade)_$$seed.rc; \
+	done;)
+	status=0; \
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/four_state_stops.py --period $(CLK_SMP_PERIOD_$(grade)) \
+	  $(foreach seed,$(FOUR_STATE_SEEDS),$(FOUR_STATE)/stops$(grade)_$(seed).log) || status=1;) \
+	exit $$status
 
 # Reset from X
+# The reset bench runs clk_smp at 7.2727 ns and takes no period, so it runs
+# once, at the 137.5 MHz grade's period.
 $(FOUR_STATE)/reset.f: $(FOUR_STATE)/rtl.f
 	{ cat $<; printf '%s\n' $(abspath $(VERIFY_BENCH)/tb_reset_known.sv); } > $@
 
