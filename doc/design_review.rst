@@ -598,3 +598,86 @@ the release figures are those of its clean run (runs/clean_signoff.rst).
      - The manifest gives a SHA-256 for every file and the final folder
        each level came from.
      - ``make handoff`` of the release build
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+Rows T1 to T3 are the review of the plan for the 150 MHz grade, and rows K1
+to K3 came from reading release 1.2 once it had landed. runs/speed_grade.rst
+has the trial and the changes; the release figures are those of its clean
+run (runs/clean_signoff.rst). Row E5 of release 1.2 lapses with the new
+slice, and so do the ECO's start at release 1.1's top and its run time from
+that database (T3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - An allowance of 5% more power for speed would break release 1.1's
+       aim (96.77 mW at 137.5 MHz, 1.2 mW above release 1.2), and 5% more
+       cells would break the cap of 91,000.
+     - major
+     - Four-beam power stays at most 96.77 mW at 137.5 MHz and at the same
+       energy per cycle at 150 MHz (105.6 mW), idle at most 15% at both,
+       and the speed comes from restructured logic, not upsized cells. The
+       placed cells stay under the cap, about 600 more a slice and 400 at
+       the top at most.
+     - ``make power-idle`` at both grades (runs/idle_power.rst, Release
+       2.0); placed cells by level in both levels' sign-off
+   * - T2
+     - The locked idle-power bench runs at 7.2727 ns and has no period
+       argument, so 150 MHz power had no stimulus of its own.
+     - minor
+     - The activity has no delays and is counted per cycle, so the 150 MHz
+       figures come from the same activity with its times scaled to
+       6.6667 ns a cycle, analysed with the 150 MHz constraints. The link
+       and APB clocks then run 9% fast as well, which errs high.
+     - ``make power-idle`` (``idle_power.py scale``), runs/idle_power.rst
+   * - T3
+     - Nothing compared the new top with release 1.2's, and the top's
+       level check could accept the 137.5 MHz run of the same slice GDS.
+     - major
+     - One sign-off run with its ``[frozen]`` start at release 1.2's final
+       top, rebuilt from ``03b3908`` by ``make release-1-2-top`` and held
+       to its SHA-256, keeps pins, pin order and outline. The 150 MHz
+       top's ``dbf_slice`` macro names the 150 MHz slice run's report, and
+       the 137.5 MHz top's the 137.5 MHz run's. Flat timing runs at both
+       grades.
+     - ``make signoff-dropin`` (runs/clean_signoff.rst, Drop-in); the
+       ``levels`` item of ``tutsan_dbf_eco_150``; runs/flat_timing.rst,
+       Release 2.0
+   * - K1
+     - The README's revision-bump row said that the trial passed "but for
+       its record row", where the run record gives SIGNOFF PASS with 31
+       checks.
+     - minor
+     - The README now says what the record says.
+     - README.md, release 1.2 in the Releases table; runs/ident_eco.rst
+   * - K2
+     - The routed repair worked in the functional mode only, while shift
+       hold at the fast corner is the top's closest margin (+0.083 ns
+       flat).
+     - major
+     - The routed repair of both levels reads the functional constraints
+       with the scan controls free, as the rest of the layout flow does, so
+       it repairs the shift paths' hold as well. The identification ECO,
+       which repairs nothing, times both modes at both corners and stops
+       on a negative slack in either (with a self-test).
+     - the ``eco:`` lines of the build log; ``make eco-timing-selftest``;
+       flat timing in shift mode (runs/flat_timing.rst)
+   * - K3
+     - Once the 150 MHz limits are locked, ``make signoff`` of an older
+       release commit fails sign-off's lock check, since those commits lack
+       the new locked files.
+     - minor
+     - The README's release table says so and gives, for each older
+       release, how it is rebuilt (``make all`` runs no lock check) and
+       signed off (the two 150 MHz limits files copied in from a later
+       commit).
+     - README.md, Releases

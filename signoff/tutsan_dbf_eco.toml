@@ -64,6 +64,8 @@ name = "dbf_slice"
 lef = "build/dbf_slice/abstract/dbf_slice.lef"
 gds = "build/dbf_slice/final/dbf_slice.gds"
 lib = { slow = "build/dbf_slice/abstract/dbf_slice_slow.lib", typical = "build/dbf_slice/abstract/dbf_slice_typ.lib", fast = "build/dbf_slice/abstract/dbf_slice_fast.lib" }
+# The slice's sign-off at the same grade
+report = "build/signoff/dbf_slice/report.json"
 
 [[mode]]
 name = "func"
