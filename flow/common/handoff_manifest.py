@@ -8,7 +8,7 @@ import os
 import sys
 
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func_150", "func_137", "shift")
 
 
 def expected_views(level):
