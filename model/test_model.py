@@ -1,5 +1,6 @@
 """Checks of the reference model, the filter and the generated cases."""
 
+import dataclasses
 import math
 import re
 from pathlib import Path
@@ -9,9 +10,11 @@ import pytest
 
 import dbf_model as model
 import design_filter
+import gen_cases
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASE_NAMES = ("workload", "steps", "swap", "coefrw", "smp_reset", "idle_restart")
+EXTRA_CASE_NAMES = ("short_low", "short_high")
 FIRST_SYNC = 300
 
 
@@ -482,9 +485,9 @@ def test_generator_runs_with_every_beam_stopped():
 
 # Generated cases
 
-@pytest.mark.parametrize("name", CASE_NAMES)
+@pytest.mark.parametrize("name", CASE_NAMES + EXTRA_CASE_NAMES)
 def test_case_files_agree_with_model(name):
-    folder = design_filter.CASES / name
+    folder = (gen_cases.EXTRA if name in EXTRA_CASE_NAMES else design_filter.CASES) / name
     stimulus = model.parse_stimulus(folder)
     expected = model.parse_expect(folder / "expect.txt")
     result = model.Model(stimulus).run()
@@ -508,6 +511,32 @@ def test_case_check_fails_on_a_late_coefficient_rewrite():
     differ = sum(1 for (output, beam), (flag, data, alternative) in expected.items()
                  if flag == model.FLAG_WRITTEN and result.words[beam, output] not in (data, alternative))
     assert differ > 0
+
+
+def test_short_syncs_take_every_element_in_turn():
+    covered = set()
+    for builder in (gen_cases.short_low, gen_cases.short_high):
+        case = builder()
+        result = model.Model(case.stimulus()).run()
+        found = gen_cases.short_syncs(case, result)
+        elements = [element for _, element in found]
+        assert len(found) >= 16
+        assert all(len(set(elements[index:index + 4])) == 4 for index in range(len(elements) - 3))
+        covered |= set(elements)
+    assert covered == set(range(model.ELEMENTS))
+
+
+def test_short_check_fails_on_a_second_rising_element():
+    case = gen_cases.short_low()
+    words = [low | high << 32 for (_, low), (_, high) in zip(case.setup[0::2], case.setup[1::2])]
+    first = model.TrackRow.from_word(words[0])
+
+    # Element 5 of beam 0 rises together with element 0
+    word = dataclasses.replace(first, dstart=first.dstart + 20 * 256).word()
+    case.setup[10:12] = [(gen_cases.row_address(5), word & 0xFFFFFFFF), (gen_cases.row_address(5) + 4, word >> 32)]
+    result = model.Model(case.stimulus()).run()
+    with pytest.raises(ValueError):
+        gen_cases.check_short_elements(case, result, (0, 1, 2, 3))
 
 
 def test_element_file_of_another_width_is_refused(tmp_path):
