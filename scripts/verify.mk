@@ -1,4 +1,5 @@
-# Four-state runs of our own: stop and restart with the gate monitor, and reset
+# Own verification runs: four-state stop and restart with the gate monitor,
+# reset from X, and the stops test on the extra cases
 
 include $(TOOLS_DIR)/sim.mk
 
@@ -65,3 +66,47 @@ four-state-reset: $(FOUR_STATE)/reset.f
 	grep "known from\|never known\|released at\|^RESET" $(FOUR_STATE)/reset.log || true; \
 	if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(FOUR_STATE)/reset.log; then \
 	  echo "reset run failed, see $(FOUR_STATE)/reset.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Short-element rejoins on the extra cases, on the RTL of rtl/. The bench
+# reads a case from a path below tests/cases, so it is named from there, and
+# the runs are verbose because the verdict follows each short trial's element
+# in the bench's own listing.
+
+EXTRA := $(BUILD)/extra_cases
+EXTRA_DESIGN := design.json
+EXTRA_SIGNOFF_CONFIG := signoff/tutsan_dbf.toml
+EXTRA_CASES := short_low short_high
+EXTRA_SEEDS ?= 1
+EXTRA_FILES = $(call design_files,$(EXTRA_DESIGN)) $(call bench_files,$(EXTRA_DESIGN))
+extra_logs = $(foreach grade,$(GRADES),$(foreach case,$(EXTRA_CASES),$(foreach seed,$(EXTRA_SEEDS),$(1)/$(case)_$(grade)_$(seed).log)))
+extra_periods = $(foreach grade,$(GRADES),--period $(CLK_SMP_PERIOD_$(grade)))
+
+$(EXTRA)/models.sv: FORCE
+	@mkdir -p $(@D)
+	signoff run $(EXTRA_SIGNOFF_CONFIG) --only design --out $(BUILD)/signoff/extra_models > $(EXTRA)/models.log 2>&1 \
+	  || { tail -5 $(EXTRA)/models.log; exit 1; }
+	cp $(BUILD)/signoff/extra_models/design/models.sv $@
+
+$(EXTRA)/rtl.f: $(EXTRA)/models.sv FORCE
+	@test -n "$(filter %/tb_tutsan_dbf.sv,$(EXTRA_FILES))" || { echo "$(EXTRA_DESIGN) lists no tb_tutsan_dbf.sv"; exit 1; }
+	@for file in $(EXTRA_FILES) $(foreach case,$(EXTRA_CASES),tests/extra/$(case)/stimulus.txt); do \
+	  test -f $$file || { echo "missing $$file"; exit 1; }; done
+	{ echo '+define+FUNCTIONAL'; echo '+define+UNIT_DELAY='; \
+	  printf '%s\n' $(abspath $(EXTRA)/models.sv $(EXTRA_FILES)); } > $@
+
+# $(call extra_runs,FILE_LIST,FOLDER)
+define extra_runs
+rm -f $(2)/*.log $(2)/*.rc
+$(foreach grade,$(GRADES),for case in $(EXTRA_CASES); do for seed in $(EXTRA_SEEDS); do \
+  status=0; \
+  $(call simulate,$(1),tb_tutsan_dbf,$$seed,$(call sim_options,$(2)/cache) +test=stops +case=../extra/$$case \
+    +seed=$$seed +period_ns=$(CLK_SMP_PERIOD_$(grade)) +verbose) > $(2)/$${case}_$(grade)_$$seed.log 2>&1 || status=$$?; \
+  echo $$status > $(2)/$${case}_$(grade)_$$seed.rc; \
+done; done;)
+endef
+
+.PHONY: extra-cases
+extra-cases: $(EXTRA)/rtl.f
+	$(call extra_runs,$<,$(EXTRA))
+	$(PYTHON) scripts/extra_cases.py $(extra_periods) $(call extra_logs,$(EXTRA))
