@@ -110,3 +110,42 @@ endef
 extra-cases: $(EXTRA)/rtl.f
 	$(call extra_runs,$<,$(EXTRA))
 	$(PYTHON) scripts/extra_cases.py $(extra_periods) $(call extra_logs,$(EXTRA))
+
+# Each mutant inverts history_filled for one element in a copy of rtl/, so
+# that the element counts as filled from the restart on. Every mutant must
+# fail a short trial, and the verdict must fail a passing log with its last
+# short trial taken out.
+EXTRA_MUTANT_ELEMENTS := 0 1 2 3 4 5
+EXTRA_MUTANT_FROM := \(assign history_filled\[element\] = \)\(strobe_count\[element\] == JOIN_COUNT\);
+extra_mutant_to = \1(\2) ^ (element == $(1));
+
+# $(call extra_mutant,ELEMENT)
+define extra_mutant
+rm -rf $(EXTRA)/mutant_$(1) && mkdir -p $(EXTRA)/mutant_$(1) && cp -r rtl $(EXTRA)/mutant_$(1)/rtl
+sed -i 's/$(EXTRA_MUTANT_FROM)/$(call extra_mutant_to,$(1))/' $(EXTRA)/mutant_$(1)/rtl/dbf_slice_ctrl.sv
+test "$$(diff -r rtl $(EXTRA)/mutant_$(1)/rtl | grep -c '^>')" = 1 || { echo "mutant $(1): the edit did not change one line"; exit 1; }
+sed 's|^$(abspath rtl)/|$(abspath $(EXTRA)/mutant_$(1))/rtl/|' $(EXTRA)/rtl.f > $(EXTRA)/mutant_$(1)/rtl.f
+grep -q '^$(abspath $(EXTRA)/mutant_$(1))/rtl/dbf_slice_ctrl.sv$$' $(EXTRA)/mutant_$(1)/rtl.f
+$(call extra_runs,$(EXTRA)/mutant_$(1)/rtl.f,$(EXTRA)/mutant_$(1))
+status=0; $(PYTHON) scripts/extra_cases.py $(extra_periods) --mutant $(1) $(call extra_logs,$(EXTRA)/mutant_$(1)) \
+  > $(EXTRA)/mutant_$(1)/verdict.txt || status=$$?; \
+cat $(EXTRA)/mutant_$(1)/verdict.txt; tail -1 $(EXTRA)/mutant_$(1)/verdict.txt >> $(EXTRA)/selftest.txt; \
+[ $$status -le 1 ]
+
+endef
+
+.PHONY: extra-cases-selftest
+extra-cases-selftest: extra-cases
+	rm -f $(EXTRA)/selftest.txt
+	mkdir -p $(EXTRA)/short_trial_removed
+	for log in $(call extra_logs,$(EXTRA)); do \
+	  tac $$log | sed '0,/before the sync of sample/{//d}' | tac > $(EXTRA)/short_trial_removed/$$(basename $$log); \
+	  cp $${log%.log}.rc $(EXTRA)/short_trial_removed/; done
+	if $(PYTHON) scripts/extra_cases.py $(extra_periods) $(call extra_logs,$(EXTRA)/short_trial_removed) \
+	  > $(EXTRA)/short_trial_removed/verdict.txt; then \
+	  echo "the verdict passed runs with a short trial taken out"; exit 1; fi
+	grep -m2 "FAIL" $(EXTRA)/short_trial_removed/verdict.txt
+	$(foreach element,$(EXTRA_MUTANT_ELEMENTS),$(call extra_mutant,$(element)))
+	cat $(EXTRA)/selftest.txt
+	! grep -qv "CAUGHT" $(EXTRA)/selftest.txt
+	test "$$(grep -c CAUGHT $(EXTRA)/selftest.txt)" = $(words $(EXTRA_MUTANT_ELEMENTS))
