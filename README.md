@@ -189,7 +189,9 @@ pictures above come from the release build.
 
 Other targets: `make place-slice`, `make final-slice`, `make signoff-slice`,
 `make place-top`, `make final-top`, `make signoff-top`, `make power-idle`,
-`make four-state-stops`, `make four-state-reset`, `make scan-shift-top`,
+`make four-state-stops`, `make four-state-reset`, `make extra-cases` (the
+stops test on the extra cases, whose short-element rejoins meet every
+element), `make scan-shift-top`,
 `make flat-timing`, `make antenna-strict`, `make clock-cells-check`, `make
 cell-counts`, `make baseline` (a build's layout-added cells by cause and its
 power by group, instance and unit), and `make cases`, which regenerates the
@@ -208,6 +210,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 | tb/ | the self-checking top-level testbench and the own runs' benches |
 | model/ | bit-exact reference model, filter design, case generator and their tests |
 | tests/cases/ | generated test cases and coefficients |
+| tests/extra/ | generated cases kept apart from the locked ones |
 | constraints/ | SDC for each level and mode |
 | flow/ | floorplan, grid, pins, scan, placement, clock, routing, ECO and picture scripts for each level; `flow/eco/` the identification register's ECO |
 | eco/ | the identification register's RTL and bench patches, and the trial's |
