@@ -532,7 +532,7 @@ signoff: all
 	$(MAKE) revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
 	  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
 	  scan-shift-slice scan-shift-top
-	$(MAKE) four-state-stops four-state-reset power-idle flat-timing antenna-strict
+	$(MAKE) four-state-stops four-state-reset extra-cases extra-cases-selftest power-idle flat-timing antenna-strict
 
 # ----------------------------------------------------------------------------
 # Continuous integration: model tests, the bench on the RTL, the slice through
@@ -547,7 +547,7 @@ ci:
 	$(PYTHON) -m pytest -q model/test_model.py
 	signoff run signoff/tutsan_dbf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tutsan_dbf
 	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
-	$(MAKE) scan-shift-slice scan-shift-selftest
+	$(MAKE) scan-shift-slice scan-shift-selftest extra-cases extra-cases-selftest
 	$(MAKE) place-top floorplan-check-top early-top
 	$(MAKE) eco-sources
 	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco
