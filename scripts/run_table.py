@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Writes runs/runs.csv from one build: its stage reports and sign-off runs.
 
-Each level gets a row for placement, the clock tree, global route, the final
-database and sign-off, and the block gets rows for the flat timing and the
-strict antenna deck. Setup is the slow corner's worst slack and hold the
-fast corner's (placement has one report, at the slow corner). A report that
-is missing or lacks its summary fails, so the table never has a silent hole.
+Each level gets a row for placement, the clock tree, global route and the
+final database, the top one more for the final database after the
+identification register's ECO, and each level a sign-off row at each speed
+grade, judged on the released database. The block gets rows for the flat
+timing at each grade and the strict antenna deck. Setup is the slow corner's
+worst slack and hold the fast corner's (placement has one report, at the
+slow corner). A report that is missing or lacks its summary fails, so the
+table never has a silent hole.
 """
 
 import argparse
@@ -46,6 +49,13 @@ def overflow(log):
     return counts[-1]
 
 
+# Sign-off configurations of the released database, by level and grade
+SIGNOFFS = {
+    "dbf_slice": (("signoff_150", "dbf_slice_150"), ("signoff_137", "dbf_slice")),
+    "tutsan_dbf": (("signoff_150", "tutsan_dbf_eco_150"), ("signoff_137", "tutsan_dbf_eco")),
+}
+
+
 def level_rows(build, level, commit, date):
     root = build / level
     logs = root / "route_flow" / "logs" / "ihp-sg13g2" / level / "base"
@@ -57,15 +67,19 @@ def level_rows(build, level, commit, date):
         fast, _ = summary(root / f"{prefix}_timing_fast.txt")
         spill = overflow(logs / "5_1_grt.log") if stage == "global_route" else ""
         rows.append([stage, slow["wns"], slow["tns"], fast["whs"], spill, "", area, ""])
-    slow, area = summary(root / "final" / "timing_slow.txt")
-    fast, _ = summary(root / "final" / "timing_fast.txt")
-    rows.append(["final", slow["wns"], slow["tns"], fast["whs"], "", "", area, ""])
+    finals = [("final", root / "final")]
+    if level == "tutsan_dbf":
+        finals.append(("eco_final", root.parent / "tutsan_dbf_eco" / "final"))
+    for stage, folder in finals:
+        slow, area = summary(folder / "timing_slow.txt")
+        fast, _ = summary(folder / "timing_fast.txt")
+        rows.append([stage, slow["wns"], slow["tns"], fast["whs"], "", "", area, ""])
 
-    report = root.parent / "signoff" / level / "report.json"
-    figures = json.loads(read(report))["figures"]
-    rows.append(["signoff", f"{figures['setup_slack_ns']:+.3f}", "", f"{figures['hold_slack_ns']:+.3f}", "",
-                 f"{figures['drc_violations']:.0f}", f"{figures['cell_area_um2']:.0f}",
-                 f"{figures['placed_cells']:.0f}"])
+    for stage, config in SIGNOFFS[level]:
+        figures = json.loads(read(root.parent / "signoff" / config / "report.json"))["figures"]
+        rows.append([stage, f"{figures['setup_slack_ns']:+.3f}", "", f"{figures['hold_slack_ns']:+.3f}", "",
+                     f"{figures['drc_violations']:.0f}", f"{figures['cell_area_um2']:.0f}",
+                     f"{figures['placed_cells']:.0f}"])
     return [[f"{NAME}_{level}_{row[0]}", date, level] + row + [commit] for row in rows]
 
 
