@@ -680,4 +680,5 @@ that database (T3).
        release, how it is rebuilt (``make all`` runs no lock check) and
        signed off (the two 150 MHz limits files copied in from a later
        commit).
-     - README.md, Releases
+     - README.md, Releases; on ``03b3908``, ``a915d40`` and ``e7eb5d1``
+       the lock check fails without the two files and passes with them

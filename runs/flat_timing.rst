@@ -50,6 +50,45 @@ left out of both.
 Results
 -------
 
+Release 2.0, from the clean ``make signoff`` of ``7825d2e``: the ECO's top
+(sign-off runs ``tutsan_dbf_eco_150`` and ``tutsan_dbf_eco``) with the
+150 MHz slice. The functional mode runs at each grade and the shift mode
+once; the clock figures do not depend on the period, so they are given
+once.
+
+=============================  ==========  ==========  ==========  ========
+figure                         slow        typical     fast        limit
+=============================  ==========  ==========  ==========  ========
+setup, whole block, 150 MHz    +0.113 ns   +2.343 ns   +2.823 ns   0
+setup, top to slice, 150 MHz   +1.324 ns   +2.904 ns   +3.796 ns   0
+setup, slice to top, 150 MHz   +1.660 ns   +3.064 ns   +3.874 ns   0
+setup, whole block, 137.5 MHz  +0.700 ns   +2.930 ns   +3.411 ns   0
+setup, whole block, shift      +18.395 ns  +20.251 ns  +21.285 ns  0
+hold slack, whole block        +0.257 ns   +0.155 ns   +0.080 ns   0
+hold slack, top to slice       +0.783 ns   +0.453 ns   +0.267 ns   0
+hold slack, slice to top       +0.843 ns   +0.491 ns   +0.285 ns   0
+boundary latency difference    0.112 ns    0.056 ns    0.037 ns    0.15 ns
+``clk_smp`` insertion delay    2.326 ns    1.506 ns    1.048 ns    5.1 ns
+``clk_smp`` skew, slices       0.642 ns    0.403 ns    0.270 ns    0.7 ns
+registers alone                0.129 ns    0.079 ns    0.047 ns
+SRAM clock pins alone          0.003 ns
+``clk_lnk`` insertion, skew    0.509,      0.328,      0.230,      2.7, 0.5
+                               0.015 ns    0.011 ns    0.008 ns
+``clk_apb`` insertion, skew    0.391,      0.256,      0.182,      2.7, 0.5
+                               0.011 ns    0.008 ns    0.007 ns
+=============================  ==========  ==========  ==========  ========
+
+Hold is the same in every mode and at both grades, since it does not
+depend on the period; the shift mode's hold equals the functional mode's
+to the picosecond. The worst flat setup path at 150 MHz is the slice's own
+(``u_fetch1`` SRAM to ``u_ctrl.read_half``, +0.114 ns in the slice's
+sign-off), 1 ps less in the flat run. The boundary pairs differ by
+0.112 ns at the slow corner, 38 ps inside the limit and 30 ps more than in
+release 1.2 (0.082 ns). The top's tree is built anew against the new
+slice's views, and we did not trace the 30 ps to a cause. The skew across the slices is again set by the SRAM
+clock pins, which are scheduled early (0.642 ns at the slow corner); the
+registers alone span 0.129 ns.
+
 Release 1.2, from the clean ``make signoff`` of ``03b3908``: the ECO's top
 (sign-off run ``tutsan_dbf_eco``) with the slice of release 1.1.
 

@@ -64,6 +64,27 @@ pulses, for example seed 1::
     ...g_gate[1].u_gate.u_gate_monitor: 30301 pulses, 1060 closings (1060 enable falls),
       1060 openings, 0 while shut, 0 missed, narrowest high 0.500 low 0.500 ... GATE PASS
 
+Release 2.0 runs the same seven seeds at both periods, on the patched copy
+of the new RTL. At 137.5 MHz the table above comes out again, to the
+word. At 150 MHz, from the clean run of ``7825d2e``:
+
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+seed   restarts by     link    APB     rejoin    narrowest   closings  words    bench
+       slice           stops   stops   (sync     pulse       per gate  checked
+                                       periods)  (period)
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+1      24 24 24 24     24      24      1.53      0.500       1058      9575     BENCH PASS
+2      24 24 24 24     24      24      1.53      0.500       1058      9432     BENCH PASS
+3      24 24 24 24     24      24      1.53      0.500       1058      9800     BENCH PASS
+4      24 24 24 24     24      24      1.53      0.500       1058      9690     BENCH PASS
+5      24 24 24 24     24      24      1.53      0.500       1058      9596     BENCH PASS
+6      24 24 24 24     24      24      1.53      0.500       1058      9553     BENCH PASS
+7      24 24 24 24     24      24      1.53      0.500       1058      9673     BENCH PASS
+=====  ==============  ======  ======  ========  ==========  ========  =======  ==========
+
+Every run keeps L = 21 and ends ``FOUR-STATE STOPS PASS`` at each period.
+The reset run below has no period argument and runs at 137.5 MHz only.
+
 Most closings fall in the set-up, where every
 broadcast coefficient write opens all four gates for its access, and about
 24 per gate come from the stops themselves. Every gated pulse is exactly half

@@ -167,3 +167,44 @@ passed. Its frozen check::
 The goals of the configuration hold cells moved and removed to 0, cells
 added to 60 and nets rerouted to 120. The release figures are those of the
 clean run (runs/clean_signoff.rst).
+
+Release 2.0: the ECO on the 150 MHz top
+---------------------------------------
+
+Release 2.0 runs the same stage, unchanged but for the revision (IDENT
+0xDBF0_6420) and its timing checks, on the new top's routed database. The
+stage now times both modes at both corners before and after the change, at
+the grade of the layout (150 MHz), and stops on a negative slack in either
+(``make eco-timing-selftest`` gives it a shift mode with 1 ns of hold
+uncertainty, and it stops). From the build log of the working build::
+
+    eco: clk_smp period 6.6667 ns in func mode
+    eco: func before: setup +0.391 ns (slow), hold +0.083 ns (fast)
+    eco: shift before: setup +18.452 ns (slow), hold +0.083 ns (fast)
+    eco: revision column at 1800.48 952.56, 1 nets in the way
+    eco: 42 cells added, 0 removed, 0 moved; 82 nets rerouted, 42 of them unwired
+    eco: router violations 0, antenna violations 0
+    eco: func after: setup +0.391 ns (slow), hold +0.083 ns (fast)
+    eco: shift after: setup +18.459 ns (slow), hold +0.083 ns (fast)
+
+The cells are release 1.2's 42 (13 OR2, 11 NOR2B, 8 MUX2, 4 BUF_4, NOR4,
+NAND4, NOR2, two tie-high and one tie-low). The column stands at
+(1800.48, 952.56) um, with one net in the way, since the new top's wiring
+around the read data registers differs. Sign-off's frozen check counts 97
+nets rerouted (the stage counts 82, without the nets it only reconnects),
+and no start cell moved, was removed or was resized. The stage took 267 s
+and the final views 48 s on the working build, from the new top's
+database. The clean run's times are in runs/clean_signoff.rst.
+
+The revision paths at the grade of the layout (``make revision-paths``)::
+
+    REVISION PATHS PASS: 8 bits timed through their muxes at slow, clk_smp 6.6667 ns, setup +3.237 ns, hold +1.461 ns
+    REVISION PATHS PASS: 8 bits timed through their muxes at fast, clk_smp 6.6667 ns, setup +5.285 ns, hold +0.546 ns
+    REVISION PATHS PASS: 8 bits timed through their muxes at slow, clk_smp 7.2727 ns, setup +3.825 ns, hold +1.461 ns
+    REVISION PATHS PASS: 8 bits timed through their muxes at fast, clk_smp 7.2727 ns, setup +5.873 ns, hold +0.546 ns
+
+The trial bump goes from revision 2.0 to 2.1 (``bump: revision 20 to 21,
+1 bits moved``). Its sign-off at 137.5 MHz (``tutsan_dbf_trial``) passed
+with 31 checks, its frozen check 14 of 14: Metal1 and Via2 to TopMetal2,
+pins, outline and base layers unchanged, no cell added, removed, resized
+or moved, and 2 nets rerouted (the two tie nets).

@@ -43,6 +43,16 @@ functional constraints and the extracted SPEF of each level
 sequential, combinational and clock groups. The SRAMs (the macro group) are
 left out of the ratio and listed beside it.
 
+The bench has no period argument, so the 150 MHz figures come from the
+same simulation. Its activity has no delays and is counted per cycle, so
+``scripts/idle_power.py scale`` rewrites the SAIF's time base from
+7.2727 ns to 6.6667 ns a ``clk_smp`` cycle (every duration times 0.9167),
+and the router's ``report_power`` reads that with the 150 MHz constraints.
+The link and APB clocks are sped up by the same factor, so their toggle
+rates run 9% fast and the 150 MHz figures err high. The four-beam ceiling
+is 96.77 mW at 137.5 MHz (release 1.0's 120.957 mW less 20%) and 105.6 mW
+at 150 MHz (the same energy per cycle), and the idle limit is 15% at both.
+
 ``scripts/idle_power.py report`` refuses a scenario whose simulation failed,
 whose bench did not pass, whose activity file is missing or covers another
 span than the window, whose report lacks a group row or the 15 SRAMs, or
@@ -51,6 +61,34 @@ file.
 
 Results
 -------
+
+Release 2.0, from the clean ``make signoff`` of ``7825d2e``, with the
+ECO's top and the 150 MHz slice, both routed with their extracted SPEF:
+
+=========  =====  ========  =========  =======  ==============  ======  =======
+scenario   MHz    internal  switching  leakage  standard cells  SRAMs   total
+=========  =====  ========  =========  =======  ==============  ======  =======
+four-beam  150    59.749    44.431     0.022    104.201         31.706  135.910
+idle       150    9.210     5.568      0.021    14.799          3.866   18.664
+four-beam  137.5  54.801    40.744     0.022    95.567          29.064  124.630
+idle       137.5  8.474     5.119      0.021    13.614          3.544   17.158
+=========  =====  ========  =========  =======  ==============  ======  =======
+
+::
+
+    four_beam, standard cells, 150.0 MHz: 104.201 mW (ceiling 105.6 mW) PASS
+    idle / four_beam, standard cells, 150.0 MHz: 14.20% (limit 15%) PASS
+    four_beam, standard cells, 137.5 MHz: 95.567 mW (ceiling 96.77 mW) PASS
+    idle / four_beam, standard cells, 137.5 MHz: 14.25% (limit 15%) PASS
+    IDLE POWER PASS
+
+Every standard-cell pin took its activity from the file. Four-beam power
+at 137.5 MHz reads 95.567 mW, as release 1.1 did, though the parts differ
+(internal 54.801 against 54.169 mW, switching 40.744 against 41.377 mW),
+and the sum lands on the same figure by chance. Idle power, almost all of
+it the top's, rose from 13.357 to 13.614 mW at 137.5 MHz with the top
+built anew, so the idle ratio went from 13.98% to 14.25%. At 150 MHz four-beam
+power is 1.4 mW under its ceiling and idle 14.20%.
 
 Release 1.2, from the clean ``make signoff`` of ``03b3908``, with the
 ECO's top: four-beam standard-cell power 95.570 mW, idle 13.358 mW, 13.98%

@@ -123,6 +123,22 @@ from ``tbl_rdata`` on the acknowledge of every table access, but
 ``apb_prdata`` takes ``read_data`` only for reads, and every read loads
 ``read_data`` with its own data first. So no port differs.
 
+Mutant 96 (release 2.0, equivalent)
+-----------------------------------
+
+Release 2.0 stages a coefficient read in ``read_half`` and raises
+``cfg_done`` from ``read_select`` one cycle later, so the control draw
+meets the new register. Mutant 96 takes ``read_select`` of slice 3 out of
+the reset. It can only matter when a reset cuts a read short in its last
+cycle, so that ``read_select`` is still high when the reset ends. The
+first edge after the release then loads ``cfg_rdata`` and raises
+``cfg_done`` once with no request. The register block counts a done only
+with its own request (``returned = cfg_req & cfg_done``) and opens no
+request while ``cfg_done`` is high, so at most a request right after the
+reset waits one cycle, and ``cfg_rdata`` is not read without a request. No
+port differs in the data or in the word order. This is reasoning, not a
+proof.
+
 Results
 -------
 
@@ -154,6 +170,29 @@ Mutant 20 (``scan_rst_n`` stuck at 1 in the mux that gives slice 0 its
 reset) is a scan-mode fault, and it passes the new scan part as well: a
 slice left out of a scan reset is held by ``frm_restart`` until it rejoins,
 and the scan part does not enable the beams again after the reset.
+
+Release 2.0 (clean run of ``7825d2e``; the same draw at both grades, since
+the grade changes only the period):
+
+=====================  ===========================  ===========================  ==================================
+configuration          all                          control                      survivors
+=====================  ===========================  ===========================  ==================================
+slice                  86.7%, 26 of 30              95%, 19 of 20                0, 7, 19, 23; control 108
+top, ``rtl/``          93.3%, 28 of 30              90%, 18 of 20                13, 21; control 96, 102
+top, patched (ECO)     93.3%, 28 of 30              90%, 18 of 20                14, 22; control 96, 102
+=====================  ===========================  ===========================  ==================================
+
+The slice's survivors are release 1.2's (0, 7, 18, 22 and control 107), one
+number higher since the rotator's new expressions come first in the draw.
+In the top's draws, 13 and 14 are mutant 13 above, and 21 and 22 are
+mutant 21, numbered one higher in the patched copy. Mutant 96 is new and
+is argued above. No other survivor falls on a line changed for release 2.0
+(the rotator's registered selects, ``read_half``, ``read_select``). Branch coverage of the top is 100% at 137.5 MHz and
+630 of 631 at 150 MHz. The branch left is the empty else in ``APB_WAIT``
+of ``dbf_apb_regs`` (line 192), taken when an access finds the sample
+side ready but the previous acknowledge still high. At 150 MHz the
+acknowledge falls sooner and no run meets it. The coverage bar is met at
+both grades, and we did not add a run for it.
 
 New checks seen to fail
 -----------------------
@@ -187,6 +226,105 @@ Both gate copies passed the bench itself (``BENCH PASS``), because the ports
 do not show either fault in a zero-delay run. The four-state stop run passes
 all seven seeds with no pulse while shut and none missed.
 
+Short-element rejoins for every element
+---------------------------------------
+
+A slice lets a beam join only when the history of every element holds nine
+strobes (``history_filled``, ``strobe_count == JOIN_COUNT``, then
+``joined_next`` in ``dbf_slice_ctrl``). A mutant that inverts
+``history_filled`` for one element stops that element's count at 0, so the
+element counts as filled from the restart on and no longer holds the join
+back. Only the short trials of the stops test look at this. Once it has
+found the enable time at which beam 0 just joins in round 0, it restarts
+beam 0 at the next four syncs where one element of beam 0 alone rises by an
+integer delay. That element then gets only eight samples before the first
+output, and beam 0 must join one round late. In the locked stops case these
+syncs come by chance, and in every run we made the four trials met elements
+1 and 3 alone (``1 3 1 3``, seeds 1 to 7 at both periods in the simulator,
+and seeds 1 to 10 at both periods in a Verilator build of the bench). So the
+mutants of elements 0, 2, 4 and 5 pass the locked bench and cases.
+
+We did not touch the bench, the locked cases or the limits. The generator
+now writes two more cases into ``tests/extra``, and the bench reads them by
+a path from ``tests/cases`` (``+test=stops +case=../extra/short_low``). In
+``short_low`` elements 0 to 3 of beam 0 take turns as the one element that
+rises at a sync, eight sync periods apart, and in ``short_high`` elements 2
+to 5 do. The turns repeat to the end of the case, so four trials in a row
+meet four different elements wherever the calibration ends. ``make
+extra-cases`` runs both cases on the RTL of ``rtl/`` at 6.6667 and
+7.2727 ns, and it fails a run that does not end in ``BENCH PASS`` or whose
+four short trials miss an element that the case offers. ``make
+extra-cases-selftest`` then makes six copies of ``rtl/`` in the build
+folder, each with ``history_filled`` inverted for one element, and each
+copy must fail a short trial that names its element. It also checks that
+the verdict fails the clean logs once their last short trial is taken out.
+
+Clean runs (``make extra-cases``, exit 0 in 9 s)::
+
+    run                    clk_smp offered   trials    early  verdict
+    short_low_150_1         6.6667 0 1 2 3   2 3 0 1   -      pass
+    short_high_150_1        6.6667 2 3 4 5   4 5 2 3   -      pass
+    short_low_137_1         7.2727 0 1 2 3   2 3 0 1   -      pass
+    short_high_137_1        7.2727 2 3 4 5   4 5 2 3   -      pass
+    EXTRA CASES PASS at 6.6667 and 7.2727 ns: 4 runs
+
+The mutant of element 4 on ``short_high`` at 7.2727 ns::
+
+    291516.634 ns ERROR beam 0 joined in round 0 after the sync of sample 1020, although
+      element 4 missed the strobe of sample 1024 and had only eight samples
+    BENCH FAIL: 1 errors
+
+Every mutant fails the same way and with that one error in each run that
+catches it, at both periods (``make extra-cases-selftest``, exit 0 in 29 s,
+seed 1). Each row below holds both periods.
+
+=======  ==========  ======  =======================================
+element  case        caught  run
+=======  ==========  ======  =======================================
+0        short_low   yes     ``short_low_150_1``, ``short_low_137_1``
+0        short_high  no      ``short_high_150_1``, ``short_high_137_1``
+1        short_low   yes     ``short_low_150_1``, ``short_low_137_1``
+1        short_high  no      ``short_high_150_1``, ``short_high_137_1``
+2        short_low   yes     ``short_low_150_1``, ``short_low_137_1``
+2        short_high  yes     ``short_high_150_1``, ``short_high_137_1``
+3        short_low   yes     ``short_low_150_1``, ``short_low_137_1``
+3        short_high  yes     ``short_high_150_1``, ``short_high_137_1``
+4        short_low   no      ``short_low_150_1``, ``short_low_137_1``
+4        short_high  yes     ``short_high_150_1``, ``short_high_137_1``
+5        short_low   no      ``short_low_150_1``, ``short_low_137_1``
+5        short_high  yes     ``short_high_150_1``, ``short_high_137_1``
+=======  ==========  ======  =======================================
+
+=======  ===========================================  ==========================
+element  before (locked stops case, seeds 1 to 7,     after (``make
+         both periods)                                extra-cases-selftest``)
+=======  ===========================================  ==========================
+0        survives, 14 of 14 runs pass                 caught by ``short_low``
+1        caught, 14 of 14 runs fail                   caught by ``short_low``
+2        survives, 14 of 14 runs pass                 caught by both cases
+3        caught, 14 of 14 runs fail                   caught by both cases
+4        survives, 14 of 14 runs pass                 caught by ``short_high``
+5        survives, 14 of 14 runs pass                 caught by ``short_high``
+=======  ===========================================  ==========================
+
+The "before" runs used the selftest's mutated copies with ``+test=stops``
+and the locked case, run by hand in the simulator with two threads (84
+runs in 69 s). The unmutated ``rtl/`` passes the same test at both periods
+(seed 1). The model tests pass (``python3 -m pytest -q
+model/test_model.py``, 46 passed, with the extra cases' files checked
+against the model and the turns checked in the model). ``make cases``
+writes ``tests/cases`` and ``tests/extra`` again byte for byte (5 min 27 s).
+
+Note that the bench runs exactly four short trials and each case offers four
+elements, so every element gets one trial a run. A calibration that took
+more than eight sync periods between two trials would skip an element, and
+the verdict fails such a run rather than passing it. What is left unchecked:
+the cases run on ``rtl/`` and not on the ECO's patched copy, and only with
+seed 1 (``EXTRA_SEEDS`` takes more). They are not in the sign-off bench,
+which already has its twelve runs, so a sign-off mutant of this kind on
+element 0, 2, 4 or 5 would still survive there. The gate monitor of the
+four-state stop run is not part of these runs.
+
 Not checked
 -----------
 
@@ -196,3 +334,7 @@ The scan part stops the link clock at one write pointer only, so a stale
 bit 0, 1 or 2 of the Gray pointer may pass it. The figures come from the
 runs with ``--out /var/cache/tutsan-dbf/h-ver/mut-1`` (before) and
 ``mut-2`` (after, also with ``-j 2``).
+
+Mutant 96 rests on the reasoning above. The extra cases run outside the
+sign-off bench, so sign-off's own count does not see them, and they run
+on ``rtl/`` with seed 1 only.

@@ -47,7 +47,10 @@ flops behind the slice's 261 inferred gates, which ``scan_en`` opens in
 shift. From release 1.2 the top's run takes the released top's final
 database and the slice's final netlist; the ECO's top of ``03b3908``
 (clean run) gave the same lengths and results, since the ECO adds no flop
-and keeps the chains.
+and keeps the chains. Release 2.0's slice has 2,658 scan flops, so each
+slice chain holds 1,329 and the top 14,432 with its four slices; its own
+chains (8 to 11) keep their lengths, and every chain passes in both runs
+(clean run of ``7825d2e``). The table gives release 1.2's lengths.
 Slice ``k`` holds chains ``2k`` and ``2k + 1`` of the top.
 
 =========  ==================  =======  ============  ===============

@@ -40,7 +40,9 @@ run of ``a915d40`` (release 1.1) found no violation on either GDS
 either, with 171 diodes at the top (139 on nets into the slices). The
 ECO's top of release 1.2 (clean run of ``03b3908``) reads none on either
 GDS as well: the ECO's nets are short, the tie wiring is drawn, and the
-router's own check after the stage found no violation.
+router's own check after the stage found no violation. Release 2.0's
+slice and ECO top (clean run of ``7825d2e``) read 31 rules and no
+violation on each GDS.
 The top's GDS
 holds the four routed slices, so its run also judges every net that crosses
 a slice boundary with the slice's own wires and gates. In the clean run of
