@@ -1,6 +1,150 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 2.0
+-----------
+
+Release 2.0 is the build of commit ``7825d2e``. ``make signoff`` ran on a
+fresh clone of it with an empty home folder and ended with exit 0 after
+161 minutes (9,643 s), with the runs below sharing the machine for the
+last 80 of them. It built the slice at 150 MHz to its routed views,
+the top against them (both through their routed repair), the
+identification register's ECO on that top (185 s for the stage and 32 s
+for the final views), the hand-off views and the pictures, then ran the
+sign-off command on the slice and on the ECO's top at both grades and every
+own check. ``make handoff`` then ended with exit 0 after 9 s in the
+same clone. While the sign-off runs and own checks ran, the same clone gave
+``signoff run --release`` for the four configurations, ``make
+release-1-2-top``, ``make signoff-dropin``, and ``make final-trial
+signoff-trial``, each ending with exit 0.
+
+==================================  ==========================================
+step                                result
+==================================  ==========================================
+build, hand-off views, pictures     both levels to GDS at 150 MHz and the ECO
+                                    on the top; hand-off SDC of ``func_150``,
+                                    ``func_137`` and ``shift`` read back at
+                                    three corners
+slice sign-off, 150 / 137.5 MHz     SIGNOFF PASS, 29 passed each, goals and
+                                    record included
+ECO top sign-off, 150 / 137.5 MHz   SIGNOFF PASS, 31 passed each, levels,
+(``tutsan_dbf_eco_150``,            frozen, goals and record included
+``tutsan_dbf_eco``)
+revision bits                       8 of 8 timed through their muxes at slow
+                                    and fast at both grades; the self-test
+                                    fails the top without the muxes
+ECO timing self-test                the stage stops on a shift mode whose
+                                    hold fails
+floorplan checks                    25 passed (slice), 97 passed (top);
+                                    starting utilization 53.1%
+timing views, pin antennas          in corner order; the self-tests fail a
+                                    slow view given as the fast one and an
+                                    abstract without antenna figures
+clock cells                         drive 4 and more at both levels (1,045 of
+                                    1,046 and 1,633 of 1,636 clock net
+                                    drivers, the rest not clock cells); the
+                                    self-test fails a drive-2 tree inverter
+scan shift                          2 of 2 chains (slice), 12 of 12 (ECO top,
+                                    14,432 flops), with the functional resets
+                                    held and toggled
+four-state stop and restart         7 seeds at 6.6667 and at 7.2727 ns,
+                                    FOUR-STATE STOPS PASS at both
+four-state reset                    RESET PASS
+extra cases                         EXTRA CASES PASS at both periods; all six
+                                    history mutants caught
+idle power                          150 MHz: 104.201 mW, 14.20%; 137.5 MHz:
+                                    95.567 mW, 14.25%; IDLE POWER PASS
+flat timing                         func at 150 and 137.5 MHz and shift, each
+                                    at slow, typical and fast, all PASS,
+                                    boundary 0.112 ns at most
+strict antenna deck                 31 rules, 0 violations on each GDS
+``make handoff``                    24 files in
+                                    ``build/handoff/manifest.csv``, each with
+                                    its SHA-256, commit ``7825d2e``
+``signoff run --release``           SIGNOFF PASS for ``dbf_slice_150`` and
+                                    ``dbf_slice`` (29 passed, 977 and
+                                    1,058 s) and ``tutsan_dbf_eco_150`` and
+                                    ``tutsan_dbf_eco`` (31 passed, 1,290 and
+                                    1,294 s)
+``make release-1-2-top``            release 1.2's final top rebuilt from
+                                    ``03b3908`` in 1,945 s, equal to its
+                                    SHA-256
+``make signoff-dropin``             SIGNOFF PASS, 31 passed, frozen 3 of 3 (pins, pin order,
+                                    outline)
+``make signoff-trial``              SIGNOFF PASS, 31 passed, frozen 14 of 14
+                                    (2 nets rerouted, no cell changed)
+==================================  ==========================================
+
+The verdicts, from the logs of ``make signoff`` and the later runs::
+
+    SIGNOFF PASS dbf_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS dbf_slice_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tutsan_dbf_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS tutsan_dbf_eco_150: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS tutsan_dbf_dropin: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS tutsan_dbf_trial: 31 passed; not applicable: lock, rebuilt, faults
+
+Main figures of the four sign-off runs (``scripts/signoff_figures.py`` on
+their reports):
+
+==============================  ==================  ==================  ==================  ==================
+figure                          dbf_slice_150       dbf_slice           tutsan_dbf_eco_150  tutsan_dbf_eco
+==============================  ==================  ==================  ==================  ==================
+verdict                         PASS                PASS                PASS                PASS
+setup slack, slow corner, func  +0.114 ns           +0.702 ns           +0.484 ns           +1.072 ns
+hold slack, fast corner, func   +0.105 ns           +0.105 ns           +0.080 ns           +0.080 ns
+hold slack, slow corner, func   +0.283 ns           +0.283 ns           +0.257 ns           +0.257 ns
+worst setup / hold, any mode    +0.114 / +0.105 ns  +0.702 / +0.105 ns  +0.484 / +0.080 ns  +1.072 / +0.080 ns
+placed cells                    18,203              18,203              16,748              16,748
+synthesized cells               14,722              14,722              11,725              11,725
+die area                        855,072 um2         855,072 um2         5,321,784 um2       5,321,784 um2
+cell area                       325,623 um2         325,623 um2         374,325 um2         374,325 um2
+wire length                     996,080 um          996,080 um          1,734,305 um        1,734,305 um
+power on the workload           7.18 mW             6.13 mW             40.25 mW            34.88 mW
+static IR drop                  0.029%              0.025%              0.060%              0.055%
+clock skew at the registers     0.127 ns            0.127 ns            0.303 ns            0.303 ns
+lines / branches covered        100.0% / 98.1%      100.0% / 98.1%      100.0% / 99.8%      100.0% / 100.0%
+mutants caught, all / control   86.7% / 95.0%       86.7% / 95.0%       93.3% / 90.0%       93.3% / 90.0%
+DRC / router violations         0 / 0               0 / 0               0 / 0               0 / 0
+==============================  ==================  ==================  ==================  ==================
+
+The ECO top's frozen check against the top before the ECO::
+
+    PASS  frozen       5 of 5 items passed
+      placement, clock_tree, pins, pin_order, outline: 0 changes each
+      cells_added 42, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 97
+
+Drop-in
+~~~~~~~
+
+``signoff/tutsan_dbf_dropin.toml`` judges the released top at 150 MHz with
+its ``[frozen]`` start at release 1.2's final top, which ``make
+release-1-2-top`` rebuilt from ``03b3908`` in ``build/release_1_2`` (its
+own clone and build, with none of this build's make variables) and held to
+the SHA-256 in ``runs/release_1_2_top.sha256``. It keeps only what the tile
+sees::
+
+    PASS  frozen       3 of 3 items passed
+      pins, pin_order, outline: 0 changes each
+
+The layout inside changed throughout, as expected of a new slice and a new
+tree: the run counts 2,982 cells added, 3,113 removed, 6,014 resized, 13,625
+moved and 19,299 nets rerouted against release 1.2's top, which the check
+records and does not judge.
+
+Lock
+~~~~
+
+The clone stood away from the folder that holds the locked files, so the
+lock check of these runs reads "not applicable". The working build's runs
+of the same commit's files, in a checkout that stands beside that folder,
+passed the lock check in each of the eight configurations.
+
+The clean run's final DEFs of the slice, the top and the ECO's top equal
+the working build's byte for byte, and every sign-off figure above equals
+the one recorded in ``runs/signoff.csv`` from the working build; the
+record check passed in every run.
+
 Release 1.2
 -----------
 

@@ -28,3 +28,21 @@ release_1_2_tutsan_dbf_eco_stage,2026-12-21,tutsan_dbf,eco,+1.075,+0.000,+0.084,
 release_1_2_tutsan_dbf_eco_final,2026-12-21,tutsan_dbf,final,+1.075,+0.000,+0.084,,,,,03b3908
 release_1_2_tutsan_dbf_eco_signoff,2026-12-21,tutsan_dbf,signoff,+1.057,,+0.083,,0,373345,16924,03b3908
 release_1_2_trial_signoff,2026-12-21,tutsan_dbf,trial signoff,+1.057,,+0.083,,0,373345,16924,4d3145f
+release_2_0_dbf_slice_place,2026-12-21,dbf_slice,place,-1.453,-35.687,-0.505,,,,,7825d2e
+release_2_0_dbf_slice_cts,2026-12-21,dbf_slice,cts,-0.077,-0.303,+0.101,,,514501,,7825d2e
+release_2_0_dbf_slice_global_route,2026-12-21,dbf_slice,global_route,+0.274,+0.000,+0.095,1,,511300,,7825d2e
+release_2_0_dbf_slice_final,2026-12-21,dbf_slice,final,+0.054,+0.000,+0.109,,,511984,,7825d2e
+release_2_0_dbf_slice_signoff_150,2026-12-21,dbf_slice,signoff_150,+0.114,,+0.105,,0,325623,18203,7825d2e
+release_2_0_dbf_slice_signoff_137,2026-12-21,dbf_slice,signoff_137,+0.702,,+0.105,,0,325623,18203,7825d2e
+release_2_0_tutsan_dbf_place,2026-12-21,tutsan_dbf,place,+0.322,+0.000,-0.704,,,,,7825d2e
+release_2_0_tutsan_dbf_cts,2026-12-21,tutsan_dbf,cts,+0.503,+0.000,+0.090,,,4185313,,7825d2e
+release_2_0_tutsan_dbf_global_route,2026-12-21,tutsan_dbf,global_route,+0.156,+0.000,+0.087,19,,4186772,,7825d2e
+release_2_0_tutsan_dbf_final,2026-12-21,tutsan_dbf,final,+0.391,+0.000,+0.083,,,4189751,,7825d2e
+release_2_0_tutsan_dbf_eco_final,2026-12-21,tutsan_dbf,eco_final,+0.391,+0.000,+0.083,,,4190227,,7825d2e
+release_2_0_tutsan_dbf_signoff_150,2026-12-21,tutsan_dbf,signoff_150,+0.484,,+0.080,,0,374325,16748,7825d2e
+release_2_0_tutsan_dbf_signoff_137,2026-12-21,tutsan_dbf,signoff_137,+1.072,,+0.080,,0,374325,16748,7825d2e
+release_2_0_flat_timing_150,2026-12-21,both,flat timing,+0.113,,+0.080,,,,,7825d2e
+release_2_0_flat_timing_137,2026-12-21,both,flat timing,+0.700,,+0.080,,,,,7825d2e
+release_2_0_antenna_strict,2026-12-21,both,antenna strict,,,,,0,,,7825d2e
+release_2_0_trial_signoff,2026-12-21,tutsan_dbf,trial signoff,+1.072,,+0.080,,0,374325,16748,7825d2e
+release_2_0_dropin_signoff,2026-12-21,tutsan_dbf,drop-in signoff,+0.484,,+0.080,,0,374325,16748,7825d2e

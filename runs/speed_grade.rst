@@ -136,7 +136,8 @@ the build log). The top's starts at +0.391 / +0.060 ns and ends at
 +0.391 / +0.083 ns with 50 cells, most of them hold buffers. The
 identification register's ECO then adds its 42 cells to the new top's
 routed database, in a column at (1800.48, 952.56) um, in 267 s for the
-stage and 48 s for the final views.
+stage and 48 s for the final views on the working build (185 s and 32 s in
+the clean run).
 
 Results
 -------

@@ -93,7 +93,7 @@ is given once.
 | IDENT | reads 0xDBF0_6420, writes ignored, error in `clk_smp` reset | as specified | | 0xDBF0_6412 | patched bench, every run |
 | start cells moved or removed by the ECO | none, fill aside | 0 and 0 | | 0 and 0 | ECO sign-off, frozen |
 | cells added, nets rerouted by the ECO | recorded | 42, 97 nets | | 42, 105 nets | ECO sign-off, frozen |
-| ECO run time from the new top's database | minutes | 185 s for the stage, 32 s for the final views | | 33 s, 26 s from release 1.1's | runs/ident_eco.rst |
+| ECO run time from the new top's database | minutes | 185 s for the stage, 32 s for the final views | | 33 s, 26 s from release 1.1's | runs/clean_signoff.rst |
 | revision bump | Via1 and Metal2 only | trial 2.0 to 2.1: Metal1 and Via2 to TopMetal2 unchanged, 2 nets rerouted, SIGNOFF PASS with 31 checks | | trial 1.2 to 1.3: Metal2 alone, SIGNOFF PASS with 31 checks | runs/ident_eco.rst |
 | drop-in: top outline, pins, pin order | release 1.2's | 0 changes each against release 1.2's rebuilt top, SIGNOFF PASS | | | `make signoff-dropin` |
 | placed cells, four slices and the top | at most 91,000 | 89,560 (4 x 18,203 + 16,748) | the same | 88,132 | sign-off, both levels |
