@@ -15,7 +15,9 @@ at 137.5 MHz and the rest of the E8 slice unchanged:
   (``runs/e8_rotator/dbf_rotator_four.sv``, a trial file that no build
   reads).
 
-Both passed the same unit bench (4,000 outputs of random and full-scale
+Both passed the same unit bench (``runs/e8_rotator/tb_rotator.sv``, built
+with ``verilator --binary --top-module tb_rot`` on the package and one
+rotator; 4,000 outputs of random and full-scale
 samples and gains against the exact sums, with the gains changing at the
 apply edge), and a planted fault in the three-product form (the ``-k3``
 correction dropped) failed all 3,999 checks.
