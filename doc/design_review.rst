@@ -674,11 +674,116 @@ that database (T3).
    * - K3
      - Once the 150 MHz limits are locked, ``make signoff`` of an older
        release commit fails sign-off's lock check, since those commits lack
-       the new locked files.
+       the new locked files. Once E8's limits are locked, the same holds
+       for release 2.0's commit.
      - minor
-     - The README's release table says so and gives, for each older
-       release, how it is rebuilt (``make all`` runs no lock check) and
-       signed off (the two 150 MHz limits files copied in from a later
-       commit).
-     - README.md, Releases; on ``03b3908``, ``a915d40`` and ``e7eb5d1``
-       the lock check fails without the two files and passes with them
+     - The README's release table names, for every release, the locked
+       limits files its commit lacks, and the one way a release is signed
+       off today: those files copied in from main before ``make signoff``,
+       in a checkout where the lock applies. No configuration of those
+       commits includes them, so they change nothing else.
+     - runs/lock_check.rst: on ``7825d2e``, ``03b3908``, ``a915d40`` and
+       ``e7eb5d1`` the lock check of the slice and of the released top
+       fails without the files and passes with them
+
+Eight-element derivative E8
+---------------------------
+
+Rows D1 to D4 came from reading the plan for E8, the eight-element
+derivative of release 2.0 at 137.5 MHz, and rows M1 to M4 from reading
+release 2.0 once it had landed. The runs that will cover D1 to D4 and M3
+have not been made yet, and their rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The locked bench bounds a table access at 15 ``clk_smp`` and 7
+       ``clk_apb`` cycles (249.1 ns), a bound derived from a wait of six
+       cycles. At eight elements beams 0 to 2 issue 24 rows between the
+       sync and their apply points, so some run of cycles without an APB
+       slot lasts at least 12 cycles (16 with the released issue points),
+       and the bound fails.
+     - major
+     - E8's specification fixes the issue schedule, with beam 1 split
+       around one APB cycle: rows issue in round cycles 2 to 9 for beam 0,
+       10 to 13 and 15 to 18 for beam 1, 19 to 26 for beam 2 and 28 to 35
+       for beam 3, and the APB has cycles 0, 1, 14 and 27, so the longest
+       wait is 12 cycles. E8's interface states that wait and
+       the other APB figures that change, and the bench patch takes its
+       bound from that wait.
+     - not yet run: E8's ``+test=swap`` and ``+test=workload`` runs of the
+       patched bench
+   * - D2
+     - An equivalence proof would have accepted a rebuilt six-element
+       layout, so a change to a file that release 2.0's build also reads
+       could have moved release 2.0 unseen.
+     - major
+     - E8 reads its own package, design files, flow settings and copies of
+       the units whose text differs. Where a shared file must change
+       anyway, the six-element synthesized netlists and final DEFs of both
+       levels must equal those of a build of ``7825d2e`` by SHA-256,
+       compared once and recorded.
+     - not yet run: that comparison, in E8's release record
+   * - D3
+     - The cell ceilings were misquoted and E8's size was counted as met.
+       E8's locked settings are 40,000 cells for the slice and 22,000 for
+       the top, twice the requirements' eight-element estimates, and
+       sign-off holds synthesized cells to 1.5 times them. E8's placed
+       size, about 122,500 cells, departs by some 35% from the
+       requirements' about 91,000.
+     - major
+     - E8's documents quote the locked settings as they stand and state
+       E8's size as a departure from the requirements, with a breakdown by
+       unit and by cell class.
+     - not yet run: E8's placed and synthesized cell counts by level in
+       its record
+   * - D4
+     - No test aimed a short-element rejoin at elements 6 and 7.
+     - minor
+     - E8 has extra cases of its own that cover elements 4 to 7, and a
+       self-test that breaks each of the eight history checks in turn and
+       must see each one caught.
+     - not yet run: E8's extra cases and their self-test
+   * - M1
+     - The README had grown to 18 KB, opened with a release paragraph
+       before saying what the design is, and showed two pictures. The
+       requirements ask for a short README that opens with the design, one
+       small layout picture and a table of targets against results.
+     - minor
+     - The README gives the design, one small picture of the routed top,
+       how to build, test and sign off, the tools, release 2.0's targets
+       against results with the run of each, what is open and a short
+       release table. The release history, the older rebuild note and the
+       weakness list moved whole to CHANGES.rst.
+     - README.md; CHANGES.rst
+   * - M2
+     - The weakness "308 of 8,605 compare points rest on 20,000 random
+       cycles" had no run record.
+     - minor
+     - A record gives sign-off's ``rtl`` lines for release 2.0's slice and
+       for release 1.2's, which leaves the same 308 points, and the
+       weakness names it.
+     - runs/equivalence.rst (the clean run of ``7825d2e``; the ``rtl``
+       check on release 1.2's rebuilt slice)
+   * - M3
+     - The clean run's lock check read "not applicable", because its clone
+       stood away from the locked files, so nothing was compared.
+     - minor
+     - The next clean run is made in a clone where the lock applies.
+     - not yet run: the lock check of the next clean run
+       (runs/lock_check.rst shows the check applying in such a clone)
+   * - M4
+     - ``tests/extra`` holds the project's test inputs, which belong under
+       ``tests/cases/``.
+     - minor
+     - The extra cases move to ``tests/cases/extra``, and the locked files
+       under ``tests/cases/`` stay unchanged.
+     - ``make ci``: the lock check on the locked cases, and ``make
+       extra-cases`` with its self-test on the moved cases
