@@ -658,7 +658,8 @@ that database (T3).
        checks.
      - minor
      - The README now says what the record says.
-     - README.md, release 1.2 in the Releases table; runs/ident_eco.rst
+     - CHANGES.rst, the revision bump trial among release 2.0's targets
+       (the README keeps release 2.0's figures only); runs/ident_eco.rst
    * - K2
      - The routed repair worked in the functional mode only, while shift
        hold at the fast corner is the top's closest margin (+0.083 ns
