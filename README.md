@@ -38,13 +38,14 @@ the lock, design and bench checks of the other top configurations.
 `make signoff` is the whole build and sign-off. It builds the slice and
 then the top from the RTL to GDS at 150 MHz (the Makefile exports
 `CLK_SMP_PERIOD=6.6667`; the constraints default to 7.2727 ns), adds
-IDENT by ECO on the routed top, draws the pictures, and runs the sign-off
-command on the slice and on the ECO's top at both grades
-(`signoff/dbf_slice_150.toml`, `signoff/dbf_slice.toml`,
+IDENT by ECO on the routed top, writes the hand-off views and the
+pictures, and runs the sign-off command on the slice and on the ECO's top
+at both grades (`signoff/dbf_slice_150.toml`, `signoff/dbf_slice.toml`,
 `signoff/tutsan_dbf_eco_150.toml`, `signoff/tutsan_dbf_eco.toml`). It then
-runs the project's own checks: revision paths, floorplan, clock cells, scan
-shift, four-state stop and restart, the extra cases, idle power, flat
-timing across the hierarchy and the strict antenna deck. `make handoff`
+runs the project's own checks, most with a self-test: revision paths,
+floorplan, clock cells, scan shift, four-state stop, restart and reset,
+the extra cases, idle power, flat timing across the hierarchy and the
+strict antenna deck. `make handoff`
 writes the views of both levels and a manifest with their SHA-256 into
 `build/handoff/`, and doc/integration.rst describes what the tile needs
 from the block. Nothing that is built is committed.
