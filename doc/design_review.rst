@@ -716,9 +716,10 @@ have not been made yet, and their rows say so.
        around one APB cycle: rows issue in round cycles 2 to 9 for beam 0,
        10 to 13 and 15 to 18 for beam 1, 19 to 26 for beam 2 and 28 to 35
        for beam 3, and the APB has cycles 0, 1, 14 and 27, so the longest
-       wait is 12 cycles. E8's interface states that wait and
-       the other APB figures that change, and the bench patch takes its
-       bound from that wait.
+       wait is 12 cycles (E8 specification, Track generator). The E8
+       interface (Where requests meet) states that wait and the other APB
+       figures that change, and the bench patch takes its bound from that
+       wait: 21 ``clk_smp`` and 7 ``clk_apb`` cycles (292.7 ns).
      - not yet run: E8's ``+test=swap`` and ``+test=workload`` runs of the
        patched bench
    * - D2
@@ -741,8 +742,9 @@ have not been made yet, and their rows say so.
        requirements' about 91,000.
      - major
      - E8's documents quote the locked settings as they stand and state
-       E8's size as a departure from the requirements, with a breakdown by
-       unit and by cell class.
+       E8's size as a departure from the requirements (E8 specification,
+       Planned size), and its records break the size down by unit and by
+       cell class.
      - not yet run: E8's placed and synthesized cell counts by level in
        its record
    * - D4
