@@ -45,10 +45,9 @@ at both grades (`signoff/dbf_slice_150.toml`, `signoff/dbf_slice.toml`,
 runs the project's own checks, most with a self-test: revision paths,
 floorplan, clock cells, scan shift, four-state stop, restart and reset,
 the extra cases, idle power, flat timing across the hierarchy and the
-strict antenna deck. `make handoff`
-writes the views of both levels and a manifest with their SHA-256 into
-`build/handoff/`, and doc/integration.rst describes what the tile needs
-from the block. Nothing that is built is committed.
+strict antenna deck. `make handoff` writes the views of both levels and a
+manifest with their SHA-256 into `build/handoff/`, and
+doc/integration.rst describes what the tile needs from the block. Nothing that is built is committed.
 
 Other targets: `make place-slice`, `final-slice`, `signoff-slice`,
 `place-top`, `final-top`, `signoff-top`, `final-trial signoff-trial` (the
@@ -135,10 +134,10 @@ progress. None of its figures exist yet.
 | 1.1 | `a915d40` | 1.0 with its area and power recovered at their causes | the same four |
 | 1.0 | `e7eb5d1` | the first release | the same four |
 
-Every release is signed off in one way. Check out its commit in a
-checkout that stands beside the locked files (elsewhere the lock check
-reads "not applicable"), copy in from main the locked limits files that
-the commit lacks, and run `make signoff`, for example for release 1.2:
+Every release is signed off in one way. Check out its commit in a clone
+that stands beside the locked files (elsewhere the lock check reads "not
+applicable"), copy in from main the locked limits files under `signoff/`
+that the commit lacks, and run `make signoff`. For release 1.2:
 
     git checkout 03b3908
     git checkout main -- signoff/dbf_slice_150.limits.toml signoff/tutsan_dbf_150.limits.toml \
