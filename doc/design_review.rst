@@ -728,10 +728,10 @@ have not been made yet, and their rows say so.
        could have moved release 2.0 unseen.
      - major
      - E8 reads its own package, design files, flow settings and copies of
-       the units whose text differs. Where a shared file must change
-       anyway, the six-element synthesized netlists and final DEFs of both
-       levels must equal those of a build of ``7825d2e`` by SHA-256,
-       compared once and recorded.
+       the units whose text differs. Where a file that both builds read
+       must change anyway, the six-element synthesized netlists and final
+       DEFs of both levels must equal those of a build of ``7825d2e`` by
+       SHA-256, compared once and recorded.
      - not yet run: that comparison, in E8's release record
    * - D3
      - The cell ceilings were misquoted and E8's size was counted as met.
