@@ -740,7 +740,7 @@ have not been made yet, and their rows say so.
        sign-off holds synthesized cells to 1.5 times them. E8's placed
        size, about 122,500 cells, departs by some 35% from the
        requirements' about 91,000.
-     - major
+     - minor
      - E8's documents quote the locked settings as they stand and state
        E8's size as a departure from the requirements (E8 specification,
        Planned size), and its records break the size down by unit and by
