@@ -83,7 +83,7 @@ element is unfinished at a time, and four whole elements and one ``k1``
 stay below 2^27 at full scale.
 
 The four-multiplier form was compared at the first synthesis and takes
-3,697 more cells a slice (runs, E8 rotator).
+4,241 more cells a slice (runs, E8 rotator).
 
 Track generator
 ---------------

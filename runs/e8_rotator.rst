@@ -25,22 +25,30 @@ correction dropped) failed all 3,999 checks.
 =========================================  ==============  ===============
 figure (E8 slice, synthesis)               three products  four multipliers
 =========================================  ==============  ===============
-cells                                      21,854          25,551
+cells                                      21,756          25,997
 registers                                  3,515           3,563
-cell area (um2)                            539,763         582,375
-worst slack, synthesis estimate (ns)       -1.414          -1.383
-worst rotator path, synthesis estimate     not in the      -1.118
-                                           worst 20        (``x_sum_q``)
-worst rotator path, no wires (ns)          +1.42           +1.22
-worst interpolator path, no wires (ns)     +1.37           +1.50
+cell area (um2)                            539,210         586,675
+worst slack, synthesis estimate (ns)       -1.542          -1.215
+worst rotator path, synthesis estimate     not in the      -0.969
+                                           worst 20        (``y_sum_q``)
+worst rotator path, no wires (ns)          +1.37           +1.33
+worst interpolator path, no wires (ns)     +1.51           +1.53
 =========================================  ==============  ===============
 
 The worst paths of both are the interpolators' (``smp_valid_reg`` through
 the history's read index into ``acc``), as in the six-element slice, and the
-three-product form keeps its rotators off the worst 20. It saves 3,697 cells
-and 42,600 um2 a slice, so E8 uses it.
+three-product form keeps its rotators off the worst 20. Its worse worst
+slack is an interpolator path, whose RTL both share, and differs between
+synthesis runs by some 0.1 ns. It saves 4,241 cells and 47,500 um2 a slice,
+so E8 uses it.
+
+The first comparison started the Q sum of rotator 0 from zero instead of the
+rounding constant in both forms, and the unit bench expected the same. The
+E8 bench found it (every Q half one LSB low in about half the words), and
+both forms and the bench were corrected before the figures above were
+taken.
 
 Runs: ``make BUILD=<trial> SLICE_RTL="<E8 slice sources with one rotator>"
 CLK_SMP_PERIOD=7.2727 SYNTH_THREADS=4 synth-slice`` for each form (commit
-620239c), and ``sta runs/e8_rotator/rotator_slack.tcl`` with ``TRIAL``,
+of this record), and ``sta runs/e8_rotator/rotator_slack.tcl`` with ``TRIAL``,
 ``STD_LIB_slow`` and ``SRAM_LIB_slow`` set, for the slack without wires.

@@ -232,7 +232,7 @@ module dbf_rotator
   assign m1_to_i = m1_live0 || m1_bank_b;
 
   assign base_i = first ? SUM_W'(ROUND) : sum_i;
-  assign base_q = first ? '0 : sum_q;
+  assign base_q = first ? SUM_W'(ROUND) : sum_q;
   assign add0_i = m0_live ? '0 : SUM_W'(product0);
   assign add0_q = m0_to_q ? SUM_W'(product0) : '0;
   assign add1_i = m1_to_i ? SUM_W'(product1) : '0;

@@ -100,7 +100,7 @@ module dbf_rotator
     if (step[4]) y_sum_q <= y_sum_q + SUM_W'(y_p0) + SUM_W'(y_p1);
     if (step[5]) begin
       sum_i <= SUM_W'(ROUND) + x_sum_i + y_sum_i;
-      sum_q <= x_sum_q + y_sum_q;
+      sum_q <= SUM_W'(ROUND) + x_sum_q + y_sum_q;
     end
   end
 

@@ -23,7 +23,7 @@ module tb_rot;
       if (s == 0) begin
         // the previous rotation's sums are final in this step
         if (r > 0) begin
-          exp_i = 256; exp_q = 0;
+          exp_i = 256; exp_q = 256;
           for (int e = 0; e < 4; e++) begin exp_i += longint'(vi[e])*g_i[e] - longint'(vq[e])*g_q[e]; exp_q += longint'(vi[e])*g_q[e] + longint'(vq[e])*g_i[e]; end
           checks++;
           if (sum_i !== 28'(exp_i) || sum_q !== 28'(exp_q)) begin errors++; if (errors < 10) $display("r=%0d got %0d %0d exp %0d %0d", r, sum_i, sum_q, exp_i, exp_q); end
