@@ -245,8 +245,8 @@ and seeds 1 to 10 at both periods in a Verilator build of the bench). So the
 mutants of elements 0, 2, 4 and 5 pass the locked bench and cases.
 
 We did not touch the bench, the locked cases or the limits. The generator
-now writes two more cases into ``tests/extra``, and the bench reads them by
-a path from ``tests/cases`` (``+test=stops +case=../extra/short_low``). In
+now writes two more cases into ``tests/cases/extra``, and the bench reads them
+by a path from ``tests/cases`` (``+test=stops +case=extra/short_low``). In
 ``short_low`` elements 0 to 3 of beam 0 take turns as the one element that
 rises at a sync, eight sync periods apart, and in ``short_high`` elements 2
 to 5 do. The turns repeat to the end of the case, so four trials in a row
@@ -313,7 +313,7 @@ runs in 69 s). The unmutated ``rtl/`` passes the same test at both periods
 (seed 1). The model tests pass (``python3 -m pytest -q
 model/test_model.py``, 46 passed, with the extra cases' files checked
 against the model and the turns checked in the model). ``make cases``
-writes ``tests/cases`` and ``tests/extra`` again byte for byte (5 min 27 s).
+writes ``tests/cases`` and ``tests/cases/extra`` again byte for byte (5 min 27 s).
 
 Note that the bench runs exactly four short trials and each case offers four
 elements, so every element gets one trial a run. A calibration that took

@@ -61,10 +61,10 @@ def trial_elements(run):
     return " ".join(str(element) for _, element, _ in run["trials"]) or "-"
 
 
-def judge_clean(run):
+def judge_clean(run, case_dir):
     problems = []
-    if not run["case"].startswith("../extra/"):
-        problems.append(f"case {run['case']} is not an extra case")
+    if not run["case"].startswith(case_dir + "/"):
+        problems.append(f"case {run['case']} is not an extra case of {case_dir}")
     if run["status"] != "0":
         problems.append(f"simulator exit {run['status']}")
     if run["bench"] != "BENCH PASS":
@@ -83,6 +83,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period", type=float, action="append", required=True,
                         help="clk_smp period in ns; every run uses one of them, and each is used")
+    parser.add_argument("--case-dir", default="extra",
+                        help="folder of the extra cases as the bench names it, from its case folder")
     parser.add_argument("--mutant", type=int, help="element whose history_filled the RTL inverts; a run must catch it")
     parser.add_argument("logs", nargs="*")
     args = parser.parse_args()
@@ -103,7 +105,7 @@ def main():
                 problems.append(f"clk_smp ran at {run['period']:g} ns")
             used.update(matching)
         if not problems and args.mutant is None:
-            problems = judge_clean(run)
+            problems = judge_clean(run, args.case_dir)
         if problems:
             verdict = "FAIL"
         elif args.mutant is None:

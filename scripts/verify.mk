@@ -76,11 +76,15 @@ four-state-reset: $(FOUR_STATE)/reset.f
 EXTRA := $(BUILD)/extra_cases
 EXTRA_DESIGN := design.json
 EXTRA_SIGNOFF_CONFIG := signoff/tutsan_dbf.toml
+EXTRA_CASE_DIR := extra
 EXTRA_CASES := short_low short_high
 EXTRA_SEEDS ?= 1
 EXTRA_FILES = $(call design_files,$(EXTRA_DESIGN)) $(call bench_files,$(EXTRA_DESIGN))
-extra_logs = $(foreach grade,$(GRADES),$(foreach case,$(EXTRA_CASES),$(foreach seed,$(EXTRA_SEEDS),$(1)/$(case)_$(grade)_$(seed).log)))
-extra_periods = $(foreach grade,$(GRADES),--period $(CLK_SMP_PERIOD_$(grade)))
+
+# $(call extra_logs,FOLDER,CASES,GRADES)
+extra_logs = $(foreach grade,$(3),$(foreach case,$(2),$(foreach seed,$(EXTRA_SEEDS),$(1)/$(case)_$(grade)_$(seed).log)))
+# $(call extra_periods,GRADES)
+extra_periods = $(foreach grade,$(1),--period $(CLK_SMP_PERIOD_$(grade)))
 
 $(EXTRA)/models.sv: FORCE
 	@mkdir -p $(@D)
@@ -90,62 +94,69 @@ $(EXTRA)/models.sv: FORCE
 
 $(EXTRA)/rtl.f: $(EXTRA)/models.sv FORCE
 	@test -n "$(filter %/tb_tutsan_dbf.sv,$(EXTRA_FILES))" || { echo "$(EXTRA_DESIGN) lists no tb_tutsan_dbf.sv"; exit 1; }
-	@for file in $(EXTRA_FILES) $(foreach case,$(EXTRA_CASES),tests/extra/$(case)/stimulus.txt); do \
+	@for file in $(EXTRA_FILES) $(foreach case,$(EXTRA_CASES),tests/cases/$(EXTRA_CASE_DIR)/$(case)/stimulus.txt); do \
 	  test -f $$file || { echo "missing $$file"; exit 1; }; done
 	{ echo '+define+FUNCTIONAL'; echo '+define+UNIT_DELAY='; \
 	  printf '%s\n' $(abspath $(EXTRA)/models.sv $(EXTRA_FILES)); } > $@
 
-# $(call extra_runs,FILE_LIST,FOLDER)
+# $(call extra_runs,FILE_LIST,FOLDER,CASE_DIR,CASES,GRADES)
 define extra_runs
 rm -f $(2)/*.log $(2)/*.rc
-$(foreach grade,$(GRADES),for case in $(EXTRA_CASES); do for seed in $(EXTRA_SEEDS); do \
+$(foreach grade,$(5),for case in $(4); do for seed in $(EXTRA_SEEDS); do \
   status=0; \
-  $(call simulate,$(1),tb_tutsan_dbf,$$seed,$(call sim_options,$(2)/cache) +test=stops +case=../extra/$$case \
+  $(call simulate,$(1),tb_tutsan_dbf,$$seed,$(call sim_options,$(2)/cache) +test=stops +case=$(3)/$$case \
     +seed=$$seed +period_ns=$(CLK_SMP_PERIOD_$(grade)) +verbose) > $(2)/$${case}_$(grade)_$$seed.log 2>&1 || status=$$?; \
   echo $$status > $(2)/$${case}_$(grade)_$$seed.rc; \
 done; done;)
 endef
 
+# $(call extra_verdict,FOLDER,CASE_DIR,CASES,GRADES[,OPTIONS])
+extra_verdict = $(PYTHON) scripts/extra_cases.py --case-dir $(2) $(call extra_periods,$(4)) $(5) \
+  $(call extra_logs,$(1),$(3),$(4))
+
 .PHONY: extra-cases
 extra-cases: $(EXTRA)/rtl.f
-	$(call extra_runs,$<,$(EXTRA))
-	$(PYTHON) scripts/extra_cases.py $(extra_periods) $(call extra_logs,$(EXTRA))
+	$(call extra_runs,$<,$(EXTRA),$(EXTRA_CASE_DIR),$(EXTRA_CASES),$(GRADES))
+	$(call extra_verdict,$(EXTRA),$(EXTRA_CASE_DIR),$(EXTRA_CASES),$(GRADES))
 
-# Each mutant inverts history_filled for one element in a copy of rtl/, so
-# that the element counts as filled from the restart on. Every mutant must
-# fail a short trial, and the verdict must fail a passing log with its last
-# short trial taken out.
+# Each mutant inverts history_filled for one element in a copy of the RTL
+# folder, so that the element counts as filled from the restart on. Every
+# mutant must fail a short trial, and the verdict must fail a passing log
+# with its last short trial taken out.
 EXTRA_MUTANT_ELEMENTS := 0 1 2 3 4 5
 EXTRA_MUTANT_FROM := \(assign history_filled\[element\] = \)\(strobe_count\[element\] == JOIN_COUNT\);
 extra_mutant_to = \1(\2) ^ (element == $(1));
 
-# $(call extra_mutant,ELEMENT)
+# $(call extra_mutant,ELEMENT,FOLDER,RTL_FOLDER,FILE_LIST,CASE_DIR,CASES,GRADES)
 define extra_mutant
-rm -rf $(EXTRA)/mutant_$(1) && mkdir -p $(EXTRA)/mutant_$(1) && cp -r rtl $(EXTRA)/mutant_$(1)/rtl
-sed -i 's/$(EXTRA_MUTANT_FROM)/$(call extra_mutant_to,$(1))/' $(EXTRA)/mutant_$(1)/rtl/dbf_slice_ctrl.sv
-test "$$(diff -r rtl $(EXTRA)/mutant_$(1)/rtl | grep -c '^>')" = 1 || { echo "mutant $(1): the edit did not change one line"; exit 1; }
-sed 's|^$(abspath rtl)/|$(abspath $(EXTRA)/mutant_$(1))/rtl/|' $(EXTRA)/rtl.f > $(EXTRA)/mutant_$(1)/rtl.f
-grep -q '^$(abspath $(EXTRA)/mutant_$(1))/rtl/dbf_slice_ctrl.sv$$' $(EXTRA)/mutant_$(1)/rtl.f
-$(call extra_runs,$(EXTRA)/mutant_$(1)/rtl.f,$(EXTRA)/mutant_$(1))
-status=0; $(PYTHON) scripts/extra_cases.py $(extra_periods) --mutant $(1) $(call extra_logs,$(EXTRA)/mutant_$(1)) \
-  > $(EXTRA)/mutant_$(1)/verdict.txt || status=$$?; \
-cat $(EXTRA)/mutant_$(1)/verdict.txt; tail -1 $(EXTRA)/mutant_$(1)/verdict.txt >> $(EXTRA)/selftest.txt; \
+rm -rf $(2)/mutant_$(1) && mkdir -p $(2)/mutant_$(1) && cp -r $(3) $(2)/mutant_$(1)/rtl
+sed -i 's/$(EXTRA_MUTANT_FROM)/$(call extra_mutant_to,$(1))/' $(2)/mutant_$(1)/rtl/dbf_slice_ctrl.sv
+test "$$(diff -r $(3) $(2)/mutant_$(1)/rtl | grep -c '^>')" = 1 || { echo "mutant $(1): the edit did not change one line"; exit 1; }
+sed 's|^$(abspath $(3))/|$(abspath $(2)/mutant_$(1))/rtl/|' $(4) > $(2)/mutant_$(1)/rtl.f
+grep -q '^$(abspath $(2)/mutant_$(1))/rtl/dbf_slice_ctrl.sv$$' $(2)/mutant_$(1)/rtl.f
+$(call extra_runs,$(2)/mutant_$(1)/rtl.f,$(2)/mutant_$(1),$(5),$(6),$(7))
+status=0; $(call extra_verdict,$(2)/mutant_$(1),$(5),$(6),$(7),--mutant $(1)) > $(2)/mutant_$(1)/verdict.txt || status=$$?; \
+cat $(2)/mutant_$(1)/verdict.txt; tail -1 $(2)/mutant_$(1)/verdict.txt >> $(2)/selftest.txt; \
 [ $$status -le 1 ]
 
 endef
 
+# $(call extra_selftest,FOLDER,RTL_FOLDER,FILE_LIST,CASE_DIR,CASES,GRADES,ELEMENTS)
+define extra_selftest
+rm -f $(1)/selftest.txt
+rm -rf $(1)/short_trial_removed && mkdir -p $(1)/short_trial_removed
+for log in $(call extra_logs,$(1),$(5),$(6)); do \
+  tac $$log | sed '0,/before the sync of sample/{//d}' | tac > $(1)/short_trial_removed/$$(basename $$log); \
+  cp $${log%.log}.rc $(1)/short_trial_removed/; done
+if $(call extra_verdict,$(1)/short_trial_removed,$(4),$(5),$(6)) > $(1)/short_trial_removed/verdict.txt; then \
+  echo "the verdict passed runs with a short trial taken out"; exit 1; fi
+grep -m2 "FAIL" $(1)/short_trial_removed/verdict.txt
+$(foreach element,$(7),$(call extra_mutant,$(element),$(1),$(2),$(3),$(4),$(5),$(6)))
+cat $(1)/selftest.txt
+! grep -qv "CAUGHT" $(1)/selftest.txt
+test "$$(grep -c CAUGHT $(1)/selftest.txt)" = $(words $(7))
+endef
+
 .PHONY: extra-cases-selftest
 extra-cases-selftest: extra-cases
-	rm -f $(EXTRA)/selftest.txt
-	mkdir -p $(EXTRA)/short_trial_removed
-	for log in $(call extra_logs,$(EXTRA)); do \
-	  tac $$log | sed '0,/before the sync of sample/{//d}' | tac > $(EXTRA)/short_trial_removed/$$(basename $$log); \
-	  cp $${log%.log}.rc $(EXTRA)/short_trial_removed/; done
-	if $(PYTHON) scripts/extra_cases.py $(extra_periods) $(call extra_logs,$(EXTRA)/short_trial_removed) \
-	  > $(EXTRA)/short_trial_removed/verdict.txt; then \
-	  echo "the verdict passed runs with a short trial taken out"; exit 1; fi
-	grep -m2 "FAIL" $(EXTRA)/short_trial_removed/verdict.txt
-	$(foreach element,$(EXTRA_MUTANT_ELEMENTS),$(call extra_mutant,$(element)))
-	cat $(EXTRA)/selftest.txt
-	! grep -qv "CAUGHT" $(EXTRA)/selftest.txt
-	test "$$(grep -c CAUGHT $(EXTRA)/selftest.txt)" = $(words $(EXTRA_MUTANT_ELEMENTS))
+	$(call extra_selftest,$(EXTRA),rtl,$(EXTRA)/rtl.f,$(EXTRA_CASE_DIR),$(EXTRA_CASES),$(GRADES),$(EXTRA_MUTANT_ELEMENTS))

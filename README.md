@@ -242,7 +242,7 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 | tb/ | the self-checking top-level testbench and the own runs' benches |
 | model/ | bit-exact reference model, filter design, case generator and their tests |
 | tests/cases/ | generated test cases and coefficients |
-| tests/extra/ | generated cases kept apart from the locked ones |
+| tests/cases/extra/ | generated cases kept apart from the locked ones |
 | constraints/ | SDC for each level and mode |
 | flow/ | floorplan, grid, pins, scan, placement, clock, routing, ECO and picture scripts for each level; `flow/eco/` the identification register's ECO |
 | eco/ | the identification register's RTL and bench patches, and the trial's |
