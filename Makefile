@@ -284,6 +284,7 @@ RELEASE_DESIGN ?= designs/tutsan_dbf_eco.json
 # Scan shift through every chain, and the four-state runs
 include flow/common/scan.mk
 include scripts/verify.mk
+include scripts/cases_e8.mk
 
 # Idle power against four-beam power, and flat timing across the levels
 include scripts/power.mk

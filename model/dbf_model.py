@@ -14,7 +14,8 @@ from design_filter import hex_lines, read_hex, unpack
 
 unpack_cached = functools.lru_cache(maxsize=None)(unpack)
 
-# Array and arithmetic
+# Array and arithmetic. ELEMENTS is the six-element block's count, and a
+# stimulus of another width runs at its own count.
 ELEMENTS = 6
 BEAMS = 4
 TAPS = 6
@@ -46,7 +47,6 @@ BROADCAST_BASE = 0x8000
 MEMORY_STRIDE = 0x800
 COEF_WORDS = 256
 MEMORIES = 2
-MEMORY_ELEMENTS = ELEMENTS // MEMORIES
 BANK_ROWS = 32
 
 # CTRL fields
@@ -189,6 +189,10 @@ class Stimulus:
     def sample_count(self):
         return len(self.samples)
 
+    @property
+    def elements(self):
+        return np.shape(self.samples)[1]
+
     def sync_samples(self):
         return range(self.first_sync, self.sample_count, self.period)
 
@@ -321,6 +325,10 @@ class Model:
         if self.period % ROUND_SAMPLES or self.period < 27:
             raise ModelError("the sync period must be a multiple of 9 and at least 27")
         self.samples = np.asarray(stimulus.samples, dtype=np.int64)
+        self.elements = stimulus.elements
+        if self.elements % MEMORIES or BEAMS * self.elements > BANK_ROWS:
+            raise ModelError(f"{self.elements} elements do not fit the coefficient memories and the table banks")
+        self.memory_elements = self.elements // MEMORIES
         self.output_count = self.last_output() + 1
         self.registers = Registers(stimulus.coefficients)
         self.resets = []
@@ -373,10 +381,11 @@ class Model:
     # Track generator
 
     def run_generator(self):
-        updates = [[[Update(NEVER, NEVER, DR_RESET, 0, 0)] for _ in range(ELEMENTS)] for _ in range(BEAMS)]
-        delay = [DR_RESET] * (BEAMS * ELEMENTS)
-        phase = [0] * (BEAMS * ELEMENTS)
-        magnitude = [0] * (BEAMS * ELEMENTS)
+        elements = self.elements
+        updates = [[[Update(NEVER, NEVER, DR_RESET, 0, 0)] for _ in range(elements)] for _ in range(BEAMS)]
+        delay = [DR_RESET] * (BEAMS * elements)
+        phase = [0] * (BEAMS * elements)
+        magnitude = [0] * (BEAMS * elements)
         generator_bank = 0
         running = False
         consumed_request = NEVER
@@ -394,9 +403,9 @@ class Model:
             # Reset between rounds
             for reset in self.resets:
                 if previous_start < reset.assert_sample <= start:
-                    delay = [DR_RESET] * (BEAMS * ELEMENTS)
-                    phase = [0] * (BEAMS * ELEMENTS)
-                    magnitude = [0] * (BEAMS * ELEMENTS)
+                    delay = [DR_RESET] * (BEAMS * elements)
+                    phase = [0] * (BEAMS * elements)
+                    magnitude = [0] * (BEAMS * elements)
                     generator_bank = 0
                     running = False
                     consumed_request = reset.assert_sample
@@ -435,8 +444,8 @@ class Model:
                 loads.append(round_index)
 
             for beam in range(BEAMS):
-                for element in range(ELEMENTS):
-                    slot = ELEMENTS * beam + element
+                for element in range(elements):
+                    slot = elements * beam + element
                     if not (load or tracking):
                         updates[beam][element].append(Update(
                             ROUND_OUTPUTS * round_index + SLOT_OUTPUT[beam], start + SLOT_SAMPLE[beam],
@@ -554,12 +563,13 @@ class Model:
     def compute_word(self, beam, output):
         reference = self.sample_of(output)
         products = []
-        for element in range(ELEMENTS):
+        for element in range(self.elements):
             index = bisect.bisect_right(self.update_outputs[beam][element], output) - 1
             update = self.updates[beam][element][index]
             lag, phase = window_lag_and_phase(output, update.delay)
             window = self.window(beam, element, output, lag)
-            taps = unpack_cached(self.registers.coefficients[beam][element // MEMORY_ELEMENTS][phase].at(reference))
+            memory = element // self.memory_elements
+            taps = unpack_cached(self.registers.coefficients[beam][memory][phase].at(reference))
             yr_i = interpolate(taps, [int(value) for value in window[:, 0]])
             yr_q = interpolate(taps, [int(value) for value in window[:, 1]])
             gain_i, gain_q = complex_gain(update.phase, update.magnitude)
@@ -607,18 +617,18 @@ def element_word(samples_row):
     return word
 
 
-def parse_elements(path):
+def parse_elements(path, elements=ELEMENTS):
     rows = []
     for line in hex_lines(path):
-        if len(line) != 4 * ELEMENTS:
-            raise ValueError(f"{path}: '{line}' is not {4 * ELEMENTS} hex digits, {ELEMENTS} elements")
+        if len(line) != 4 * elements:
+            raise ValueError(f"{path}: '{line}' is not {4 * elements} hex digits, {elements} elements")
         word = int(line, 16)
         rows.append([(sign_extend(word >> (16 * element), 8), sign_extend(word >> (16 * element + 8), 8))
-                     for element in range(ELEMENTS)])
+                     for element in range(elements)])
     return np.array(rows, dtype=np.int64)
 
 
-def parse_stimulus(folder):
+def parse_stimulus(folder, elements=ELEMENTS):
     """Rebuild a Stimulus from a case folder."""
     folder = Path(folder)
     settings = {}
@@ -643,7 +653,7 @@ def parse_stimulus(folder):
             after_reset.append((int(fields[2], 16), int(fields[3], 16)))
         else:
             raise ValueError(f"{folder / 'stimulus.txt'}: cannot parse '{line}'")
-    samples = parse_elements(folder / "elm.hex")
+    samples = parse_elements(folder / "elm.hex", elements)
     if len(samples) != settings["samples"]:
         raise ValueError(f"{folder}: elm.hex has {len(samples)} samples, stimulus says {settings['samples']}")
     return Stimulus(samples=samples, first_sync=settings["first_sync"], period=settings["period"],
@@ -665,9 +675,10 @@ def main():
     parser = argparse.ArgumentParser(description="Recompute a case folder with the model at one landing time.")
     parser.add_argument("case", type=Path)
     parser.add_argument("--landing", type=int, default=0)
+    parser.add_argument("--elements", type=int, default=ELEMENTS, help="element count of the case")
     arguments = parser.parse_args()
 
-    stimulus = parse_stimulus(arguments.case)
+    stimulus = parse_stimulus(arguments.case, arguments.elements)
     result = Model(stimulus, arguments.landing).run()
     expected = parse_expect(arguments.case / "expect.txt")
 

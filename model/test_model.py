@@ -17,6 +17,9 @@ CASE_NAMES = ("workload", "steps", "swap", "coefrw", "smp_reset", "idle_restart"
 EXTRA_CASE_NAMES = ("short_low", "short_high")
 FIRST_SYNC = 300
 
+# Element counts of the six-element block and of E8
+ELEMENT_COUNTS = (6, 8)
+
 
 # Small stimuli
 
@@ -39,14 +42,14 @@ def make_stimulus(rows, samples, period=36, ctrl=0x1F, writes=(), resets=(), aft
                           after_reset=list(after_reset))
 
 
-def silence(count):
-    return np.zeros((count, model.ELEMENTS, 2), dtype=np.int64)
+def silence(count, elements=model.ELEMENTS):
+    return np.zeros((count, elements, 2), dtype=np.int64)
 
 
-def tone_samples(count, frequency, amplitude, elements=(0,)):
+def tone_samples(count, frequency, amplitude, sounding=(0,), elements=model.ELEMENTS):
     time = np.arange(count)
-    samples = np.zeros((count, model.ELEMENTS, 2), dtype=np.int64)
-    for element in elements:
+    samples = np.zeros((count, elements, 2), dtype=np.int64)
+    for element in sounding:
         samples[:, element, 0] = np.round(amplitude * np.cos(2 * np.pi * frequency * time))
         samples[:, element, 1] = np.round(amplitude * np.sin(2 * np.pi * frequency * time))
     return samples
@@ -173,44 +176,49 @@ def test_held_halves_across_a_reset():
     assert registers.coefficients[2][0][7].at(6) == 0x4444444433333333
 
 
-def test_table_rows_of_element_beams():
-    """Row 32k + 6b + e feeds element e of beam b, and rows 24 to 31 of a bank are never read."""
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_table_rows_of_element_beams(elements):
+    """Row 32k + Eb + e feeds element e of beam b, and the rows past 4E in a bank are never read."""
     rows = [None] * model.TABLE_ROWS
     for bank in range(2):
         for beam in range(model.BEAMS):
-            for element in range(model.ELEMENTS):
-                delay = 0x1000 + 0x100 * (model.ELEMENTS * beam + element) + 0x40 * bank
-                rows[model.BANK_ROWS * bank + model.ELEMENTS * beam + element] = model.TrackRow(
+            for element in range(elements):
+                delay = 0x1000 + 0x100 * (elements * beam + element) + 0x40 * bank
+                rows[model.BANK_ROWS * bank + elements * beam + element] = model.TrackRow(
                     dstart=delay, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)
+    assert rows.count(None) == 2 * (model.BANK_ROWS - model.BEAMS * elements)
     period = 36
-    stimulus = make_stimulus(rows, silence(1000), period=period, ctrl=0x1F,
+    stimulus = make_stimulus(rows, silence(1000, elements), period=period, ctrl=0x1F,
                              writes=[(FIRST_SYNC + 3 * period + 5, model.CTRL_ADDRESS, 0x3F)])
     result = model.Model(stimulus).run()
     assert result.loads == [0, 4 * period // model.ROUND_SAMPLES]
+    assert len(result.updates[0]) == elements
     for beam in range(model.BEAMS):
-        for element in range(model.ELEMENTS):
+        for element in range(elements):
             delays = [update.delay for update in result.updates[beam][element][1:]]
-            slot = model.ELEMENTS * beam + element
+            slot = elements * beam + element
             assert delays[0] == (0x1000 + 0x100 * slot) << 8
             assert delays[-1] == (0x1000 + 0x100 * slot + 0x40) << 8
 
 
-def test_coefficient_memory_of_each_element():
-    """Memory 0 serves elements 0 to 2, memory 1 elements 3 to 5."""
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_coefficient_memory_of_each_element(elements):
+    """Memory 0 serves the lower half of the elements (0 to 2, or 0 to 3 in E8), memory 1 the upper half."""
     rows = [model.TrackRow(dstart=0x1000, dstep=0, pstart=0, pstep=0, mstart=128, mstep=0)] * model.TABLE_ROWS
     changed = design_filter.pack([0, 0, 0, 0, 256, 0])
     outcomes = {}
     for memory in range(model.MEMORIES):
-        for element in range(model.ELEMENTS):
-            samples = tone_samples(700, 0.05, 100, elements=(element,))
+        for element in range(elements):
+            samples = tone_samples(700, 0.05, 100, sounding=(element,), elements=elements)
             stimulus = make_stimulus(rows, samples, ctrl=0x11)
             stimulus.setup[:0] = [(model.BROADCAST_BASE + model.MEMORY_STRIDE * memory, changed & 0xFFFFFFFF),
                                   (model.BROADCAST_BASE + model.MEMORY_STRIDE * memory + 4, changed >> 32)]
             plain = make_stimulus(rows, samples, ctrl=0x11)
             words = model.Model(stimulus).run().words[0]
             outcomes[memory, element] = not np.array_equal(words, model.Model(plain).run().words[0])
-    for element in range(model.ELEMENTS):
-        assert outcomes[element // 3, element] and not outcomes[1 - element // 3, element], element
+    half = elements // 2
+    for element in range(elements):
+        assert outcomes[element // half, element] and not outcomes[1 - element // half, element], element
 
 
 def test_load_requests():
@@ -261,14 +269,16 @@ def test_update_output_is_first_at_or_after_update_sample(beam):
         assert model.reference_sample(first - 1) < update_sample
 
 
-def test_update_takes_effect_at_slot_output():
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_update_takes_effect_at_slot_output(elements):
     rows = quiet_rows()
     for beam in range(model.BEAMS):
-        rows[model.ELEMENTS * beam] = model.TrackRow(dstart=0x1000, dstep=256, pstart=0, pstep=0, mstart=128, mstep=0)
-    stimulus = make_stimulus(rows, silence(700))
+        rows[elements * beam + elements - 1] = model.TrackRow(dstart=0x1000, dstep=256, pstart=0, pstep=0,
+                                                              mstart=128, mstep=0)
+    stimulus = make_stimulus(rows, silence(700, elements))
     result = model.Model(stimulus).run()
     for beam in range(model.BEAMS):
-        updates = result.updates[beam][0][1:]
+        updates = result.updates[beam][elements - 1][1:]
         assert [update.output for update in updates[:3]] == [model.SLOT_OUTPUT[beam] + 6 * r for r in range(3)]
         assert [update.sample - FIRST_SYNC for update in updates[:3]] == [2 * beam + 4 + 9 * r for r in range(3)]
         assert [update.delay for update in updates[:3]] == [0x100000, 0x100100, 0x100200]
@@ -483,12 +493,25 @@ def test_generator_runs_with_every_beam_stopped():
     assert (result.flags == model.FLAG_DROPPED).all()
 
 
+def test_element_count_must_fit_memories_and_banks():
+    for elements in (7, 10):
+        with pytest.raises(model.ModelError):
+            model.Model(make_stimulus(quiet_rows(), silence(700, elements)))
+
+
 # Generated cases
 
+def case_folder(name, elements):
+    folders = gen_cases.EXTRA_FOLDERS if name in EXTRA_CASE_NAMES else gen_cases.CASE_FOLDERS
+    return folders[elements] / name
+
+
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
 @pytest.mark.parametrize("name", CASE_NAMES + EXTRA_CASE_NAMES)
-def test_case_files_agree_with_model(name):
-    folder = (gen_cases.EXTRA if name in EXTRA_CASE_NAMES else design_filter.CASES) / name
-    stimulus = model.parse_stimulus(folder)
+def test_case_files_agree_with_model(name, elements):
+    folder = case_folder(name, elements)
+    stimulus = model.parse_stimulus(folder, elements)
+    assert stimulus.elements == elements
     expected = model.parse_expect(folder / "expect.txt")
     result = model.Model(stimulus).run()
     assert len(expected) == result.flags.size
@@ -513,27 +536,54 @@ def test_case_check_fails_on_a_late_coefficient_rewrite():
     assert differ > 0
 
 
-def test_short_syncs_take_every_element_in_turn():
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_case_files_name_their_generator_and_coefficients(elements):
+    command = "model/gen_cases.py" + ("" if elements == model.ELEMENTS else f" --elements {elements}")
+    for name in CASE_NAMES + ("stops",) + EXTRA_CASE_NAMES:
+        folder = case_folder(name, elements)
+        for file_name, comment in (("stimulus.txt", "#"), ("expect.txt", "#"), ("elm.hex", "//")):
+            first = (folder / file_name).open().readline()
+            assert first == f"{comment} Generated by {command} from the reference model. Do not edit.\n", folder
+        coef = [line.split()[1] for line in (folder / "stimulus.txt").read_text().splitlines()
+                if line.startswith("coef ")]
+        assert len(coef) == 1 and (folder / coef[0]).resolve() == design_filter.CASES / "coef.hex"
+
+
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_short_syncs_take_every_element_in_turn(elements):
     covered = set()
     for builder in (gen_cases.short_low, gen_cases.short_high):
-        case = builder()
+        case = builder(elements)
         result = model.Model(case.stimulus()).run()
         found = gen_cases.short_syncs(case, result)
-        elements = [element for _, element in found]
+        turns = [element for _, element in found]
         assert len(found) >= 16
-        assert all(len(set(elements[index:index + 4])) == 4 for index in range(len(elements) - 3))
-        covered |= set(elements)
-    assert covered == set(range(model.ELEMENTS))
+        assert all(len(set(turns[index:index + 4])) == 4 for index in range(len(turns) - 3))
+        covered |= set(turns)
+    assert covered == set(range(elements))
 
 
-def test_short_check_fails_on_a_second_rising_element():
-    case = gen_cases.short_low()
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_extra_case_folders_hold_what_their_builders_write(elements):
+    """The committed extra cases are what their builders write, so the turns above hold for them."""
+    for name in EXTRA_CASE_NAMES:
+        written = model.parse_stimulus(case_folder(name, elements), elements)
+        built = gen_cases.EXTRA_BUILDERS[name](elements)
+        assert written.setup == built.setup
+        assert np.array_equal(written.samples, built.samples)
+
+
+@pytest.mark.parametrize("elements", ELEMENT_COUNTS)
+def test_short_check_fails_on_a_second_rising_element(elements):
+    case = gen_cases.short_low(elements)
     words = [low | high << 32 for (_, low), (_, high) in zip(case.setup[0::2], case.setup[1::2])]
     first = model.TrackRow.from_word(words[0])
 
-    # Element 5 of beam 0 rises together with element 0
+    # The last element of beam 0 rises together with element 0
+    last = elements - 1
     word = dataclasses.replace(first, dstart=first.dstart + 20 * 256).word()
-    case.setup[10:12] = [(gen_cases.row_address(5), word & 0xFFFFFFFF), (gen_cases.row_address(5) + 4, word >> 32)]
+    case.setup[2 * last:2 * last + 2] = [(gen_cases.row_address(last), word & 0xFFFFFFFF),
+                                         (gen_cases.row_address(last) + 4, word >> 32)]
     result = model.Model(case.stimulus()).run()
     with pytest.raises(ValueError):
         gen_cases.check_short_elements(case, result, (0, 1, 2, 3))
@@ -548,3 +598,14 @@ def test_element_file_of_another_width_is_refused(tmp_path):
     wide.write_text("".join(f"0000{line}\n" for line in lines[1:]))
     with pytest.raises(ValueError):
         model.parse_elements(wide)
+
+
+def test_element_files_of_six_and_eight_elements_are_told_apart():
+    six = design_filter.CASES / "workload" / "elm.hex"
+    eight = gen_cases.CASE_FOLDERS[8] / "workload" / "elm.hex"
+    assert len(eight.read_text().splitlines()[1]) == 32
+    assert model.parse_elements(eight, 8).shape[1:] == (8, 2)
+    with pytest.raises(ValueError):
+        model.parse_elements(eight)
+    with pytest.raises(ValueError):
+        model.parse_elements(six, 8)
