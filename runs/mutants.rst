@@ -325,6 +325,50 @@ which already has its twelve runs, so a sign-off mutant of this kind on
 element 0, 2, 4 or 5 would still survive there. The gate monitor of the
 four-state stop run is not part of these runs.
 
+E8's short-element rejoins
+--------------------------
+
+E8 has its own pair of extra cases in ``tests/cases/e8_extra``, written by
+``model/gen_cases.py --elements 8``. ``short_low`` takes elements 0 to 3 of
+beam 0 in turn and ``short_high`` elements 4 to 7, so the two cases cover
+the eight elements without overlap. ``make extra-cases-e8`` runs them on
+the E8 sources (``rtl/e8`` in place of its three namesakes, the IDENT
+patches and ``eco/e8_bench.patch``) at 7.2727 ns, and ``make
+extra-cases-e8-selftest`` breaks the history check of each of the eight
+elements in turn in copies of those sources.
+
+On the E8 RTL of ``620239c`` both runs fail, and so does the self-test.
+Every word error in them is the Q half of a beam word one below the model
+(``expected 01280098 ... got 01270098``), which is the E8 rotator's Q sum
+starting from 0 instead of the rounding constant (``base_q`` in
+``rtl/e8/dbf_rotator.sv``). The trials still meet every offered element::
+
+    run                    clk_smp offered   trials    early  verdict
+    short_low_137_1         7.2727 0 1 2 3   2 3 0 1   -      FAIL
+      FAIL BENCH FAIL: 4882 errors
+    short_high_137_1        7.2727 4 5 6 7   6 7 4 5   -      FAIL
+      FAIL BENCH FAIL: 4902 errors
+
+The bench lists only its first 40 errors, so in the self-test (``make -o
+extra-cases-e8 extra-cases-e8-selftest``, since it waits for clean runs)
+the mutants' early joins are hidden behind the rounding errors and all
+eight read as survivors. With ``base_q`` starting from ``ROUND`` as ``base_i`` does,
+applied as a patch in a copy of the sources (``make
+extra-cases-e8-selftest E8_VERIFY=build/e8/verify_round_fix`` with the fix
+added to ``E8_VERIFY_PATCHES``), both runs pass and every mutant is caught
+(exit 0 in 23 s, seed 1):
+
+=======  ==========  ===============================  ====================
+element  case        E8 RTL of ``620239c``            with the ``base_q``
+                                                      fix
+=======  ==========  ===============================  ====================
+0 to 3   short_low   survives behind rounding errors  caught
+4 to 7   short_high  survives behind rounding errors  caught
+=======  ==========  ===============================  ====================
+
+The self-test also failed the verdict on the clean logs with their last
+short trial taken out (``3 short trials, 4 wanted``).
+
 Not checked
 -----------
 
