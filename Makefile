@@ -7,17 +7,31 @@ SHELL := /usr/bin/env bash
 
 include tools/tools.mk
 
+# Variants. The default is the six-element block of release 2.0. With
+# VARIANT=e8 on the command line every target builds and checks the
+# eight-element derivative E8 instead, under build/e8, from E8's design
+# files, layout settings and sign-off configurations (make VARIANT=e8
+# final-slice, make VARIANT=e8 floorplan-check). make signoff and make ci
+# take in both, and make signoff-e8 and make ci-e8 run E8 alone.
+VARIANT ?=
+ifeq ($(VARIANT),)
 BUILD := build
+else ifeq ($(VARIANT),e8)
+BUILD := build/e8
+else
+$(error VARIANT is empty for the six-element block or e8, not $(VARIANT))
+endif
 
 # Speed grades. The sample clock runs at 150 MHz (6.6667 ns) or at 137.5 MHz
 # (7.2727 ns), and one database serves both. The layout is built for the
 # faster grade: every constraint file that make or the layout flow reads
 # takes CLK_SMP_PERIOD from the environment, every sign-off configuration
 # names its grade, and the own checks that depend on the clock run at both.
-GRADES := 150 137
+# E8 has the 137.5 MHz grade alone and is laid out for it.
+GRADES := $(if $(VARIANT),137,150 137)
 CLK_SMP_PERIOD_150 := 6.6667
 CLK_SMP_PERIOD_137 := 7.2727
-export CLK_SMP_PERIOD := $(CLK_SMP_PERIOD_150)
+export CLK_SMP_PERIOD := $(CLK_SMP_PERIOD_$(firstword $(GRADES)))
 PLATFORM := ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 SIGNOFF_HOME := /opt/signoff
@@ -49,6 +63,36 @@ SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2
 # Cells that repair outside the layout flow must not use: the platform's list
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 EQUIVALENCE_LIBS = $(STD_LIB_typ)
+
+# Design files, layout settings and sign-off configurations of each level.
+# E8 takes its own package, rotator and track generator from rtl/e8 and
+# every other unit from rtl/.
+ifeq ($(VARIANT),e8)
+ELEMENTS := 8
+ELEMENT_INDICES := 0 1 2 3 4 5 6 7
+ROTATOR_ELEMENTS := 0-3 4-7
+SLICE_DESIGN := designs/dbf_slice_e8.json
+SLICE_CONFIG := flow/e8/slice/config.mk
+TOP_CONFIG := flow/e8/top/config.mk
+SLICE_SIGNOFF := dbf_slice_e8
+TOP_SIGNOFF := tutsan_dbf_e8
+ECO_SIGNOFF := tutsan_dbf_e8
+VARIANT_RTL := rtl/e8/dbf_pkg.sv rtl/e8/dbf_rotator.sv rtl/e8/dbf_track_gen.sv
+else
+ELEMENTS := 6
+ELEMENT_INDICES := 0 1 2 3 4 5
+ROTATOR_ELEMENTS := 0-2 3-5
+SLICE_DESIGN := designs/dbf_slice.json
+SLICE_CONFIG := flow/slice/config.mk
+TOP_CONFIG := flow/top/config.mk
+SLICE_SIGNOFF := dbf_slice
+TOP_SIGNOFF := tutsan_dbf
+ECO_SIGNOFF := tutsan_dbf_eco
+VARIANT_RTL :=
+endif
+
+# A unit's file from rtl/, or the variant's own copy of it
+variant_rtl = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(VARIANT_RTL)),$(file)))
 
 # Content stamps: a stage reruns when the digest of its inputs and settings
 # changes, whatever the files' dates say
@@ -95,13 +139,12 @@ endef
 SLICE := $(BUILD)/dbf_slice
 SLICE_FLOW := $(SLICE)/flow
 SLICE_RESULTS = $(SLICE_FLOW)/results/$(PLATFORM)/dbf_slice/base
-SLICE_CONFIG := flow/slice/config.mk
 SLICE_SDC := constraints/dbf_slice.func.sdc
 SLICE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Sources as the sign-off design file lists them
 design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-SLICE_RTL ?= $(call design_files,designs/dbf_slice.json)
+SLICE_RTL ?= $(call design_files,$(SLICE_DESIGN))
 
 SLICE_SYNTH_LIBS := $(STD_LIB_slow) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_slow))
 SLICE_SYNTH_LEFS := $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))
@@ -246,7 +289,7 @@ floorplan-check-selftest:
 	$(PYTHON) scripts/check_floorplan.py selftest
 
 early-slice: $(SLICE)/placed.def
-	signoff run signoff/dbf_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/early_dbf_slice
+	signoff run signoff/$(SLICE_SIGNOFF).toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/early_dbf_slice
 
 # Clock tree, routing, GDS and routed views of the slice
 -include flow/slice/backend.mk
@@ -278,8 +321,8 @@ signoff-eco-150: $(ECO_FINAL)/tutsan_dbf.def $(ECO_FINAL)/tutsan_dbf.gds $(ECO)/
 # top. Release 1.1's is checked with RELEASE_TOP_FINAL=build/tutsan_dbf/final
 # RELEASE_TOP_RUN=build/signoff/tutsan_dbf RELEASE_DESIGN=design.json.
 RELEASE_TOP_FINAL ?= $(ECO_FINAL)
-RELEASE_TOP_RUN ?= $(BUILD)/signoff/tutsan_dbf_eco
-RELEASE_DESIGN ?= designs/tutsan_dbf_eco.json
+RELEASE_TOP_RUN ?= $(BUILD)/signoff/$(ECO_SIGNOFF)
+RELEASE_DESIGN ?= designs/$(ECO_SIGNOFF).json
 
 # Scan shift through every chain, and the four-state runs
 include flow/common/scan.mk
@@ -301,7 +344,7 @@ HANDOFF_CORNERS := slow typ fast
 
 # Constraints of the functional mode at each speed grade, and of the shift
 # mode, which is the same at both
-HANDOFF_SDC_KINDS := func_150 func_137 shift
+HANDOFF_SDC_KINDS := $(addprefix func_,$(GRADES)) shift
 handoff_sdc_mode = $(word 1,$(subst _, ,$(1)))
 handoff_sdc_grade = $(if $(word 2,$(subst _, ,$(1))),CLK_SMP_PERIOD=$(CLK_SMP_PERIOD_$(word 2,$(subst _, ,$(1)))))
 
@@ -429,7 +472,7 @@ handoff: $(HANDOFF_TOP)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 
 .PHONY: handoff-sdc-selftest
-handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.func_150.sdc
+handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.$(firstword $(HANDOFF_SDC_KINDS)).sdc
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	$(call read_handoff_sdc,$<,$(SLICE_FINAL)/dbf_slice.v,dbf_slice,typ,$(HANDOFF_SELFTEST)/written.log) || \
 	  { echo "read-back failed on the written SDC"; tail -5 $(HANDOFF_SELFTEST)/written.log; exit 1; }
@@ -521,35 +564,112 @@ all:
 	$(MAKE) handoff
 	$(MAKE) pictures
 
-# Sign-off of the slice and the released top at both speed grades from a
-# clean build, and the project's own checks. The pre-ECO top is the ECO's
-# start and is not signed off again here (make signoff-top signoff-top-150).
-# The 150 MHz top names the 150 MHz slice run, so the slices go first.
-.PHONY: signoff
-signoff: all
-	$(MAKE) -j2 signoff-slice signoff-slice-150
-	$(MAKE) -j2 signoff-eco signoff-eco-150
-	$(MAKE) revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
-	  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
-	  scan-shift-slice scan-shift-top
-	$(MAKE) four-state-stops four-state-reset extra-cases extra-cases-selftest power-idle flat-timing antenna-strict
+# Sign-off of the slice and the released top from a clean build, and the
+# project's own checks: at both speed grades for the six-element block, at
+# 137.5 MHz for E8. The pre-ECO top is the ECO's start and is not signed off
+# again here (make signoff-top signoff-top-150). The top's level check reads
+# the slice run of its grade, so the slices go first.
+ifeq ($(VARIANT),)
+SIGNOFF_SLICES := signoff-slice signoff-slice-150
+SIGNOFF_TOPS := signoff-eco signoff-eco-150
+OWN_CHECKS := revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
+  floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
+  scan-shift-slice scan-shift-top
+OWN_RUNS := four-state-stops four-state-reset extra-cases extra-cases-selftest power-idle flat-timing antenna-strict
+else
+SIGNOFF_SLICES := signoff-slice
+SIGNOFF_TOPS := signoff-eco
+OWN_CHECKS := revision-paths floorplan-check floorplan-check-top clock-cells-check scan-shift-slice scan-shift-top
+OWN_RUNS := four-state-stops four-state-reset power-idle flat-timing antenna-strict cell-counts
+endif
+
+# Targets in makes of their own, all at once, without a shared job server,
+# so that each runs its stages one at a time as it would alone
+# $(call side_by_side,TARGETS)
+side_by_side = status=0; pids=; \
+  for target in $(1); do $(MAKE) $$target & pids="$$pids $$!"; done; \
+  for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+.PHONY: signoff-build
+signoff-build: all
+	$(MAKE) -j2 $(SIGNOFF_SLICES)
+	$(MAKE) -j2 $(SIGNOFF_TOPS)
+	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_RUNS)
+
+# make signoff builds and signs off the six-element block and E8 side by
+# side, E8 with its own log; make signoff-e8 does E8 alone
+.PHONY: signoff signoff-e8 signoff-e8-log
+ifeq ($(VARIANT),)
+signoff:
+	+$(call side_by_side,signoff-build signoff-e8-log)
+else
+signoff: signoff-build
+endif
+
+signoff-e8:
+	$(MAKE) VARIANT=e8 signoff-build
+
+signoff-e8-log:
+	mkdir -p $(BUILD)/e8
+	@echo "E8: make signoff-e8 > $(BUILD)/e8/signoff.log"
+	$(MAKE) signoff-e8 > $(BUILD)/e8/signoff.log 2>&1 || { tail -40 $(BUILD)/e8/signoff.log; exit 1; }
+	grep "^SIGNOFF\|PASS\|FAIL" $(BUILD)/e8/signoff.log | tail -40
 
 # ----------------------------------------------------------------------------
 # Continuous integration: model tests, the bench on the RTL, the slice through
-# placement with its checks and equivalence, and both levels' early sign-off
+# placement with its checks and equivalence, and both levels' early sign-off.
+# The RTL checks and the layout run side by side, and E8 beside them.
 
-.PHONY: cases ci
+.PHONY: cases ci ci-build ci-rtl ci-layout ci-e8 ci-e8-log
 cases:
 	$(PYTHON) model/design_filter.py
 	$(PYTHON) model/gen_cases.py
 
+ifeq ($(VARIANT),)
 ci:
+	+$(call side_by_side,ci-rtl ci-layout ci-e8-log)
+
+ci-build:
+	+$(call side_by_side,ci-rtl ci-layout)
+
+ci-rtl:
 	$(PYTHON) -m pytest -q model/test_model.py
 	signoff run signoff/tutsan_dbf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tutsan_dbf
-	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
-	$(MAKE) scan-shift-slice scan-shift-selftest extra-cases extra-cases-selftest
-	$(MAKE) place-top floorplan-check-top early-top
+	$(MAKE) extra-cases extra-cases-selftest
 	$(MAKE) eco-sources
 	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco
 	signoff run signoff/tutsan_dbf_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_150
 	signoff run signoff/tutsan_dbf_eco_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco_150
+
+ci-layout:
+	$(MAKE) place-slice placed-check-selftest equivalence-slice floorplan-check floorplan-check-selftest early-slice
+	$(MAKE) scan-shift-slice scan-shift-selftest
+	$(MAKE) place-top floorplan-check-top early-top
+else
+ci: ci-build
+
+# E8: its sources, both levels' configurations and the bench, and beside
+# them the slice through placement with its checks, and the top synthesized
+# against the placed slice's views, each level with its early sign-off
+ci-build:
+	$(MAKE) eco-sources
+	+$(call side_by_side,ci-rtl ci-layout)
+
+ci-rtl:
+	signoff run signoff/$(ECO_SIGNOFF).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(ECO_SIGNOFF)
+	signoff run signoff/$(SLICE_SIGNOFF).toml --only lock,design --out $(BUILD)/signoff/ci_$(SLICE_SIGNOFF)
+
+ci-layout:
+	$(MAKE) place-slice floorplan-check early-slice
+	$(MAKE) TOP_SLICE_VIEWS=placed synth-top
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP)/synth/tutsan_dbf.v --out $(BUILD)/signoff/early_tutsan_dbf
+endif
+
+ci-e8:
+	$(MAKE) VARIANT=e8 ci-build
+
+ci-e8-log:
+	mkdir -p $(BUILD)/e8
+	status=0; $(MAKE) ci-e8 > $(BUILD)/e8/ci.log 2>&1 || status=$$?; \
+	  sed 's/^/e8: /' $(BUILD)/e8/ci.log; exit $$status

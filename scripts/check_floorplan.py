@@ -33,6 +33,8 @@ SLICE_SLOTS = {
 ROTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 CHANNEL_LIMIT = 30.0
 DELAY_INSTANCE = re.compile(r"g_delay\[(\d+)\]\.")
+
+# Delay SRAMs a row, unless the layout settings give ROW_SRAMS
 ROW_SRAMS = 3
 
 # Two tracks per APB pin, alternating Metal2 and Metal4
@@ -598,7 +600,8 @@ def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
             delay[int(match.group(1)) if match else name] = name
         elif component["master"] == table_master:
             tables.append(name)
-    elements = set(range(2 * ROW_SRAMS))
+    row_srams = int(settings.get("ROW_SRAMS", ROW_SRAMS))
+    elements = set(range(2 * row_srams))
     check.expect(set(delay) == elements, f"{len(elements)} delay SRAMs ({delay_master})",
                  f"delay SRAMs {sorted(delay.values())}, expected elements 0 to {len(elements) - 1}")
     check.expect(len(tables) == 1, f"table SRAM {tables[0] if tables else ''}",
@@ -607,8 +610,8 @@ def check_spine_srams(check, design, sizes, blocks, settings, slice_boxes):
         check.failures.append("spine SRAMs not placed")
         return None
 
-    rows = {"north": [delay[index] for index in range(ROW_SRAMS) if index in delay],
-            "south": [delay[index] for index in range(ROW_SRAMS, 2 * ROW_SRAMS) if index in delay]}
+    rows = {"north": [delay[index] for index in range(row_srams) if index in delay],
+            "south": [delay[index] for index in range(row_srams, 2 * row_srams) if index in delay]}
     row_boxes = {}
     for row, names in rows.items():
         orientation = "N" if row == "north" else "FS"

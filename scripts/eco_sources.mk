@@ -3,8 +3,14 @@
 ECO_SRC := $(BUILD)/eco/src
 TRIAL_SRC := $(BUILD)/eco_trial/src
 
-ECO_BASE := $(sort $(wildcard rtl/* tb/*))
+# Files alone: a variant's own units stand in a folder of rtl/, which only
+# that variant reads. Its bench patch goes on after the release's.
+ECO_BASE := $(sort $(filter-out $(patsubst %/,%,$(wildcard rtl/*/)),$(wildcard rtl/* tb/*)) \
+  $(if $(VARIANT),$(wildcard rtl/$(VARIANT)/*)))
 ECO_PATCHES := eco/ident_rtl.patch eco/ident_bench.patch
+ifneq ($(VARIANT),)
+ECO_PATCHES += eco/$(VARIANT)_bench.patch
+endif
 TRIAL_PATCHES := eco/trial_rtl.patch eco/trial_bench.patch
 
 # Fuzz is off and an offset fails too, so a patch that no longer matches the
@@ -46,7 +52,7 @@ trial-sources: $(BUILD)/eco_trial/patch.log
 
 # Bench, coverage and mutants on the patched RTL
 eco-bench: eco-sources
-	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tutsan_dbf_eco
+	signoff run signoff/$(ECO_SIGNOFF).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(ECO_SIGNOFF)
 
 trial-bench: trial-sources
 	signoff run signoff/tutsan_dbf_trial.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_trial

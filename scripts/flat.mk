@@ -3,7 +3,7 @@
 
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP_RUN ?= $(RELEASE_TOP_RUN)
-FLAT_SLICE_RUN ?= $(BUILD)/signoff/dbf_slice
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/$(SLICE_SIGNOFF)
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_CORNERS := slow typ fast

@@ -4,7 +4,7 @@
 include $(TOOLS_DIR)/power.mk
 
 POWER_DIR ?= $(BUILD)/power
-POWER_CASE := tests/cases/workload
+POWER_CASE := tests/cases/$(if $(VARIANT),$(VARIANT)/)workload
 POWER_LIMIT_PCT := 15
 POWER_SCOPE := tb_idle_power.dut
 
@@ -23,6 +23,12 @@ POWER_BENCH_GRADE := 137
 POWER_BENCH_PERIOD := $(CLK_SMP_PERIOD_$(POWER_BENCH_GRADE))
 POWER_CEILING_MW_137 := 96.77
 POWER_CEILING_MW_150 := 105.6
+
+# E8's ceiling is release 2.0's at 137.5 MHz scaled by the element paths,
+# 8 for 6
+ifeq ($(VARIANT),e8)
+POWER_CEILING_MW_137 := 129.0
+endif
 
 # CTRL of each scenario: every beam with tracking, or tracking alone
 POWER_CTRL_four_beam := 1f

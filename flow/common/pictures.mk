@@ -13,16 +13,18 @@ TOP_PICTURE_WIDTH := 1600
 SLICE_PICTURE_LABELS := \
   --label 'coef SRAM 0=u_fetch0\.u_ram\.u_ram' \
   --label 'coef SRAM 1=u_fetch1\.u_ram\.u_ram' \
-  $(foreach k,0 1 2 3 4 5,--label 'interp $(k)=g_element\[$(k)\]\.u_interp\..*') \
-  --label 'rotator 0 (interp 0-2)=u_rotator0\..*' --fan-in 'rotator 0 (interp 0-2)=u_rotator0\..*' \
-  --label 'rotator 1 (interp 3-5)=u_rotator1\..*' --fan-in 'rotator 1 (interp 3-5)=u_rotator1\..*' \
+  $(foreach k,$(ELEMENT_INDICES),--label 'interp $(k)=g_element\[$(k)\]\.u_interp\..*') \
+  --label 'rotator 0 (interp $(word 1,$(ROTATOR_ELEMENTS)))=u_rotator0\..*' \
+  --fan-in 'rotator 0 (interp $(word 1,$(ROTATOR_ELEMENTS)))=u_rotator0\..*' \
+  --label 'rotator 1 (interp $(word 2,$(ROTATOR_ELEMENTS)))=u_rotator1\..*' \
+  --fan-in 'rotator 1 (interp $(word 2,$(ROTATOR_ELEMENTS)))=u_rotator1\..*' \
   --fan-in 'beam sum=u_beam_sum\.bm_data.*' \
   --label 'output registers=u_beam_sum\.bm_.*' \
   --pins 'bm_data pins=bm_data\[\d+\]|bm_valid'
 SLICE_PICTURE_LEFS := $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))
 
 TOP_PICTURE_LABELS := \
-  $(foreach k,0 1 2 3 4 5,--label 'delay SRAM $(k)=g_delay\[$(k)\]\.u_delay\.u_ram\.u_ram') \
+  $(foreach k,$(ELEMENT_INDICES),--label 'delay SRAM $(k)=g_delay\[$(k)\]\.u_delay\.u_ram\.u_ram') \
   --label 'table SRAM=u_track\.u_ram\.u_ram' \
   $(foreach k,0 1 2 3,--label 'slice $(k)=u_slice$(k)') \
   --label 'APB registers=u_regs\..*'

@@ -7,10 +7,10 @@ $(ECO)/%: private SYNTH_THREADS = 4
 $(TRIAL)/%: private PNR_THREADS = 4
 $(TRIAL)/%: private SYNTH_THREADS = 4
 
-# IDENT as the RTL patches set it: code DBF0, 6 element paths, 4 beams,
-# revision 2.0 (the trial: 2.1). Equivalence with the patched RTL holds the
-# layout to these.
-ECO_IDENT := DBF06420
+# IDENT as the RTL patches set it: code DBF0, the element paths (6, or 8
+# in E8), 4 beams, revision 2.0 (the trial: 2.1). Equivalence with the
+# patched RTL holds the layout to these.
+ECO_IDENT := DBF0$(ELEMENTS)420
 TRIAL_IDENT := DBF06421
 
 # The top's sources in a patched copy, with the revision wrapper ahead of
@@ -109,7 +109,7 @@ final-eco: $(ECO_FINAL)/tutsan_dbf.def
 
 .PHONY: signoff-eco
 signoff-eco: $(ECO_FINAL)/tutsan_dbf.def $(ECO_FINAL)/tutsan_dbf.gds $(ECO)/synth/tutsan_dbf.v
-	signoff run signoff/tutsan_dbf_eco.toml --out $(BUILD)/signoff/tutsan_dbf_eco
+	signoff run signoff/$(ECO_SIGNOFF).toml --out $(BUILD)/signoff/$(ECO_SIGNOFF)
 
 # Trial: the next minor revision on a copy of the ECO's final database, by
 # moving the Metal2 gaps of the bits that change. Nothing is placed or

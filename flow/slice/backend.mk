@@ -5,7 +5,7 @@ SLICE_ROUTE_RESULTS = $(SLICE_ROUTE_FLOW)/results/$(PLATFORM)/dbf_slice/base
 SLICE_ROUTE_REPORTS = $(SLICE_ROUTE_FLOW)/reports/$(PLATFORM)/dbf_slice/base
 SLICE_ROUTE_LOGS = $(SLICE_ROUTE_FLOW)/logs/$(PLATFORM)/dbf_slice/base
 SLICE_FINAL := $(SLICE)/final
-SLICE_BACKEND_CONFIG := flow/slice/backend/config.mk
+SLICE_BACKEND_CONFIG := $(dir $(SLICE_CONFIG))backend/config.mk
 SLICE_BACKEND_SETTINGS := $(SLICE_CONFIG) $(SLICE_BACKEND_CONFIG)
 SLICE_BACKEND_VARS := $(SLICE_FLOW_VARS) DESIGN_DIR=$(abspath flow/slice)
 slice_corner_libs = $(STD_LIB_$(1)) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_$(1)))
@@ -213,7 +213,7 @@ slice-routed-views: $(SLICE)/abstract/routed.done
 # Full sign-off of the routed slice at each speed grade
 .PHONY: signoff-slice signoff-slice-150
 signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
-	signoff run signoff/dbf_slice.toml --out $(BUILD)/signoff/dbf_slice
+	signoff run signoff/$(SLICE_SIGNOFF).toml --out $(BUILD)/signoff/$(SLICE_SIGNOFF)
 
 signoff-slice-150: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
 	signoff run signoff/dbf_slice_150.toml --out $(BUILD)/signoff/dbf_slice_150

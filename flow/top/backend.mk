@@ -5,7 +5,7 @@ TOP_ROUTE_RESULTS = $(TOP_ROUTE_FLOW)/results/$(PLATFORM)/tutsan_dbf/base
 TOP_ROUTE_REPORTS = $(TOP_ROUTE_FLOW)/reports/$(PLATFORM)/tutsan_dbf/base
 TOP_ROUTE_LOGS = $(TOP_ROUTE_FLOW)/logs/$(PLATFORM)/tutsan_dbf/base
 TOP_FINAL := $(TOP)/final
-TOP_BACKEND_CONFIG := flow/top/backend/config.mk
+TOP_BACKEND_CONFIG := $(dir $(TOP_CONFIG))backend/config.mk
 TOP_BACKEND_SETTINGS := $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,slow typ fast,$(call slice_lib,$(corner)))
 

@@ -25,10 +25,13 @@ CHANNEL = 62 * SITE_WIDTH
 # Room between a slice's spine edge and the SRAM row that it faces
 SLICE_TO_SRAM = 3 * ROW_HEIGHT
 
-# Delay SRAMs per row. The gap under the slice channel carries the slice
-# buses into the logic band, so it spans every slice pin and a keep-out
-# either side.
+# Delay SRAMs per row, and of them east of the gap in the north row (behind
+# the table SRAM) and in the south row, unless the layout settings give
+# ROW_SRAMS and EAST_SRAMS. The gap under the slice channel carries the
+# slice buses into the logic band, so it spans every slice pin and a
+# keep-out either side.
 ROW_SRAMS = 3
+EAST_SRAMS = (1, 0)
 SRAM_SPACING = 7 * SITE_WIDTH
 
 # Strip above the north slices for the APB pins at the channel mouth
@@ -96,6 +99,16 @@ def read_halo(config_path):
     raise SystemExit(f"{config_path}: no MACRO_PLACE_HALO")
 
 
+def read_setting(config_path, name):
+    """Value of an exported setting, or None."""
+    with open(config_path) as config:
+        for line in config:
+            match = re.match(rf"\s*export\s+{name}\s*=\s*(.*?)\s*$", line)
+            if match:
+                return match.group(1)
+    return None
+
+
 def read_instances(netlist_path):
     """Master of every instance in a flat structural netlist."""
     masters = []
@@ -119,6 +132,11 @@ def main():
     args = parser.parse_args()
 
     halo = read_halo(args.config)
+    row_srams = int(read_setting(args.config, "ROW_SRAMS") or ROW_SRAMS)
+    east = read_setting(args.config, "EAST_SRAMS")
+    north_east, south_east = tuple(int(count) for count in east.split()) if east else EAST_SRAMS
+    if not (0 <= north_east <= row_srams and 0 <= south_east <= row_srams):
+        raise SystemExit(f"EAST_SRAMS {north_east} {south_east} with {row_srams} SRAMs a row")
     sizes = read_sizes([args.slice_lef, args.cell_lef] + args.sram_lef)
     slice_width, slice_height = sizes[SLICE]
     sram_width, sram_height = sizes[DELAY_SRAM]
@@ -126,7 +144,7 @@ def main():
 
     masters = read_instances(args.netlist)
     counts = {name: masters.count(name) for name in (SLICE, DELAY_SRAM, TABLE_SRAM)}
-    if counts != {SLICE: 4, DELAY_SRAM: 2 * ROW_SRAMS, TABLE_SRAM: 1}:
+    if counts != {SLICE: 4, DELAY_SRAM: 2 * row_srams, TABLE_SRAM: 1}:
         raise SystemExit(f"{args.netlist}: unexpected macro counts {counts}")
     unknown = sorted({name for name in masters if name not in sizes})
     if unknown:
@@ -140,8 +158,10 @@ def main():
     # keep-out.
     pin_reach = round(slice_width - read_lowest_pin(args.slice_lef, SLICE), 3)
     gap_half = CHANNEL / 2 + pin_reach + halo
-    rows_half = max(ROW_SRAMS * sram_width + (ROW_SRAMS - 1) * SRAM_SPACING,
-                    table_width + SRAM_SPACING + sram_width)
+    west_most = row_srams - min(north_east, south_east)
+    rows_half = max(west_most * sram_width + (west_most - 1) * SRAM_SPACING,
+                    table_width + north_east * (SRAM_SPACING + sram_width),
+                    south_east * sram_width + (south_east - 1) * SRAM_SPACING)
     half_width = max(slice_width + CHANNEL / 2, rows_half + gap_half)
     core_width = snap(2 * half_width, 2 * SITE_WIDTH, up=True)
     core_x = round(MARGIN_X, 3)
@@ -149,18 +169,28 @@ def main():
     centre_x = round(core_x + core_width / 2, 3)
 
     # The SRAMs close round the gap, because each delay line sends four
-    # beams' samples to the slices there. North row: elements 0 and 1 west
-    # of the gap, then east of it the table SRAM beside the generator, whose
-    # buses to the slices are the widest, and element 2. South row: all
-    # three elements west of the gap, so that the rows under the generator
-    # stay free for its logic and for the buses that pass the table.
+    # beams' samples to the slices there. North row: the first elements
+    # west of the gap, then east of it the table SRAM beside the generator,
+    # whose buses to the slices are the widest, and the rest. South row: at
+    # six elements all three west of the gap, so that the rows under the
+    # generator stay free for its logic and for the buses that pass the
+    # table; E8's last element starts the row east of the gap.
     gap_low = snap(centre_x - gap_half, SITE_WIDTH)
     gap_high = snap(centre_x + gap_half, SITE_WIDTH, up=True)
     sram_step = sram_width + SRAM_SPACING
-    south_columns = [snap(gap_low - sram_width - k * sram_step, SITE_WIDTH) for k in (2, 1, 0)]
     table_x = gap_high
-    north_columns = south_columns[1:] + [snap(table_x + table_width + SRAM_SPACING, SITE_WIDTH, up=True)]
-    if south_columns[0] < core_x or north_columns[2] + sram_width > core_right:
+
+    def west_columns(count):
+        return [snap(gap_low - sram_width - k * sram_step, SITE_WIDTH) for k in reversed(range(count))]
+
+    def east_columns(start, count):
+        return [snap(start + k * sram_step, SITE_WIDTH, up=True) for k in range(count)]
+
+    north_columns = west_columns(row_srams - north_east) + \
+        east_columns(table_x + table_width + SRAM_SPACING, north_east)
+    south_columns = west_columns(row_srams - south_east) + east_columns(gap_high, south_east)
+    columns = north_columns + south_columns
+    if min(columns) < core_x or max(columns) + sram_width > core_right:
         raise SystemExit(f"the SRAM rows are wider than the core ({core_width} um)")
     row_gap = round(gap_high - gap_low, 3)
 
@@ -169,7 +199,7 @@ def main():
     # slices and SRAMs are free area too; macros and their keep-outs are not.
     needed = cell_area / START_UTILIZATION
     row_depth = sram_height + SLICE_TO_SRAM
-    row_free_area = 2 * (core_width - ROW_SRAMS * (sram_width + 2 * halo)) * row_depth
+    row_free_area = 2 * (core_width - row_srams * (sram_width + 2 * halo)) * row_depth
     table_area = (table_width + 2 * halo) * (table_height + 2 * halo)
     if args.table_slot == "row":
         row_free_area -= table_area
@@ -232,8 +262,8 @@ def main():
 
     # Slices: u_slice0 north-west, 1 north-east, 2 south-west, 3 south-east,
     # each turned so that its pin edge faces the spine and its clock pin the
-    # die centre. Delay SRAMs: elements 0 to 2 in the north row, 3 to 5 in
-    # the south row, west to east.
+    # die centre. Delay SRAMs: the first half of the elements in the north
+    # row, the rest in the south row, west to east.
     slice_slots = [
         (west_slice_x, north_slice_y, "R0"),
         (east_slice_x, north_slice_y, "MY"),

@@ -3,7 +3,6 @@
 TOP := $(BUILD)/tutsan_dbf
 TOP_FLOW := $(TOP)/flow
 TOP_RESULTS = $(TOP_FLOW)/results/$(PLATFORM)/tutsan_dbf/base
-TOP_CONFIG := flow/top/config.mk
 TOP_SDC := constraints/tutsan_dbf.func.sdc
 TOP_SHIFT_SDC := constraints/tutsan_dbf.shift.sdc
 DELAY_SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -19,10 +18,10 @@ SLICE_VIEWS ?= $(SLICE)/abstract
 SLICE_LEF := $(SLICE_VIEWS)/dbf_slice.lef
 slice_lib = $(SLICE_VIEWS)/dbf_slice_$(1).lib
 
-TOP_RTL ?= rtl/dbf_pkg.sv rtl/dbf_sync.sv rtl/dbf_rst_sync.sv rtl/dbf_clk_gate.sv \
+TOP_RTL ?= $(call variant_rtl,rtl/dbf_pkg.sv rtl/dbf_sync.sv rtl/dbf_rst_sync.sv rtl/dbf_clk_gate.sv \
   rtl/dbf_ram_delay.sv rtl/dbf_ram_table.sv rtl/dbf_input.sv rtl/dbf_delay_line.sv \
   rtl/dbf_sine_rom.sv rtl/dbf_track_gen.sv rtl/dbf_clk_ctrl.sv rtl/dbf_apb_regs.sv \
-  rtl/dbf_async_fifo.sv rtl/dbf_link_out.sv rtl/dbf_out_merge.sv rtl/tutsan_dbf.sv
+  rtl/dbf_async_fifo.sv rtl/dbf_link_out.sv rtl/dbf_out_merge.sv rtl/tutsan_dbf.sv)
 
 top_libs = $(STD_LIB_$(1)) $(call sram_lib,$(DELAY_SRAM),$(SRAM_CORNER_$(1))) \
   $(call sram_lib,$(TABLE_SRAM),$(SRAM_CORNER_$(1))) $(call slice_lib,$(1))
@@ -33,9 +32,11 @@ TOP_FLOW_VARS := TOP_GEN=$(abspath $(TOP)/floorplan_gen) TOP_SDC=$(abspath $(TOP
   TOP_NETLIST=$(abspath $(TOP)/synth/tutsan_dbf.v) SLICE_LEF=$(abspath $(SLICE_LEF)) \
   $(foreach corner,slow typ fast,SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner))))
 
-# Synthesis, always against the routed slice's views: routed.done copies them
-# over the placed ones again whenever those are rebuilt
-$(TOP)/synth.sum: $(SLICE)/abstract/routed.done $(SLICE_LEF) $(call slice_lib,slow) FORCE
+# Synthesis, against the routed slice's views: routed.done copies them over
+# the placed ones again whenever those are rebuilt. TOP_SLICE_VIEWS=placed
+# takes the placed slice's views as they are, for a check before routing.
+TOP_SLICE_VIEWS ?= routed
+$(TOP)/synth.sum: $(if $(filter routed,$(TOP_SLICE_VIEWS)),$(SLICE)/abstract/routed.done) $(SLICE_LEF) $(call slice_lib,slow) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_LEF) $(call slice_lib,slow) tools/synth.tcl tools/tools.mk,$(call top_libs,slow) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOP_CLOCK_GATE_CELL))
 
 $(TOP)/files.f: $(TOP)/synth.sum
@@ -111,7 +112,7 @@ place-top: $(TOP)/place.odb $(TOP)/placed.def
 # Constraints and taps of the placed top, before routing
 .PHONY: early-top
 early-top: $(TOP)/placed.def
-	signoff run signoff/tutsan_dbf.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/early_tutsan_dbf
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP)/placed.def --out $(BUILD)/signoff/early_tutsan_dbf
 
 # Floorplan check of the placed top. The check counts the row SRAMs'
 # keep-outs as taken, where the generator counts them as free, so it reads

@@ -1,0 +1,39 @@
+# tutsan_dbf settings of E8 from the clock tree to the GDS, on top of the placement's
+
+include $(abspath flow/e8/top/config.mk)
+BACKEND_DIR = $(DESIGN_DIR)/backend
+
+# Clock tree
+# The tree stage reads copies of the slice views whose clk_bm latency is
+# that of the slice registers on the boundary paths (tree_view.py), so the
+# builder takes each slice clock pin as a sink that late and delays the rest
+# of clk_smp to match it. CTS_ARGS of the placement settings gives the
+# cluster size of 8 that the fanout limit needs, the skew bound and the
+# cells.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+# The SRAM clock pins move up the tree by this much of clock arrival at the
+# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
+export MACRO_CLOCK_ADVANCE = 0.5
+
+# Global route: the layer reserves. Antenna repair reads the slice pins'
+# figures from the slice's abstract.
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/post_global_route.tcl
+
+# Repair on global routes keeps a fifth of each load limit and a tenth of
+# each slew limit in hand for what extraction adds: with a tenth, nets that
+# run round the table SRAM ended up 7% over the 300 fF limit at sign-off's
+# maximum RC, which is 1.12 times the nominal capacitance.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 10
+
+# Final report: its extraction takes the technology LEF's via resistance
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../common/backend/pre_final_report.tcl
+
+# Detailed route and fill
+# Decap cells next to some cells break M1.b, so the gaps get fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS: the kit's SRAMs and the routed slice
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DELAY_SRAM).gds $(SRAM_DIR)/gds/$(TABLE_SRAM).gds $(SLICE_GDS)
