@@ -1,0 +1,124 @@
+# The top of E8, the eight-element derivative, after the identification
+# register's ECO on its routed top
+include = "signoff/tutsan_dbf_e8.limits.toml"
+design = "designs/tutsan_dbf_e8.json"
+
+# The netlist of the patched RTL, synthesized on its own for equivalence
+[files]
+synth = "build/e8/tutsan_dbf_eco/synth/tutsan_dbf.v"
+def = "build/e8/tutsan_dbf_eco/final/tutsan_dbf.def"
+gds = "build/e8/tutsan_dbf_eco/final/tutsan_dbf.gds"
+
+# The routed top without the ECO is the start. The new cells go into free
+# sites, so no start cell moves or goes, and the tree, pins and outline stay.
+[frozen]
+start = "build/e8/tutsan_dbf/final/tutsan_dbf.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
+
+# Scan ports get 20% of their clock's period each way in func mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.4545]
+output_ns = [0.0, 1.4545]
+
+# Every port in shift mode gets 40% of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "dbf_slice"
+lef = "build/e8/dbf_slice/abstract/dbf_slice.lef"
+gds = "build/e8/dbf_slice/final/dbf_slice.gds"
+lib = { slow = "build/e8/dbf_slice/abstract/dbf_slice_slow.lib", typical = "build/e8/dbf_slice/abstract/dbf_slice_typ.lib", fast = "build/e8/dbf_slice/abstract/dbf_slice_fast.lib" }
+# E8's slice sign-off
+report = "build/e8/signoff/dbf_slice_e8/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tutsan_dbf.func.sdc"]
+# E8's one speed grade, 137.5 MHz
+vars = { CLK_SMP_PERIOD = "7.2727" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tutsan_dbf.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n"]
+to = ["u_slice*.rst_bm_n"]
+modes = ["func"]
+reason = "each slice releases the reset through its own synchronizer, which the slice's sign-off judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_lnk_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, released by the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack", "u_regs.smp_ready"]
+reason = "levels of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr", "u_regs.held_write", "u_regs.held_wdata"]
+reason = "held in clk_apb from the request until the acknowledge, and captured in clk_smp when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held in clk_smp while the acknowledge is high, and taken in clk_apb when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written"
