@@ -149,6 +149,9 @@ SLICE_RTL ?= $(call design_files,$(SLICE_DESIGN))
 SLICE_SYNTH_LIBS := $(STD_LIB_slow) $(call sram_lib,$(SLICE_SRAM),$(SRAM_CORNER_slow))
 SLICE_SYNTH_LEFS := $(STD_LEF) $(call sram_lef,$(SLICE_SRAM))
 SLICE_FLOW_SCRIPTS := $(SLICE_CONFIG) $(wildcard flow/slice/*.tcl flow/slice/*.py flow/common/*.tcl flow/common/*.py)
+ifneq ($(VARIANT),)
+SLICE_FLOW_SCRIPTS += $(wildcard flow/$(VARIANT)/slice/*.tcl)
+endif
 SLICE_FLOW_VARS := SLICE_GEN=$(abspath $(SLICE)/floorplan_gen) SLICE_SDC=$(abspath $(SLICE_SDC))
 
 # Synthesis

@@ -28,6 +28,9 @@ top_libs = $(STD_LIB_$(1)) $(call sram_lib,$(DELAY_SRAM),$(SRAM_CORNER_$(1))) \
 TOP_SRAM_LEFS := $(call sram_lef,$(DELAY_SRAM)) $(call sram_lef,$(TABLE_SRAM))
 TOP_SYNTH_LEFS := $(STD_LEF) $(TOP_SRAM_LEFS) $(SLICE_LEF)
 TOP_FLOW_SCRIPTS := $(TOP_CONFIG) $(wildcard flow/top/*.tcl flow/top/*.py flow/common/*.tcl flow/common/*.py)
+ifneq ($(VARIANT),)
+TOP_FLOW_SCRIPTS += $(wildcard flow/$(VARIANT)/top/*.tcl)
+endif
 TOP_FLOW_VARS := TOP_GEN=$(abspath $(TOP)/floorplan_gen) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_NETLIST=$(abspath $(TOP)/synth/tutsan_dbf.v) SLICE_LEF=$(abspath $(SLICE_LEF)) \
   $(foreach corner,slow typ fast,SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner))))

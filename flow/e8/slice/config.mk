@@ -30,7 +30,10 @@ include $(SLICE_GEN)/floorplan.mk
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/layers.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
+# The SRAMs as in the six-element slice, then regions that hold each unit
+# where the data flow wants it during global placement (unit_regions.tcl).
+# Left to itself the placer spread E8's interpolators over the whole band.
+export MACRO_PLACEMENT_TCL = $(abspath flow/e8/slice/macro_place.tcl)
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export FLOORPLAN_GEN = $(SLICE_GEN)
@@ -43,7 +46,8 @@ export MACRO_PLACE_HALO = 20 20
 export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.62
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+# Unit regions off before scan stitching, repair and the clock tree
+export POST_GLOBAL_PLACE_TCL = $(abspath flow/e8/slice/post_global_place.tcl)
 export POST_RESIZE_TCL = $(COMMON_DIR)/ties.tcl
 export TNS_END_PERCENT = 100
 
