@@ -652,21 +652,21 @@ ci-layout:
 else
 ci: ci-build
 
-# E8: its sources, both levels' configurations and the bench, and beside
-# them the slice through placement with its checks, and the top synthesized
-# against the placed slice's views, each level with its early sign-off
+# E8: its patched sources, both levels' configurations and the bench, and
+# beside them the slice through placement, then the top placed against the
+# placed slice's views, each level with its floorplan check and early
+# sign-off
 ci-build:
-	$(MAKE) eco-sources
 	+$(call side_by_side,ci-rtl ci-layout)
 
 ci-rtl:
+	$(MAKE) eco-sources
 	signoff run signoff/$(ECO_SIGNOFF).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(ECO_SIGNOFF)
 	signoff run signoff/$(SLICE_SIGNOFF).toml --only lock,design --out $(BUILD)/signoff/ci_$(SLICE_SIGNOFF)
 
 ci-layout:
 	$(MAKE) place-slice floorplan-check early-slice
-	$(MAKE) TOP_SLICE_VIEWS=placed synth-top
-	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP)/synth/tutsan_dbf.v --out $(BUILD)/signoff/early_tutsan_dbf
+	$(MAKE) TOP_SLICE_VIEWS=placed place-top floorplan-check-top early-top
 endif
 
 ci-e8:
