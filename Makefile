@@ -572,17 +572,18 @@ all:
 # 137.5 MHz for E8. The pre-ECO top is the ECO's start and is not signed off
 # again here (make signoff-top signoff-top-150). The top's level check reads
 # the slice run of its grade, so the slices go first.
-ifeq ($(VARIANT),)
-SIGNOFF_SLICES := signoff-slice signoff-slice-150
-SIGNOFF_TOPS := signoff-eco signoff-eco-150
+# E8 has no extra cases of its own in this list, and counts its cells by
+# unit and class.
 OWN_CHECKS := revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
   floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
   scan-shift-slice scan-shift-top
+ifeq ($(VARIANT),)
+SIGNOFF_SLICES := signoff-slice signoff-slice-150
+SIGNOFF_TOPS := signoff-eco signoff-eco-150
 OWN_RUNS := four-state-stops four-state-reset extra-cases extra-cases-selftest power-idle flat-timing antenna-strict
 else
 SIGNOFF_SLICES := signoff-slice
 SIGNOFF_TOPS := signoff-eco
-OWN_CHECKS := revision-paths floorplan-check floorplan-check-top clock-cells-check scan-shift-slice scan-shift-top
 OWN_RUNS := four-state-stops four-state-reset power-idle flat-timing antenna-strict cell-counts
 endif
 
