@@ -573,8 +573,8 @@ all:
 # 137.5 MHz for E8. The pre-ECO top is the ECO's start and is not signed off
 # again here (make signoff-top signoff-top-150). The top's level check reads
 # the slice run of its grade, so the slices go first.
-# E8 has no extra cases of its own in this list, and counts its cells by
-# unit and class.
+# E8 runs its own extra cases, from the six-element make whose sources give
+# their cell models, and counts its cells by unit and class.
 OWN_CHECKS := revision-paths revision-paths-selftest eco-timing-selftest floorplan-check \
   floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
   scan-shift-slice scan-shift-top
@@ -585,8 +585,12 @@ OWN_RUNS := four-state-stops four-state-reset extra-cases extra-cases-selftest p
 else
 SIGNOFF_SLICES := signoff-slice
 SIGNOFF_TOPS := signoff-eco
-OWN_RUNS := four-state-stops four-state-reset power-idle flat-timing antenna-strict cell-counts
+OWN_RUNS := four-state-stops four-state-reset e8-extra-cases power-idle flat-timing antenna-strict cell-counts
 endif
+
+.PHONY: e8-extra-cases
+e8-extra-cases:
+	$(MAKE) VARIANT= eco-sources extra-cases-e8 extra-cases-e8-selftest
 
 # Targets in makes of their own, all at once, without a shared job server,
 # so that each runs its stages one at a time as it would alone
@@ -643,6 +647,7 @@ ci-rtl:
 	signoff run signoff/tutsan_dbf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tutsan_dbf
 	$(MAKE) extra-cases extra-cases-selftest
 	$(MAKE) eco-sources
+	$(MAKE) extra-cases-e8 extra-cases-e8-selftest
 	signoff run signoff/tutsan_dbf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco
 	signoff run signoff/tutsan_dbf_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_150
 	signoff run signoff/tutsan_dbf_eco_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tutsan_dbf_eco_150

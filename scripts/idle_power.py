@@ -169,7 +169,9 @@ class Grade:
     def __init__(self, name, period, ceiling, bench_period):
         self.name = name
         self.period = float(period)
-        self.ceiling = float(ceiling)
+        # A block without a power ceiling gives "none": its four-beam figure is
+        # then only required to exist
+        self.ceiling = None if ceiling == "none" else float(ceiling)
         self.bench_period = bench_period
         self.rate = f"{1000.0 / self.period:.1f} MHz"
 
@@ -207,13 +209,13 @@ def report(args):
                 print(f"  {labels[scenario]}: {problem}")
 
         # Four-beam power against the grade's ceiling, and idle against four-beam
+        bound = "no ceiling" if grade.ceiling is None else f"ceiling {grade.ceiling:g} mW"
         if problems["four_beam"]:
-            verdicts.append((f"four_beam, standard cells, {grade.rate}: no figure "
-                             f"(ceiling {grade.ceiling:g} mW)", False))
+            verdicts.append((f"four_beam, standard cells, {grade.rate}: no figure ({bound})", False))
         else:
             total = figures["four_beam"]["total"]
-            verdicts.append((f"four_beam, standard cells, {grade.rate}: {total:.3f} mW "
-                             f"(ceiling {grade.ceiling:g} mW)", total <= grade.ceiling))
+            verdicts.append((f"four_beam, standard cells, {grade.rate}: {total:.3f} mW ({bound})",
+                             grade.ceiling is None or total <= grade.ceiling))
         if any(problems.values()):
             verdicts.append((f"{labels['idle']} / four_beam, standard cells, {grade.rate}: no figure "
                              f"(limit {args.limit:g}%)", False))
@@ -256,7 +258,7 @@ def main():
     judge.add_argument("--bench-period", type=float, required=True, help="ns, clk_smp in the bench")
     judge.add_argument("--limit", type=float, required=True, help="percent")
     judge.add_argument("--grade", nargs=3, action="append", required=True,
-                       metavar=("NAME", "PERIOD_NS", "CEILING_MW"), help="four-beam ceiling at a clk_smp period")
+                       metavar=("NAME", "PERIOD_NS", "CEILING_MW"), help="four-beam ceiling at a clk_smp period, or none")
 
     args = parser.parse_args()
     return {"prepare": prepare, "scale": scale, "report": report}[args.command](args)

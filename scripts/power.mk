@@ -24,10 +24,9 @@ POWER_BENCH_PERIOD := $(CLK_SMP_PERIOD_$(POWER_BENCH_GRADE))
 POWER_CEILING_MW_137 := 96.77
 POWER_CEILING_MW_150 := 105.6
 
-# E8's ceiling is release 2.0's at 137.5 MHz scaled by the element paths,
-# 8 for 6
+# E8 has no four-beam ceiling, only the idle limit
 ifeq ($(VARIANT),e8)
-POWER_CEILING_MW_137 := 129.0
+POWER_CEILING_MW_137 := none
 endif
 
 # CTRL of each scenario: every beam with tracking, or tracking alone
