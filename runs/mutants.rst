@@ -337,36 +337,30 @@ patches and ``eco/e8_bench.patch``) at 7.2727 ns, and ``make
 extra-cases-e8-selftest`` breaks the history check of each of the eight
 elements in turn in copies of those sources.
 
-On the E8 RTL of ``620239c`` both runs fail, and so does the self-test.
-Every word error in them is the Q half of a beam word one below the model
-(``expected 01280098 ... got 01270098``), which is the E8 rotator's Q sum
+On the E8 RTL of ``620239c`` both runs failed, and so did the self-test.
+Every word error in them was the Q half of a beam word one below the model
+(``expected 01280098 ... got 01270098``), which was the E8 rotator's Q sum
 starting from 0 instead of the rounding constant (``base_q`` in
-``rtl/e8/dbf_rotator.sv``). The trials still meet every offered element::
+``rtl/e8/dbf_rotator.sv``). The bench lists only its first 40 errors, so the
+mutants' early joins were hidden behind the rounding errors and all eight
+read as survivors. The rotator was corrected in ``9ead69f``. On the RTL of
+``ac10991`` (``make bench-e8 extra-cases-e8 extra-cases-e8-selftest``,
+seed 1) every test of the E8 bench passes, both extra cases pass and every
+mutant is caught::
 
     run                    clk_smp offered   trials    early  verdict
-    short_low_137_1         7.2727 0 1 2 3   2 3 0 1   -      FAIL
-      FAIL BENCH FAIL: 4882 errors
-    short_high_137_1        7.2727 4 5 6 7   6 7 4 5   -      FAIL
-      FAIL BENCH FAIL: 4902 errors
+    short_low_137_1         7.2727 0 1 2 3   2 3 0 1   -      pass
+    short_high_137_1        7.2727 4 5 6 7   6 7 4 5   -      pass
+    EXTRA CASES PASS at 7.2727 ns: 2 runs
 
-The bench lists only its first 40 errors, so in the self-test (``make -o
-extra-cases-e8 extra-cases-e8-selftest``, since it waits for clean runs)
-the mutants' early joins are hidden behind the rounding errors and all
-eight read as survivors. With ``base_q`` starting from ``ROUND`` as ``base_i`` does,
-applied as a patch in a copy of the sources (``make
-extra-cases-e8-selftest E8_VERIFY=build/e8/verify_round_fix`` with the fix
-added to ``E8_VERIFY_PATCHES``), both runs pass and every mutant is caught
-(exit 0 in 23 s, seed 1):
+=======  ==========  ===================================
+element  case        history mutant (``ac10991``)
+=======  ==========  ===================================
+0 to 3   short_low   caught, each by its own short trial
+4 to 7   short_high  caught, each by its own short trial
+=======  ==========  ===================================
 
-=======  ==========  ===============================  ====================
-element  case        E8 RTL of ``620239c``            with the ``base_q``
-                                                      fix
-=======  ==========  ===============================  ====================
-0 to 3   short_low   survives behind rounding errors  caught
-4 to 7   short_high  survives behind rounding errors  caught
-=======  ==========  ===============================  ====================
-
-The self-test also failed the verdict on the clean logs with their last
+The self-test also fails the verdict on the clean logs with their last
 short trial taken out (``3 short trials, 4 wanted``).
 
 Not checked
