@@ -363,6 +363,35 @@ element  case        history mutant (``ac10991``)
 The self-test also fails the verdict on the clean logs with their last
 short trial taken out (``3 short trials, 4 wanted``).
 
+E8's sign-off draw
+------------------
+
+On E8's RTL, ``signoff run signoff/tutsan_dbf_e8.toml --only
+lock,design,bench,coverage,mutants`` (commit ``8dc6c1c``, output in
+``build/e8/signoff/rtl_tutsan_dbf_e8``) passed bench, coverage and mutants:
+28 of 30 caught in the whole draw (93.3%) and 18 of 20 in the control draw
+(90%). The draw moves with E8's text, so its numbers differ from the
+six-element ones, but its survivors are the same four faults:
+
+=====  =======  ==========================================  ==========================
+no.    draw     mutant                                      six-element twin, reason
+=====  =======  ==========================================  ==========================
+14     all      ``dbf_rst_sync.sv:19``, ``meta`` of         13, equivalent by the
+                ``u_slice3.u_rst_sync`` stuck at 1          reasoning above
+22     all      ``dbf_clk_gate.sv:9``, test enable of the   21, caught by the
+                stop gate of beam 1 stuck at 1              four-state gate monitor
+96     control  ``dbf_slice_ctrl.sv:192``, ``read_select``  96, equivalent by the
+                of slice 3 never reset                      reasoning above
+102    control  ``dbf_ram_table.sv:15``, ``write`` stuck    102, equivalent by the
+                at 0 in ``A_REN = enable & ~write``         reasoning above
+=====  =======  ==========================================  ==========================
+
+Two mutants were proved equivalent and replaced, one of them in the E8
+rotator (bit 8 of bank B's held ``gi`` inverted while it holds, which is
+never read before the bank loads again). Mutants 8, 13, 21 and 108 were set
+aside by the command's rule for RAM pins, reads and scan mode. The four-state
+monitor's catch of mutant 22 on E8 comes from E8's four-state run.
+
 Not checked
 -----------
 
