@@ -378,8 +378,9 @@ no.    draw     mutant                                      six-element twin, re
 =====  =======  ==========================================  ==========================
 14     all      ``dbf_rst_sync.sv:19``, ``meta`` of         13, equivalent by the
                 ``u_slice3.u_rst_sync`` stuck at 1          reasoning above
-22     all      ``dbf_clk_gate.sv:9``, test enable of the   21, caught by the
+22     all      ``dbf_clk_gate.sv:9``, test enable of the   21, the fault that the
                 stop gate of beam 1 stuck at 1              four-state gate monitor
+                                                            fails
 96     control  ``dbf_slice_ctrl.sv:192``, ``read_select``  96, equivalent by the
                 of slice 3 never reset                      reasoning above
 102    control  ``dbf_ram_table.sv:15``, ``write`` stuck    102, equivalent by the
@@ -389,8 +390,9 @@ no.    draw     mutant                                      six-element twin, re
 Two mutants were proved equivalent and replaced, one of them in the E8
 rotator (bit 8 of bank B's held ``gi`` inverted while it holds, which is
 never read before the bank loads again). Mutants 8, 13, 21 and 108 were set
-aside by the command's rule for RAM pins, reads and scan mode. The four-state
-monitor's catch of mutant 22 on E8 comes from E8's four-state run.
+aside by the command's rule for RAM pins, reads and scan mode. The gate
+monitor was seen to fail a stuck test enable on the six-element block only;
+on E8 that mutant was not run through the four-state run.
 
 Not checked
 -----------
