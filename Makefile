@@ -489,6 +489,26 @@ handoff-sdc-selftest: $(HANDOFF_SLICE)/dbf_slice.$(firstword $(HANDOFF_SDC_KINDS
 	done
 
 # ----------------------------------------------------------------------------
+# Release 2.0 unchanged: the six-element synthesized netlists and final DEFs
+# of both levels and of the ECO's top must equal those of the clean build of
+# 7825d2e byte for byte. The files are read where the build left them and
+# are never prerequisites, so that the check cannot start the flow. The
+# self-test must fail on a netlist with one line added.
+RELEASE_2_0_SUMS := runs/release_2_0.sha256
+
+.PHONY: release-2-0-unchanged release-2-0-unchanged-selftest
+release-2-0-unchanged:
+	@test -z "$(VARIANT)" || { echo "release 2.0 is the six-element block"; exit 1; }
+	cd $(BUILD) && grep -v '^#' $(CURDIR)/$(RELEASE_2_0_SUMS) | sha256sum --check --strict
+	@echo "release 2.0 unchanged: $$(grep -vc '^#' $(RELEASE_2_0_SUMS)) files equal"
+
+release-2-0-unchanged-selftest:
+	rm -rf $(BUILD)/release_2_0_selftest && mkdir -p $(BUILD)/release_2_0_selftest/dbf_slice/synth
+	{ cat $(SLICE)/synth/dbf_slice.v; echo '// planted'; } > $(BUILD)/release_2_0_selftest/dbf_slice/synth/dbf_slice.v
+	if cd $(BUILD)/release_2_0_selftest && grep 'dbf_slice/synth/dbf_slice.v' $(CURDIR)/$(RELEASE_2_0_SUMS) | \
+	  sha256sum --check --strict; then echo "the check passed a changed netlist"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Cell counts: each level synthesized again with its units kept apart, for
 # counting only, and each level's final layout by cell class. COUNT_SLICE_DEF
 # and COUNT_TOP_DEF can name the layouts of another build.
@@ -579,6 +599,7 @@ OWN_CHECKS := revision-paths revision-paths-selftest eco-timing-selftest floorpl
   floorplan-check-top views-check-selftest pin-antennas-selftest clock-cells-check clock-cells-selftest \
   scan-shift-slice scan-shift-top
 ifeq ($(VARIANT),)
+OWN_CHECKS += release-2-0-unchanged release-2-0-unchanged-selftest
 SIGNOFF_SLICES := signoff-slice signoff-slice-150
 SIGNOFF_TOPS := signoff-eco signoff-eco-150
 OWN_RUNS := four-state-stops four-state-reset extra-cases extra-cases-selftest power-idle flat-timing antenna-strict
