@@ -692,8 +692,8 @@ Eight-element derivative E8
 
 Rows D1 to D4 came from reading the plan for E8, the eight-element
 derivative of release 2.0 at 137.5 MHz, and rows M1 to M4 from reading
-release 2.0 once it had landed. The runs that will cover D1 to D4 and M3
-have not been made yet, and their rows say so.
+release 2.0 once it had landed. The clean run that covers D2 and M3 has not
+been made yet, and their rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +720,12 @@ have not been made yet, and their rows say so.
        interface (Where requests meet) states that wait and the other APB
        figures that change, and the bench patch takes its bound from that
        wait: 21 ``clk_smp`` and 7 ``clk_apb`` cycles (292.7 ns).
-     - not yet run: E8's ``+test=swap`` and ``+test=workload`` runs of the
-       patched bench
+     - ``make bench-e8`` on ``ac10991``: every test of the patched bench
+       passes, swap and workload included, with the longest table access
+       at 260 ns (swap) against 292.7 ns; E8's sign-off bench (``signoff
+       run signoff/tutsan_dbf_e8.toml --only bench``, 17 of 17 items on
+       ``8dc6c1c``). With the APB also refused the table in cycle 14, swap
+       and steps fail at 340 ns (runs/e8_bench.rst)
    * - D2
      - An equivalence proof would have accepted a rebuilt six-element
        layout, so a change to a file that release 2.0's build also reads
@@ -732,7 +736,11 @@ have not been made yet, and their rows say so.
        must change anyway, the six-element synthesized netlists and final
        DEFs of both levels must equal those of a build of ``7825d2e`` by
        SHA-256, compared once and recorded.
-     - not yet run: that comparison, in E8's release record
+     - ``make release-2-0-unchanged``, among the six-element own checks of
+       ``make signoff``, compares the six files of runs/release_2_0.sha256
+       with a build. A fresh clone of ``e4585f7`` (the build variants)
+       matched them all (flow/e8/README.rst); not yet run: the clean run
+       of the commit that closes E8
    * - D3
      - The cell ceilings were misquoted and E8's size was counted as met.
        E8's locked settings are 40,000 cells for the slice and 22,000 for
@@ -753,7 +761,9 @@ have not been made yet, and their rows say so.
      - E8 has extra cases of its own that cover elements 4 to 7, and a
        self-test that breaks each of the eight history checks in turn and
        must see each one caught.
-     - not yet run: E8's extra cases and their self-test
+     - ``make extra-cases-e8 extra-cases-e8-selftest`` on ``ac10991``:
+       both cases pass and all eight history mutants are caught
+       (runs/mutants.rst)
    * - M1
      - The README had grown to 18 KB, opened with a release paragraph
        before saying what the design is, and showed two pictures. The
@@ -789,4 +799,5 @@ have not been made yet, and their rows say so.
      - The extra cases move to ``tests/cases/extra``, and the locked files
        under ``tests/cases/`` stay unchanged.
      - ``make ci``: the lock check on the locked cases, and ``make
-       extra-cases`` with its self-test on the moved cases
+       extra-cases`` with its self-test on the moved cases (a CI replica of
+       ``8dc6c1c``: 4 runs pass, six of six mutants caught)
