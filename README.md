@@ -122,8 +122,43 @@ setup at 150 MHz (+0.113 ns flat) and the boundary pairs (0.112 of
 
 ## Eight-element derivative E8
 
-E8, an eight-element derivative of release 2.0 at 137.5 MHz, is in
-progress. None of its figures exist yet.
+E8 is the eight-element derivative of release 2.0, at 137.5 MHz only: 128
+input bits, eight delay SRAMs and the table SRAM in the spine, two
+coefficient SRAMs in each slice (17 SRAMs), the same four beams, latency
+and throughput, and IDENT 0xDBF0_8420. Its own package, rotator and track
+generator are in `rtl/e8/`, its settings in `flow/e8/`, and its documents
+are doc/e8_specification.rst and doc/e8_interface.rst. `make VARIANT=e8
+TARGET` builds any target for E8 under `build/e8`, `make signoff-e8` signs
+E8 off alone, and `make signoff` and `make ci` take E8 beside the
+six-element block, whose own checks include `make release-2-0-unchanged`
+(its netlists and final DEFs against release 2.0's, runs/release_2_0.sha256).
+
+E8 is not released. Both levels have passed sign-off on a working build of
+committed files, not yet in a clean run. The figures below come from that
+build (commit `e775591`, sign-off rows in runs/signoff.csv, stage figures
+and own checks in flow/e8/README.rst).
+
+| target | limit | E8 | run |
+|---|---|---|---|
+| sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 28 passed, `tutsan_dbf_e8` 31 passed | working build |
+| function, latency, throughput | bit-exact, `L` 21, 6 cycles | E8 bench passes every test, `L` 21, 6.000 | runs/e8_bench.rst |
+| slice setup / hold | 0 ns or more | +0.331 / +0.102 ns | slice sign-off |
+| top setup / hold | 0 ns or more | +1.050 / +0.090 ns | top sign-off |
+| flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.090 ns, pairs 0.107 ns | flow/e8/README.rst |
+| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.763 / 0.565 ns (slow) | flow/e8/README.rst |
+| `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.471 / 0.009 ns, 0.434 / 0.008 ns | flow/e8/README.rst |
+| idle standard-cell power | at most 15% of four-beam | 12.76% (18.124 of 142.043 mW) | flow/e8/README.rst |
+| IR drop, slice / top | 2.0% / 1.0% | 0.031% / 0.058% | sign-off, both levels |
+| slice starting utilization, channels | 53%, at most 30 um | 52.7%, 29.76 um | floorplan checks |
+| outlines (RTL freeze) | set from the measured areas | slice 1639.20 x 642.60 um, top 3328.32 x 1840.86 um | sign-off |
+| placed cells | a stated departure from about 91,000 | 128,902 (4 x 27,146 + 20,318) | runs/e8_size.rst |
+| synthesized cells | 1.5 x 40,000 and 1.5 x 22,000 | 21,754 and 14,063 | sign-off size check |
+| scan shift | every chain | 2 of 2 (slice), 12 of 12 (top) | flow/e8/README.rst |
+| four-state stops and reset, extra cases | as release 2.0 | pass, 8 of 8 history mutants caught | runs/mutants.rst |
+
+Open for E8: the clean run of the whole repository in a clone where the
+lock applies, with release 2.0's unchanged check in it; its release, and the
+outline goals that join the locked limits at release.
 
 ## Releases
 
