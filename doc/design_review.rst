@@ -753,8 +753,9 @@ been made yet, and their rows say so.
        E8's size as a departure from the requirements (E8 specification,
        Planned size), and its records break the size down by unit and by
        cell class.
-     - not yet run: E8's placed and synthesized cell counts by level in
-       its record
+     - runs/e8_size.rst: synthesized and placed counts by level, unit and
+       class from the working build of ``e775591`` (128,902 placed, 42%
+       above about 91,000)
    * - D4
      - No test aimed a short-element rejoin at elements 6 and 7.
      - minor
