@@ -39,7 +39,10 @@ export FLOORPLAN_GEN = $(TOP_GEN)
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/layers.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
+# The macros as in the six-element top, then a region along each delay
+# SRAM's read pins for its beam registers during global placement
+# (beam_regions.tcl)
+export MACRO_PLACEMENT_TCL = $(abspath flow/e8/top/macro_place.tcl)
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # Keep-out round every slice and SRAM, drawn by macro_place.tcl. The kit's
@@ -59,7 +62,8 @@ export GPL_TIMING_DRIVEN = 1
 # added some 2,600 cells (release 1.0); the setup repair after placement
 # buffers only what misses.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
+# Beam register regions off before scan stitching and repair
+export POST_GLOBAL_PLACE_TCL = $(abspath flow/e8/top/post_global_place.tcl)
 export POST_RESIZE_TCL = $(DESIGN_DIR)/post_resize.tcl
 export TNS_END_PERCENT = 100
 
