@@ -6,7 +6,8 @@ TOP_ROUTE_REPORTS = $(TOP_ROUTE_FLOW)/reports/$(PLATFORM)/tutsan_dbf/base
 TOP_ROUTE_LOGS = $(TOP_ROUTE_FLOW)/logs/$(PLATFORM)/tutsan_dbf/base
 TOP_FINAL := $(TOP)/final
 TOP_BACKEND_CONFIG := $(dir $(TOP_CONFIG))backend/config.mk
-TOP_BACKEND_SETTINGS := $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
+# A variant's own back-end scripts count in every stage's stamp
+TOP_BACKEND_SETTINGS := $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) $(if $(VARIANT),$(wildcard flow/$(VARIANT)/top/backend/*.tcl))
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,slow typ fast,$(call slice_lib,$(corner)))
 
 # The routed slice's GDS is merged when it exists. It is no prerequisite,

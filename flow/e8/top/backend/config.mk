@@ -11,7 +11,10 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 # cluster size of 8 that the fanout limit needs, the skew bound and the
 # cells.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+# The E8 hook puts SLICE_CLOCK_DELAY in front of each slice clock pin and
+# then runs the six-element top's repair
+export POST_CTS_TCL = $(abspath flow/e8/top/backend/post_cts.tcl)
+export SLICE_CLOCK_DELAY = sg13g2_buf_4
 # The SRAM clock pins move up the tree by this much of clock arrival at the
 # slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
 export MACRO_CLOCK_ADVANCE = 0.5
