@@ -24,8 +24,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 # The SRAM clock pins move up the tree by this much of clock arrival at the
-# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
-export MACRO_CLOCK_ADVANCE = 0.5
+# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl).
+# E8's slice registers span 0.2 ns at the slow corner, and with the six-element
+# 0.5 ns the SRAM pins landed 0.57 ns early, so the beam clock's pins spanned
+# 0.74 ns, over the 0.7 ns that the skew across the slices may take.
+export MACRO_CLOCK_ADVANCE = 0.35
 
 # Repair aims past zero at the tree and at global route, because setup reads
 # about 0.2 ns worse on extracted wires at sign-off's slow-corner capacitance
