@@ -27,6 +27,20 @@ dbf_slice_150,setup_slack_ns,0.113887
 dbf_slice_150,synth_cells,14722
 dbf_slice_150,timed_endpoints,11913
 dbf_slice_150,wire_length_um,996080
+dbf_slice_e8,bench_cycles_per_sample,6
+dbf_slice_e8,cell_area_um2,456496
+dbf_slice_e8,core_area_um2,1.02254e+06
+dbf_slice_e8,die_area_um2,1.05335e+06
+dbf_slice_e8,excepted_endpoints,424
+dbf_slice_e8,exceptions,8
+dbf_slice_e8,hold_slack_ns,0.101688
+dbf_slice_e8,max_delays_ns,18.9091
+dbf_slice_e8,period_ns,7.2727
+dbf_slice_e8,power_mw,8.79521
+dbf_slice_e8,setup_slack_ns,0.331132
+dbf_slice_e8,synth_cells,21754
+dbf_slice_e8,timed_endpoints,15553
+dbf_slice_e8,wire_length_um,1.51538e+06
 tutsan_dbf,bench_cycles_per_sample,6
 tutsan_dbf,cell_area_um2,373850
 tutsan_dbf,core_area_um2,3.48885e+06
