@@ -78,6 +78,11 @@ SLICE_SIGNOFF := dbf_slice_e8
 TOP_SIGNOFF := tutsan_dbf_e8
 ECO_SIGNOFF := tutsan_dbf_e8
 VARIANT_RTL := rtl/e8/dbf_pkg.sv rtl/e8/dbf_rotator.sv rtl/e8/dbf_track_gen.sv
+# E8's tree stage sets the boundary pairs early on purpose, by a buffer in
+# front of each slice clock pin, for the trims after routing to delay
+# (flow/e8/top/backend/post_cts.tcl), so its check at the tree only
+# catches a tree that is off by more than that
+TOP_TREE_BOUNDARY_LIMIT := 0.4
 else
 ELEMENTS := 6
 ELEMENT_INDICES := 0 1 2 3 4 5

@@ -69,6 +69,7 @@ TOP_TREE_VARS := $(foreach corner,slow typ fast,SLICE_LIB_$(corner)=$(abspath $(
 # the pairs some 20 to 40 ps wider than this check.
 # $(call top_boundary_check,STAGE_DB,PARASITICS,CORNER,LIMIT,REPORT)
 TOP_BOUNDARY_LIMIT ?= 0.15
+TOP_TREE_BOUNDARY_LIMIT ?= 0.25
 define top_boundary_check
 STAGE_DB=$(1) PARASITICS=$(2) CORNER=$(3) SPEF_DIR=$(basename $(5))_spef SDC_FILE=$(abspath $(TOP_SDC)) \
   LIB_FILES="$(call top_libs,$(3))" SLICE_LIB=$(call slice_lib,$(3)) SLICE_BOUNDARY=$(call slice_boundary,$(3)) \
@@ -94,8 +95,8 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 	cp $(TOP_ROUTE_RESULTS)/4_cts.sdc $(TOP)/cts.sdc
 	$(call top_stage_timing,$@,placement,slow,$(TOP)/cts_timing_slow.txt)
 	$(call top_stage_timing,$@,placement,fast,$(TOP)/cts_timing_fast.txt)
-	$(call top_boundary_check,$@,placement,slow,0.25,$(TOP)/cts_boundary_slow.txt)
-	$(call top_boundary_check,$@,placement,fast,0.25,$(TOP)/cts_boundary_fast.txt)
+	$(call top_boundary_check,$@,placement,slow,$(TOP_TREE_BOUNDARY_LIMIT),$(TOP)/cts_boundary_slow.txt)
+	$(call top_boundary_check,$@,placement,fast,$(TOP_TREE_BOUNDARY_LIMIT),$(TOP)/cts_boundary_fast.txt)
 	$(call top_clock_report,$@,placement,slow,$(TOP)/cts_clocks_slow.txt)
 	$(call top_clock_report,$@,placement,fast,$(TOP)/cts_clocks_fast.txt)
 

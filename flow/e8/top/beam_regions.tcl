@@ -83,11 +83,11 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   set box_area [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
-  utl::info FLW 975 [format "%s: %d cells, %.0f um2 in %.1f %.1f %.1f %.1f, %.0f%% full" $name [llength $cells] \
+  utl::info FLW 871 [format "%s: %d cells, %.0f um2 in %.1f %.1f %.1f %.1f, %.0f%% full" $name [llength $cells] \
     $area [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
     [expr {$y1 / double($dbu)}] [expr {100 * $area / $box_area}]]
   incr regions
 }
 if {$regions != 8} {
-  utl::error FLW 976 "found $regions delay SRAMs, expected 8"
+  utl::error FLW 872 "found $regions delay SRAMs, expected 8"
 }

@@ -10,6 +10,6 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
-utl::info FLW 977 "beam register regions removed"
+utl::info FLW 873 "beam register regions removed"
 
 source $::env(DESIGN_DIR)/post_global_place.tcl

@@ -11,10 +11,17 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 # cluster size of 8 that the fanout limit needs, the skew bound and the
 # cells.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The E8 hook puts SLICE_CLOCK_DELAY in front of each slice clock pin and
-# then runs the six-element top's repair
+# The E8 hook delays the slice clock pins, one buffer a step, until the
+# boundary pairs' midpoint at the slow corner is 0.1 ns early or earlier,
+# and then runs the six-element top's repair. One buf_4 moves a slice
+# 0.14 ns later at the slow corner and 0.06 ns at the fast one. Routing
+# moves the top's leaves some 0.06 ns later again, and the trims delay
+# early leaves more easily than they advance late ones: a build whose
+# midpoint stood at -0.05 ns kept a leaf at 0.24 ns through every round.
 export POST_CTS_TCL = $(abspath flow/e8/top/backend/post_cts.tcl)
-export SLICE_CLOCK_DELAY = sg13g2_buf_4
+export SLICE_CLOCK_DELAY_CELL = sg13g2_buf_4
+export SLICE_CLOCK_DELAY_FROM = -0.1
+export SLICE_CLOCK_DELAY_MAX = 2
 # The SRAM clock pins move up the tree by this much of clock arrival at the
 # slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
 export MACRO_CLOCK_ADVANCE = 0.5
