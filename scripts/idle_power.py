@@ -11,7 +11,8 @@ from scan_shift import cell_models, model_files, modules
 SCENARIOS = ("four_beam", "idle")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock")
-# Six delay SRAMs, the table SRAM and two coefficient SRAMs in each slice
+# Six delay SRAMs, the table SRAM and two coefficient SRAMs in each slice;
+# E8's eight delay SRAMs make 17 (--macros)
 MACRO_COUNT = 15
 MIN_ANNOTATED_PCT = 95.0
 TIME = re.compile(r"\((T0|T1|TX|TZ) (\d+)\)")
@@ -177,6 +178,8 @@ class Grade:
 
 
 def report(args):
+    global MACRO_COUNT
+    MACRO_COUNT = args.macros
     folders = {"four_beam": Path(args.four_beam), "idle": Path(args.idle)}
     labels = {"four_beam": "four_beam", "idle": folders["idle"].name}
     grades = [Grade(*spec, args.bench_period) for spec in args.grade]
@@ -257,6 +260,7 @@ def main():
     judge.add_argument("--window-ns", type=float, required=True, help="of the recorded activity")
     judge.add_argument("--bench-period", type=float, required=True, help="ns, clk_smp in the bench")
     judge.add_argument("--limit", type=float, required=True, help="percent")
+    judge.add_argument("--macros", type=int, default=MACRO_COUNT, help="SRAM instances of the block")
     judge.add_argument("--grade", nargs=3, action="append", required=True,
                        metavar=("NAME", "PERIOD_NS", "CEILING_MW"), help="four-beam ceiling at a clk_smp period, or none")
 

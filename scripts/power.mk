@@ -24,9 +24,10 @@ POWER_BENCH_PERIOD := $(CLK_SMP_PERIOD_$(POWER_BENCH_GRADE))
 POWER_CEILING_MW_137 := 96.77
 POWER_CEILING_MW_150 := 105.6
 
-# E8 has no four-beam ceiling, only the idle limit
+# E8 has no four-beam ceiling, only the idle limit, and 17 SRAMs
 ifeq ($(VARIANT),e8)
 POWER_CEILING_MW_137 := none
+POWER_MACROS := 17
 endif
 
 # CTRL of each scenario: every beam with tracking, or tracking alone
@@ -113,7 +114,8 @@ power_grades = $(foreach grade,$(1),--grade $(grade) $(CLK_SMP_PERIOD_$(grade)) 
 
 # $(call power_report,SCENARIO,GRADE_OPTIONS)
 power_report = $(PYTHON) scripts/idle_power.py report --four-beam $(POWER_DIR)/four_beam --idle $(POWER_DIR)/$(1) \
-  --window-ns $(POWER_WINDOW_NS) --bench-period $(POWER_BENCH_PERIOD) --limit $(POWER_LIMIT_PCT) $(2)
+  --window-ns $(POWER_WINDOW_NS) --bench-period $(POWER_BENCH_PERIOD) --limit $(POWER_LIMIT_PCT) \
+  $(if $(POWER_MACROS),--macros $(POWER_MACROS)) $(2)
 
 .PHONY: power-idle power-idle-report power-idle-selftest power-one-beam
 power-idle: power-layout
