@@ -83,6 +83,20 @@ tutsan_dbf_dropin,setup_slack_ns,0.484309
 tutsan_dbf_dropin,synth_cells,11725
 tutsan_dbf_dropin,timed_endpoints,22424
 tutsan_dbf_dropin,wire_length_um,1.73431e+06
+tutsan_dbf_e8,bench_cycles_per_sample,6
+tutsan_dbf_e8,cell_area_um2,453023
+tutsan_dbf_e8,core_area_um2,3.88901e+06
+tutsan_dbf_e8,die_area_um2,6.12697e+06
+tutsan_dbf_e8,excepted_endpoints,5978
+tutsan_dbf_e8,exceptions,18
+tutsan_dbf_e8,hold_slack_ns,0.090385
+tutsan_dbf_e8,max_delays_ns,67.2727
+tutsan_dbf_e8,period_ns,7.2727
+tutsan_dbf_e8,power_mw,47.7497
+tutsan_dbf_e8,setup_slack_ns,1.04993
+tutsan_dbf_e8,synth_cells,14063
+tutsan_dbf_e8,timed_endpoints,27168
+tutsan_dbf_e8,wire_length_um,2.36685e+06
 tutsan_dbf_eco,bench_cycles_per_sample,6
 tutsan_dbf_eco,cell_area_um2,374325
 tutsan_dbf_eco,core_area_um2,3.48885e+06
