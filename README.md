@@ -136,16 +136,17 @@ six-element block, whose own checks include `make release-2-0-unchanged`
 E8 is not released. Both levels have passed sign-off on a working build of
 committed files, not yet in a clean run. The figures below come from that
 build (commit `e775591`, sign-off rows in runs/signoff.csv, stage figures
-and own checks in flow/e8/README.rst).
+and own checks in flow/e8/README.rst). The own checks were run one by one
+on that build, not yet through `make signoff-e8`.
 
 | target | limit | E8 | run |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 28 passed, `tutsan_dbf_e8` 31 passed | working build |
+| sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 29 passed (`make VARIANT=e8 signoff-slice`), `tutsan_dbf_e8` 31 passed (`signoff run --record`) | working build |
 | function, latency, throughput | bit-exact, `L` 21, 6 cycles | E8 bench passes every test, `L` 21, 6.000 | runs/e8_bench.rst |
 | slice setup / hold | 0 ns or more | +0.331 / +0.102 ns | slice sign-off |
 | top setup / hold | 0 ns or more | +1.050 / +0.090 ns | top sign-off |
 | flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.090 ns, pairs 0.107 ns | flow/e8/README.rst |
-| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.763 / 0.565 ns (slow) | flow/e8/README.rst |
+| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.628 / 0.551 ns (flat, slow) | flow/e8/README.rst |
 | `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.471 / 0.009 ns, 0.434 / 0.008 ns | flow/e8/README.rst |
 | idle standard-cell power | at most 15% of four-beam | 12.76% (18.124 of 142.043 mW) | flow/e8/README.rst |
 | IR drop, slice / top | 2.0% / 1.0% | 0.031% / 0.058% | sign-off, both levels |
