@@ -692,8 +692,8 @@ Eight-element derivative E8
 
 Rows D1 to D4 came from reading the plan for E8, the eight-element
 derivative of release 2.0 at 137.5 MHz, and rows M1 to M4 from reading
-release 2.0 once it had landed. The clean run that covers D2 and M3 has not
-been made yet, and their rows say so.
+release 2.0 once it had landed. The clean run that covers M3 has not been
+made yet, and its row says so.
 
 .. list-table::
    :header-rows: 1
@@ -738,9 +738,9 @@ been made yet, and their rows say so.
        SHA-256, compared once and recorded.
      - ``make release-2-0-unchanged``, among the six-element own checks of
        ``make signoff``, compares the six files of runs/release_2_0.sha256
-       with a build. A fresh clone of ``e4585f7`` (the build variants)
-       matched them all (flow/e8/README.rst); not yet run: the clean run
-       of the commit that closes E8
+       with a build. A fresh clone of ``46d805c`` (E8 merged with its
+       closure) matched all six (runs/release_2_0_unchanged.rst); the clean
+       run of E8's release repeats it
    * - D3
      - The cell ceilings were misquoted and E8's size was counted as met.
        E8's locked settings are 40,000 cells for the slice and 22,000 for
