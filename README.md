@@ -131,7 +131,9 @@ are doc/e8_specification.rst and doc/e8_interface.rst. `make VARIANT=e8
 TARGET` builds any target for E8 under `build/e8`, `make signoff-e8` signs
 E8 off alone, and `make signoff` and `make ci` take E8 beside the
 six-element block, whose own checks include `make release-2-0-unchanged`
-(its netlists and final DEFs against release 2.0's, runs/release_2_0.sha256).
+(its netlists and final DEFs against release 2.0's, runs/release_2_0.sha256;
+a fresh clone of `46d805c` matched all six files,
+runs/release_2_0_unchanged.rst).
 
 E8 is not released. Both levels have passed sign-off on a working build of
 committed files, not yet in a clean run. The figures below come from that
