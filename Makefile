@@ -473,7 +473,8 @@ handoff: $(HANDOFF_TOP)/tutsan_dbf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 	$(call handoff_spefs,$(SLICE_FINAL)/dbf_slice.odb,dbf_slice,$(HANDOFF)/dbf_slice)
 	$(call handoff_spefs,$(RELEASE_TOP_FINAL)/tutsan_dbf.odb,tutsan_dbf,$(HANDOFF)/tutsan_dbf)
 	$(PYTHON) flow/common/handoff_manifest.py $(HANDOFF) --level dbf_slice=$(SLICE_FINAL) \
-	  --level tutsan_dbf=$(RELEASE_TOP_FINAL) --commit "$$(git describe --always --dirty)"
+	  --level tutsan_dbf=$(RELEASE_TOP_FINAL) --commit "$$(git describe --always --dirty)" \
+	  --modes "$(HANDOFF_SDC_KINDS)"
 
 # The read-back must pass the written SDC as it is, and fail on the
 # committed SDC, which sources the sign-off helper, and on a written one with

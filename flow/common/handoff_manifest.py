@@ -8,15 +8,14 @@ import os
 import sys
 
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func_150", "func_137", "shift")
 
 
-def expected_views(level):
+def expected_views(level, modes):
     """File name, view, corner or mode."""
     views = [(f"{level}.gds", "layout", ""), (f"{level}.lef", "abstract", ""), (f"{level}.v", "netlist", "")]
     views += [(f"{level}_{corner}.lib", "timing", corner) for corner in CORNERS]
     views += [(f"{level}_{corner}.spef", "parasitics", corner) for corner in CORNERS]
-    views += [(f"{level}.{mode}.sdc", "constraints", mode) for mode in MODES]
+    views += [(f"{level}.{mode}.sdc", "constraints", mode) for mode in modes]
     return views
 
 
@@ -34,7 +33,12 @@ def main():
     parser.add_argument("--level", action="append", required=True, metavar="LEVEL=FOLDER",
                         help="a level and the folder of final files that its views were made from (repeatable)")
     parser.add_argument("--commit", required=True, help="what git describe --always --dirty gives")
+    parser.add_argument("--modes", required=True,
+                        help="the hand-off's SDC kinds, space-separated, such as 'func_150 func_137 shift'")
     args = parser.parse_args()
+    modes = args.modes.split()
+    if not modes:
+        sys.exit("--modes names no SDC kind")
 
     levels = []
     for entry in args.level:
@@ -48,7 +52,7 @@ def main():
     for level, source in levels:
         folder = os.path.join(args.folder, level)
         present = set(os.listdir(folder)) if os.path.isdir(folder) else set()
-        expected = expected_views(level)
+        expected = expected_views(level, modes)
         for name, view, corner_or_mode in expected:
             path = os.path.join(folder, name)
             if name not in present:
