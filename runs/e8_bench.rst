@@ -43,4 +43,30 @@ the longest wait is 25 cycles, workload passes and swap and steps fail::
     swap:  APB transfers 1445, longest: table 340.0 ns (bound 292.7) ... BENCH FAIL: 36 errors
     steps: ERROR table access to 1004 took 340.0 ns, more than 292.7 ns ... BENCH FAIL: 5 errors
 
-Only seed 1 was run in the simulator.
+More seeds
+----------
+
+The same bench ran with seeds 2 to 7 on the E8 sources of ``d4cf52f``
+(``make bench-e8 E8_BENCH_SEED=N E8_BENCH=build/e8/verify/bench_sN``, in the
+simulator, build ``/var/cache/tutsan-dbf/ver``). Every seed gave ``E8 BENCH:
+0 of 12 tests failed``:
+
+====  ==========  ===================  =============================  =========
+seed  tests       longest table        stops: rejoins, largest        latency
+      passed      access (292.7 ns)
+====  ==========  ===================  =============================  =========
+2     12 of 12    260 ns               148, 1.53 sync periods         L = 21
+3     12 of 12    260 ns               148, 1.54 sync periods         L = 21
+4     12 of 12    260 ns               148, 1.55 sync periods         L = 21
+5     12 of 12    260 ns               148, 1.53 sync periods         L = 21
+6     12 of 12    260 ns               148, 1.54 sync periods         L = 21
+7     12 of 12    260 ns               148, 1.54 sync periods         L = 21
+====  ==========  ===================  =============================  =========
+
+The link crossing stayed within 3.00 to 4.00 ``clk_lnk`` cycles in every
+test of every seed. E8's extra cases ran with the same seeds 2 to 7
+(``make extra-cases-e8 EXTRA_SEEDS="2 3 4 5 6 7"``): ``EXTRA CASES PASS at
+7.2727 ns: 12 runs``, each short trial on its own element (0 to 3 in
+``short_low``, 4 to 7 in ``short_high``) and none joining early. Their
+self-test with seed 2 (``make extra-cases-e8-selftest EXTRA_SEEDS=2``)
+caught all eight history mutants, each by the case that holds its element.
