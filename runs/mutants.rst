@@ -390,9 +390,30 @@ no.    draw     mutant                                      six-element twin, re
 Two mutants were proved equivalent and replaced, one of them in the E8
 rotator (bit 8 of bank B's held ``gi`` inverted while it holds, which is
 never read before the bank loads again). Mutants 8, 13, 21 and 108 were set
-aside by the command's rule for RAM pins, reads and scan mode. The gate
-monitor was seen to fail a stuck test enable on the six-element block only;
-on E8 that mutant was not run through the four-state run.
+aside by the command's rule for RAM pins, reads and scan mode.
+
+Mutant 22 goes to the four-state gate monitor on E8 as mutant 21 does on the
+six-element block. ``make VARIANT=e8 four-state-stops FOUR_STATE_SEEDS=1``
+ran on E8's patched sources of ``d4cf52f`` twice, each time with
+``VERIFY_RTL`` naming one bad copy kept outside the repository (build
+``/var/cache/tutsan-dbf/ver``, folders ``build/e8/four_state_mut22`` and
+``build/e8/four_state_mut_te``). Both runs gave ``BENCH PASS``, so the ports
+do not show either fault in a zero-delay run, and both failed the verdict
+through the monitor alone:
+
+=======================================  =========================================  ===========================
+bad copy                                 gate monitor                               verdict
+=======================================  =========================================  ===========================
+``dbf_clk_ctrl`` with the test enable    gate 1: 0 closings for 1,060 enable falls  FOUR-STATE STOPS FAIL,
+of beam 1's stop gate tied high          (GATE FAIL); gates 0, 2 and 3 pass with    1 of 1 runs
+(mutant 22)                              1,068, 1,060 and 1,060 closings
+``dbf_clk_gate`` with the test enable    33,914 pulses while shut on gate 0, every  FOUR-STATE STOPS FAIL,
+tied high                                gate fails                                 1 of 1 runs
+=======================================  =========================================  ===========================
+
+A gate that never opens again prints its narrowest opening as a huge
+number (1.37e29 of the period), the monitor's start value, since no opening
+was measured; its verdict still reads GATE FAIL.
 
 Not checked
 -----------
