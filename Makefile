@@ -83,6 +83,8 @@ VARIANT_RTL := rtl/e8/dbf_pkg.sv rtl/e8/dbf_rotator.sv rtl/e8/dbf_track_gen.sv
 # (flow/e8/top/backend/post_cts.tcl), so its check at the tree only
 # catches a tree that is off by more than that
 TOP_TREE_BOUNDARY_LIMIT := 0.4
+# E8's slice sign-off runs the top-level bench on E8's patched sources
+SLICE_SIGNOFF_INPUTS := $(BUILD)/eco/patch.log
 else
 ELEMENTS := 6
 ELEMENT_INDICES := 0 1 2 3 4 5
@@ -94,6 +96,7 @@ SLICE_SIGNOFF := dbf_slice
 TOP_SIGNOFF := tutsan_dbf
 ECO_SIGNOFF := tutsan_dbf_eco
 VARIANT_RTL :=
+SLICE_SIGNOFF_INPUTS :=
 endif
 
 # A unit's file from rtl/, or the variant's own copy of it

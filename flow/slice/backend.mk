@@ -212,7 +212,7 @@ slice-routed-views: $(SLICE)/abstract/routed.done
 
 # Full sign-off of the routed slice at each speed grade
 .PHONY: signoff-slice signoff-slice-150
-signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
+signoff-slice: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds $(SLICE_SIGNOFF_INPUTS)
 	signoff run signoff/$(SLICE_SIGNOFF).toml --out $(BUILD)/signoff/$(SLICE_SIGNOFF)
 
 signoff-slice-150: $(SLICE_FINAL)/dbf_slice.def $(SLICE_FINAL)/dbf_slice.gds
