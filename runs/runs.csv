@@ -46,3 +46,16 @@ release_2_0_flat_timing_137,2026-12-21,both,flat timing,+0.700,,+0.080,,,,,7825d
 release_2_0_antenna_strict,2026-12-21,both,antenna strict,,,,,0,,,7825d2e
 release_2_0_trial_signoff,2026-12-21,tutsan_dbf,trial signoff,+1.072,,+0.080,,0,374325,16748,7825d2e
 release_2_0_dropin_signoff,2026-12-21,tutsan_dbf,drop-in signoff,+0.484,,+0.080,,0,374325,16748,7825d2e
+e8_clean_dbf_slice_place,2026-12-22,dbf_slice,place,-0.358,-3.825,-0.442,,,,,506cdee
+e8_clean_dbf_slice_cts,2026-12-22,dbf_slice,cts,+0.343,+0.000,+0.101,,,641362,,506cdee
+e8_clean_dbf_slice_global_route,2026-12-22,dbf_slice,global_route,+0.433,+0.000,+0.092,7,,641496,,506cdee
+e8_clean_dbf_slice_final,2026-12-22,dbf_slice,final,+0.243,+0.000,+0.103,,,642857,,506cdee
+e8_clean_dbf_slice_signoff_137,2026-12-22,dbf_slice,signoff_137,+0.331,,+0.102,,0,456496,27146,506cdee
+e8_clean_tutsan_dbf_place,2026-12-22,tutsan_dbf,place,+1.066,+0.000,-0.699,,,,,506cdee
+e8_clean_tutsan_dbf_cts,2026-12-22,tutsan_dbf,cts,+1.300,+0.000,+0.080,,,5166587,,506cdee
+e8_clean_tutsan_dbf_global_route,2026-12-22,tutsan_dbf,global_route,+1.132,+0.000,+0.098,2076,,5171317,,506cdee
+e8_clean_tutsan_dbf_final,2026-12-22,tutsan_dbf,final,+1.216,+0.000,+0.092,,,5176601,,506cdee
+e8_clean_tutsan_dbf_eco_final,2026-12-22,tutsan_dbf,eco_final,+1.029,+0.000,+0.092,,,5177076,,506cdee
+e8_clean_tutsan_dbf_signoff_137,2026-12-22,tutsan_dbf,signoff_137,+1.050,,+0.090,,0,453023,20318,506cdee
+e8_clean_flat_timing_137,2026-12-22,both,flat timing,+0.331,,+0.090,,,,,506cdee
+e8_clean_antenna_strict,2026-12-22,both,antenna strict,,,,,0,,,506cdee

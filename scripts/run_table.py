@@ -5,7 +5,9 @@ Each level gets a row for placement, the clock tree, global route and the
 final database, the top one more for the final database after the
 identification register's ECO, and each level a sign-off row at each speed
 grade, judged on the released database. The block gets rows for the flat
-timing at each grade and the strict antenna deck. Setup is the slow corner's
+timing at each grade and the strict antenna deck. With --variant e8 the
+build is E8's (build/e8), with its one grade, 137.5 MHz, and its sign-off
+configurations. Setup is the slow corner's
 worst slack and hold the fast corner's (placement has one report, at the
 slow corner). A report that is missing or lacks its summary fails, so the
 table never has a silent hole.
@@ -49,11 +51,19 @@ def overflow(log):
     return counts[-1]
 
 
-# Sign-off configurations of the released database, by level and grade
-SIGNOFFS = {
-    "dbf_slice": (("signoff_150", "dbf_slice_150"), ("signoff_137", "dbf_slice")),
-    "tutsan_dbf": (("signoff_150", "tutsan_dbf_eco_150"), ("signoff_137", "tutsan_dbf_eco")),
+# Sign-off configurations of the released database, by variant, level and
+# grade, and the grades of the flat timing
+VARIANTS = {
+    "": ({
+        "dbf_slice": (("signoff_150", "dbf_slice_150"), ("signoff_137", "dbf_slice")),
+        "tutsan_dbf": (("signoff_150", "tutsan_dbf_eco_150"), ("signoff_137", "tutsan_dbf_eco")),
+    }, ("150", "137")),
+    "e8": ({
+        "dbf_slice": (("signoff_137", "dbf_slice_e8"),),
+        "tutsan_dbf": (("signoff_137", "tutsan_dbf_e8"),),
+    }, ("137",)),
 }
+SIGNOFFS, GRADES = VARIANTS[""]
 
 
 def level_rows(build, level, commit, date):
@@ -85,7 +95,7 @@ def level_rows(build, level, commit, date):
 
 def block_rows(build, commit, date):
     rows = []
-    for grade in ("150", "137"):
+    for grade in GRADES:
         setup = hold = None
         for corner in ("slow", "typ", "fast"):
             run = f"func{grade}_{corner}"
@@ -118,9 +128,12 @@ def main():
     parser.add_argument("--name", default="release", help="prefix of the rows' run names")
     parser.add_argument("--keep", action="store_true",
                         help="keep the rows of other names that the table already holds")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="",
+                        help="e8 for E8's build; the six-element block by default")
     args = parser.parse_args()
-    global NAME
+    global NAME, SIGNOFFS, GRADES
     NAME = args.name
+    SIGNOFFS, GRADES = VARIANTS[args.variant]
 
     build = Path(args.build)
     try:
