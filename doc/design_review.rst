@@ -692,8 +692,8 @@ Eight-element derivative E8
 
 Rows D1 to D4 came from reading the plan for E8, the eight-element
 derivative of release 2.0 at 137.5 MHz, and rows M1 to M4 from reading
-release 2.0 once it had landed. The clean run that covers M3 has not been
-made yet, and its row says so.
+release 2.0 once it had landed. The clean run of ``506cdee`` covers M3 and
+repeats D2's comparison.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +739,8 @@ made yet, and its row says so.
      - ``make release-2-0-unchanged``, among the six-element own checks of
        ``make signoff``, compares the six files of runs/release_2_0.sha256
        with a build. A fresh clone of ``46d805c`` (E8 merged with its
-       closure) matched all six (runs/release_2_0_unchanged.rst); the clean
-       run of E8's release repeats it
+       closure) matched all six (runs/release_2_0_unchanged.rst), and so
+       did the clean run of ``506cdee`` (runs/clean_signoff.rst)
    * - D3
      - The cell ceilings were misquoted and E8's size was counted as met.
        E8's locked settings are 40,000 cells for the slice and 22,000 for
@@ -755,7 +755,8 @@ made yet, and its row says so.
        cell class.
      - runs/e8_size.rst: synthesized and placed counts by level, unit and
        class from the working build of ``e775591`` (128,902 placed, 42%
-       above about 91,000)
+       above about 91,000); the clean run of ``506cdee`` counts the same
+       (runs/clean_signoff.rst)
    * - D4
      - No test aimed a short-element rejoin at elements 6 and 7.
      - minor
@@ -791,8 +792,11 @@ made yet, and its row says so.
        stood away from the locked files, so nothing was compared.
      - minor
      - The next clean run is made in a clone where the lock applies.
-     - not yet run: the lock check of the next clean run
-       (runs/lock_check.rst shows the check applying in such a clone)
+     - The clean run of ``506cdee``, in a clone beside the locked files:
+       lock PASS in all six sign-off runs (``dbf_slice``,
+       ``dbf_slice_150``, ``tutsan_dbf_eco``, ``tutsan_dbf_eco_150``,
+       ``dbf_slice_e8``, ``tutsan_dbf_e8``), each signed off
+       (runs/clean_signoff.rst)
    * - M4
      - ``tests/extra`` holds the project's test inputs, which belong under
        ``tests/cases/``.

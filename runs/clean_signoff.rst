@@ -1,6 +1,147 @@
 Make signoff from a clean checkout
 ==================================
 
+E8 and release 2.0 in one run
+-----------------------------
+
+``make signoff`` ran on a fresh clone of commit ``506cdee`` in a folder
+beside the locked files, so that the lock check applies, with an empty home
+folder, and ended with exit 0 after 225 minutes (13,527 s). It built and
+signed off the six-element block at both grades and E8 at 137.5 MHz side by
+side, E8 with its own log (``build/e8/signoff.log``). The six-element half
+wrote its last result 167 minutes in, and E8's top sign-off ended 123
+minutes in; E8's own checks, the last of them the strict antenna deck on its
+top, took the rest. Then ``make handoff`` and ``make VARIANT=e8 handoff``
+ended with exit 0 in the same clone. Peak memory in use was 25.3 GB of 47
+GB. The run shared the machine with one run of ``.ci/run`` on a clone of the
+same commit (empty home folder, exit 0 after 879 s), from the 115th to the
+130th minute.
+
+The verdicts, from the two logs::
+
+    SIGNOFF PASS dbf_slice_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dbf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tutsan_dbf_eco_150: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS tutsan_dbf_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS dbf_slice_e8: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS tutsan_dbf_e8: 32 passed; not applicable: rebuilt, faults
+
+Each run passed the lock check (``PASS  lock``, 3 of 3 items for the
+slices, 2 of 2 for the six-element tops, 3 of 3 for E8's top), which the
+clean run of release 2.0 could not apply; with it the six-element runs
+count one check more than there. E8's slice has no goals until its release.
+
+Main figures of the six sign-off runs (``scripts/signoff_figures.py`` on
+their reports):
+
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                          dbf_slice_150       dbf_slice           tutsan_dbf_eco_150  tutsan_dbf_eco      dbf_slice_e8        tutsan_dbf_e8
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                         PASS                PASS                PASS                PASS                PASS                PASS
+setup slack, slow corner, func  +0.114 ns           +0.702 ns           +0.484 ns           +1.072 ns           +0.331 ns           +1.050 ns
+hold slack, fast corner, func   +0.105 ns           +0.105 ns           +0.080 ns           +0.080 ns           +0.102 ns           +0.090 ns
+hold slack, slow corner, func   +0.283 ns           +0.283 ns           +0.257 ns           +0.257 ns           +0.342 ns           +0.276 ns
+worst setup / hold, any mode    +0.114 / +0.105 ns  +0.702 / +0.105 ns  +0.484 / +0.080 ns  +1.072 / +0.080 ns  +0.331 / +0.102 ns  +1.050 / +0.090 ns
+placed cells                    18,203              18,203              16,748              16,748              27,146              20,318
+synthesized cells               14,722              14,722              11,725              11,725              21,754              14,063
+die area                        855,072 um2         855,072 um2         5,321,784 um2       5,321,784 um2       1,053,350 um2       6,126,971 um2
+cell area                       325,623 um2         325,623 um2         374,325 um2         374,325 um2         456,496 um2         453,023 um2
+wire length                     996,080 um          996,080 um          1,734,305 um        1,734,305 um        1,515,375 um        2,366,845 um
+power on the workload           7.18 mW             6.13 mW             40.25 mW            34.88 mW            8.80 mW             47.75 mW
+static IR drop                  0.029%              0.025%              0.060%              0.055%              0.031%              0.058%
+clock skew at the registers     0.127 ns            0.127 ns            0.303 ns            0.303 ns            0.178 ns            0.382 ns
+lines / branches covered        100.0% / 98.1%      100.0% / 98.1%      100.0% / 99.8%      100.0% / 100.0%     100.0% / 98.5%      100.0% / 100.0%
+mutants caught, all / control   86.7% / 95.0%       86.7% / 95.0%       93.3% / 90.0%       93.3% / 90.0%       90.0% / 75.0%       93.3% / 90.0%
+DRC / router violations         0 / 0               0 / 0               0 / 0               0 / 0               0 / 0               0 / 0
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+
+The six-element figures equal release 2.0's clean run, and E8's equal the
+working build of ``e775591`` (flow/e8/README.rst); the record check passed
+in every run.
+
+Own checks of E8 (``make signoff-e8`` inside ``make signoff``):
+
+==================================  ==========================================
+check                               result
+==================================  ==========================================
+revision paths                      8 of 8 bits through their muxes; setup
+                                    +4.166 ns slow, +5.946 ns fast, hold
+                                    +1.382 ns slow, +0.501 ns fast; the
+                                    self-test fails the top without the muxes
+ECO timing self-test                the stage stops on a shift mode whose
+                                    hold fails
+floorplan checks                    25 passed (slice, starting utilization
+                                    52.7%), 105 passed (top, channels
+                                    29.76 um)
+timing views, pin antennas          the self-tests fail a slow view given as
+                                    the fast one and an abstract without
+                                    antenna figures
+clock cells                         drive 4 and more (1,407 of 1,408 and
+                                    2,313 of 2,316 clock net drivers, the rest
+                                    not clock cells); the self-test fails a
+                                    drive-2 tree inverter
+scan shift                          2 of 2 chains (slice, 3,515 flops), 12 of
+                                    12 (top, 18,614 flops), with the
+                                    functional resets held and toggled
+four-state stops                    7 seeds at 7.2727 ns, 24 stops each,
+                                    rejoin 1.55 sync periods at most,
+                                    narrowest pulse 50%, ``L`` 21: FOUR-STATE
+                                    STOPS PASS
+four-state reset                    RESET PASS
+E8 extra cases                      EXTRA CASES PASS (2 runs), all eight
+                                    history mutants caught, and the self-test
+                                    fails with a short trial removed
+idle power                          12.76% of four-beam power (18.124 of
+                                    142.043 mW, standard cells): IDLE POWER
+                                    PASS
+flat timing                         func and shift at slow, typical and fast:
+                                    FLAT TIMING PASS, setup +0.331 ns, hold
+                                    +0.090 ns, pairs 0.107 ns at most,
+                                    ``clk_smp`` 2.628 ns and 0.551 ns across
+                                    the slices, ``clk_lnk`` 0.444 / 0.009 ns,
+                                    ``clk_apb`` 0.410 / 0.008 ns (slow)
+strict antenna deck                 31 rules, 0 violations on each GDS (slice,
+                                    and the top with the slices merged)
+cell counts                         placed 27,146 a slice and 20,276 at the top
+                                    before the ECO's 42, as in
+                                    runs/e8_size.rst
+``make VARIANT=e8 handoff``         22 files in
+                                    ``build/e8/handoff/manifest.csv``, each
+                                    with its SHA-256, commit ``506cdee``
+==================================  ==========================================
+
+The six-element own checks gave release 2.0's results: revision paths 8 of 8
+at both grades (setup +3.237 ns at 150 MHz slow), floorplan 25 and 97
+passed, clock cells as in release 2.0, scan shift 2 of 2 and 12 of 12
+(14,432 flops), FOUR-STATE STOPS PASS at both periods (7 seeds each), RESET
+PASS, EXTRA CASES PASS with six of six history mutants caught, idle power
+14.20% (150 MHz) and 14.25% (137.5 MHz), FLAT TIMING PASS in 9 runs and 0
+strict antenna violations on each GDS. ``make release-2-0-unchanged`` found
+the six files of runs/release_2_0.sha256 equal (``release 2.0 unchanged: 6
+files equal``), and its self-test failed a netlist with one line added.
+``make handoff`` wrote 24 files into ``build/handoff/manifest.csv``, commit
+``506cdee``.
+
+Failed on the way
+~~~~~~~~~~~~~~~~~
+
+Two clean runs before this one stopped at E8, each mended at its cause:
+
+* ``d4cf52f``: E8's ``make handoff`` failed with "missing
+  dbf_slice.func_150.sdc", since the manifest script listed the 150 MHz SDC
+  that E8 does not write. The script now takes the SDC kinds from the make
+  (``1ad91ca``); the six-element manifest of a ``d4cf52f`` build comes out
+  the same byte for byte, and asking for ``func_150`` on E8 fails.
+* ``1ad91ca``: E8's slice sign-off failed its design, bench and later
+  checks, because it ran before anything had made E8's patched sources
+  (``build/e8/eco/src``), which E8's bench reads. E8's slice sign-off now
+  depends on them (``506cdee``).
+
+A third clean run of ``506cdee`` had passed every sign-off run but E8's top,
+which was in its DRC check, when its machine was restarted; this run
+repeats it from the start.
+
+
 Release 2.0
 -----------
 

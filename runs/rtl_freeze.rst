@@ -38,3 +38,41 @@ that the buses between ports, SRAM rows and slices need, not by area. The
 eight-element die was 2112.96 x 2744.28 um (5.80 mm2).
 
 This outline, 3328.32 x 1659.42 um, is the goal for the locked limits.
+
+E8
+--
+
+E8's RTL is frozen at commit ``9ead69f``: its own package, rotator and
+track generator in ``rtl/e8/``, the units it shares with the six-element
+block in ``rtl/``, and the identification register and bench patches in
+``eco/``. Nothing under ``rtl/``, ``eco/``, ``tb/``, ``model/`` or
+``tests/`` has changed from ``9ead69f`` to ``506cdee``. The first full
+pass is the working build of ``e775591``, where both E8 levels gave
+SIGNOFF PASS at 137.5 MHz (flow/e8/README.rst, Results); the clean run of
+``506cdee`` repeats it from committed files with every own check
+(runs/clean_signoff.rst). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+The outlines follow from the measured areas, as at six elements: the
+slice's width from its two coefficient SRAMs and its height from the
+synthesized cell area at 53% starting utilization, the top's width from two
+slices and their channel and its height from the slices, the two rows of
+four delay SRAMs and the 55-row band (flow/e8/README.rst, Slice and Top).
+
+======================================  ================================
+item                                    value
+======================================  ================================
+slice synthesized cell area             352,849 um2 (21,754 cells)
+slice SRAMs (two 256x64)                186,361 um2
+slice core at 53% starting              1629.60 x 627.48 um (52.7%)
+slice die                               1639.20 x 642.60 um (1,053,350 um2)
+top spine (two SRAM rows and the band)  3308.16 x 498.96 um
+logic band                              207.90 um (55 rows)
+channel between the slices of a pair    29.76 um
+top die                                 3328.32 x 1840.86 um (6,126,971 um2)
+======================================  ================================
+
+The slice's figures come from its floorplan log in the clean run of
+``506cdee`` and the top's from its floorplan generator's line in the same
+run; the die areas are the sign-off reports'. These outlines are the ones
+E8's outline goals will be set from at its release.

@@ -132,36 +132,42 @@ TARGET` builds any target for E8 under `build/e8`, `make signoff-e8` signs
 E8 off alone, and `make signoff` and `make ci` take E8 beside the
 six-element block, whose own checks include `make release-2-0-unchanged`
 (its netlists and final DEFs against release 2.0's, runs/release_2_0.sha256;
-a fresh clone of `46d805c` matched all six files,
-runs/release_2_0_unchanged.rst).
+a fresh clone of `46d805c` and the clean run of `506cdee` matched all six
+files, runs/release_2_0_unchanged.rst).
 
-E8 is not released. Both levels have passed sign-off on a working build of
-committed files, not yet in a clean run. The figures below come from that
-build (commit `e775591`, sign-off rows in runs/signoff.csv, stage figures
-and own checks in flow/e8/README.rst). The own checks were run one by one
-on that build, not yet through `make signoff-e8`.
+E8 is not released. Both levels signed off at 137.5 MHz, with every own
+check, in one `make signoff` from a fresh clone of `506cdee` beside the
+locked files (lock PASS in every configuration), side by side with the
+six-element block; the figures below come from that clean run
+(runs/clean_signoff.rst, section E8 and release 2.0 in one run; run table
+rows `e8_clean_*` in runs/runs.csv). E8's RTL is frozen at `9ead69f`, and
+its outlines are set from the measured areas (runs/rtl_freeze.rst).
 
 | target | limit | E8 | run |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 29 passed (`make VARIANT=e8 signoff-slice`), `tutsan_dbf_e8` 31 passed (`signoff run --record`) | working build |
-| function, latency, throughput | bit-exact, `L` 21, 6 cycles | E8 bench passes every test, `L` 21, 6.000 | runs/e8_bench.rst |
-| slice setup / hold | 0 ns or more | +0.331 / +0.102 ns | slice sign-off |
-| top setup / hold | 0 ns or more | +1.050 / +0.090 ns | top sign-off |
-| flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.090 ns, pairs 0.107 ns | flow/e8/README.rst |
-| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.628 / 0.551 ns (flat, slow) | flow/e8/README.rst |
-| `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.471 / 0.009 ns, 0.434 / 0.008 ns | flow/e8/README.rst |
-| idle standard-cell power | at most 15% of four-beam | 12.76% (18.124 of 142.043 mW) | flow/e8/README.rst |
+| sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 29 passed, `tutsan_dbf_e8` 32 passed; lock and record at both, levels and frozen at the top | clean run |
+| function, latency, throughput | bit-exact, `L` 21, 6 cycles | E8 bench passes every test, `L` 21, 6.000; seeds 1 to 7 | sign-off bench; runs/e8_bench.rst |
+| slice setup / hold | 0 ns or more | +0.331 / +0.102 ns (hold slow +0.342 ns) | slice sign-off |
+| top setup / hold | 0 ns or more | +1.050 / +0.090 ns (hold slow +0.276 ns) | top sign-off |
+| flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.090 ns, pairs 0.107 ns | `make VARIANT=e8 flat-timing` |
+| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.628 / 0.551 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
+| `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.444 / 0.009 ns, 0.410 / 0.008 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
+| revision bits timed through their muxes | all eight | 8 of 8, setup +4.166 ns slow, hold +0.501 ns fast at least | `make VARIANT=e8 revision-paths` |
+| idle standard-cell power | at most 15% of four-beam | 12.76% (18.124 of 142.043 mW) | `make VARIANT=e8 power-idle` |
+| sign-off power on the workload, slice / top | | 8.80 / 47.75 mW | sign-off, both levels |
 | IR drop, slice / top | 2.0% / 1.0% | 0.031% / 0.058% | sign-off, both levels |
 | slice starting utilization, channels | 53%, at most 30 um | 52.7%, 29.76 um | floorplan checks |
-| outlines (RTL freeze) | set from the measured areas | slice 1639.20 x 642.60 um, top 3328.32 x 1840.86 um | sign-off |
-| placed cells | a stated departure from about 91,000 | 128,902 (4 x 27,146 + 20,318) | runs/e8_size.rst |
+| outlines | set from the measured areas | slice 1639.20 x 642.60 um, top 3328.32 x 1840.86 um | sign-off |
+| placed cells | a stated departure from about 91,000 | 128,902 (4 x 27,146 + 20,318) | sign-off; runs/e8_size.rst |
 | synthesized cells | 1.5 x 40,000 and 1.5 x 22,000 | 21,754 and 14,063 | sign-off size check |
-| scan shift | every chain | 2 of 2 (slice), 12 of 12 (top) | flow/e8/README.rst |
-| four-state stops and reset, extra cases | as release 2.0 | pass, 8 of 8 history mutants caught | runs/mutants.rst |
+| clock buffers and inverters | drive 4 and more | all (1,407 of 1,408 and 2,313 of 2,316 clock net drivers, the rest not clock cells) | `make VARIANT=e8 clock-cells-check` |
+| scan shift | every chain | 2 of 2 (slice, 3,515 flops), 12 of 12 (top, 18,614 flops) | `make VARIANT=e8 scan-shift-slice scan-shift-top` |
+| four-state stops and reset | as release 2.0 | 24 stops each in 7 seeds, rejoin 1.55 sync periods at most, narrowest pulse 50%; RESET PASS | `make VARIANT=e8 four-state-stops four-state-reset` |
+| extra cases, elements 0 to 7 | every history check caught | pass, 8 of 8 history mutants caught | `make VARIANT=e8 e8-extra-cases` |
+| antennas, strict deck | ratio 200 (220 may stand) | 31 rules, 0 violations on each GDS | `make VARIANT=e8 antenna-strict` |
 
-Open for E8: the clean run of the whole repository in a clone where the
-lock applies, with release 2.0's unchanged check in it; its release, and the
-outline goals that join the locked limits at release.
+Open for E8: its release, and the outline goals that join the locked
+limits at release. Its weaknesses are listed in CHANGES.rst (E8).
 
 ## Releases
 
