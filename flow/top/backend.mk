@@ -289,3 +289,25 @@ endef
 antenna-strict: $(ANTENNA)/strict.drc
 	$(call antenna_run,$(SLICE_FINAL)/dbf_slice.gds,dbf_slice,$(ANTENNA)/dbf_slice.lyrdb)
 	$(call antenna_run,$(RELEASE_TOP_FINAL)/tutsan_dbf.gds,tutsan_dbf,$(ANTENNA)/tutsan_dbf.lyrdb)
+
+# The strict deck and its report on a planted layout: three gates under
+# plates of ratio 500, one without a diode, one with a diode of 0.09 um2 and
+# one with a diode of 1 um2. The first two must fail and the third pass.
+ANTENNA_SELFTEST := $(ANTENNA)/selftest
+
+.PHONY: antenna-strict-selftest
+antenna-strict-selftest: $(ANTENNA)/strict.drc
+	rm -rf $(ANTENNA_SELFTEST) && mkdir -p $(ANTENNA_SELFTEST)
+	$(PYTHON_EXE) flow/top/antenna_selftest.py $(ANTENNA_SELFTEST)/planted.gds
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA_SELFTEST))/planted.gds -rd topcell=antenna_selftest \
+	  -rd report=$(abspath $(ANTENNA_SELFTEST))/planted.lyrdb -rd threads=2 > $(ANTENNA_SELFTEST)/planted.log 2>&1 \
+	  || { tail -5 $(ANTENNA_SELFTEST)/planted.log; exit 1; }
+	if $(PYTHON) flow/top/antenna_report.py $(ANTENNA_SELFTEST)/planted.lyrdb --ratio-allowed 220 \
+	  > $(ANTENNA_SELFTEST)/planted.txt; then echo "the strict deck passed the planted gates"; exit 1; fi
+	grep -q '^Ant.b_Metal1 .*FAIL (ratio 500.0) polygon: (0.25,0;' $(ANTENNA_SELFTEST)/planted.txt \
+	  || { echo "the strict deck passed the gate without a diode"; exit 1; }
+	grep -q '^Ant.b_Metal1 .*FAIL (ratio 500.0) polygon: (100.25,0;' $(ANTENNA_SELFTEST)/planted.txt \
+	  || { echo "the strict deck passed the gate with a diode of 0.09 um2"; exit 1; }
+	! grep -q '(200.25,' $(ANTENNA_SELFTEST)/planted.txt \
+	  || { echo "the strict deck failed the gate with a diode of 1 um2"; exit 1; }
+	tail -1 $(ANTENNA_SELFTEST)/planted.txt
