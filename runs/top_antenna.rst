@@ -53,11 +53,34 @@ either. A build without the ECO's 16 diodes (``c83b22a``) read none as well. The
 was seen to fail on a report with one planted ``Ant.b_Metal2`` item at a
 ratio of 251.7.
 
+Self-test
+---------
+
+``make antenna-strict-selftest`` writes a planted layout
+(``flow/top/antenna_selftest.py``): three gates of 1 um2, each with its poly
+run out onto field oxide, a contact there and a Metal1 plate of 500 um2, one
+without a diode, one with a diode of 0.09 um2 and one with a diode of 1 um2.
+It runs the strict deck and its report on it and wants the first two gates
+reported and the third not. In the commit that added the target, run in the
+working build, the deck reported both unprotected gates on every cumulative
+metal rule, Metal1 to TopMetal2, at ratio 500.0, and passed the third::
+
+    Ant.b_Metal1 in antenna_selftest: FAIL (ratio 500.0) polygon: (0.25,0;0.25,2;0.75,2;0.75,0)
+    Ant.b_Metal1 in antenna_selftest: FAIL (ratio 500.0) polygon: (100.25,0;100.25,2;100.75,2;100.75,0)
+    31 rules, 14 violations, 14 that cannot stand
+
+So the report script reads a ratio from a real item of the deck. With the
+strict edit's diode term taken out of a copy of the deck, the third gate was
+reported as well (21 violations) and the self-test's last step failed it
+("the strict deck failed the gate with a diode of 1 um2"). The self-test
+joined the own runs of ``make signoff`` after the clean run of ``506cdee``,
+so no clean run has run it yet.
+
 Not covered
 -----------
 
-No violation was found, so the report's reading of a ratio from a real
-item has not been seen; a violation whose ratio the script cannot read
-fails the target. The table is the build of the committed flow; the build
+The planted layout tests the deck's ratio and diode terms on Metal1 alone;
+connections through vias and higher metals, which the real nets use, are
+judged by the kit's connectivity, which the self-test does not plant. The table is the build of the committed flow; the build
 that passed sign-off, with the scan swap's test enables on ``scan_en``,
 reads no violation either, nor did the earlier builds.

@@ -54,7 +54,7 @@ Other targets: `make place-slice`, `final-slice`, `signoff-slice`,
 revision bump trial), `release-1-2-top` and `signoff-dropin` (the drop-in
 check against release 1.2's top), `power-idle`, `four-state-stops`,
 `four-state-reset`, `extra-cases`, `scan-shift-top`, `flat-timing`,
-`antenna-strict`, `clock-cells-check`, `cell-counts`, `baseline` and
+`antenna-strict` (and its `antenna-strict-selftest`), `clock-cells-check`, `cell-counts`, `baseline` and
 `cases` (regenerates the filter and the test cases from the model).
 
 ## Tools
