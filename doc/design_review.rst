@@ -50,9 +50,9 @@ First review
        21 words were sent again; the APB request had the same fault.
      - serious
      - Either side's reset clears both FIFO pointers, each released by its own
-       synchronizer, and words are dropped and counted until both sides are
-       out of reset. The APB handshake is four-phase and cleared from either
-       side.
+       synchronizer. Words are dropped and counted while the FIFO's write side
+       is in reset, and ``lnk_valid`` stays low until the read side is out of
+       reset. The APB handshake is four-phase and cleared from either side.
      - ``+test=reset_lnk``, ``+test=reset_smp``, ``+test=reset_apb``
    * - R5
      - With one write every four cycles and one beam read per cycle, a delay

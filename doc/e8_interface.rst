@@ -55,6 +55,9 @@ APB coefficient access against a fetch         the fetches have their fixed four
                                                7``), so it waits at most four cycles, against three in
                                                release 2.0, and a fetch sees the old or the new whole
                                                word
+Longest APB coefficient access, to one slice   a write ends at most 17 ``clk_smp`` and 7 ``clk_apb``
+or all four, stopped or running                cycles after it starts, and a read at most 20 and 7,
+                                               against 16 and 19 ``clk_smp`` cycles in release 2.0
 ============================================  ========================================================
 
 At 137.5 MHz a table access that waits the full 12 cycles ends at most 21

@@ -152,10 +152,13 @@ specification (Resets) gives the full effect of each.
 reset           domain                                what the rest of the block sees
 ==============  ====================================  ===========================================
 ``rst_smp_n``   ``clk_smp`` logic, the four slices,   samples ignored, APB accesses end with
-                the registers                         ``apb_pslverr``, the link sends nothing
-                                                      until both FIFO sides are out of reset
+                the registers                         ``apb_pslverr``, ``lnk_valid`` stays low
+                                                      until the FIFO's read side is out of
+                                                      reset
 ``rst_lnk_n``   FIFO read side, link outputs          beams go on, their words are dropped and
-                                                      counted, ``lnk_valid`` stays low
+                                                      counted while the FIFO's write side is in
+                                                      reset, ``lnk_valid`` stays low until the
+                                                      read side is out of reset
 ``rst_apb_n``   APB slave                             registers keep their values, beams go on
 ==============  ====================================  ===========================================
 

@@ -61,10 +61,12 @@ address            access  contents
 Any other address, an address that is not a multiple of four and a read of
 the broadcast window end with ``apb_pslverr`` in the first cycle, without
 reaching ``clk_smp``, and change nothing. Writes to read-only bits are
-ignored. An access that finds ``clk_smp`` in reset waits up to eight cycles,
-so that an access right after the release of ``rst_smp_n`` still completes,
-and otherwise ends with ``apb_pslverr``. A register access takes four wait
-states when ``clk_apb`` is 50 MHz.
+ignored. An access that finds ``clk_smp`` in reset ends with ``apb_pslverr``
+after eight wait states unless ``clk_smp`` leaves reset in time. One that
+starts after the release of ``rst_smp_n`` always completes, and for a release
+during the wait either outcome can occur. A register access takes five wait
+states when ``clk_apb`` is 50 MHz, and up to six when it follows the previous
+access with no idle cycle.
 
 CTRL (0x0000), reset value 0
 
@@ -73,8 +75,7 @@ bits     name      function
 =======  ========  ===================================================================
 3:0      BEAM_EN   beam ``b`` runs when bit ``b`` is 1; 0 stops its slice's clock
 4        TRACK_EN  1 steps the tracks every round; a rise requests a load
-5        BANK      active bank of the track table; a change with TRACK_EN set requests a
-                   load
+5        BANK      the bank that a load takes; a change with TRACK_EN set requests a load
 31:6     --        read as 0
 =======  ========  ===================================================================
 
@@ -93,8 +94,8 @@ bits     name        function
 31:9     --          read as 0
 =======  ==========  ==============================================================
 
-DROP_COUNT (0x0008) counts the words dropped at the FIFO (full, or link side
-in reset), and stops at 65535 in bits 15:0.
+DROP_COUNT (0x0008) counts the words dropped at the FIFO (full, or its write
+side in reset), and stops at 65535 in bits 15:0.
 
 IDENT (0x000C) identifies the block and its build. It reads 0xDBF0_6420 in
 release 2.0, that is block code 0xDBF0, six element paths, four beams and
@@ -151,16 +152,24 @@ APB coefficient access to a stopped slice      its gate opens for the access, wi
                                                held high; the slice does not rejoin
 APB coefficient access to a slice before its   served in any cycle
 first sync
-APB access while ``clk_smp`` is in reset       ends with ``apb_pslverr`` after at most eight wait
-                                               states; nothing changes
+Longest APB coefficient access, to one slice   a write ends at most 16 ``clk_smp`` and 7 ``clk_apb``
+or all four, stopped or running                cycles after it starts, and a read at most 19 and 7
+STATUS write of 1 against the hardware         a bit set in the cycle of the write stays set
+setting that bit
+DROP_COUNT write against a drop                a word dropped in the cycle of the write is counted,
+                                               so the count restarts at 1
+APB access while ``clk_smp`` is in reset       ends with ``apb_pslverr`` and changes nothing, unless
+                                               ``clk_smp`` leaves reset during the wait (Register
+                                               map)
 ``rst_smp_n`` during an access                 ends with ``apb_pslverr`` unless ``clk_smp`` had
                                                already acknowledged it
 ``rst_apb_n`` during an access                 abandoned; a request already seen in ``clk_smp``
                                                completes there, and the next access waits until the
                                                acknowledge is low
 ``rst_lnk_n`` or ``rst_smp_n`` against a       both FIFO pointers clear; words are dropped and
-FIFO write                                     counted, and ``lnk_valid`` stays low, until both sides
-                                               are out of reset
+FIFO write                                     counted while the FIFO's write side is in reset, and
+                                               ``lnk_valid`` stays low until the read side is out of
+                                               reset
 FIFO full                                      the word is dropped and counted, and that beam's next
                                                written word carries the gap flag
 Element samples during ``rst_smp_n``           ignored

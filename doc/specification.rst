@@ -207,9 +207,11 @@ cycles. Each element-beam is updated from its row in the active bank:
   ``PR = (PR + PSTEP) mod 65536``, ``MR = MR + MSTEP`` limited to 0..65535.
 * Otherwise the values are held, and sent again unchanged.
 
-``TRACK_EN`` and ``BANK`` are sampled at the start of each round. Until a
-requested load is carried out, the rounds keep reading the bank that was
-active before, so software must not rewrite that bank before the load.
+``TRACK_EN`` is sampled for each round, and ``BANK`` for a load round, in
+round cycle 2, as the round's first row is issued. Until a requested load is
+carried out, the rounds keep reading the bank of the last load (bank 0 after
+reset), whatever ``BANK`` reads, so software must not rewrite that bank
+before the load.
 ``clamp`` limits the delay to 2.0 .. 254 + 65535/65536 samples
 (0x020000 .. 0xFEFFFF) and sets ``CLAMP`` when it acts. Since
 ``|DSTEP| <= 1/8`` sample, the integer delay moves by at most one per round.
@@ -269,14 +271,16 @@ following hold, and is dropped otherwise:
   more samples arrive during the pipeline's latency, so no word is formed
   from contents older than the reset;
 * the output is not one that a load drops;
-* the FIFO is out of reset on both sides and not full.
+* the FIFO's write side is out of reset and the FIFO is not full.
 
 The tag is ``{gap, sync_mark, beam[1:0]}``. ``gap`` is 1 when a word of that
 beam was dropped since its last written word, and on its first word after
 reset. ``sync_mark`` is 1 on output ``k = 0`` of each sync period, the
 output whose reference is the sync sample. Words dropped at a full FIFO, or
-while the link side is in reset, are counted in ``DROP_COUNT`` and set
-``FIFO_DROP``.
+while its write side is in reset, are counted in ``DROP_COUNT`` and set
+``FIFO_DROP``. Words that a reset clears from the FIFO are lost without a
+count or ``FIFO_DROP``, and after ``rst_lnk_n`` alone they set no gap flag on
+the next word of their beam.
 
 The link side pops one word per ``clk_lnk`` cycle while the FIFO is not
 empty and presents it on ``lnk_data``, ``lnk_tag`` and ``lnk_valid`` from
@@ -347,11 +351,15 @@ then:
 
 The nine samples are counted for each element at the slice pins, so a sample
 period without a strobe (a rising integer delay) does not count and a
-restored sample does. Beams enabled by one CTRL write see ``frm_restart``
-fall in the same cycle of their own slice timing. Its words then fall on the
-same cycles as before the stop, and it is back within two sync periods. An APB access to the coefficient memory of a stopped
-slice opens its gate for the access and holds ``frm_restart`` high
-throughout, so such a wake-up never counts as a rejoin.
+restored sample does. ``frm_restart`` falls at slice ``b``'s pins six cycles
+after the new ``BEAM_EN`` bit is in CTRL's ``clk_smp`` register, in the same
+cycle for every beam that one CTRL write enables. ``frm_sync`` reaches slice
+``b`` 2 + ``b`` cycles after the sync sample is at the ``elm_`` ports, so the
+rule above gives the first word of a restarted beam from the ports. Its words
+then fall on the same cycles as before the stop, and it is back within two
+sync periods. An APB access to the coefficient memory of a stopped slice
+opens its gate for the access and holds ``frm_restart`` high throughout, so
+such a wake-up never counts as a rejoin.
 
 Slice boundary timing
 ---------------------
@@ -451,16 +459,17 @@ reset          what it does
 =============  ============================================================================
 rst_smp_n      Resets the top's ``clk_smp`` logic, the registers and every slice (each
                slice releases through its own synchronizer). The stop gates are held open
-               while it is asserted and for four cycles after, so every slice releases
-               with the top. Clears both FIFO pointers; the link sends nothing until both
-               sides are out of reset. Element samples are ignored. APB accesses end with
-               ``apb_pslverr``. The registers return to their reset values, so software
-               writes CTRL again after the release; words then wait for 272 samples
-               and the next sync, and until the first load they are formed from the
-               generator's reset values (delay 2.0, phase and magnitude 0) and the
-               steps taken since.
-rst_lnk_n      Clears both FIFO pointers. Words written meanwhile are dropped and counted,
-               ``lnk_valid`` stays low, and the beams go on running.
+               while it is asserted and for four cycles after, so every slice releases with
+               the top. Clears both FIFO pointers, and ``lnk_valid`` stays low until the
+               FIFO's read side is out of reset. Element samples are ignored. APB accesses
+               end with ``apb_pslverr``. The registers return to their reset values, so
+               software writes CTRL again after the release; words then wait for 272
+               samples and the next sync, and until the first load they are formed from the
+               generator's reset values (delay 2.0, phase and magnitude 0) and the steps
+               taken since.
+rst_lnk_n      Clears both FIFO pointers. Words are dropped and counted while the FIFO's
+               write side is in reset, ``lnk_valid`` stays low until the read side is out
+               of reset, and the beams go on running.
 rst_apb_n      Resets the APB slave and its side of the request handshake. The registers
                live in ``clk_smp`` and keep their values, so the beams go on running. An
                access in progress is abandoned; a request that had already reached
