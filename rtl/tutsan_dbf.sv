@@ -37,9 +37,8 @@ module tutsan_dbf
   // Resets
   logic rst_smp_sync_n;
   logic rst_apb_sync_n;
-  logic rst_fifo_n;
-  logic rst_fifo_wr_n;
-  logic rst_fifo_rd_n;
+  logic rst_lnk_sync_n;
+  logic rst_lnk_port_n;
   logic rst_bm_n;
 
   // Frame timing
@@ -119,12 +118,14 @@ module tutsan_dbf
   logic fifo_rd_en;
   logic [TAG_W+WORD_W-1:0] fifo_rd_data;
   logic fifo_empty;
+  logic fifo_ready;
 
   // Reset synchronizers
-  // Either side's reset clears both FIFO pointers, and each side releases
-  // its own. The slices synchronize rst_bm_n themselves.
-  assign rst_fifo_n = rst_smp_n & rst_lnk_n;
+  // Each reset clears its own domain at once. The output FIFO passes either
+  // one to its other side through its own handshake, and the slices
+  // synchronize rst_bm_n themselves.
   assign rst_bm_n = scan_mode ? scan_rst_n : rst_smp_n;
+  assign rst_lnk_port_n = scan_mode ? scan_rst_n : rst_lnk_n;
 
   dbf_rst_sync u_rst_smp (
     .clk(clk_smp),
@@ -142,20 +143,12 @@ module tutsan_dbf
     .rst_out_n(rst_apb_sync_n)
   );
 
-  dbf_rst_sync u_rst_fifo_wr (
-    .clk(clk_smp),
-    .rst_n(rst_fifo_n),
-    .test_mode(scan_mode),
-    .test_rst_n(scan_rst_n),
-    .rst_out_n(rst_fifo_wr_n)
-  );
-
-  dbf_rst_sync u_rst_fifo_rd (
+  dbf_rst_sync u_rst_lnk (
     .clk(clk_lnk),
-    .rst_n(rst_fifo_n),
+    .rst_n(rst_lnk_n),
     .test_mode(scan_mode),
     .test_rst_n(scan_rst_n),
-    .rst_out_n(rst_fifo_rd_n)
+    .rst_out_n(rst_lnk_sync_n)
   );
 
   // Input and frame timing
@@ -435,7 +428,7 @@ module tutsan_dbf
     .beam_live(beam_live),
     .bm_data(bm_data),
     .bm_valid(bm_valid),
-    .fifo_ready(rst_fifo_wr_n),
+    .fifo_ready(fifo_ready),
     .fifo_full(fifo_full),
     .fifo_wr_en(fifo_wr_en),
     .fifo_wr_data(fifo_wr_data),
@@ -449,12 +442,14 @@ module tutsan_dbf
     .DEPTH(FIFO_DEPTH)
   ) u_fifo (
     .clk_wr(clk_smp),
-    .rst_wr_n(rst_fifo_wr_n),
+    .rst_wr_n(rst_smp_sync_n),
     .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data),
     .wr_full(fifo_full),
+    .wr_ready(fifo_ready),
     .clk_rd(clk_lnk),
-    .rst_rd_n(rst_fifo_rd_n),
+    .rst_rd_n(rst_lnk_sync_n),
+    .rst_rd_port_n(rst_lnk_port_n),
     .rd_en(fifo_rd_en),
     .rd_data(fifo_rd_data),
     .rd_empty(fifo_empty)
@@ -462,7 +457,7 @@ module tutsan_dbf
 
   dbf_link_out u_link (
     .clk_lnk(clk_lnk),
-    .rst_n(rst_fifo_rd_n),
+    .rst_n(rst_lnk_sync_n),
     .rd_empty(fifo_empty),
     .rd_data(fifo_rd_data),
     .rd_en(fifo_rd_en),

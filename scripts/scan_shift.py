@@ -350,8 +350,7 @@ def cut(args):
 
 # The top's reset synchronizers, and the functional reset that cleared their
 # own flops in every mode before scan mode took them over
-FROZEN_RESETS = {"u_rst_smp": "rst_smp_n", "u_rst_apb": "rst_apb_n",
-                 "u_rst_fifo_wr": "rst_fifo_n", "u_rst_fifo_rd": "rst_fifo_n"}
+FROZEN_RESETS = {"u_rst_smp": "rst_smp_n", "u_rst_apb": "rst_apb_n", "u_rst_lnk": "rst_lnk_n"}
 SYNC_FLOP = re.compile(r"^(\s*sg13g2_s?dfrbpq?_\d+\s+)(\\?(\w+)[.]\S*|\w+)(\s*\()(.*?)(\);)", re.M | re.S)
 
 
@@ -363,14 +362,6 @@ def frozen(args):
         sys.exit(f"{args.top} is not in {args.netlist}")
     body = top.group(0)
 
-    # The FIFO reset was the AND of both sides' resets
-    fifo_net = "rst_fifo_n"
-    extra = ""
-    if not re.search(r"[(\s]rst_fifo_n\s*[),;]", body):
-        fifo_net = "frozen_rst_fifo_n"
-        extra = (f"  wire {fifo_net};\n"
-                 f"  sg13g2_and2_1 frozen_rst_fifo (.A(rst_smp_n), .B(rst_lnk_n), .X({fifo_net}));\n")
-
     found = {name: [] for name in FROZEN_RESETS}
 
     def reconnect(flop):
@@ -378,8 +369,7 @@ def frozen(args):
         if instance not in FROZEN_RESETS:
             return flop.group(0)
         net = FROZEN_RESETS[instance]
-        pins, count = re.subn(r"\.RESET_B\s*\([^)]*\)", f".RESET_B({fifo_net if net == 'rst_fifo_n' else net})",
-                              flop.group(5))
+        pins, count = re.subn(r"\.RESET_B\s*\([^)]*\)", f".RESET_B({net})", flop.group(5))
         if count != 1:
             sys.exit(f"{flop.group(2)} has no single RESET_B pin")
         found[instance].append(flop.group(2))
@@ -391,8 +381,6 @@ def frozen(args):
             sys.exit(f"{instance}: {len(flops)} flops found, two expected")
         for flop in flops:
             print(f"{flop}: RESET_B from {FROZEN_RESETS[instance]}")
-    declared = list(re.finditer(r"^\s*(input|output|inout|wire)\b[^;]*;\n", body, re.M))[-1].end()
-    body = body[:declared] + extra + body[declared:]
     Path(args.copy).write_text(text[:top.start()] + body + text[top.end():])
     return 0
 

@@ -81,12 +81,17 @@ reason = "each slice releases the reset through its own synchronizer, which the 
 scheme = "reset"
 from = ["rst_smp_n", "rst_lnk_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asynchronous resets, released by the reset synchronizers of their domains"
+reason = "asynchronous resets, each asserted at once in its own domain alone and released by its own synchronizer; the output FIFO's other side takes rst_smp_n and rst_lnk_n through the FIFO's handshake synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_hold", "u_fifo.rd_request", "u_fifo.rd_cleared"]
+reason = "levels of the output FIFO's clear handshake"
 
 [[crossing]]
 scheme = "synchroniser"
