@@ -1,5 +1,5 @@
 # Own verification runs: four-state stop and restart with the gate monitor,
-# reset from X, and the stops test on the extra cases
+# reset from X, reset crossings, and the stops test on the extra cases
 
 include $(TOOLS_DIR)/sim.mk
 
@@ -66,6 +66,46 @@ four-state-reset: $(FOUR_STATE)/reset.f
 	grep "known from\|never known\|released at\|^RESET" $(FOUR_STATE)/reset.log || true; \
 	if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(FOUR_STATE)/reset.log; then \
 	  echo "reset run failed, see $(FOUR_STATE)/reset.log"; exit 1; fi
+
+# Reset crossing
+# Each run asserts rst_lnk_n and rst_smp_n alone at random phases against
+# link traffic. It passes only with its verdict line and exit status 0, so
+# a crash, a time-out or a missing verdict fails. The patched sources are
+# made first, because the bench is taken from them.
+RESET_CROSS := $(BUILD)/reset_cross
+RESET_CROSS_SEEDS ?= 1 2 3 4 5
+RESET_CROSS_OPTIONS ?=
+RESET_CROSS_TIMEOUT ?= 300
+
+$(RESET_CROSS)/cross.f: FORCE
+	$(MAKE) eco-sources
+	$(MAKE) $(FOUR_STATE)/rtl.f
+	@mkdir -p $(@D)
+	@test -f $(VERIFY_BENCH)/tb_reset_cross.sv || { echo "missing $(VERIFY_BENCH)/tb_reset_cross.sv"; exit 1; }
+	{ cat $(FOUR_STATE)/rtl.f; printf '%s\n' $(abspath $(addprefix $(VERIFY_BENCH)/,tb_apb_master.sv tb_reset_cross.sv)); } > $@
+
+.PHONY: reset-crossing
+reset-crossing: $(RESET_CROSS)/cross.f
+	rm -f $(RESET_CROSS)/run*.log $(RESET_CROSS)/run*.rc
+	$(foreach grade,$(GRADES),for seed in $(RESET_CROSS_SEEDS); do \
+	  status=0; \
+	  timeout $(RESET_CROSS_TIMEOUT) $(call simulate,$<,tb_reset_cross,$$seed,$(call sim_options,$(RESET_CROSS)/cache) \
+	    +seed=$$seed +period_ns=$(CLK_SMP_PERIOD_$(grade)) $(RESET_CROSS_OPTIONS)) \
+	    > $(RESET_CROSS)/run$(grade)_$$seed.log 2>&1 || status=$$?; \
+	  echo $$status > $(RESET_CROSS)/run$(grade)_$$seed.rc; \
+	done;)
+	@status=0; \
+	$(foreach grade,$(GRADES),for seed in $(RESET_CROSS_SEEDS); do \
+	  log=$(RESET_CROSS)/run$(grade)_$$seed.log; \
+	  verdict=$$(grep -m1 '^RESET CROSSING' $$log || echo 'no verdict'); \
+	  echo "clk_smp $(CLK_SMP_PERIOD_$(grade)) ns, seed $$seed: exit $$(cat $${log%.log}.rc), $$verdict"; \
+	  grep -q '^reset crossing, seed '$$seed', clk_smp $(CLK_SMP_PERIOD_$(grade)) ns' $$log || \
+	    { echo "  $$log does not show seed $$seed at $(CLK_SMP_PERIOD_$(grade)) ns"; status=1; }; \
+	  [ "$$(cat $${log%.log}.rc)" = 0 ] && echo "$$verdict" | grep -q '^RESET CROSSING PASS' || status=1; \
+	done;) \
+	if [ $$status -eq 0 ]; then echo "RESET CROSSING PASS in every run"; \
+	else echo "RESET CROSSING FAIL, logs in $(RESET_CROSS)"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Short-element rejoins on the extra cases, on the RTL of rtl/. The bench

@@ -53,7 +53,7 @@ Other targets: `make place-slice`, `final-slice`, `signoff-slice`,
 `place-top`, `final-top`, `signoff-top`, `final-trial signoff-trial` (the
 revision bump trial), `release-1-2-top` and `signoff-dropin` (the drop-in
 check against release 1.2's top), `power-idle`, `four-state-stops`,
-`four-state-reset`, `extra-cases`, `scan-shift-top`, `flat-timing`,
+`four-state-reset`, `reset-crossing`, `extra-cases`, `scan-shift-top`, `flat-timing`,
 `antenna-strict` (and its `antenna-strict-selftest`), `clock-cells-check`, `cell-counts`, `baseline` and
 `cases` (regenerates the filter and the test cases from the model).
 
