@@ -30,15 +30,12 @@ module dbf_async_fifo #(
   // The write side holds this long before it trusts the read side's
   // acknowledge, so that an acknowledge left from the previous clear has
   // crossed back (three clk_lnk and three clk_smp synchronizer delays and an
-  // edge, about 54 ns at 125 and 137.5 MHz). After its own clear it waits
-  // until the cleared pointer has crossed before it lets the read side run.
-  // A link reset that it sees low for four cycles holds the read side in
-  // reset, so it need not wait that long. After a link reset it releases on
-  // its own copy of rst_lnk_n and ignores the read side's request while that
-  // falls.
+  // edge, about 54 ns at 125 and 137.5 MHz). A link reset that it sees low
+  // for four cycles holds the read side in reset, so it need not wait that
+  // long. After its own clear it waits until the cleared pointer has crossed
+  // before it lets the read side run.
   localparam int HOLD_CYCLES = 12;
   localparam int SETTLE_CYCLES = 4;
-  localparam int IGNORE_CYCLES = 8;
   localparam int LINK_LOW_CYCLES = 4;
 
   logic [WIDTH-1:0] storage [DEPTH];
@@ -55,9 +52,7 @@ module dbf_async_fifo #(
 
   logic wr_hold;
   logic wr_cleared;
-  logic wr_link_reset;
   logic [3:0] wr_wait;
-  logic [3:0] wr_ignore;
   logic [2:0] wr_link_low;
   logic wr_clear;
   logic wr_hold_meta;
@@ -70,42 +65,35 @@ module dbf_async_fifo #(
   logic rd_stop;
   logic rd_request_synced;
   logic rd_cleared_synced;
+  logic rd_ran_synced;
 
   // Write side clear
+  // A clear is needed after a link reset, and after a read side reset that
+  // finds words taken since the last clear. The write side lets go only when
+  // the read side is seen stopped since the hold began, so with clk_lnk
+  // stopped it stays in reset until the clock returns.
   always_ff @(posedge clk_wr or negedge rst_wr_n) begin
     if (!rst_wr_n) begin
       wr_hold <= 1'b1;
       wr_cleared <= 1'b0;
-      wr_link_reset <= 1'b0;
       wr_wait <= '0;
-      wr_ignore <= '0;
     end else if (!wr_hold) begin
-      if (wr_ignore != '0) begin
-        wr_ignore <= wr_ignore - 1'b1;
-      end
-      if (!lnk_released || (rd_request_synced && wr_ignore == '0)) begin
+      if (!lnk_released || (rd_request_synced && rd_ran_synced)) begin
         wr_hold <= 1'b1;
         wr_cleared <= 1'b0;
-        wr_link_reset <= !lnk_released;
         wr_wait <= '0;
       end
-    end else begin
-      if (!lnk_released) begin
-        wr_link_reset <= 1'b1;
-      end
-      if (!wr_cleared) begin
-        if (wr_clear) begin
-          wr_cleared <= 1'b1;
-          wr_wait <= '0;
-        end else if (wr_wait != 4'(HOLD_CYCLES)) begin
-          wr_wait <= wr_wait + 1'b1;
-        end
-      end else if (wr_wait != 4'(SETTLE_CYCLES)) begin
+    end else if (!wr_cleared) begin
+      if (wr_clear) begin
+        wr_cleared <= 1'b1;
+        wr_wait <= '0;
+      end else if (wr_wait != 4'(HOLD_CYCLES)) begin
         wr_wait <= wr_wait + 1'b1;
-      end else if (lnk_released && (wr_link_reset || !rd_request_synced)) begin
-        wr_hold <= 1'b0;
-        wr_ignore <= wr_link_reset ? 4'(IGNORE_CYCLES) : '0;
       end
+    end else if (wr_wait != 4'(SETTLE_CYCLES)) begin
+      wr_wait <= wr_wait + 1'b1;
+    end else if (lnk_released && !rd_ran_synced) begin
+      wr_hold <= 1'b0;
     end
   end
 
@@ -148,10 +136,11 @@ module dbf_async_fifo #(
   assign wr_full = wr_gray == {~rd_gray_synced[ADDR_W:ADDR_W-1], rd_gray_synced[ADDR_W-2:0]};
 
   // Read side clear
-  // The request stays up until the read side has seen the write side hold
-  // with no pop since, so that even a short link reset reaches the write
-  // side. That memory and the copy of the hold run through the read side's
-  // own reset, which is how a hold seen during a long link reset counts.
+  // rd_ran says whether the read side has run since it last saw the write
+  // side hold. It and the copy of the hold run through the read side's own
+  // reset, so a hold seen during a long link reset counts. The request stays
+  // up until the read side has seen a hold, so that even a short link reset
+  // reaches the write side.
   assign rd_stop = rd_request || wr_hold_synced;
 
   always_ff @(posedge clk_rd) begin
@@ -225,6 +214,13 @@ module dbf_async_fifo #(
     .rst_n(rst_wr_n),
     .d(rd_request),
     .q(rd_request_synced)
+  );
+
+  dbf_sync #(.RESET_VALUE(1'b1)) u_sync_rd_ran (
+    .clk(clk_wr),
+    .rst_n(rst_wr_n),
+    .d(rd_ran),
+    .q(rd_ran_synced)
   );
 
   dbf_sync #(.RESET_VALUE(1'b1)) u_sync_rd_cleared (

@@ -105,7 +105,7 @@ reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_hold", "u_fifo.rd_request", "u_fifo.rd_cleared"]
+from = ["u_fifo.wr_hold", "u_fifo.rd_request", "u_fifo.rd_ran", "u_fifo.rd_cleared"]
 reason = "levels of the output FIFO's clear handshake"
 
 [[crossing]]
