@@ -107,6 +107,24 @@ reset-crossing: $(RESET_CROSS)/cross.f
 	else echo "RESET CROSSING FAIL, logs in $(RESET_CROSS)"; fi; \
 	exit $$status
 
+# The bench must fail on a top whose link reset synchronizer is also cleared
+# by rst_smp_n, the fault that the FIFO's handshake mends
+RESET_CROSS_BAD := $(RESET_CROSS)/selftest
+
+.PHONY: reset-crossing-selftest
+reset-crossing-selftest: $(RESET_CROSS)/cross.f
+	rm -rf $(RESET_CROSS_BAD) && mkdir -p $(RESET_CROSS_BAD)
+	sed '/u_rst_lnk (/,/);/s/[.]rst_n(rst_lnk_n)/.rst_n(rst_lnk_n \& rst_smp_n)/' $(abspath $(BUILD))/eco/src/rtl/tutsan_dbf.sv \
+	  > $(RESET_CROSS_BAD)/tutsan_dbf.sv
+	@grep -q 'rst_n(rst_lnk_n & rst_smp_n)' $(RESET_CROSS_BAD)/tutsan_dbf.sv || { echo "the planted fault did not apply"; exit 1; }
+	sed 's#^$(abspath $(BUILD))/eco/src/rtl/tutsan_dbf.sv$$#$(abspath $(RESET_CROSS_BAD))/tutsan_dbf.sv#' $< > $(RESET_CROSS_BAD)/cross.f
+	@grep -q '^$(abspath $(RESET_CROSS_BAD))/tutsan_dbf.sv$$' $(RESET_CROSS_BAD)/cross.f || { echo "the file list names no top to replace"; exit 1; }
+	status=0; timeout $(RESET_CROSS_TIMEOUT) $(call simulate,$(RESET_CROSS_BAD)/cross.f,tb_reset_cross,1,$(call sim_options,$(RESET_CROSS_BAD)/cache) \
+	  +seed=1 +period_ns=$(CLK_SMP_PERIOD_137)) > $(RESET_CROSS_BAD)/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^RESET CROSSING FAIL: (a) [1-9]' $(RESET_CROSS_BAD)/run.log; then \
+	  echo "the reset crossing bench passed a link side cleared by rst_smp_n"; grep '^RESET CROSSING' $(RESET_CROSS_BAD)/run.log; exit 1; fi
+	grep '^RESET CROSSING' $(RESET_CROSS_BAD)/run.log
+
 # ----------------------------------------------------------------------------
 # Short-element rejoins on the extra cases, on the RTL of rtl/. The bench
 # reads a case from a path below tests/cases, so it is named from there, and

@@ -36,6 +36,8 @@ module tb_reset_cross;
   localparam int SYNC_EDGES = 2;
   localparam int LINK_MAX_EDGES = 4;
   localparam int WORD_CYCLES = 6;
+  localparam int CLEAR_HOLD_CYCLES = 12;
+  localparam int CLEAR_SETTLE_CYCLES = 4;
 
   // A reset of either side must reach the link outputs within a two-flop
   // synchronizer and the output register
@@ -374,6 +376,7 @@ module tb_reset_cross;
   end
 
   always @(negedge dut.u_fifo.rst_wr_n) clear_barrier = writes;
+  always @(negedge dut.u_merge.fifo_ready) clear_barrier = writes;
   always @(negedge rst_lnk_n) clear_barrier = writes;
   always @(negedge rst_smp_n) clear_barrier = writes;
 
@@ -557,9 +560,10 @@ module tb_reset_cross;
   // and the link within LINK_MAX_EDGES clk_lnk edges, one more after a link
   // reset.
   //
-  // After rst_lnk_n: the release takes two edges of each side's clock and
-  // two more of the other's to cross, every beam writes a word every six
-  // clk_smp cycles, and the crossing is as above.
+  // After rst_lnk_n: the FIFO's clear takes up to two crossings each way,
+  // the write side's hold and settling time of the specification, every
+  // beam writes a word every six clk_smp cycles, and the crossing is as
+  // above.
 
   function automatic real smp_resume_bound(input real t_release, input real t_ctrl);
     real start;
@@ -571,7 +575,7 @@ module tb_reset_cross;
   endfunction
 
   function automatic real link_resume_bound(input real t_back);
-    return t_back + real'(2 * SYNC_EDGES + 1 + WORD_CYCLES) * smp_period
+    return t_back + real'(2 * SYNC_EDGES + 2 + CLEAR_HOLD_CYCLES + CLEAR_SETTLE_CYCLES + WORD_CYCLES) * smp_period
          + real'(2 * SYNC_EDGES + 1 + LINK_MAX_EDGES + 1) * lnk_period;
   endfunction
 
