@@ -13,8 +13,10 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 # The SRAM clock pins move up the tree by this much of clock arrival at the
-# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
+# slow corner once the tree stands, to a net whose driver is within the
+# reach of the pin (flow/top/backend/macro_clock_reach.tcl)
 export MACRO_CLOCK_ADVANCE = 0.5
+export MACRO_CLOCK_REACH = 300
 
 # Global route: the layer reserves. Antenna repair reads the slice pins'
 # figures from the slice's abstract.

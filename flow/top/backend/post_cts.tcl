@@ -12,7 +12,9 @@ estimate_parasitics -placement
 # have some 5 ns of setup slack, and hold on those inputs took some 320
 # delay cells (runs/baseline_1_0.rst)
 source $::env(COMMON_DIR)/backend/early_macro_clock.tcl
-early_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE)
+source $::env(DESIGN_DIR)/backend/macro_clock_reach.tcl
+near_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE) \
+  $::env(MACRO_CLOCK_REACH)
 estimate_parasitics -placement
 
 # Setup at the slow corner and hold at both

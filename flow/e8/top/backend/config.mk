@@ -23,8 +23,10 @@ export SLICE_CLOCK_DELAY_CELL = sg13g2_buf_4
 export SLICE_CLOCK_DELAY_FROM = -0.1
 export SLICE_CLOCK_DELAY_MAX = 2
 # The SRAM clock pins move up the tree by this much of clock arrival at the
-# slow corner once the tree stands (flow/common/backend/early_macro_clock.tcl)
+# slow corner once the tree stands, to a net whose driver is within the
+# reach of the pin (flow/top/backend/macro_clock_reach.tcl)
 export MACRO_CLOCK_ADVANCE = 0.5
+export MACRO_CLOCK_REACH = 300
 
 # Global route: the layer reserves. Antenna repair reads the slice pins'
 # figures from the slice's abstract.

@@ -17,7 +17,9 @@ estimate_parasitics -placement
 
 # SRAM clock pins up the tree, as in the six-element top
 source $::env(COMMON_DIR)/backend/early_macro_clock.tcl
-early_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE)
+source $::env(DESIGN_DIR)/backend/macro_clock_reach.tcl
+near_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE) \
+  $::env(MACRO_CLOCK_REACH)
 
 # Measured as the flow's boundary check measures, with the technology LEF's
 # via resistance and each corner's capacitance scale. The platform's values,
