@@ -169,7 +169,11 @@ APB access while ``clk_smp`` is in reset       ends with ``apb_pslverr`` and cha
 ``rst_lnk_n`` or ``rst_smp_n`` against a       both FIFO pointers clear; words are dropped and
 FIFO write                                     counted while the FIFO's write side is in reset, and
                                                ``lnk_valid`` stays low until the read side is out of
-                                               reset
+                                               reset; a word already on the link is held for its whole
+                                               ``clk_lnk`` cycle (specification, Beam words and the
+                                               output FIFO)
+``rst_lnk_n`` released while ``clk_lnk`` is   the write side can stay in reset, dropping and counting
+stopped                                        words, until the clock returns
 FIFO full                                      the word is dropped and counted, and that beam's next
                                                written word carries the gap flag
 Element samples during ``rst_smp_n``           ignored

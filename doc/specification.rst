@@ -286,6 +286,37 @@ The link side pops one word per ``clk_lnk`` cycle while the FIFO is not
 empty and presents it on ``lnk_data``, ``lnk_tag`` and ``lnk_valid`` from
 registers.
 
+Each reset clears its own side of the FIFO at once: ``rst_smp_n`` the write
+side, ``rst_lnk_n`` the read side and the link outputs. The other side takes
+the reset on its own clock edges, through a handshake of levels that cross
+in two-flop synchronizers, so the link outputs change only on ``clk_lnk``
+edges and the write side's readiness and full flag, which the drop decision
+reads, only on ``clk_smp`` edges. A clear runs as follows:
+
+#. The write side holds, and words are dropped and counted. It holds at once
+   on ``rst_smp_n``, two to three cycles after ``rst_lnk_n`` falls, and,
+   for a link reset too short for its own synchronizer to see, once the read
+   side's request has crossed.
+#. The read side stops within three ``clk_lnk`` edges of seeing the hold (at
+   once in its own reset), clears its pointer and ``lnk_valid`` goes low.
+#. The write side clears its pointer 12 cycles into the hold, or once it has
+   seen ``rst_lnk_n`` low for four cycles, if the read side is seen stopped,
+   and waits 4 more cycles for the cleared pointer to cross.
+#. The write side lets go once ``rst_lnk_n`` is released and the read side is
+   seen stopped since the hold began, and the read side runs once it sees
+   the write side let go.
+
+A read side reset asks for a clear only if the read side has taken words
+since it last saw the write side hold. Words presented before the read side
+stops are sent whole, so a word on the link when ``rst_smp_n`` falls is
+still sampled. After ``rst_lnk_n`` every running beam is back on the link
+within 28 ``clk_smp`` and 8 ``clk_lnk`` cycles of the release. If
+``clk_lnk`` is stopped when ``rst_lnk_n`` is released, the write side can
+stay in reset, dropping and counting words, until the clock returns, and
+the beams are then back within the same bound of its return. After
+``rst_smp_n`` the write side lets go some 20 cycles after the release, long
+before the first word can be formed.
+
 Latency
 -------
 
@@ -460,16 +491,18 @@ reset          what it does
 rst_smp_n      Resets the top's ``clk_smp`` logic, the registers and every slice (each
                slice releases through its own synchronizer). The stop gates are held open
                while it is asserted and for four cycles after, so every slice releases with
-               the top. Clears both FIFO pointers, and ``lnk_valid`` stays low until the
-               FIFO's read side is out of reset. Element samples are ignored. APB accesses
+               the top. Clears the FIFO's write side at once and its read side within
+               three ``clk_lnk`` edges, and ``lnk_valid`` stays low until both sides are
+               out of reset (Beam words and the output FIFO). Element samples are ignored. APB accesses
                end with ``apb_pslverr``. The registers return to their reset values, so
                software writes CTRL again after the release; words then wait for 272
                samples and the next sync, and until the first load they are formed from the
                generator's reset values (delay 2.0, phase and magnitude 0) and the steps
                taken since.
-rst_lnk_n      Clears both FIFO pointers. Words are dropped and counted while the FIFO's
-               write side is in reset, ``lnk_valid`` stays low until the read side is out
-               of reset, and the beams go on running.
+rst_lnk_n      Clears the FIFO's read side and the link outputs at once and its write side
+               on ``clk_smp`` edges. Words are dropped and counted while the FIFO's write
+               side is in reset, ``lnk_valid`` stays low until the read side is out of
+               reset, and the beams go on running.
 rst_apb_n      Resets the APB slave and its side of the request handshake. The registers
                live in ``clk_smp`` and keep their values, so the beams go on running. An
                access in progress is abandoned; a request that had already reached
