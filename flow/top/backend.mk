@@ -82,7 +82,7 @@ endef
 # Clock trees, then timing repair against the trees' mean arrival
 $(TOP)/cts.sum: $(TOP)/place.odb $(foreach corner,slow fast,$(call slice_boundary,$(corner))) $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_TREE_VIEWS) $(TOP_BACKEND_SETTINGS) \
-	  $(foreach corner,slow fast,$(call slice_boundary,$(corner))) flow/top/backend/post_cts.tcl flow/common/backend/early_macro_clock.tcl flow/top/backend/macro_clock_reach.tcl \
+	  $(foreach corner,slow fast,$(call slice_boundary,$(corner))) flow/top/backend/post_cts.tcl flow/common/backend/early_macro_clock.tcl flow/top/backend/macro_clock_reach.tcl flow/top/backend/slice_clock_delay.tcl \
 	  flow/top/backend/clock_report.tcl flow/top/boundary_latency.tcl flow/top/slice_latency.tcl,$(PNR_THREADS) $(PNR_CTS_ARGS))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum

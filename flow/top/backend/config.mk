@@ -11,7 +11,15 @@ BACKEND_DIR = $(DESIGN_DIR)/backend
 # cluster size of 8 that the fanout limit needs, the skew bound and the
 # cells.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The hook delays the slice clock pins, one buffer a step, until the
+# boundary pairs' midpoint at the slow corner is 0.1 ns early or earlier,
+# as in E8: the builder had landed the pairs at +0.012 to +0.250 ns, and the
+# leaf trims, which advance a late leaf by a stage at most, left them at up
+# to +0.322 ns against the rule's 0.15 ns.
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
+export SLICE_CLOCK_DELAY_CELL = sg13g2_buf_4
+export SLICE_CLOCK_DELAY_FROM = -0.1
+export SLICE_CLOCK_DELAY_MAX = 2
 # The SRAM clock pins move up the tree by this much of clock arrival at the
 # slow corner once the tree stands, to a net whose driver is within the
 # reach of the pin (flow/top/backend/macro_clock_reach.tcl)

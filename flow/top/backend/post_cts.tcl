@@ -1,4 +1,5 @@
-# Timing repair behind the clock trees
+# Timing repair behind the clock trees, after the SRAM clock move and the
+# slice clock delay
 
 # The port budgets count from the mean clock arrival, which exists only now,
 # so the constraints are read again with the trees in place
@@ -15,7 +16,9 @@ source $::env(COMMON_DIR)/backend/early_macro_clock.tcl
 source $::env(DESIGN_DIR)/backend/macro_clock_reach.tcl
 near_macro_clocks {RM_IHPSG13_2P_* A_CLK RM_IHPSG13_2P_* B_CLK RM_IHPSG13_1P_* A_CLK} $::env(MACRO_CLOCK_ADVANCE) \
   $::env(MACRO_CLOCK_REACH)
-estimate_parasitics -placement
+
+# Slice clock pins delayed until the boundary pairs start early
+source $::env(DESIGN_DIR)/backend/slice_clock_delay.tcl
 
 # Setup at the slow corner and hold at both
 repair_timing_helper
