@@ -186,17 +186,33 @@ foreach inst [port_loads {apb_paddr[2]}] {
     lappend refusal $inst
   }
 }
-if {[llength $refusal] != 1 || ![string match "sg13g2_nand2_*" [[[lindex $refusal 0] getMaster] getName]]} {
-  error "the address decode has no single NAND of paddr\[3\] and paddr\[2\]: $refusal"
+# Synthesis gives the refusal either as a NAND, whose loads then see a
+# constant 1, or as the AND term of an AOI with the rest of the decode on
+# its B1, whose A1 is then tied low
+if {[llength $refusal] != 1} {
+  error "the address decode has no single cell of paddr\[3\] and paddr\[2\]: $refusal"
 }
-set refusal_net [pin_net [lindex $refusal 0] Y]
-set refusal_loads {}
-foreach iterm [$refusal_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend refusal_loads $iterm
+set refusal_cell [lindex $refusal 0]
+set refusal_master [[$refusal_cell getMaster] getName]
+if {[string match "sg13g2_nand2_*" $refusal_master]} {
+  set refusal_net [pin_net $refusal_cell Y]
+  set refusal_loads {}
+  foreach iterm [$refusal_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend refusal_loads $iterm
+    }
   }
+  puts "eco: address decode [plain [$refusal_cell getName]], [llength $refusal_loads] loads"
+} elseif {[string match "sg13g2_a21oi_*" $refusal_master]} {
+  set refusal_net [pin_net $refusal_cell A1]
+  set refusal_loads [list [$refusal_cell findITerm A1]]
+  if {[lsearch -exact [port_loads {apb_paddr[2]}] $refusal_cell] < 0 || [pin_net $refusal_cell A2] eq $refusal_net} {
+    error "[plain [$refusal_cell getName]] does not take paddr\[3\] and paddr\[2\] on A1 and A2"
+  }
+  puts "eco: address decode [plain [$refusal_cell getName]] ($refusal_master), its A1 tied low"
+} else {
+  error "the address decode's refusal is a $refusal_master, neither a NAND nor an AOI: [plain [$refusal_cell getName]]"
 }
-puts "eco: address decode [plain [[lindex $refusal 0] getName]], [llength $refusal_loads] loads"
 
 # Incremental global routing starts from the routed state
 global_route -start_incremental
@@ -367,15 +383,22 @@ foreach group $groups {
   incr group_index
 }
 
-# The decode takes 0x000C: the NAND's loads see a constant 1
-set decode_high [new_cell sg13g2_tiehi eco_ident_decode_high [[[lindex $refusal_loads 0] getInst] getLocation]]
-set decode_high_net [new_net ident_decode_high]
-[$decode_high findITerm L_HI] connect $decode_high_net
+# The decode takes 0x000C: the NAND's loads see a constant 1, or the AOI's
+# AND term a constant 0
+if {[string match "sg13g2_nand2_*" $refusal_master]} {
+  set decode_tie [new_cell sg13g2_tiehi eco_ident_decode_high [[[lindex $refusal_loads 0] getInst] getLocation]]
+  set decode_tie_net [new_net ident_decode_high]
+  [$decode_tie findITerm L_HI] connect $decode_tie_net
+} else {
+  set decode_tie [new_cell sg13g2_tielo eco_ident_decode_low [[[lindex $refusal_loads 0] getInst] getLocation]]
+  set decode_tie_net [new_net ident_decode_low]
+  [$decode_tie findITerm L_LO] connect $decode_tie_net
+}
 foreach iterm $refusal_loads {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   $iterm disconnect
-  [$inst findITerm $pin] connect $decode_high_net
+  [$inst findITerm $pin] connect $decode_tie_net
 }
 
 # Placement: the column is placed as found and fixed, then only the other
