@@ -53,6 +53,11 @@ SIGNOFF PASS at 137.5 MHz (flow/e8/README.rst, Results); the clean run of
 (runs/clean_signoff.rst). Later RTL changes need a reason from a report, a
 review or a failing test.
 
+The output FIFO's reset crossings (runs/reset_crossing.rst) changed
+``rtl/dbf_async_fifo.sv`` and ``rtl/tutsan_dbf.sv`` after the freeze, which E8
+shares with the six-element block, so both tops were built again from
+``a36e385`` on. The slices and their RTL are unchanged.
+
 The outlines follow from the measured areas, as at six elements: the
 slice's width from its two coefficient SRAMs and its height from the
 synthesized cell area at 53% starting utilization, the top's width from two

@@ -102,6 +102,11 @@ the frozen RTL used: ``rst_smp_n`` for ``u_rst_smp``, ``rst_apb_n`` for
 one AND gate that forms ``rst_fifo_n`` from ``rst_smp_n`` and ``rst_lnk_n``,
 as the frozen RTL did. Nothing else is changed.
 
+Since the output FIFO's reset handshake, the top has three reset
+synchronizers (``u_rst_smp``, ``u_rst_apb`` and ``u_rst_lnk``), and the
+self-test's copy connects each one's flops to its own functional reset.
+The table below is from the build before that change.
+
 ==========================================  ===========  =============================
 netlist                                     resets held  resets toggled
 ==========================================  ===========  =============================

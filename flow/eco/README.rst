@@ -25,8 +25,11 @@ file                        what it does
 
 The stage finds what it changes by query: the 32 ``read_data`` registers
 and their inputs, the select terms (``smp_state`` and ``cap_addr``), and the
-APB decode's NAND of ``paddr[3]`` and ``paddr[2]``, found through the input
-buffers. It stops if any of them is missing or is not what it expects.
+APB decode's refusal of 0x000C, the one cell that takes both ``paddr[3]`` and
+``paddr[2]`` through the input buffers. That cell is a NAND, whose loads are
+then tied high, or an ``a21oi`` whose AND term it is, whose ``A1`` is then
+tied low (the E8 top's synthesis gave the latter once the output FIFO
+changed). It stops if any of them is missing or is not what it expects.
 Equivalence of the result with the patched RTL is sign-off's ``equiv`` and
 ``rtl`` checks.
 
