@@ -84,47 +84,47 @@ tutsan_dbf_dropin,synth_cells,11725
 tutsan_dbf_dropin,timed_endpoints,22424
 tutsan_dbf_dropin,wire_length_um,1.73431e+06
 tutsan_dbf_e8,bench_cycles_per_sample,6
-tutsan_dbf_e8,cell_area_um2,453023
+tutsan_dbf_e8,cell_area_um2,448997
 tutsan_dbf_e8,core_area_um2,3.88901e+06
 tutsan_dbf_e8,die_area_um2,6.12697e+06
-tutsan_dbf_e8,excepted_endpoints,5978
+tutsan_dbf_e8,excepted_endpoints,5834
 tutsan_dbf_e8,exceptions,18
-tutsan_dbf_e8,hold_slack_ns,0.090385
+tutsan_dbf_e8,hold_slack_ns,0.095183
 tutsan_dbf_e8,max_delays_ns,67.2727
 tutsan_dbf_e8,period_ns,7.2727
-tutsan_dbf_e8,power_mw,47.7497
-tutsan_dbf_e8,setup_slack_ns,1.04993
-tutsan_dbf_e8,synth_cells,14063
-tutsan_dbf_e8,timed_endpoints,27168
-tutsan_dbf_e8,wire_length_um,2.36685e+06
+tutsan_dbf_e8,power_mw,47.6342
+tutsan_dbf_e8,setup_slack_ns,0.520519
+tutsan_dbf_e8,synth_cells,13698
+tutsan_dbf_e8,timed_endpoints,27269
+tutsan_dbf_e8,wire_length_um,2.44743e+06
 tutsan_dbf_eco,bench_cycles_per_sample,6
-tutsan_dbf_eco,cell_area_um2,374325
+tutsan_dbf_eco,cell_area_um2,376218
 tutsan_dbf_eco,core_area_um2,3.48885e+06
 tutsan_dbf_eco,die_area_um2,5.32178e+06
-tutsan_dbf_eco,excepted_endpoints,4854
+tutsan_dbf_eco,excepted_endpoints,4706
 tutsan_dbf_eco,exceptions,18
-tutsan_dbf_eco,hold_slack_ns,0.079943
+tutsan_dbf_eco,hold_slack_ns,0.083486
 tutsan_dbf_eco,max_delays_ns,67.2727
 tutsan_dbf_eco,period_ns,7.2727
-tutsan_dbf_eco,power_mw,34.8833
-tutsan_dbf_eco,setup_slack_ns,1.07211
-tutsan_dbf_eco,synth_cells,11725
-tutsan_dbf_eco,timed_endpoints,22424
-tutsan_dbf_eco,wire_length_um,1.73431e+06
+tutsan_dbf_eco,power_mw,34.9098
+tutsan_dbf_eco,setup_slack_ns,0.804207
+tutsan_dbf_eco,synth_cells,11785
+tutsan_dbf_eco,timed_endpoints,22523
+tutsan_dbf_eco,wire_length_um,1.7352e+06
 tutsan_dbf_eco_150,bench_cycles_per_sample,6
-tutsan_dbf_eco_150,cell_area_um2,374325
+tutsan_dbf_eco_150,cell_area_um2,376218
 tutsan_dbf_eco_150,core_area_um2,3.48885e+06
 tutsan_dbf_eco_150,die_area_um2,5.32178e+06
-tutsan_dbf_eco_150,excepted_endpoints,4854
+tutsan_dbf_eco_150,excepted_endpoints,4706
 tutsan_dbf_eco_150,exceptions,18
-tutsan_dbf_eco_150,hold_slack_ns,0.079943
+tutsan_dbf_eco_150,hold_slack_ns,0.083486
 tutsan_dbf_eco_150,max_delays_ns,66.6667
 tutsan_dbf_eco_150,period_ns,6.6667
-tutsan_dbf_eco_150,power_mw,40.249
-tutsan_dbf_eco_150,setup_slack_ns,0.484309
-tutsan_dbf_eco_150,synth_cells,11725
-tutsan_dbf_eco_150,timed_endpoints,22424
-tutsan_dbf_eco_150,wire_length_um,1.73431e+06
+tutsan_dbf_eco_150,power_mw,40.2811
+tutsan_dbf_eco_150,setup_slack_ns,0.216406
+tutsan_dbf_eco_150,synth_cells,11785
+tutsan_dbf_eco_150,timed_endpoints,22523
+tutsan_dbf_eco_150,wire_length_um,1.7352e+06
 tutsan_dbf_trial,bench_cycles_per_sample,6
 tutsan_dbf_trial,cell_area_um2,374325
 tutsan_dbf_trial,core_area_um2,3.48885e+06
