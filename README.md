@@ -16,7 +16,11 @@ synthesis. The eight-element trial placed 140,215 cells against about
 
 The current release is 2.0, the build of commit `7825d2e`: one layout
 signed off at 150 and at 137.5 MHz, with the identification register IDENT
-(0xDBF0_6420) added by an ECO on its routed top.
+(0xDBF0_6420) added by an ECO on its routed top. Release 2.0 has a fault at
+the output FIFO: either reset cleared both FIFO sides at once, so a link
+reset could corrupt DROP_COUNT and `rst_smp_n` cleared the link outputs
+between `clk_lnk` edges. Main mends it, and both tops are laid out again
+(section Output FIFO reset crossings below); that build is not released.
 
 <img src="doc/images/routed_top.png" width="480" alt="routed top level">
 
@@ -44,8 +48,10 @@ at both grades (`signoff/dbf_slice_150.toml`, `signoff/dbf_slice.toml`,
 `signoff/tutsan_dbf_eco_150.toml`, `signoff/tutsan_dbf_eco.toml`). It then
 runs the project's own checks, most with a self-test: revision paths,
 floorplan, clock cells, scan shift, four-state stop, restart and reset,
-the extra cases, idle power, flat timing across the hierarchy and the
-strict antenna deck. `make handoff` writes the views of both levels and a
+the reset crossings at the output FIFO, coverage and mutants without the
+bench's `reset_smp` case (`make function-without-reset-smp`, see Open
+items), the extra cases, idle power, flat timing across the hierarchy and
+the strict antenna deck. `make handoff` writes the views of both levels and a
 manifest with their SHA-256 into `build/handoff/`, and
 doc/integration.rst describes what the tile needs from the block. Nothing that is built is committed.
 
@@ -53,7 +59,8 @@ Other targets: `make place-slice`, `final-slice`, `signoff-slice`,
 `place-top`, `final-top`, `signoff-top`, `final-trial signoff-trial` (the
 revision bump trial), `release-1-2-top` and `signoff-dropin` (the drop-in
 check against release 1.2's top), `power-idle`, `four-state-stops`,
-`four-state-reset`, `reset-crossing`, `extra-cases`, `scan-shift-top`, `flat-timing`,
+`four-state-reset`, `reset-crossing` (and its `reset-crossing-selftest`),
+`function-without-reset-smp`, `extra-cases`, `scan-shift-top`, `flat-timing`,
 `antenna-strict` (and its `antenna-strict-selftest`), `clock-cells-check`, `cell-counts`, `baseline` and
 `cases` (regenerates the filter and the test cases from the model).
 
@@ -64,6 +71,45 @@ KLayout, OpenROAD-flow-scripts with the IHP SG13G2 platform, and Python 3
 with NumPy and pytest. The synthesis, place-and-route, simulation and
 equivalence tools, their versions and the steps each one runs are given
 in [tools/README.rst](tools/README.rst).
+
+## Output FIFO reset crossings (main, not released)
+
+Each reset now clears its own side of the output FIFO at once, and the
+other side takes it through a handshake of synchronized levels, so the
+link outputs change only on `clk_lnk` edges and the drop decision's inputs
+only on `clk_smp` edges (specification, Beam words and the output FIFO;
+runs/reset_crossing.rst). Both tops were laid out again from the new RTL;
+the slices are unchanged, and the six-element slice still matches release
+2.0's netlist and DEF. The figures below come from the working build whose
+inputs are those of `b70e24b`; no clean run of main has been made since the
+change.
+
+Sign-off is OPEN, not PASS, at every level. The sign-off testbench's
+`reset_smp` case wants the link cleared at once when `rst_smp_n` falls,
+which is the fault mended here, so it fails, and sign-off's coverage,
+mutant and gate-level checks, which need every bench run to pass, fail with
+it. The four rows stand in `signoff/pending` for both levels and both
+builds; `make function-without-reset-smp` gives coverage and mutants
+without that one case.
+
+| target | limit | 150 MHz | 137.5 MHz | run |
+|---|---|---|---|---|
+| sign-off, slice | SIGNOFF PASS | OPEN: 26 passed, open bench, coverage, mutants, gatesim | the same | `make signoff` |
+| sign-off, ECO top | SIGNOFF PASS | OPEN: 26 passed, open bench, coverage, mutants, gatesim, levels | the same | `signoff run --record`, then `make signoff` |
+| reset crossings | no output change off its clock's edge, no stale word | `make reset-crossing` passes seeds 1 to 30 at both grades; release 2.0's RTL fails every seed | the same | runs/reset_crossing.rst |
+| coverage and mutants without `reset_smp` | sign-off's bars | PASS, PASS | | `make function-without-reset-smp` |
+| top setup, slow corner | 0 ns or more | +0.216 ns | +0.804 ns | ECO top sign-off |
+| top hold, fast corner | 0 ns or more | +0.083 ns | the same | ECO top sign-off |
+| flat setup / hold | 0 ns or more | +0.113 / +0.083 ns | +0.700 / +0.083 ns | `make flat-timing` |
+| boundary pairs | within 0.15 ns | 0.147 slow, 0.085 typical, 0.050 fast | the same | `make flat-timing` |
+| clk_smp insertion, skew across slices | 5.1, 0.7 ns | 2.721, 0.648 ns (slow) | the same | `make flat-timing` |
+| clk_lnk, clk_apb insertion / skew | 2.7 / 0.5 ns | 0.508 / 0.012, 0.377 / 0.007 ns | the same | `make flat-timing` |
+| four-beam standard-cell power | 105.6 / 96.77 mW | 104.246 mW | 95.606 mW | `make power-idle` |
+| idle standard-cell power | 15% | 14.05% | 14.10% | `make power-idle` |
+| sign-off power on the workload, top | | 40.28 mW | 34.91 mW | ECO top sign-off |
+| four-state stops, reset | as release 2.0 | 24 stops in 7 seeds, rejoin 1.53 sync periods | RESET PASS | `make four-state-stops four-state-reset` |
+| extra cases | every history check | pass | pass | `make extra-cases` |
+| strict antenna deck | ratio 200 | 0 violations on the slice | | `make antenna-strict` |
 
 ## Targets and results of release 2.0
 
@@ -114,7 +160,15 @@ the last column names the check in it, or the record, that gives it.
 
 ## Open items
 
-Nothing of release 2.0 is open in `signoff/pending`. Its known weaknesses,
+Main is open. `signoff/pending` lists the sign-off testbench's `reset_smp`
+case, which wants the link cleared at once at `rst_smp_n`, and sign-off's
+coverage, mutant and gate-level checks that fail with it, at both levels of
+both builds, so every configuration gives SIGNOFF OPEN. No clean run of
+main has been made since the output FIFO change, and its six-element top's
+boundary pairs read 0.147 of 0.15 ns. CHANGES.rst (Output FIFO reset
+crossings) lists the change's weaknesses.
+
+Nothing of release 2.0 was open in `signoff/pending`. Its known weaknesses,
 each with its cause and run, are listed in CHANGES.rst (Release 2.0). The
 closest margins are four-beam power at 150 MHz (1.4 mW under its ceiling),
 setup at 150 MHz (+0.113 ns flat) and the boundary pairs (0.112 of
@@ -135,7 +189,10 @@ six-element block, whose own checks include `make release-2-0-unchanged`
 a fresh clone of `46d805c` and the clean run of `506cdee` matched all six
 files, runs/release_2_0_unchanged.rst).
 
-E8 is not released. Both levels signed off at 137.5 MHz, with every own
+E8 is not released. Since the output FIFO change its top has been laid out
+again, and both levels are OPEN with the pending rows above; its
+working-build figures are in the section Output FIFO reset crossings. Before
+that change, both levels signed off at 137.5 MHz, with every own
 check, in one `make signoff` from a fresh clone of `506cdee` beside the
 locked files (lock PASS in every configuration), side by side with the
 six-element block; the figures below come from that clean run
