@@ -92,24 +92,47 @@ it. The four rows stand in `signoff/pending` for both levels and both
 builds; `make function-without-reset-smp` gives coverage and mutants
 without that one case.
 
+<img src="doc/images/fifo_routed_top.png" width="480" alt="routed top level with the output FIFO change">
+
+The routed ECO top of the working build (`make pictures`, labelled with the
+commit that the build started from, `56e2f25`, whose layout inputs are those
+of `b70e24b`).
+
 | target | limit | 150 MHz | 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | OPEN: 26 passed, open bench, coverage, mutants, gatesim | the same | `make signoff` |
-| sign-off, ECO top | SIGNOFF PASS | OPEN: 26 passed, open bench, coverage, mutants, gatesim, levels | the same | `signoff run --record`, then `make signoff` |
+| sign-off, slice | SIGNOFF PASS | OPEN: 26 passed; open bench, coverage, mutants, gatesim | the same | `make signoff` |
+| sign-off, ECO top | SIGNOFF PASS | OPEN: 27 passed, record included; open bench, coverage, mutants, gatesim, levels | the same | `signoff run` after `--record` |
 | reset crossings | no output change off its clock's edge, no stale word | `make reset-crossing` passes seeds 1 to 30 at both grades; release 2.0's RTL fails every seed | the same | runs/reset_crossing.rst |
 | coverage and mutants without `reset_smp` | sign-off's bars | PASS, PASS | | `make function-without-reset-smp` |
 | top setup, slow corner | 0 ns or more | +0.216 ns | +0.804 ns | ECO top sign-off |
-| top hold, fast corner | 0 ns or more | +0.083 ns | the same | ECO top sign-off |
+| top hold, fast / slow corner | 0 ns or more | +0.083 / +0.248 ns | the same | ECO top sign-off |
 | flat setup / hold | 0 ns or more | +0.113 / +0.083 ns | +0.700 / +0.083 ns | `make flat-timing` |
 | boundary pairs | within 0.15 ns | 0.147 slow, 0.085 typical, 0.050 fast | the same | `make flat-timing` |
 | clk_smp insertion, skew across slices | 5.1, 0.7 ns | 2.721, 0.648 ns (slow) | the same | `make flat-timing` |
 | clk_lnk, clk_apb insertion / skew | 2.7 / 0.5 ns | 0.508 / 0.012, 0.377 / 0.007 ns | the same | `make flat-timing` |
+| placed cells | at most 91,000 | 89,658 (4 x 18,203 + 16,846) | the same | sign-off, both levels |
 | four-beam standard-cell power | 105.6 / 96.77 mW | 104.246 mW | 95.606 mW | `make power-idle` |
 | idle standard-cell power | 15% | 14.05% | 14.10% | `make power-idle` |
 | sign-off power on the workload, top | | 40.28 mW | 34.91 mW | ECO top sign-off |
-| four-state stops, reset | as release 2.0 | 24 stops in 7 seeds, rejoin 1.53 sync periods | RESET PASS | `make four-state-stops four-state-reset` |
+| IR drop, top | 1.0% | 0.063% | 0.057% | ECO top sign-off |
+| revision bits through their muxes | all eight | setup +3.423 ns, hold +0.484 ns at least | setup +4.011 ns | `make revision-paths` |
+| four-state stops, reset | as release 2.0 | 24 stops in 7 seeds, rejoin 1.53 sync periods at most | rejoin 1.55; RESET PASS | `make four-state-stops four-state-reset` |
 | extra cases | every history check | pass | pass | `make extra-cases` |
-| strict antenna deck | ratio 200 | 0 violations on the slice | | `make antenna-strict` |
+| scan shift | every chain | 12 of 12 (14,452 flops) | | `make scan-shift-top` |
+| clock buffers and inverters | drive 4 and more | all (1,714 of 1,717 top clock-net drivers, the rest not clock cells) | | `make clock-cells-check` |
+| strict antenna deck | ratio 200 | 0 violations on each GDS | | `make antenna-strict` |
+| slice against release 2.0 | equal | 2 of 2 files | | `make release-2-0-unchanged` |
+
+E8's top, built again the same way (137.5 MHz; `make VARIANT=e8 ...`):
+SIGNOFF OPEN at both levels with the same rows (slice 25 passed, top 27
+passed with its record); top setup +0.521 ns and hold +0.095 ns (slow
++0.218 ns); flat setup +0.331 ns and hold +0.095 ns; placed cells
+128,561 (4 x 27,146 + 19,977); idle power 12.79% (142.0 mW four-beam);
+reset crossings, coverage and mutants without `reset_smp`, four-state,
+reset, extra cases, revision paths, floorplan, clock cells and scan shift
+(12 of 12 chains, 18,634 flops) pass. The flat timing fails on one rule: the boundary pairs read 0.157 ns
+at the slow corner against 0.15 ns, where the flow's own check on the
+final database read 0.134 ns. That is open.
 
 ## Targets and results of release 2.0
 
@@ -164,8 +187,9 @@ Main is open. `signoff/pending` lists the sign-off testbench's `reset_smp`
 case, which wants the link cleared at once at `rst_smp_n`, and sign-off's
 coverage, mutant and gate-level checks that fail with it, at both levels of
 both builds, so every configuration gives SIGNOFF OPEN. No clean run of
-main has been made since the output FIFO change, and its six-element top's
-boundary pairs read 0.147 of 0.15 ns. CHANGES.rst (Output FIFO reset
+main has been made since the output FIFO change. E8's rebuilt top misses
+the boundary pair rule in the flat timing (0.157 ns against 0.15 ns at the
+slow corner), and the six-element top's pairs read 0.147 ns. CHANGES.rst (Output FIFO reset
 crossings) lists the change's weaknesses.
 
 Nothing of release 2.0 was open in `signoff/pending`. Its known weaknesses,
