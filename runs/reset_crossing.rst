@@ -95,10 +95,10 @@ too, and ``make function-without-reset-smp`` runs them on a copy of the
 design file without that one case:
 
 =========  ====================================  ========================
-check      result without ``reset_smp``           six-element top
+check      six-element top                        E8
 =========  ====================================  ========================
-coverage   PASS, 3 of 3 items                    working build
-mutants    PASS, 2 of 2 items                    working build
+coverage   PASS, 3 of 3 items                    PASS, 3 of 3 items
+mutants    PASS, 2 of 2 items                    PASS, 2 of 2 items
 =========  ====================================  ========================
 
 Its survivors are those of runs/mutants.rst (the Gray bit 3 synchronizer's
@@ -120,3 +120,44 @@ stood at +0.012 to +0.250 ns and the routed top at up to +0.322 ns against
 0.15 ns, all late, which the leaf trims cannot pull in, so the six-element
 top now delays its slice clock pins after the tree as E8 does: at the tree
 stage the pairs stand at -0.231 to +0.009 ns.
+
+Results of the working build
+----------------------------
+
+The build's inputs are those of ``b70e24b``. After ``signoff run --record``
+wrote the tops' new figures into ``runs/signoff.csv``, the tops were signed
+off again and the record check passed::
+
+    SIGNOFF OPEN dbf_slice (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; ...
+    SIGNOFF OPEN tutsan_dbf_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, levels; ...
+    SIGNOFF OPEN tutsan_dbf_eco_150 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, levels; ...
+    SIGNOFF OPEN dbf_slice_e8 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; ...
+    SIGNOFF OPEN tutsan_dbf_e8 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, levels; ...
+
+==================================  ==================  ==================  ==================
+figure                              release 2.0         main, six elements  main, E8
+==================================  ==================  ==================  ==================
+top setup, slow, 150 / 137.5 MHz    +0.484 / +1.072 ns  +0.216 / +0.804 ns  - / +0.521 ns
+flat setup, slow                    +0.113 / +0.700 ns  +0.113 / +0.700 ns  - / +0.331 ns
+flat hold, fast                     +0.080 ns           +0.083 ns           +0.095 ns
+boundary pairs, flat, slow          0.112 ns            0.147 ns            0.157 ns (fails)
+top placed cells                    16,748              16,846              19,977
+four-beam power, 150 / 137.5 MHz    104.201 / 95.567    104.246 / 95.606    - / 141.997 mW
+idle power                          14.20% / 14.25%     14.05% / 14.10%     12.79%
+==================================  ==================  ==================  ==================
+
+E8's release-2.0 column is its clean run of ``506cdee`` where it applies
+(flat setup +0.331 ns, pairs 0.107 ns, top 20,318 cells). E8's pairs read
+0.134 ns in the flow's check on the final database and 0.157 ns in the
+flat timing, which reads the slice's own wires, so E8 misses that rule in
+this build. Every other own check of both builds passed: revision paths,
+floorplan (25 and 97 passed, E8 25 and 105), clock cells, scan shift
+(12 of 12 chains, 14,452 and 18,634 flops), four-state stops and reset,
+reset crossings and their self-test, the extra cases, idle power, the
+strict antenna deck (0 violations on every GDS) and, for six elements,
+``make release-2-0-unchanged``.
+
+E8's ECO stage took 1,987 s, against 100 s at six elements, nearly all of
+it in the revision column search. CI (``.ci/run`` on a clone of ``9e010a6``
+with an empty HOME) exited 0 in 498 s. No clean ``make signoff`` of main
+has been run since the change.
