@@ -248,8 +248,10 @@ Every stop below may fall at any phase of the clock.
   in DROP_COUNT and flagged in ``FIFO_DROP``, and each beam's next word
   carries the gap flag. With all four beams running, an empty FIFO fills in
   24 ``clk_smp`` cycles (175 ns). When the clock returns, the link sends the
-  held words one per cycle. A link reset released while the clock is
-  stopped can keep the FIFO's write side in reset until the clock returns.
+  held words one per cycle. A link reset released, or ``rst_smp_n``
+  asserted, while the clock is stopped can keep the FIFO's write side in
+  reset until the clock returns, and the words of that time are then dropped
+  and counted, not held.
 * ``clk_apb`` may stop between APB transfers, as when the processor idles.
   The registers live in ``clk_smp`` and go on working. A stop inside a
   transfer is not covered by the testbench.

@@ -172,8 +172,10 @@ FIFO write                                     counted while the FIFO's write si
                                                reset; a word already on the link is held for its whole
                                                ``clk_lnk`` cycle (specification, Beam words and the
                                                output FIFO)
-``rst_lnk_n`` released while ``clk_lnk`` is   the write side can stay in reset, dropping and counting
-stopped                                        words, until the clock returns
+``rst_lnk_n`` released while ``clk_lnk`` is   the write side stays in reset, dropping and counting
+stopped                                        words, until the clock returns, or, if the read side
+                                               saw the hold before the clock stopped, takes words as
+                                               for a stopped link
 FIFO full                                      the word is dropped and counted, and that beam's next
                                                written word carries the gap flag
 Element samples during ``rst_smp_n``           ignored

@@ -311,11 +311,14 @@ since it last saw the write side hold. Words presented before the read side
 stops are sent whole, so a word on the link when ``rst_smp_n`` falls is
 still sampled. After ``rst_lnk_n`` every running beam is back on the link
 within 28 ``clk_smp`` and 8 ``clk_lnk`` cycles of the release. If
-``clk_lnk`` is stopped when ``rst_lnk_n`` is released, the write side can
-stay in reset, dropping and counting words, until the clock returns, and
-the beams are then back within the same bound of its return. After
-``rst_smp_n`` the write side lets go some 20 cycles after the release, long
-before the first word can be formed.
+``clk_lnk`` is stopped when ``rst_lnk_n`` is released, the write side either
+stays in reset, dropping and counting words, until the clock returns, and
+the beams are then back within the same bound of its return, or, if the
+read side saw the hold before the clock stopped, lets go and takes words as
+for a stopped link. After ``rst_smp_n`` the write side lets go some 20
+cycles after the release, long before the first word can be formed. If
+``clk_lnk`` is stopped when ``rst_smp_n`` is asserted, the write side stays
+in reset, dropping and counting words, until the clock returns.
 
 Latency
 -------
@@ -351,7 +354,9 @@ the programmed delay and the group delay, so it meets ``L + b <= 24`` with
 no cycle to spare. The link side adds three to four ``clk_lnk`` cycles from the
 FIFO write to the edge that first samples the word on ``lnk_valid``, when
 the FIFO is empty, and up to one more in the first link cycles after
-``rst_lnk_n`` is released.
+``rst_lnk_n`` is released. The first word written while ``clk_lnk`` is
+stopped over the release of ``rst_lnk_n`` is sampled by the sixth ``clk_lnk``
+edge after the clock returns.
 
 Idle power
 ----------
@@ -493,7 +498,9 @@ rst_smp_n      Resets the top's ``clk_smp`` logic, the registers and every slice
                while it is asserted and for four cycles after, so every slice releases with
                the top. Clears the FIFO's write side at once and its read side within
                three ``clk_lnk`` edges, and ``lnk_valid`` stays low until both sides are
-               out of reset (Beam words and the output FIFO). Element samples are ignored. APB accesses
+               out of reset (Beam words and the output FIFO). If ``clk_lnk`` is stopped
+               when ``rst_smp_n`` is asserted, the write side stays in reset, dropping and
+               counting words, until the clock returns. Element samples are ignored. APB accesses
                end with ``apb_pslverr``. The registers return to their reset values, so
                software writes CTRL again after the release; words then wait for 272
                samples and the next sync, and until the first load they are formed from the
