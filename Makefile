@@ -611,11 +611,11 @@ ifeq ($(VARIANT),)
 OWN_CHECKS += release-2-0-unchanged release-2-0-unchanged-selftest
 SIGNOFF_SLICES := signoff-slice signoff-slice-150
 SIGNOFF_TOPS := signoff-eco signoff-eco-150
-OWN_RUNS := four-state-stops four-state-reset reset-crossing reset-crossing-selftest function-without-reset-smp extra-cases extra-cases-selftest power-idle flat-timing antenna-strict antenna-strict-selftest
+OWN_RUNS := four-state-stops four-state-reset reset-crossing reset-crossing-selftest extra-cases extra-cases-selftest power-idle flat-timing antenna-strict antenna-strict-selftest
 else
 SIGNOFF_SLICES := signoff-slice
 SIGNOFF_TOPS := signoff-eco
-OWN_RUNS := four-state-stops four-state-reset reset-crossing reset-crossing-selftest function-without-reset-smp e8-extra-cases power-idle flat-timing antenna-strict antenna-strict-selftest cell-counts
+OWN_RUNS := four-state-stops four-state-reset reset-crossing reset-crossing-selftest e8-extra-cases power-idle flat-timing antenna-strict antenna-strict-selftest cell-counts
 endif
 
 .PHONY: e8-extra-cases

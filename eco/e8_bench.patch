@@ -27,7 +27,7 @@
      load_stimulus({dir, "/stimulus.txt"});
  
      path = {dir, "/elm.hex"};
-@@ -2684,7 +2684,8 @@
+@@ -2697,7 +2697,8 @@
      // crossing, three for the previous request's release and three to raise
      // the acknowledge, and seven clk_apb cycles for the APB phases and the
      // acknowledge's own crossings

@@ -1,5 +1,5 @@
---- a/tb/tb_tutsan_dbf.sv	2026-12-21 05:17:45.086962837 +0000
-+++ b/tb/tb_tutsan_dbf.sv	2026-12-21 05:18:08.211381732 +0000
+--- a/tb/tb_tutsan_dbf.sv
++++ b/tb/tb_tutsan_dbf.sv
 @@ -44,10 +44,14 @@
    localparam logic [15:0] ADDR_CTRL = 16'h0000;
    localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -38,7 +38,7 @@
    task automatic write_pair(input logic [15:0] addr, input logic [63:0] data);
      apb_write(addr, data[31:0]);
      apb_write(addr + 16'd4, data[63:32]);
-@@ -1067,6 +1087,7 @@
+@@ -1076,6 +1096,7 @@
      iv_end[iv] = t_release + 6.0 * smp_period;
      restore_ctrl_after_reset(t_release);
      u_apb.unlock();
@@ -46,7 +46,7 @@
  
      // A slice's coefficient port right after the reset, with the word it
      // already holds
-@@ -1358,6 +1379,7 @@
+@@ -1370,6 +1391,7 @@
        wait_ns(800.0);
        check_drops(iv, drops_before, dbf_pkg::FIFO_DEPTH + 1, drops_after);
        if (drops_after == drops_before) fail("DROP_COUNT did not grow over rst_lnk_n");
@@ -54,7 +54,7 @@
        done++;
        wait_steady(ok);
      end
-@@ -1436,6 +1458,7 @@
+@@ -1448,6 +1470,7 @@
        if (status != OKAY || rdata !== ctrl_shadow)
          fail($sformatf("CTRL read %h (%s) after rst_apb_n, %h expected", rdata, status_name(status), ctrl_shadow));
        u_apb.unlock();
@@ -62,7 +62,7 @@
  
        // The cut write may have landed, so the whole word is written again
        addr = {addr[15:3], 3'b000};
-@@ -1477,6 +1500,7 @@
+@@ -1489,6 +1512,7 @@
        wait_ns(400.0);
        check_drops(iv, drops_before, 0, drops_after);
        if (duration > 1000.0 && drops_after == drops_before) fail($sformatf("no word was dropped over a %0.0f ns link stop", duration));
@@ -70,7 +70,7 @@
        if (drops_after != drops_before) begin
          apb_check(ADDR_STATUS, 32'h8, 32'h8, "FIFO_DROP after dropped words");
          apb_write(ADDR_STATUS, 32'h8);
-@@ -1491,8 +1515,9 @@
+@@ -1503,8 +1527,9 @@
    endtask
  
    task automatic run_apb_errors();
@@ -81,7 +81,7 @@
      logic [31:0] drops_before, drops_after, status_bits, rdata;
      logic [63:0] value, original;
      int          row, beam, memory, word, iv;
-@@ -1510,6 +1535,7 @@
+@@ -1522,6 +1547,7 @@
      apb_expect_error(1'b0, 16'h8804);
      apb_expect_error(1'b0, 16'h8FFC);
      apb_check(ADDR_CTRL, ctrl_shadow, 32'hFFFF_FFFF, "CTRL after refused writes");
@@ -89,7 +89,7 @@
  
      // CTRL bits 31:6 read as 0
      u_apb.lock();
-@@ -1554,6 +1580,17 @@
+@@ -1566,6 +1592,17 @@
      // CLAMP depends on the case's tracks and is left out
      status_bits = {23'h0, ctrl_shadow[4], ctrl_shadow[3:0], 4'b1000};
      apb_check(ADDR_STATUS, status_bits, 32'hFFFF_FFFB, "STATUS after dropped words");
@@ -107,7 +107,7 @@
      apb_write(ADDR_STATUS, 32'h0);
      apb_check(ADDR_STATUS, status_bits, 32'hFFFF_FFFB, "STATUS after writing 0");
      apb_write(ADDR_STATUS, 32'hFFFF_FFF7);
-@@ -1998,6 +2035,8 @@
+@@ -2010,6 +2047,8 @@
      int          rows [8] = '{0, 7, 24, 31, 32, 45, 56, 63};
      int          words [4] = '{0, 17, 128, 255};
  
@@ -116,7 +116,7 @@
      for (int pass = 0; pass < 2; pass++) begin
        foreach (rows[i]) begin
          value = {rand_word(), rand_word()};
-@@ -2021,6 +2060,24 @@
+@@ -2033,6 +2072,24 @@
        apb_check(ADDR_CTRL, 32'h0F, 32'hFFFF_FFFF, "CTRL");
      end
  
@@ -141,7 +141,7 @@
      // Writes that meet the release of rst_smp_n, from the first clk_apb edge
      // after it to three cycles before it. Each finds clk_smp in reset and
      // must wait for it, since the wait lasts up to eight cycles and the
-@@ -2230,6 +2287,7 @@
+@@ -2242,6 +2299,7 @@
      apb_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the scan reset");
      apb_check(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the scan reset");
      apb_check(ADDR_DROP, 32'h0, 32'hFFFF_FFFF, "DROP_COUNT after the scan reset");
@@ -149,7 +149,7 @@
      $display("%0.3f ns: scan reset with %0d words popped and %0d dropped, link idle after it", $realtime,
               SCAN_STOP_POPPED, dropped);
  
-@@ -2546,6 +2604,9 @@
+@@ -2558,6 +2616,9 @@
                 sum_coef_ns / coef_transfers);
      $display("resets: clk_smp %0d, clk_lnk %0d, clk_apb %0d; stops: slices %0d, clk_lnk %0d, clk_apb %0d",
               smp_resets, lnk_resets, apb_resets, slice_stops, lnk_stops, apb_stops);

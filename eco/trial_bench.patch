@@ -1,5 +1,5 @@
---- a/tb/tb_tutsan_dbf.sv	2026-12-21 05:19:40.697577496 +0000
-+++ b/tb/tb_tutsan_dbf.sv	2026-12-21 05:19:40.704017681 +0000
+--- a/tb/tb_tutsan_dbf.sv
++++ b/tb/tb_tutsan_dbf.sv
 @@ -50,7 +50,7 @@
    localparam logic [15:0] ADDR_BCAST = 16'h8000;
  

@@ -125,31 +125,6 @@ reset-crossing-selftest: $(RESET_CROSS)/cross.f
 	  echo "the reset crossing bench passed a link side cleared by rst_smp_n"; grep '^RESET CROSSING' $(RESET_CROSS_BAD)/run.log; exit 1; fi
 	grep '^RESET CROSSING' $(RESET_CROSS_BAD)/run.log
 
-# Coverage and mutants without the bench's reset_smp case
-# Sign-off measures neither while a bench run fails, and reset_smp fails by
-# design (signoff/pending), so the same configuration is run here on a copy
-# of the design file without that one run. The copy and its configuration
-# are made from the committed files on every run.
-FUNCTION := $(BUILD)/function
-FUNCTION_NAME := function_$(notdir $(RELEASE_TOP_RUN))
-
-.PHONY: function-without-reset-smp
-function-without-reset-smp:
-	$(MAKE) eco-sources
-	@mkdir -p $(FUNCTION)
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
-	  assert "+test=reset_smp" in runs, "no reset_smp run in " + sys.argv[1]; \
-	  design["bench"]["plusargs"] = [run for run in runs if run != "+test=reset_smp"]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(RELEASE_DESIGN) $(FUNCTION)/$(FUNCTION_NAME).json
-	sed 's#^design = "$(RELEASE_DESIGN)"$$#design = "$(FUNCTION)/$(FUNCTION_NAME).json"#' $(VERIFY_SIGNOFF_CONFIG) > $(FUNCTION)/$(FUNCTION_NAME).toml
-	@grep -q '^design = "$(FUNCTION)/$(FUNCTION_NAME).json"$$' $(FUNCTION)/$(FUNCTION_NAME).toml || \
-	  { echo "$(VERIFY_SIGNOFF_CONFIG) names no design file $(RELEASE_DESIGN)"; exit 1; }
-	signoff run $(FUNCTION)/$(FUNCTION_NAME).toml --only coverage,mutants --out $(BUILD)/signoff/$(FUNCTION_NAME) \
-	  > $(FUNCTION)/signoff.log 2>&1 || { tail -20 $(FUNCTION)/signoff.log; exit 1; }
-	grep "^PASS\|^FAIL\|^ERROR\|^OPEN\|survivor" $(FUNCTION)/signoff.log
-	@test $$(grep -c "^PASS  coverage\|^PASS  mutants" $(FUNCTION)/signoff.log) -eq 2 || \
-	  { echo "coverage and mutants without reset_smp did not both pass"; exit 1; }
-
 # ----------------------------------------------------------------------------
 # Short-element rejoins on the extra cases, on the RTL of rtl/. The bench
 # reads a case from a path below tests/cases, so it is named from there, and
