@@ -144,7 +144,8 @@ route-top: $(TOP)/route.odb
 
 # Clock balance of the routed top: the leaf nets of the boundary registers
 # are trimmed against the slice registers on their paths, on extracted wires
-# at both corners, and the touched nets routed again
+# at both corners, and the touched nets routed again, four rounds of one
+# session each
 $(TOP)/balance.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP)/route.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(foreach corner,slow fast,$(call slice_boundary,$(corner))) \
 	  flow/top/backend/balance.tcl flow/top/backend/balance_leaves.tcl flow/top/backend/routing_layers.tcl \
@@ -153,13 +154,16 @@ $(TOP)/balance.sum: $(TOP)/route.odb FORCE
 $(TOP)/balance.odb: export FLOORPLAN_GEN = $(abspath $(TOP)/floorplan_gen)
 $(TOP)/balance.odb: $(TOP)/balance.sum
 	rm -rf $(TOP)/balance && mkdir -p $(TOP)/balance
-	STAGE_DB=$(abspath $(TOP)/route.odb) OUT_DB=$(abspath $@) BALANCE_DIR=$(abspath $(TOP)/balance) \
+	db=$(abspath $(TOP)/route.odb); for pass in 1 2 3 4; do \
+	  STAGE_DB=$$db OUT_DB=$(abspath $(TOP)/balance)/pass$$pass.odb BALANCE_PASS=$$pass BALANCE_DIR=$(abspath $(TOP)/balance) \
 	  SDC_FILE=$(abspath $(TOP_SDC)) LIB_FILES_slow="$(call top_libs,slow)" LIB_FILES_fast="$(call top_libs,fast)" \
 	  $(foreach corner,slow fast,SLICE_BOUNDARY_$(corner)=$(abspath $(call slice_boundary,$(corner))) \
 	  SLICE_LIB_$(corner)=$(abspath $(call slice_lib,$(corner)))) SLICE_CLOCK_SLEW=$(SLICE_CLOCK_SLEW) \
 	  ROUTING_TCL=$(abspath flow/top/backend/routing_layers.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) flow/top/backend/balance.tcl > $(TOP)/balance/balance.log 2>&1 || { grep "ERROR\|Error" $(TOP)/balance/balance.log; exit 1; }
-	grep "FLW-097[34]" $(TOP)/balance/balance.log
+	  $(PNR_RUN) flow/top/backend/balance.tcl > $(TOP)/balance/pass$$pass.log 2>&1 || { grep "ERROR\|Error" $(TOP)/balance/pass$$pass.log; exit 1; }; \
+	  grep "FLW-097[34]" $(TOP)/balance/pass$$pass.log; \
+	  db=$(abspath $(TOP)/balance)/pass$$pass.odb; \
+	done; cp $$db $@
 
 .PHONY: balance-top
 balance-top: $(TOP)/balance.odb
