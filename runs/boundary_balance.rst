@@ -33,8 +33,9 @@ The builder still lands the top's registers within a skew of 0.11 to
 stage times the top on extracted wires at both corners at once and trims
 each leaf net that clocks boundary registers: the leaf's driver may take
 another strength, or the leaf one buffer more, whichever brings its pairs
-closest at both corners. Four rounds run, each on the routed and extracted
-result of the one before, and only touched nets are routed again. A new
+closest at both corners. Four rounds run, each in a session of its own on
+the routed and extracted result of the one before, and only touched nets
+are routed again. A new
 buffer's net reads only an estimated wire until it is routed, so a buffer
 must gain more than 10 ps to be taken, and the last round only resizes. A
 choice that leaves a clock pin slewing more than 0.2 ns at the slow corner
@@ -137,3 +138,38 @@ slice; a new slice needs new tables, which the make rules rebuild from its
 final database. The slice's own views and the ECO stage still extracted
 with the platform's 2 ohm vias in this build; release 1.0 takes the
 technology LEF's vias in every extraction (runs/release.rst).
+
+Trim nets' wires between rounds
+-------------------------------
+
+Until ``d6de372`` the four rounds ran in one session. While a round judged
+a new buffer, the buffer's net took the leaf's wire load by ``set_load``,
+and the next round set it to 0 before it read its new extraction. A
+``set_load`` on a net overrides its extracted wire, 0 included, so from the
+second round on every trim net that the first rounds had added was timed
+with no wire at all.
+
+The fault showed when the tops were built again with the output FIFO's
+reset handshake. E8's rounds judged their worst pair at 0.087 ns, the
+flow's check on the same database read 0.134 ns and the flat timing
+0.157 ns, against the rule's 0.15 ns, with the worst pair at
+``u_track.gen_gain_q[18]`` against slice 1. Timed in one session on that
+balanced database, that register's clock read 2.878 ns (mean of early and
+late) at the slow corner as extracted and 2.770 ns with ``set_load 0`` on
+the trim nets, and the slice clock pins read the same either way. With one
+session a round, each round starts where the one before ended (E8: 0.102 ns
+after round 1 and before round 2), and the working build of ``d6de372``
+read:
+
+==================================  ==================  ==================
+slow corner, worst pair             six elements        E8
+==================================  ==================  ==================
+balance rounds' own estimate        0.061 ns            0.097 ns
+flow's check, final database        0.058 ns            0.097 ns
+flat timing                         0.066 ns            0.101 ns
+before, flow's check / flat         0.138 / 0.147 ns    0.134 / 0.157 ns
+==================================  ==================  ==================
+
+E8's top then passed sign-off in the working build (``tutsan_dbf_e8``,
+SIGNOFF PASS with 32 passed). The clean run of ``d6de372``
+(runs/clean_signoff.rst) gives the figures of main.
