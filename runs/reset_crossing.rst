@@ -161,3 +161,14 @@ E8's ECO stage took 1,987 s, against 100 s at six elements, nearly all of
 it in the revision column search. CI (``.ci/run`` on a clone of ``9e010a6``
 with an empty HOME) exited 0 in 498 s. No clean ``make signoff`` of main
 has been run since the change.
+
+After this build
+----------------
+
+The sign-off testbench was then corrected: the gap flag after ``rst_smp_n``
+is due on the first word of each beam written after the reset, so the
+``reset_smp`` case passes, and ``signoff/pending`` is empty again. E8's
+boundary pair miss came from the top's clock balance, which lost the
+extracted wires of its trim nets between rounds (runs/boundary_balance.rst).
+The clean run of ``d6de372`` gave SIGNOFF PASS at every level, at both
+grades and in E8 (runs/clean_signoff.rst, section Output FIFO change).
