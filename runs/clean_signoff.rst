@@ -1,6 +1,121 @@
 Make signoff from a clean checkout
 ==================================
 
+Output FIFO change
+------------------
+
+``make signoff`` ran on a fresh clone of commit ``d6de372`` in a folder
+beside the locked files, with an empty home folder, and ended with exit 0
+after 165 minutes (9,922 s). It built and signed off the six-element
+block at both grades and E8 at 137.5 MHz side by side, E8 with its own log
+(``build/e8/signoff.log``). ``make handoff`` and ``make VARIANT=e8
+handoff`` then ended with exit 0 in the same clone. Peak memory in use was
+27.1 GB of 47 GB. The run shared the machine with the working build's
+sign-off runs and flat timing of both builds, and with one run of
+``.ci/run`` on a clone of the same commit (empty home folder, exit 0 after
+469 s).
+
+The commit carries the output FIFO's reset handshake, the sign-off
+testbench whose gap flag after ``rst_smp_n`` is due on the first word
+written after the reset, an empty ``signoff/pending``, and the top's clock
+balance with one session a round (runs/boundary_balance.rst). The final
+DEFs of both ECO tops equal those of the working build that the commit
+messages quote.
+
+The verdicts, from the two logs::
+
+    SIGNOFF PASS dbf_slice_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dbf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tutsan_dbf_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS tutsan_dbf_eco_150: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS dbf_slice_e8: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS tutsan_dbf_e8: 32 passed; not applicable: rebuilt, faults
+
+Main figures of the six sign-off runs (``scripts/signoff_figures.py`` on
+their reports):
+
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+figure                          dbf_slice_150       dbf_slice           tutsan_dbf_eco_150  tutsan_dbf_eco      dbf_slice_e8        tutsan_dbf_e8
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+verdict                         PASS                PASS                PASS                PASS                PASS                PASS
+setup slack, slow corner, func  +0.114 ns           +0.702 ns           +0.131 ns           +0.719 ns           +0.331 ns           +0.524 ns
+hold slack, fast corner, func   +0.105 ns           +0.105 ns           +0.085 ns           +0.085 ns           +0.102 ns           +0.095 ns
+hold slack, slow corner, func   +0.283 ns           +0.283 ns           +0.248 ns           +0.248 ns           +0.342 ns           +0.218 ns
+worst setup / hold, any mode    +0.114 / +0.105 ns  +0.702 / +0.105 ns  +0.131 / +0.085 ns  +0.719 / +0.085 ns  +0.331 / +0.102 ns  +0.524 / +0.095 ns
+placed cells                    18,203              18,203              16,839              16,839              27,146              19,955
+synthesized cells               14,722              14,722              11,785              11,785              21,754              13,698
+die area                        855,072 um2         855,072 um2         5,321,784 um2       5,321,784 um2       1,053,350 um2       6,126,971 um2
+cell area                       325,623 um2         325,623 um2         376,749 um2         376,749 um2         456,496 um2         449,155 um2
+wire length                     996,080 um          996,080 um          1,735,294 um        1,735,294 um        1,515,375 um        2,447,275 um
+power on the workload           7.18 mW             6.13 mW             40.37 mW            34.99 mW            8.80 mW             47.69 mW
+static IR drop                  0.029%              0.025%              0.063%              0.057%              0.031%              0.056%
+clock skew at the registers     0.127 ns            0.127 ns            0.219 ns            0.219 ns            0.178 ns            0.295 ns
+lines / branches covered        100.0% / 98.1%      100.0% / 98.1%      100.0% / 99.7%      100.0% / 99.8%      100.0% / 98.5%      100.0% / 99.9%
+mutants caught, all / control   86.7% / 95.0%       86.7% / 95.0%       90.0% / 90.0%       90.0% / 90.0%       90.0% / 80.0%       86.7% / 90.0%
+DRC / router violations         0 / 0               0 / 0               0 / 0               0 / 0               0 / 0               0 / 0
+==============================  ==================  ==================  ==================  ==================  ==================  ==================
+
+The record check passed in every run against ``runs/signoff.csv`` as
+committed (the tops' figures written in ``b70e24b``); the tops' setup slack moved by -0.085 ns (six elements, both grades) and
++0.003 ns (E8) with the new clock balance.
+
+The bench, coverage, mutant and gate-level checks that stood in
+``signoff/pending`` before this commit all ran and passed: the tops' bench
+17 of 17 items, gate level 24 of 24, the slices' 11 of 11 and 16 of 16.
+The mutant draws left these survivors, none of which got a better test:
+
+=====================  ==========================================================
+run                    survivors
+=====================  ==========================================================
+dbf_slice, 150 too     0, 7, 19, 23; control 108 (release 2.0's)
+tutsan_dbf_eco, 150    2 (first flop of ``u_fifo.g_sync[3].u_sync_wr_gray`` never
+                       reset), 15, 22; control 96, 102
+dbf_slice_e8           0, 7, 32 (``u_rotator0.m0_live`` never reset); control 90,
+                       94, 100, 107
+tutsan_dbf_e8          2 and 32 (``u_fifo.rd_cleared`` stuck at 1), 15, 22;
+                       control 96, 102
+=====================  ==========================================================
+
+15, 22, 96 and 102 are the faults 13, 21, 96 and 102 of runs/mutants.rst,
+numbered anew by the draw. ``rd_cleared`` stuck
+at 1 lets the write side clear its pointer without seeing the read side
+stopped. It also passed ``tb_reset_cross`` at seeds 1 to 3 at 137.5 MHz
+(a copy of ``rtl/dbf_async_fifo.sv`` with the line planted, kept outside
+the repository), so neither bench catches it; it is not proven equivalent.
+
+Own checks of the six-element block: revision paths 8 of 8 at both grades
+(setup +3.429 ns at 150 MHz slow, hold +0.464 ns fast), floorplan 25 and 97
+passed, clock cells (1,045 of 1,046 and 1,714 of 1,717 clock-net drivers)
+with the self-test failing a drive-2 tree inverter, scan shift 2 of 2 and
+12 of 12 chains (14,452 flops), FOUR-STATE STOPS PASS at both periods (7
+runs each), RESET PASS, RESET CROSSING PASS in every run (seeds 1 to 5 at
+both grades) and its self-test, EXTRA CASES PASS (4 runs) and its
+self-test, idle power 14.10% (150 MHz) and 14.14% (137.5 MHz) of 104.408
+and 95.755 mW, FLAT TIMING PASS in 9 runs (setup +0.113 ns, hold +0.085 ns,
+pairs 0.066 ns at most), 0 strict antenna violations on each GDS with the
+deck's self-test, and ``release 2.0 unchanged: 2 files equal``.
+
+Own checks of E8 (``make signoff-e8`` inside ``make signoff``): revision
+paths 8 of 8 (setup +2.995 ns slow, hold +0.572 ns fast) with the self-test
+failing the top without the muxes, the ECO timing self-test, floorplan 25
+passed (starting utilization 52.7%) and 105 passed, the timing view and pin
+antenna self-tests, clock cells (1,407 of 1,408 and 2,038 of 2,041
+clock-net drivers) with the self-test, scan shift 2 of 2 (3,515 flops) and
+12 of 12 (18,634 flops), FOUR-STATE STOPS PASS (7 seeds, 24 stops each,
+rejoin 1.55 sync periods at most, narrowest pulse 50%), RESET PASS, RESET
+CROSSING PASS in every run and its self-test, EXTRA CASES PASS (2 runs)
+with 8 of 8 history mutants caught and the self-test failing with a short
+trial removed, idle power 12.81% (18.206 of 142.075 mW), FLAT TIMING PASS
+in 6 runs (setup +0.331 ns, hold +0.095 ns, pairs 0.101 ns at most,
+``clk_smp`` 2.838 ns and 0.549 ns across the slices), 0 strict antenna
+violations on each GDS (31 rules) with the deck's self-test failing the
+planted gates, and cell counts of 27,146 placed cells a slice and 19,913
+at the top before the ECO's 42.
+
+``make handoff`` wrote 24 files into ``build/handoff/manifest.csv`` and
+``make VARIANT=e8 handoff`` 22 into ``build/e8/handoff/manifest.csv``, each
+with its SHA-256 and commit ``d6de372``.
+
 E8 and release 2.0 in one run
 -----------------------------
 

@@ -59,3 +59,32 @@ e8_clean_tutsan_dbf_eco_final,2026-12-22,tutsan_dbf,eco_final,+1.029,+0.000,+0.0
 e8_clean_tutsan_dbf_signoff_137,2026-12-22,tutsan_dbf,signoff_137,+1.050,,+0.090,,0,453023,20318,506cdee
 e8_clean_flat_timing_137,2026-12-22,both,flat timing,+0.331,,+0.090,,,,,506cdee
 e8_clean_antenna_strict,2026-12-22,both,antenna strict,,,,,0,,,506cdee
+fifo_clean_dbf_slice_place,2026-12-22,dbf_slice,place,-1.453,-35.687,-0.505,,,,,d6de372
+fifo_clean_dbf_slice_cts,2026-12-22,dbf_slice,cts,-0.077,-0.303,+0.101,,,514501,,d6de372
+fifo_clean_dbf_slice_global_route,2026-12-22,dbf_slice,global_route,+0.274,+0.000,+0.095,1,,511300,,d6de372
+fifo_clean_dbf_slice_final,2026-12-22,dbf_slice,final,+0.054,+0.000,+0.109,,,511984,,d6de372
+fifo_clean_dbf_slice_signoff_150,2026-12-22,dbf_slice,signoff_150,+0.114,,+0.105,,0,325623,18203,d6de372
+fifo_clean_dbf_slice_signoff_137,2026-12-22,dbf_slice,signoff_137,+0.702,,+0.105,,0,325623,18203,d6de372
+fifo_clean_tutsan_dbf_place,2026-12-22,tutsan_dbf,place,+0.226,+0.000,-0.704,,,,,d6de372
+fifo_clean_tutsan_dbf_cts,2026-12-22,tutsan_dbf,cts,+0.074,+0.000,+0.084,,,4187630,,d6de372
+fifo_clean_tutsan_dbf_global_route,2026-12-22,tutsan_dbf,global_route,+0.303,+0.000,+0.081,25,,4188516,,d6de372
+fifo_clean_tutsan_dbf_final,2026-12-22,tutsan_dbf,final,+0.130,+0.000,+0.086,,,4192175,,d6de372
+fifo_clean_tutsan_dbf_eco_final,2026-12-22,tutsan_dbf,eco_final,+0.130,+0.000,+0.086,,,4192651,,d6de372
+fifo_clean_tutsan_dbf_signoff_150,2026-12-22,tutsan_dbf,signoff_150,+0.131,,+0.085,,0,376749,16839,d6de372
+fifo_clean_tutsan_dbf_signoff_137,2026-12-22,tutsan_dbf,signoff_137,+0.719,,+0.085,,0,376749,16839,d6de372
+fifo_clean_flat_timing_150,2026-12-22,both,flat timing,+0.113,,+0.085,,,,,d6de372
+fifo_clean_flat_timing_137,2026-12-22,both,flat timing,+0.700,,+0.085,,,,,d6de372
+fifo_clean_antenna_strict,2026-12-22,both,antenna strict,,,,,0,,,d6de372
+e8_fifo_clean_dbf_slice_place,2026-12-22,dbf_slice,place,-0.358,-3.825,-0.442,,,,,d6de372
+e8_fifo_clean_dbf_slice_cts,2026-12-22,dbf_slice,cts,+0.343,+0.000,+0.101,,,641362,,d6de372
+e8_fifo_clean_dbf_slice_global_route,2026-12-22,dbf_slice,global_route,+0.433,+0.000,+0.092,7,,641496,,d6de372
+e8_fifo_clean_dbf_slice_final,2026-12-22,dbf_slice,final,+0.243,+0.000,+0.103,,,642857,,d6de372
+e8_fifo_clean_dbf_slice_signoff_137,2026-12-22,dbf_slice,signoff_137,+0.331,,+0.102,,0,456496,27146,d6de372
+e8_fifo_clean_tutsan_dbf_place,2026-12-22,tutsan_dbf,place,+1.074,+0.000,-0.707,,,,,d6de372
+e8_fifo_clean_tutsan_dbf_cts,2026-12-22,tutsan_dbf,cts,+0.975,+0.000,+0.088,,,5165680,,d6de372
+e8_fifo_clean_tutsan_dbf_global_route,2026-12-22,tutsan_dbf,global_route,+0.704,+0.000,+0.087,1633,,5168487,,d6de372
+e8_fifo_clean_tutsan_dbf_final,2026-12-22,tutsan_dbf,final,+0.502,+0.000,+0.095,,,5172733,,d6de372
+e8_fifo_clean_tutsan_dbf_eco_final,2026-12-22,tutsan_dbf,eco_final,+0.507,+0.000,+0.095,,,5173208,,d6de372
+e8_fifo_clean_tutsan_dbf_signoff_137,2026-12-22,tutsan_dbf,signoff_137,+0.524,,+0.095,,0,449155,19955,d6de372
+e8_fifo_clean_flat_timing_137,2026-12-22,both,flat timing,+0.331,,+0.095,,,,,d6de372
+e8_fifo_clean_antenna_strict,2026-12-22,both,antenna strict,,,,,0,,,d6de372
