@@ -19,8 +19,10 @@ signed off at 150 and at 137.5 MHz, with the identification register IDENT
 (0xDBF0_6420) added by an ECO on its routed top. Release 2.0 has a fault at
 the output FIFO: either reset cleared both FIFO sides at once, so a link
 reset could corrupt DROP_COUNT and `rst_smp_n` cleared the link outputs
-between `clk_lnk` edges. Main mends it, and both tops are laid out again
-(section Output FIFO reset crossings below); that build is not released.
+between `clk_lnk` edges. Main mends it, both tops are laid out again, and
+main gives SIGNOFF PASS at every level, at both grades and in E8, in one
+clean `make signoff` of `d6de372` (section Main after the output FIFO
+change below); it is not released.
 
 <img src="doc/images/routed_top.png" width="480" alt="routed top level">
 
@@ -48,10 +50,8 @@ at both grades (`signoff/dbf_slice_150.toml`, `signoff/dbf_slice.toml`,
 `signoff/tutsan_dbf_eco_150.toml`, `signoff/tutsan_dbf_eco.toml`). It then
 runs the project's own checks, most with a self-test: revision paths,
 floorplan, clock cells, scan shift, four-state stop, restart and reset,
-the reset crossings at the output FIFO, coverage and mutants without the
-bench's `reset_smp` case (`make function-without-reset-smp`, see Open
-items), the extra cases, idle power, flat timing across the hierarchy and
-the strict antenna deck. `make handoff` writes the views of both levels and a
+the reset crossings at the output FIFO, the extra cases, idle power, flat
+timing across the hierarchy and the strict antenna deck. `make handoff` writes the views of both levels and a
 manifest with their SHA-256 into `build/handoff/`, and
 doc/integration.rst describes what the tile needs from the block. Nothing that is built is committed.
 
@@ -60,7 +60,7 @@ Other targets: `make place-slice`, `final-slice`, `signoff-slice`,
 revision bump trial), `release-1-2-top` and `signoff-dropin` (the drop-in
 check against release 1.2's top), `power-idle`, `four-state-stops`,
 `four-state-reset`, `reset-crossing` (and its `reset-crossing-selftest`),
-`function-without-reset-smp`, `extra-cases`, `scan-shift-top`, `flat-timing`,
+`extra-cases`, `scan-shift-top`, `flat-timing`,
 `antenna-strict` (and its `antenna-strict-selftest`), `clock-cells-check`, `cell-counts`, `baseline` and
 `cases` (regenerates the filter and the test cases from the model).
 
@@ -72,7 +72,7 @@ with NumPy and pytest. The synthesis, place-and-route, simulation and
 equivalence tools, their versions and the steps each one runs are given
 in [tools/README.rst](tools/README.rst).
 
-## Output FIFO reset crossings (main, not released)
+## Main after the output FIFO change (not released)
 
 Each reset now clears its own side of the output FIFO at once, and the
 other side takes it through a handshake of synchronized levels, so the
@@ -80,59 +80,48 @@ link outputs change only on `clk_lnk` edges and the drop decision's inputs
 only on `clk_smp` edges (specification, Beam words and the output FIFO;
 runs/reset_crossing.rst). Both tops were laid out again from the new RTL;
 the slices are unchanged, and the six-element slice still matches release
-2.0's netlist and DEF. The figures below come from the working build whose
-inputs are those of `b70e24b`; no clean run of main has been made since the
-change.
+2.0's netlist and DEF. The sign-off testbench expects the gap flag on the
+first word of each beam written after `rst_smp_n`; a word written before
+the reset is sent whole.
 
-Sign-off is OPEN, not PASS, at every level. The sign-off testbench's
-`reset_smp` case wants the link cleared at once when `rst_smp_n` falls,
-which is the fault mended here, so it fails, and sign-off's coverage,
-mutant and gate-level checks, which need every bench run to pass, fail with
-it. The four rows stand in `signoff/pending` for both levels and both
-builds; `make function-without-reset-smp` gives coverage and mutants
-without that one case.
+Every figure below comes from one `make signoff` of `d6de372` in a fresh
+clone beside the locked files, with an empty home folder
+(runs/clean_signoff.rst, section Output FIFO change; run table rows
+`fifo_clean_*` in runs/runs.csv). It gave SIGNOFF PASS at every level, at
+both grades and in E8, with every own check passing, and `make handoff`
+and `make VARIANT=e8 handoff` wrote the hand-off views in the same clone.
+`signoff/pending` is empty.
 
-<img src="doc/images/fifo_routed_top.png" width="480" alt="routed top level with the output FIFO change">
+<img src="doc/images/fifo_routed_top.png" width="480" alt="routed top level after the output FIFO change">
 
-The routed ECO top of the working build (`make pictures`, labelled with the
-commit that the build started from, `56e2f25`, whose layout inputs are those
-of `b70e24b`).
+The routed ECO top of that run (`make pictures`, 3328.32 x 1598.94 um).
 
 | target | limit | 150 MHz | 137.5 MHz | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | OPEN: 26 passed; open bench, coverage, mutants, gatesim | the same | `make signoff` |
-| sign-off, ECO top | SIGNOFF PASS | OPEN: 27 passed, record included; open bench, coverage, mutants, gatesim, levels | the same | `signoff run` after `--record` |
-| reset crossings | no output change off its clock's edge, no stale word | `make reset-crossing` passes seeds 1 to 30 at both grades; release 2.0's RTL fails every seed | the same | runs/reset_crossing.rst |
-| coverage and mutants without `reset_smp` | sign-off's bars | PASS, PASS | | `make function-without-reset-smp` |
-| top setup, slow corner | 0 ns or more | +0.216 ns | +0.804 ns | ECO top sign-off |
-| top hold, fast / slow corner | 0 ns or more | +0.083 / +0.248 ns | the same | ECO top sign-off |
-| flat setup / hold | 0 ns or more | +0.113 / +0.083 ns | +0.700 / +0.083 ns | `make flat-timing` |
-| boundary pairs | within 0.15 ns | 0.147 slow, 0.085 typical, 0.050 fast | the same | `make flat-timing` |
-| clk_smp insertion, skew across slices | 5.1, 0.7 ns | 2.721, 0.648 ns (slow) | the same | `make flat-timing` |
+| sign-off, slice | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | clean run |
+| sign-off, ECO top | SIGNOFF PASS | PASS, 32 passed, lock, levels, frozen and record included | the same | clean run |
+| bench, coverage, mutants, gate level | sign-off's bars | top: bench 17 of 17, coverage 3 of 3 (lines 100%), mutants 90%, gate level 24 of 24; slice: 11 of 11, 3 of 3, 86.7%, 16 of 16 | the same | sign-off, both levels |
+| reset crossings | no output change off its clock's edge, no stale word | seeds 1 to 5 pass; release 2.0's RTL fails every seed (runs/reset_crossing.rst) | the same | `make reset-crossing` |
+| top setup, slow corner | 0 ns or more | +0.131 ns | +0.719 ns | ECO top sign-off |
+| top hold, fast / slow corner | 0 ns or more | +0.085 / +0.248 ns | the same | ECO top sign-off |
+| flat setup / hold | 0 ns or more | +0.113 / +0.085 ns | +0.700 / +0.085 ns | `make flat-timing` |
+| boundary pairs | within 0.15 ns | 0.066 slow, 0.054 typical, 0.050 fast | the same | `make flat-timing` |
+| clk_smp insertion, skew across slices | 5.1, 0.7 ns | 2.677, 0.648 ns (slow) | the same | `make flat-timing` |
 | clk_lnk, clk_apb insertion / skew | 2.7 / 0.5 ns | 0.508 / 0.012, 0.377 / 0.007 ns | the same | `make flat-timing` |
-| placed cells | at most 91,000 | 89,658 (4 x 18,203 + 16,846) | the same | sign-off, both levels |
-| four-beam standard-cell power | 105.6 / 96.77 mW | 104.246 mW | 95.606 mW | `make power-idle` |
-| idle standard-cell power | 15% | 14.05% | 14.10% | `make power-idle` |
-| sign-off power on the workload, top | | 40.28 mW | 34.91 mW | ECO top sign-off |
-| IR drop, top | 1.0% | 0.063% | 0.057% | ECO top sign-off |
-| revision bits through their muxes | all eight | setup +3.423 ns, hold +0.484 ns at least | setup +4.011 ns | `make revision-paths` |
-| four-state stops, reset | as release 2.0 | 24 stops in 7 seeds, rejoin 1.53 sync periods at most | rejoin 1.55; RESET PASS | `make four-state-stops four-state-reset` |
+| placed cells | at most 91,000 | 89,651 (4 x 18,203 + 16,839) | the same | sign-off, both levels |
+| four-beam standard-cell power | 105.6 / 96.77 mW | 104.408 mW | 95.755 mW | `make power-idle` |
+| idle standard-cell power | 15% | 14.10% | 14.14% | `make power-idle` |
+| sign-off power on the workload, slice / top | | 7.18 / 40.37 mW | 6.13 / 34.99 mW | sign-off, both levels |
+| IR drop, slice / top | 2.0% / 1.0% | 0.029% / 0.063% | 0.025% / 0.057% | sign-off, both levels |
+| revision bits through their muxes | all eight | setup +3.429 ns, hold +0.464 ns at least | setup +4.016 ns | `make revision-paths` |
+| four-state stops, reset | as release 2.0 | 24 stops in 7 seeds, rejoin 1.53 sync periods at most, narrowest pulse 50% | rejoin 1.55; RESET PASS | `make four-state-stops four-state-reset` |
 | extra cases | every history check | pass | pass | `make extra-cases` |
-| scan shift | every chain | 12 of 12 (14,452 flops) | | `make scan-shift-top` |
-| clock buffers and inverters | drive 4 and more | all (1,714 of 1,717 top clock-net drivers, the rest not clock cells) | | `make clock-cells-check` |
-| strict antenna deck | ratio 200 | 0 violations on each GDS | | `make antenna-strict` |
+| scan shift | every chain | 12 of 12 (14,452 flops), slice 2 of 2 (2,658) | | `make scan-shift-top scan-shift-slice` |
+| clock buffers and inverters | drive 4 and more | all (1,714 of 1,717 top and 1,045 of 1,046 slice clock-net drivers, the rest not clock cells) | | `make clock-cells-check` |
+| strict antenna deck | ratio 200 | 0 violations on each GDS (31 rules); the deck's self-test fails the planted gates | | `make antenna-strict` |
 | slice against release 2.0 | equal | 2 of 2 files | | `make release-2-0-unchanged` |
 
-E8's top, built again the same way (137.5 MHz; `make VARIANT=e8 ...`):
-SIGNOFF OPEN at both levels with the same rows (slice 25 passed, top 27
-passed with its record); top setup +0.521 ns and hold +0.095 ns (slow
-+0.218 ns); flat setup +0.331 ns and hold +0.095 ns; placed cells
-128,561 (4 x 27,146 + 19,977); idle power 12.79% (142.0 mW four-beam);
-reset crossings, coverage and mutants without `reset_smp`, four-state,
-reset, extra cases, revision paths, floorplan, clock cells and scan shift
-(12 of 12 chains, 18,634 flops) pass. The flat timing fails on one rule: the boundary pairs read 0.157 ns
-at the slow corner against 0.15 ns, where the flow's own check on the
-final database read 0.134 ns. That is open.
+E8 in the same run (137.5 MHz) is in the section Eight-element derivative E8.
 
 ## Targets and results of release 2.0
 
@@ -183,14 +172,14 @@ the last column names the check in it, or the record, that gives it.
 
 ## Open items
 
-Main is open. `signoff/pending` lists the sign-off testbench's `reset_smp`
-case, which wants the link cleared at once at `rst_smp_n`, and sign-off's
-coverage, mutant and gate-level checks that fail with it, at both levels of
-both builds, so every configuration gives SIGNOFF OPEN. No clean run of
-main has been made since the output FIFO change. E8's rebuilt top misses
-the boundary pair rule in the flat timing (0.157 ns against 0.15 ns at the
-slow corner), and the six-element top's pairs read 0.147 ns. CHANGES.rst (Output FIFO reset
-crossings) lists the change's weaknesses.
+Nothing is open in `signoff/pending`, and main is not released: no release
+of the output FIFO change has been asked for, and E8's release with its
+outline goals is still to come. CHANGES.rst (Output FIFO reset crossings)
+lists the change's weaknesses, among them the sign-off mutant survivors
+that got no better test and the limits of the reset crossing bench. On
+main the closest margins are four-beam power at 150 MHz (1.2 mW under its
+ceiling), setup at 150 MHz (+0.113 ns flat, +0.131 ns at the top) and, in
+E8, the boundary pairs (0.101 of 0.15 ns, flat, slow corner).
 
 Nothing of release 2.0 was open in `signoff/pending`. Its known weaknesses,
 each with its cause and run, are listed in CHANGES.rst (Release 2.0). The
@@ -209,40 +198,38 @@ are doc/e8_specification.rst and doc/e8_interface.rst. `make VARIANT=e8
 TARGET` builds any target for E8 under `build/e8`, `make signoff-e8` signs
 E8 off alone, and `make signoff` and `make ci` take E8 beside the
 six-element block, whose own checks include `make release-2-0-unchanged`
-(its netlists and final DEFs against release 2.0's, runs/release_2_0.sha256;
-a fresh clone of `46d805c` and the clean run of `506cdee` matched all six
-files, runs/release_2_0_unchanged.rst).
+(the slice's netlist and final DEF against release 2.0's,
+runs/release_2_0.sha256; the clean run of `d6de372` matched both files,
+runs/release_2_0_unchanged.rst).
 
-E8 is not released. Since the output FIFO change its top has been laid out
-again, and both levels are OPEN with the pending rows above; its
-working-build figures are in the section Output FIFO reset crossings. Before
-that change, both levels signed off at 137.5 MHz, with every own
-check, in one `make signoff` from a fresh clone of `506cdee` beside the
-locked files (lock PASS in every configuration), side by side with the
-six-element block; the figures below come from that clean run
-(runs/clean_signoff.rst, section E8 and release 2.0 in one run; run table
-rows `e8_clean_*` in runs/runs.csv). E8's RTL is frozen at `9ead69f`, and
-its outlines are set from the measured areas (runs/rtl_freeze.rst).
+E8 is not released. With the output FIFO change its top was laid out
+again, and both levels signed off at 137.5 MHz, with every own check, in
+the clean `make signoff` of `d6de372` beside the six-element block (lock
+PASS in every configuration); the figures below come from that run
+(runs/clean_signoff.rst, section Output FIFO change; run table rows
+`e8_fifo_clean_*` in runs/runs.csv). E8's RTL is frozen at `9ead69f` apart from the output FIFO
+change, which it shares with the six-element block, and its outlines are
+set from the measured areas (runs/rtl_freeze.rst).
 
 | target | limit | E8 | run |
 |---|---|---|---|
 | sign-off, both levels | SIGNOFF PASS | `dbf_slice_e8` 29 passed, `tutsan_dbf_e8` 32 passed; lock and record at both, levels and frozen at the top | clean run |
 | function, latency, throughput | bit-exact, `L` 21, 6 cycles | E8 bench passes every test, `L` 21, 6.000; seeds 1 to 7 | sign-off bench; runs/e8_bench.rst |
 | slice setup / hold | 0 ns or more | +0.331 / +0.102 ns (hold slow +0.342 ns) | slice sign-off |
-| top setup / hold | 0 ns or more | +1.050 / +0.090 ns (hold slow +0.276 ns) | top sign-off |
-| flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.090 ns, pairs 0.107 ns | `make VARIANT=e8 flat-timing` |
-| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.628 / 0.551 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
-| `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.444 / 0.009 ns, 0.410 / 0.008 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
-| revision bits timed through their muxes | all eight | 8 of 8, setup +4.166 ns slow, hold +0.501 ns fast at least | `make VARIANT=e8 revision-paths` |
-| idle standard-cell power | at most 15% of four-beam | 12.76% (18.124 of 142.043 mW) | `make VARIANT=e8 power-idle` |
-| sign-off power on the workload, slice / top | | 8.80 / 47.75 mW | sign-off, both levels |
-| IR drop, slice / top | 2.0% / 1.0% | 0.031% / 0.058% | sign-off, both levels |
+| top setup / hold | 0 ns or more | +0.524 / +0.095 ns (hold slow +0.218 ns) | top sign-off |
+| flat timing, three corners, both modes | 0 ns or more, pairs within 0.15 ns | setup +0.331 ns, hold +0.095 ns, pairs 0.101 ns (slow) | `make VARIANT=e8 flat-timing` |
+| `clk_smp` insertion / skew across slices | 5.1 / 0.7 ns | 2.838 / 0.549 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
+| `clk_lnk`, `clk_apb` insertion / skew | 2.7 / 0.5 ns | 0.471 / 0.008 ns, 0.408 / 0.009 ns (flat, slow) | `make VARIANT=e8 flat-timing` |
+| revision bits timed through their muxes | all eight | 8 of 8, setup +2.995 ns slow, hold +0.572 ns fast at least | `make VARIANT=e8 revision-paths` |
+| idle standard-cell power | at most 15% of four-beam | 12.81% (18.206 of 142.075 mW) | `make VARIANT=e8 power-idle` |
+| sign-off power on the workload, slice / top | | 8.80 / 47.69 mW | sign-off, both levels |
+| IR drop, slice / top | 2.0% / 1.0% | 0.031% / 0.056% | sign-off, both levels |
 | slice starting utilization, channels | 53%, at most 30 um | 52.7%, 29.76 um | floorplan checks |
 | outlines | set from the measured areas | slice 1639.20 x 642.60 um, top 3328.32 x 1840.86 um | sign-off |
-| placed cells | a stated departure from about 91,000 | 128,902 (4 x 27,146 + 20,318) | sign-off; runs/e8_size.rst |
-| synthesized cells | 1.5 x 40,000 and 1.5 x 22,000 | 21,754 and 14,063 | sign-off size check |
-| clock buffers and inverters | drive 4 and more | all (1,407 of 1,408 and 2,313 of 2,316 clock net drivers, the rest not clock cells) | `make VARIANT=e8 clock-cells-check` |
-| scan shift | every chain | 2 of 2 (slice, 3,515 flops), 12 of 12 (top, 18,614 flops) | `make VARIANT=e8 scan-shift-slice scan-shift-top` |
+| placed cells | a stated departure from about 91,000 | 128,539 (4 x 27,146 + 19,955) | sign-off; runs/e8_size.rst |
+| synthesized cells | 1.5 x 40,000 and 1.5 x 22,000 | 21,754 and 13,698 | sign-off size check |
+| clock buffers and inverters | drive 4 and more | all (1,407 of 1,408 and 2,038 of 2,041 clock net drivers, the rest not clock cells) | `make VARIANT=e8 clock-cells-check` |
+| scan shift | every chain | 2 of 2 (slice, 3,515 flops), 12 of 12 (top, 18,634 flops) | `make VARIANT=e8 scan-shift-slice scan-shift-top` |
 | four-state stops and reset | as release 2.0 | 24 stops each in 7 seeds, rejoin 1.55 sync periods at most, narrowest pulse 50%; RESET PASS | `make VARIANT=e8 four-state-stops four-state-reset` |
 | extra cases, elements 0 to 7 | every history check caught | pass, 8 of 8 history mutants caught | `make VARIANT=e8 e8-extra-cases` |
 | antennas, strict deck | ratio 200 (220 may stand) | 31 rules, 0 violations on each GDS | `make VARIANT=e8 antenna-strict` |
